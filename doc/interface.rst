@@ -1,0 +1,207 @@
+gypsum-pnt interface
+====================
+
+This document specifies what is seen at the ports and registers of
+``gypsum_pnt``, fully enough to verify the block from. The arithmetic behind
+the data fields is given in the specification (*gypsum-pnt specification*,
+sections Number formats and Re-equalizer).
+
+Ports
+-----
+
+==================  =====  =====  ==========  ====================================================
+port                dir    width  clock       meaning
+==================  =====  =====  ==========  ====================================================
+clk                 in     1      -           core clock, 1.0 GHz
+clk_axil            in     1      -           AXI4-Lite clock, clk divided by two
+tck                 in     1      -           JTAG clock, 50 MHz, asynchronous
+rst_n               in     1      async       core reset, active low
+rst_axil_n          in     1      async       AXI4-Lite reset, active low
+trst_n              in     1      async       TAP reset, active low
+rx_tdata            in     128    clk         grid or channel-estimate beat
+rx_tuser            in     8      clk         packet header, taken from the first beat
+rx_tlast            in     1      clk         last beat of a packet
+rx_tvalid           in     1      clk         AXI4-Stream valid
+rx_tready           out    1      clk         AXI4-Stream ready
+soft_tdata          in     64     clk         soft-symbol beat
+soft_tuser          in     7      clk         packet header, taken from the first beat
+soft_tlast          in     1      clk         last beat of a packet
+soft_tvalid         in     1      clk         AXI4-Stream valid
+soft_tready         out    1      clk         AXI4-Stream ready
+eq_tdata            out    64     clk         equalized subcarrier and gain
+eq_tuser            out    7      clk         packet header, constant over the packet
+eq_tlast            out    1      clk         last beat of a packet (subcarrier 791)
+eq_tvalid           out    1      clk         AXI4-Stream valid
+eq_tready           in     1      clk         AXI4-Stream ready
+axil_awaddr         in     12     clk_axil    write address
+axil_awvalid        in     1      clk_axil
+axil_awready        out    1      clk_axil
+axil_wdata          in     32     clk_axil
+axil_wstrb          in     4      clk_axil    byte strobes
+axil_wvalid         in     1      clk_axil
+axil_wready         out    1      clk_axil
+axil_bresp          out    2      clk_axil    OKAY (0) or SLVERR (2)
+axil_bvalid         out    1      clk_axil
+axil_bready         in     1      clk_axil
+axil_araddr         in     12     clk_axil    read address
+axil_arvalid        in     1      clk_axil
+axil_arready        out    1      clk_axil
+axil_rdata          out    32     clk_axil
+axil_rresp          out    2      clk_axil    OKAY (0) or SLVERR (2)
+axil_rvalid         out    1      clk_axil
+axil_rready         in     1      clk_axil
+axil_irq            out    1      clk_axil    interrupt, active high, level
+tms                 in     1      tck         IEEE 1149.1
+tdi                 in     1      tck         IEEE 1149.1
+tdo                 out    1      tck         IEEE 1149.1, changes on the falling edge of tck
+test_mode           in     1      static      scan and capture modes
+scan_en             in     1      clk         scan shift enable
+scan_in             in     16     clk         scan chain inputs
+scan_out            out    16     clk         scan chain outputs; 0 in the RTL, stitched by the flow
+==================  =====  =====  ==========  ====================================================
+
+Streams
+-------
+
+All three streams follow AXI4-Stream: a beat transfers at a rising edge of
+``clk`` where ``tvalid`` and ``tready`` are both high. ``tvalid`` of an
+output, once high, stays high with its data unchanged until the beat
+transfers. Beats may be offered with gaps and with any ``tready`` pattern.
+
+``rx_tdata`` holds two subcarriers of both streams. For beat b of a packet
+(b from 0 to 395):
+
+==========  =======================================
+bits        value
+==========  =======================================
+15:0        stream 0, subcarrier 2b, I
+31:16       stream 0, subcarrier 2b, Q
+47:32       stream 1, subcarrier 2b, I
+63:48       stream 1, subcarrier 2b, Q
+79:64       stream 0, subcarrier 2b+1, I
+95:80       stream 0, subcarrier 2b+1, Q
+111:96      stream 1, subcarrier 2b+1, I
+127:112     stream 1, subcarrier 2b+1, Q
+==========  =======================================
+
+A channel-estimate packet carries H and a grid packet carries Y in the same
+layout.
+
+``soft_tdata`` holds four subcarriers: for beat b (0 to 197), bits
+``16j+7:16j`` are the I part and ``16j+15:16j+8`` the Q part of subcarrier
+``4b+j``.
+
+``eq_tdata`` holds one subcarrier k per beat, k from 0 to 791 in order:
+bits 23:0 are ``xo.re``, 47:24 ``xo.im`` and 63:48 ``go``.
+
+=====================  =======  =====================================================
+field                  bits     meaning
+=====================  =======  =====================================================
+rx_tuser.sos           0        slot start; 1 exactly on a channel-estimate packet
+rx_tuser.ce            1        channel-estimate packet
+rx_tuser.sym           5:2      symbol index, 0 to 13; 0 on a channel-estimate packet
+rx_tuser.slot          7:6      slot number modulo 4
+soft_tuser.sos         0        slot start; 1 exactly when sym is 0
+soft_tuser.sym         4:1      symbol index, 0 to 13
+soft_tuser.slot        6:5      slot number modulo 4
+eq_tuser.sos           0        1 when sym is 0
+eq_tuser.sym           4:1      symbol index
+eq_tuser.slot          6:5      slot number
+=====================  =======  =====================================================
+
+A ``tuser`` that breaks the rules of this table is malformed, and the packet
+is dropped. The packet rules, drops and pairing are given in the
+specification (section Ingress).
+
+AXI4-Lite
+---------
+
+The slave handles one write and one read at a time. A write is accepted when
+``axil_awvalid`` and ``axil_wvalid`` are both high and no write response is
+waiting: ``axil_awready`` and ``axil_wready`` rise together for one cycle.
+A read is accepted when ``axil_arvalid`` is high and no read is outstanding.
+Register reads answer in the cycle after acceptance at the earliest, and
+statistics reads a few cycles later. An address whose bits 1:0 are not zero
+gets SLVERR and, for a read, data 0. Writes honour ``axil_wstrb`` byte by
+byte. Reads of addresses that hold no register give 0 with OKAY, and writes
+to them are ignored with OKAY.
+
+Registers
+---------
+
+=======  ============  ======  ===========  ======================================================
+offset   name          access  reset        fields
+=======  ============  ======  ===========  ======================================================
+0x000    ID            RO      see fields   31:16 ``0x504E``, 11:8 ``CMUL_UNITS``, 7:0 version ``0x01``
+0x004    CTRL          RW      0            1:0 ITER (0: the default N; 1 to 3: at most that many
+                                            iterations); 8 COEF_RESET (write 1 to request a restart
+                                            from the identity at the next slot start; reads 1 while
+                                            pending; writing 0 has no effect)
+0x008    SIGMA2        RW      1            15:0 noise power for the re-equalizer, taken at slot start
+0x00C    THRESH        RW      0x100        31:0 solve threshold, taken at slot start
+0x010    STATUS        RO      0            0 tracker busy; 1 rx stream in sync; 2 soft stream in
+                                            sync; 3 memory test active; 5:4 iterations of the
+                                            current slot
+0x014    IRQ_STATUS    W1C     0            0 symbol done; 1 symbol flagged; 2 packet dropped or
+                                            discarded; 3 slot done (symbol 13 done)
+0x018    IRQ_ENABLE    RW      0            3:0 one enable per IRQ_STATUS bit
+0x01C    DROPS         RO      0            15:0 dropped rx packets; 31:16 dropped soft packets
+0x020    DISCARDS      RO      0            15:0 grid packets discarded at pairing; 31:16 soft
+                                            packets discarded at pairing
+0x024    SYMBOLS       RO      0            31:0 processed symbols, wrapping
+0x028    LAST          RO      0            0 flag; 4:1 sym; 6:5 slot; 9:8 iterations of the last
+                                            processed symbol
+0x800    STATS         RO      -            statistics window: word w, lane j at
+                                            ``0x800 + 32 w + 4 j``
+=======  ============  ======  ===========  ======================================================
+
+The counters in DROPS, DISCARDS and SYMBOLS belong to the core domain and
+are cleared by a core reset. DROPS and DISCARDS saturate at ``0xFFFF``.
+STATUS, LAST and the counters read 0 while the core is in reset.
+``axil_irq`` is high while any bit of ``IRQ_STATUS & IRQ_ENABLE`` is set.
+
+Outcomes where requests meet
+----------------------------
+
+==================================================  ==========================================
+case                                                outcome
+==================================================  ==========================================
+statistics write by the tracker and an AXI4-Lite    the write goes first; the read waits
+read in the same cycle
+a register write and the slot start that takes it   order is free: the slot takes the old or
+in the same cycle                                   the new value
+write of 1 to IRQ_STATUS and a new event on that    the event wins; the bit stays set
+bit in the same cycle
+COEF_RESET written while a request is pending       no effect; one restart is done
+statistics read during a memory test, or            SLVERR, data 0
+outstanding when one starts
+statistics read while the core is in reset, or      SLVERR, data 0
+outstanding when a core reset starts
+AXI4-Lite reset with a read outstanding             the read is cancelled; no late response
+                                                    is given for it
+memory test started over the TAP while a symbol is  the symbol and its output finish first;
+in flight                                           the test then starts
+==================================================  ==========================================
+
+JTAG
+----
+
+The TAP follows IEEE 1149.1 with a 4-bit instruction register. Capture-IR
+loads ``0001``. Test-Logic-Reset selects IDCODE.
+
+===========  ======  ==========  ============================================================
+instruction  code    DR length   data register
+===========  ======  ==========  ============================================================
+IDCODE       0001    32          ``0x1A570001``
+MBIST_CTRL   1000    3           bit 0 start, bit 1 group A, bit 2 group B; Update-DR with
+                                 start set requests a test of the selected groups, A first
+MBIST_RESULT 1010    117         captured result, below
+BYPASS       1111    1           all other codes select BYPASS too
+===========  ======  ==========  ============================================================
+
+The MBIST_RESULT register is shifted out least significant bit first. Bit 0
+is done, bit 1 busy, bits 17:2 the test's length in core cycles, and for
+macro m (0 to 10) bit ``18 + 9m`` is its fail flag and bits ``26 + 9m`` to
+``19 + 9m`` its first failing address. Until done is captured as 1 the
+other bits are 0. Macros 0 to 3 are the grid memory, 4 to 7 the channel
+estimate, 8 and 9 the soft symbols and 10 the statistics memory.
