@@ -111,8 +111,8 @@ Every correlation product is rounded by 11 bits before it is summed::
     P0  = sum_p sum_k rnd(s_p[k]   * conj(Z_p[k]), 11)
     Pp  = sum_p sum_k rnd(s_p[k]   * conj(Z_p[k-1]), 11)
 
-indices again modulo 792. A rounded product is below ``2^20`` in magnitude,
-so the 1,584 terms of a sum stay below ``2^31``. The accumulators are 32-bit
+indices again modulo 792. A rounded product is at most ``2^20`` in
+magnitude, so the 1,584 terms of a sum stay below ``2^31``. The accumulators are 32-bit
 and saturate, which no input can reach, so the order of summation does not
 change the result.
 
@@ -136,7 +136,8 @@ and normalized::
     a0 = nrm(R0L)   a1 = nrm(R1)   a2 = nrm(R2)
     b1 = nrm(Pm)    b2 = nrm(P0)   b3 = nrm(Pp)
 
-``a0`` is real and lies in ``[2^16, 2^17)``. Two primitive operations
+``a0`` is real and lies in ``[2^16, 2^17]`` (rounding can reach ``2^17``).
+The sum ``|P0.re| + |P0.im|`` needs 33 bits. Two primitive operations
 follow. ``mac(c, S)`` is ``sat(rnd(c * 2^16 + S, 16), 24)``, where S is an
 exact sum of products of words. ``recip(d)`` for a real word d is
 ``2^23 - 1`` when ``d <= 0`` and ``min(floor(2^32 / d), 2^23 - 1)``
@@ -282,6 +283,9 @@ beats and a soft-symbol packet 198. Each stream keeps its own state.
 * A packet of the wrong length, a malformed ``tuser``, or a packet whose
   slot number or symbol index is not the expected one is dropped and
   counted, and the stream goes out of sync.
+* Packets discarded while out of sync are not counted, malformed ones
+  included. A slot-start packet of the wrong length is counted, in either
+  state.
 
 A grid packet and a soft packet of the same slot number and symbol index
 form a pair. The oldest buffered grid packet and the oldest buffered soft
@@ -289,7 +293,8 @@ packet are compared. If they match, and the channel estimate of their slot
 is complete, the symbol is released to the tracker. If they differ, the
 older of the two is discarded and counted, and the comparison is repeated.
 Slot numbers are compared modulo 4: slot a is older than slot b when
-``(b - a) mod 4`` is 1 or 2. Within a slot the lower symbol index is older.
+``(b - a) mod 4`` is 1. When the slot numbers differ by 2 the grid packet is
+taken as the older. Within a slot the lower symbol index is older.
 A grid packet always has its slot's channel estimate, because the ``rx``
 stream accepts grid packets only after it.
 

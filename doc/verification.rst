@@ -32,20 +32,28 @@ names.
 Cases
 -----
 
+Every case is generated with a fixed seed, so a rerun gives identical files.
+The header comments of each ``config.hex`` repeat the settings below.
+
 ==============  ===========================================================================
 case            content
 ==============  ===========================================================================
-workload        one slot of 14 symbols at about -9 dBFS with phase noise and 25 dB SNR,
-                three iterations; the sustained workload and power activity
-levels          slot A of 2 symbols at full scale, then slot B of 2 symbols at -12 dBFS,
-                coefficients carried from A to B
-zeros           one slot of 6 symbols: symbol 1 with all-zero soft symbols, symbol 2 with an
-                all-zero grid, symbol 3 with soft symbols at 1/16 of normal, symbols 4 and 5
-                normal; THRESH set to 1% of the normal lag-0 energy
-sigma0          one slot of 2 symbols with ten subcarriers whose channel estimate is zero on
-                both streams, SIGMA2 written as 0
+workload        slot number 0, 14 symbols of 16-QAM, grid at -9 dBFS, channel estimate at
+                -6 dBFS, 25 dB SNR, SIGMA2 26, THRESH 0x100, CTRL 0 (three iterations);
+                the sustained workload and the power activity
+levels          slot number 3 with 2 symbols at full scale (16% of grid samples clip),
+                then slot number 0 with 2 symbols at -12 dBFS (channel estimate
+                -9 dBFS), coefficients carried, CTRL.ITER 2
+zeros           slot number 2 with 6 symbols: symbol 1 with all-zero soft symbols, symbol 2
+                with an all-zero grid, symbol 3 with soft symbols at 1/16 of normal,
+                symbols 4 and 5 normal; THRESH 1,053,593 (1% of the normal lag-0 energy);
+                symbols 1, 2 and 3 are flagged
+sigma0          slot number 3 with 2 symbols and ten subcarriers whose channel estimate is
+                zero on both streams, SIGMA2 written as 0, CTRL.ITER 1
 slotpair        slot A (slot number 1) and slot B (slot number 2) of 3 symbols each, in
                 separate files: ``rx_a``, ``soft_a``, ``eq_a`` (A from the identity),
                 ``rx_b``, ``soft_b``, ``eq_b_cont`` (B after A) and ``eq_b_ident`` (B from the
-                identity)
+                identity), with ``stats_a``, ``stats_b_cont`` and ``stats_b_ident``
 ==============  ===========================================================================
+
+The line counts in ``config.hex`` count data lines only, not comments.
