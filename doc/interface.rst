@@ -199,9 +199,28 @@ MBIST_RESULT 1010    117         captured result, below
 BYPASS       1111    1           all other codes select BYPASS too
 ===========  ======  ==========  ============================================================
 
+The TAP serves the block alone and has no boundary-scan register, so EXTEST
+and SAMPLE/PRELOAD are not implemented and code 0000 selects BYPASS.
+``tdo`` has no enable and drives 0 outside Shift-IR and Shift-DR.
+
 The MBIST_RESULT register is shifted out least significant bit first. Bit 0
 is done, bit 1 busy, bits 17:2 the test's length in core cycles, and for
 macro m (0 to 10) bit ``18 + 9m`` is its fail flag and bits ``26 + 9m`` to
-``19 + 9m`` its first failing address. Until done is captured as 1 the
-other bits are 0. Macros 0 to 3 are the grid memory, 4 to 7 the channel
-estimate, 8 and 9 the soft symbols and 10 the statistics memory.
+``19 + 9m`` its first failing address (the 6-bit address of macro 10 is
+zero-extended). Until done is captured as 1, every bit but busy is 0.
+Macros 0 to 3 are the grid memory, 4 to 7 the channel estimate, 8 and 9 the
+soft symbols and 10 the statistics memory. The length counts the clock
+edges from the first March operation to the edge that registers the last
+compare, both included. Macros of a group that was not selected read as
+passing. MBIST_CTRL captures the held group bits with start 0.
+
+==================================================  ==========================================
+request                                             outcome
+==================================================  ==========================================
+start with neither group selected                   ignored
+start while a test runs, or while the core is in    ignored
+reset
+trst_n or a TMS reset alone                         never starts a test
+core reset during a test                            the test stops, results are cleared, and
+                                                    the hold is released
+==================================================  ==========================================

@@ -47,11 +47,14 @@ Wrappers
 ``clock_gate`` (``clk``, ``enable``, ``test_enable``, ``gated_clk``) holds
 the kit's ICG cell. ``test_enable`` is ``scan_en``. Every enable ORs in the
 domain's reset (``enable = busy | start | ~rst_n``), so a gated unit sees
-its reset.
+its reset. The macro clock gates of the SRAM wrappers are the exception:
+they open only on a registered access, because the macros have no reset and
+the request registers are cleared in reset.
 
-``clock_mux`` (``clk0``, ``clk1``, ``select``, ``clk_out``) holds one kit
-cell and passes ``clk1`` when ``select`` is high. It serves only static
-selects (``test_mode``).
+``clock_mux`` (``clk0``, ``clk1``, ``select``, ``clk_out``) passes
+``clk1`` when ``select`` is high. The kit has no 2:1 mux cell, so the
+wrapper holds one ``AO22x2_ASAP7_75t_R``, whose two and-or paths match, and
+an inverter on the select. It serves only static selects (``test_mode``).
 
 ``sync_2ff`` (``clk``, ``d``, ``q``) is a two-flop synchronizer.
 

@@ -1,0 +1,43 @@
+module fakeram7_64x256 (
+    input  logic         clk,
+    input  logic         ce_in,
+    input  logic         we_in,
+    input  logic [5:0]   addr_in,
+    input  logic [255:0] wd_in,
+    output logic [255:0] rd_out
+);
+
+    logic [255:0] memory [64];
+
+    // fault injection, set by a testbench through the hierarchy
+    int         stuck_address = -1;
+    logic [7:0] stuck_bit = 8'd0;
+    logic       stuck_value = 1'b0;
+
+    logic [255:0] word;
+
+    always_comb begin
+        word = memory[addr_in];
+        if (int'(addr_in) == stuck_address) begin
+            word[stuck_bit] = stuck_value;
+        end
+    end
+
+    // a write replaces the word, unlike the kit model, which ORs it in
+    always @(posedge clk) begin
+        if (ce_in === 1'b1 && we_in === 1'b0 && ^addr_in !== 1'bx) begin
+            rd_out <= word;
+        end else begin
+            rd_out <= 'x;
+        end
+
+        if (ce_in === 1'b1 && we_in === 1'b1 && ^addr_in !== 1'bx) begin
+            memory[addr_in] <= wd_in;
+        end else if (ce_in !== 1'b0 && ^{ce_in, we_in, addr_in} === 1'bx) begin
+            for (int i = 0; i < 64; i++) begin
+                memory[i] <= 'x;
+            end
+        end
+    end
+
+endmodule
