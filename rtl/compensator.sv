@@ -1,0 +1,179 @@
+module compensator #(
+    parameter int SLOT = 3
+) (
+    input  logic         clk,
+    input  logic         rst_n,
+
+    input  logic         grid_load,
+    input  logic         window_ready,
+    input  logic [127:0] grid_rdata,
+    input  logic [95:0]  coef,
+
+    output logic         z_load,
+    output logic [63:0]  z
+);
+
+    // four subcarriers of both streams, shifted by one beat per load
+    logic [63:0] window [4];
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            for (int i = 0; i < 4; i++) begin
+                window[i] <= '0;
+            end
+        end else if (grid_load) begin
+            window[0] <= window[2];
+            window[1] <= window[3];
+            window[2] <= grid_rdata[63:0];
+            window[3] <= grid_rdata[127:64];
+        end
+    end
+
+    // two subcarriers per load, one slot apart, from entries 0 to 2 and 1 to 3
+    // first cycle C[-1] Y[k+1] and C[+1] Y[k-1], second cycle C[0] Y[k]
+    logic       stepping;
+    logic [2:0] step;
+    logic       first;
+    logic       second;
+    logic       slice;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            stepping <= 1'b0;
+            step <= '0;
+        end else if (window_ready) begin
+            stepping <= 1'b1;
+            step <= '0;
+        end else if (stepping) begin
+            step <= step + 3'd1;
+            if (step == 3'(SLOT + 1)) begin
+                stepping <= 1'b0;
+            end
+        end
+    end
+
+    assign first = stepping && (step == 3'd0 || step == 3'(SLOT));
+    assign second = stepping && (step == 3'd1 || step == 3'(SLOT + 1));
+    assign slice = step >= 3'(SLOT);
+
+    logic [63:0] next_sample;
+    logic [63:0] centre_sample;
+    logic [63:0] previous_sample;
+
+    assign next_sample = slice ? window[3] : window[2];
+    assign centre_sample = slice ? window[2] : window[1];
+    assign previous_sample = slice ? window[1] : window[0];
+
+    // operands
+    logic [31:0] coef_a;
+    logic [63:0] sample_a;
+    logic [63:0] sample_b;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            coef_a <= '0;
+            sample_a <= '0;
+            sample_b <= '0;
+        end else if (first) begin
+            coef_a <= coef[31:0];
+            sample_a <= next_sample;
+            sample_b <= previous_sample;
+        end else if (second) begin
+            coef_a <= coef[63:32];
+            sample_a <= centre_sample;
+        end
+    end
+
+    // flow[k] is high k cycles after a first capture
+    logic [5:0] flow;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            flow <= '0;
+        end else begin
+            flow <= {flow[4:0], first};
+        end
+    end
+
+    // a adds its second product to its first, which carries the rounding;
+    // b keeps its operands through the second cycle, so its product is still
+    // there when the two are summed
+    logic [33:0] a_rounding;
+
+    assign a_rounding = flow[2] ? 34'h2000 : 34'd0;
+
+    logic [31:0] z_stream [2];
+
+    for (genvar p = 0; p < 2; p++) begin : stream
+        logic [33:0] a_re;
+        logic [33:0] a_im;
+        logic [33:0] b_re;
+        logic [33:0] b_im;
+        logic [19:0] total_re;
+        logic [19:0] total_im;
+
+        // the unregistered sums serve only the estimator's reference units
+        /* verilator lint_off PINCONNECTEMPTY */
+        complex_multiplier multiplier_a (
+            .clk        (clk),
+            .rst_n      (rst_n),
+            .a          (coef_a),
+            .b          (sample_a[32*p +: 32]),
+            .conjugate  (1'b0),
+            .accumulate (flow[3]),
+            .rounding   (a_rounding),
+            .sum_re     (),
+            .sum_im     (),
+            .product_re (a_re),
+            .product_im (a_im)
+        );
+
+        complex_multiplier multiplier_b (
+            .clk        (clk),
+            .rst_n      (rst_n),
+            .a          (coef[95:64]),
+            .b          (sample_b[32*p +: 32]),
+            .conjugate  (1'b0),
+            .accumulate (1'b0),
+            .rounding   (34'd0),
+            .sum_re     (),
+            .sum_im     (),
+            .product_re (b_re),
+            .product_im (b_im)
+        );
+        /* verilator lint_on PINCONNECTEMPTY */
+
+        // the rounding bit is already in, so only the bits above it are kept
+        always_ff @(posedge clk) begin
+            if (!rst_n) begin
+                total_re <= '0;
+                total_im <= '0;
+            end else begin
+                total_re <= 20'((a_re + b_re) >> 14);
+                total_im <= 20'((a_im + b_im) >> 14);
+            end
+        end
+
+        always_ff @(posedge clk) begin
+            if (!rst_n) begin
+                z_stream[p] <= '0;
+            end else if (flow[5]) begin
+                z_stream[p] <= {saturate(total_im), saturate(total_re)};
+            end
+        end
+    end
+
+    assign z = {z_stream[1], z_stream[0]};
+    assign z_load = flow[5];
+
+    function automatic logic [15:0] saturate(input logic [19:0] value);
+        if (value[19] && !(&value[18:15])) begin
+            return 16'h8000;
+        end
+        if (!value[19] && (|value[18:15])) begin
+            return 16'h7fff;
+        end
+        return value[15:0];
+    endfunction
+
+endmodule

@@ -1,0 +1,271 @@
+module estimator_array #(
+    parameter int CMUL_UNITS = 6,
+    parameter int SLOT = 3,
+    parameter int SKEW = 1
+) (
+    input  logic        clk,
+    input  logic        rst_n,
+    input  logic        begin_pass,
+
+    input  logic        z_load,
+    input  logic [63:0] z,
+    input  logic [63:0] channel,
+    input  logic [15:0] soft_symbol,
+    output logic        reference_step,
+    output logic        subcarrier_start,
+    output logic        done,
+
+    output logic [31:0] r0,
+    output logic [63:0] r1,
+    output logic [63:0] r2,
+    output logic [63:0] pm,
+    output logic [63:0] p0,
+    output logic [63:0] pp
+);
+
+    // Z[j] arrives for j = -1 to 792 so that every subcarrier has both
+    // neighbours; its slot holds the products centred on j - 1 and the
+    // references of subcarrier j + SKEW - 1
+    logic [63:0] z_centre;
+    logic [63:0] z_previous;
+    logic        slot_active;
+    logic [1:0]  phase;
+    logic [9:0]  z_count;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            z_centre <= '0;
+            z_previous <= '0;
+            slot_active <= 1'b0;
+            phase <= '0;
+            z_count <= '0;
+        end else begin
+            if (z_load) begin
+                z_centre <= z;
+                z_previous <= z_centre;
+            end
+
+            if (begin_pass) begin
+                slot_active <= 1'b0;
+                z_count <= '0;
+            end else if (z_load) begin
+                slot_active <= 1'b1;
+                phase <= '0;
+                z_count <= z_count + 10'd1;
+            end else if (slot_active) begin
+                if (phase == 2'(SLOT - 1)) begin
+                    slot_active <= 1'b0;
+                end
+                phase <= phase + 2'd1;
+            end
+        end
+    end
+
+    // z_count is j + 2 during the slot of Z[j]
+    logic centre_valid;
+    logic reference_valid;
+    logic final_capture;
+
+    assign centre_valid = z_count >= 10'd3 && z_count <= 10'd794;
+    assign reference_valid = z_count >= 10'(3 - SKEW) && z_count <= 10'(794 - SKEW);
+    assign final_capture = slot_active && phase == 2'(SLOT - 1) && z_count == 10'd794;
+    assign reference_step = slot_active && phase == 2'd0 && reference_valid;
+    assign subcarrier_start = slot_active && phase == 2'd0 && z_count >= 10'd2 && z_count <= 10'd793;
+
+    // references, saturated on their way to the operands
+    logic [35:0] reference_sum [2];
+    logic [63:0] reference;
+
+    for (genvar p = 0; p < 2; p++) begin : saturate_reference
+        assign reference[32*p +: 16] = saturate(reference_sum[p][17:0]);
+        assign reference[32*p+16 +: 16] = saturate(reference_sum[p][35:18]);
+    end
+
+    // units
+    localparam logic [3:0] REFERENCE_0 = 4'd1;
+    localparam logic [3:0] REFERENCE_1 = 4'd2;
+
+    logic [21:0] product_re [CMUL_UNITS];
+    logic [21:0] product_im [CMUL_UNITS];
+    logic [3:0]  product_kind [CMUL_UNITS];
+    logic [33:0] sum_re [CMUL_UNITS];
+    logic [33:0] sum_im [CMUL_UNITS];
+    logic [3:0]  sum_kind [2];
+
+    for (genvar u = 0; u < CMUL_UNITS; u++) begin : unit
+        logic [31:0] a;
+        logic [31:0] b;
+        logic [3:0]  kind [3];
+        logic        reference_product;
+
+        estimator_schedule #(
+            .CMUL_UNITS (CMUL_UNITS),
+            .SLOT       (SLOT),
+            .UNIT       (u)
+        ) schedule (
+            .clk             (clk),
+            .rst_n           (rst_n),
+            .active          (slot_active),
+            .phase           (phase),
+            .centre_valid    (centre_valid),
+            .reference_valid (reference_valid),
+            .z_next          (z),
+            .z_centre        (z_centre),
+            .z_previous      (z_previous),
+            .reference       (reference),
+            .channel         (channel),
+            .soft_symbol     (soft_symbol),
+            .a               (a),
+            .b               (b),
+            .kind            (kind[0])
+        );
+
+        always_ff @(posedge clk) begin
+            if (!rst_n) begin
+                kind[1] <= '0;
+                kind[2] <= '0;
+                product_kind[u] <= '0;
+            end else begin
+                kind[1] <= kind[0];
+                kind[2] <= kind[1];
+                product_kind[u] <= kind[2];
+            end
+        end
+
+        // only units 0 and 1 form references: a H x16 rounded by 15, every
+        // other product is a * conj(b) rounded by 11
+        if (u < 2) begin : reference_unit
+            assign reference_product = kind[2] == REFERENCE_0 || kind[2] == REFERENCE_1;
+            assign sum_kind[u] = kind[2];
+        end else begin : correlation_unit
+            assign reference_product = 1'b0;
+        end
+
+        complex_multiplier #(
+            .HIGH (32),
+            .LOW  (11)
+        ) multiplier (
+            .clk        (clk),
+            .rst_n      (rst_n),
+            .a          (a),
+            .b          (b),
+            .conjugate  (~reference_product),
+            .accumulate (1'b0),
+            .rounding   (reference_product ? 34'h4000 : 34'h400),
+            .sum_re     (sum_re[u]),
+            .sum_im     (sum_im[u]),
+            .product_re (product_re[u]),
+            .product_im (product_im[u])
+        );
+    end
+
+    // a reference is kept at the edge its product is formed, so the next
+    // subcarrier's cross-correlations can use it one cycle earlier
+    for (genvar p = 0; p < 2; p++) begin : reference_register
+        always_ff @(posedge clk) begin
+            if (!rst_n) begin
+                reference_sum[p] <= '0;
+            end else if (sum_kind[p] == 4'(p + 1)) begin
+                reference_sum[p] <= {sum_im[p][32:15], sum_re[p][32:15]};
+            end
+        end
+    end
+
+    // accumulator a takes kinds 3 + 2a and 4 + 2a (streams 0 and 1), which
+    // the schedule places on units 2 + 2a and 3 + 2a mod CMUL_UNITS
+    logic [31:0] total_re [6];
+    logic [31:0] total_im [1:5];
+
+    for (genvar acc = 0; acc < 6; acc++) begin : accumulator
+        localparam int UNIT_0 = (2 + 2 * acc) % CMUL_UNITS;
+        localparam int UNIT_1 = (3 + 2 * acc) % CMUL_UNITS;
+        localparam logic [3:0] KIND_0 = 4'(3 + 2 * acc);
+        localparam logic [3:0] KIND_1 = 4'(4 + 2 * acc);
+
+        logic        take_0;
+        logic        take_1;
+        logic [22:0] tree_re;
+        logic        tree_valid;
+
+        assign take_0 = product_kind[UNIT_0] == KIND_0;
+        assign take_1 = product_kind[UNIT_1] == KIND_1;
+
+        always_ff @(posedge clk) begin
+            if (!rst_n) begin
+                tree_re <= '0;
+                tree_valid <= 1'b0;
+            end else begin
+                tree_re <= (take_0 ? 23'($signed(product_re[UNIT_0])) : 23'd0)
+                         + (take_1 ? 23'($signed(product_re[UNIT_1])) : 23'd0);
+                tree_valid <= take_0 | take_1;
+            end
+        end
+
+        correlation_accumulator real_part (
+            .clk    (clk),
+            .rst_n  (rst_n),
+            .clear  (begin_pass),
+            .enable (tree_valid),
+            .addend (tree_re),
+            .total  (total_re[acc])
+        );
+
+        // the lag-0 product is real, so R0 has no imaginary accumulator
+        if (acc > 0) begin : imaginary
+            logic [22:0] tree_im;
+
+            always_ff @(posedge clk) begin
+                if (!rst_n) begin
+                    tree_im <= '0;
+                end else begin
+                    tree_im <= (take_0 ? 23'($signed(product_im[UNIT_0])) : 23'd0)
+                             + (take_1 ? 23'($signed(product_im[UNIT_1])) : 23'd0);
+                end
+            end
+
+            correlation_accumulator imaginary_part (
+                .clk    (clk),
+                .rst_n  (rst_n),
+                .clear  (begin_pass),
+                .enable (tree_valid),
+                .addend (tree_im),
+                .total  (total_im[acc])
+            );
+        end
+    end
+
+    assign r0 = total_re[0];
+    assign r1 = {total_im[1], total_re[1]};
+    assign r2 = {total_im[2], total_re[2]};
+    assign pm = {total_im[3], total_re[3]};
+    assign p0 = {total_im[4], total_re[4]};
+    assign pp = {total_im[5], total_re[5]};
+
+    // the last products reach their accumulators five edges after capture
+    logic [4:0] finish;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            finish <= '0;
+            done <= 1'b0;
+        end else begin
+            finish <= {finish[3:0], final_capture};
+            if (begin_pass) begin
+                done <= 1'b0;
+            end else if (finish[4]) begin
+                done <= 1'b1;
+            end
+        end
+    end
+
+    function automatic logic [15:0] saturate(input logic [17:0] value);
+        if (value[17] && !(&value[16:15])) begin
+            return 16'h8000;
+        end
+        if (!value[17] && (|value[16:15])) begin
+            return 16'h7fff;
+        end
+        return value[15:0];
+    endfunction
+
+endmodule

@@ -1,0 +1,316 @@
+module reequalizer #(
+    parameter int SKEW = 1
+) (
+    input  logic        clk,
+    input  logic        rst_n,
+    input  logic        begin_pass,
+
+    input  logic        reference_step,
+    input  logic        subcarrier_start,
+    input  logic [63:0] channel,
+    input  logic [63:0] z,
+    input  logic [15:0] sigma2,
+
+    output logic        beat_valid,
+    output logic [63:0] beat_data,
+    output logic        beat_last,
+    output logic        done
+);
+
+    // channel estimate of the subcarrier that starts, which with a skew of
+    // two is the one the estimator took a slot earlier
+    logic [63:0] h;
+
+    if (SKEW == 2) begin : skewed
+        logic [63:0] h_previous;
+
+        always_ff @(posedge clk) begin
+            if (!rst_n) begin
+                h_previous <= '0;
+            end else if (reference_step) begin
+                h_previous <= channel;
+            end
+        end
+
+        assign h = h_previous;
+    end else begin : aligned
+        // every step is also a subcarrier start, so the step itself is unused
+        logic unused_step;
+
+        assign unused_step = reference_step;
+        assign h = channel;
+    end
+
+    logic [15:0] noise;
+
+    assign noise = sigma2 == 16'd0 ? 16'd1 : sigma2;
+
+    // stream 0 in the cycle of the start, stream 1 in the next
+    logic [7:1]  front;
+    logic [31:0] h_operand;
+    logic [31:0] z_operand;
+    logic [31:0] h_stream_1;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            front <= '0;
+            h_operand <= '0;
+            z_operand <= '0;
+            h_stream_1 <= '0;
+        end else begin
+            front <= {front[6:1], subcarrier_start};
+            if (subcarrier_start) begin
+                h_operand <= h[31:0];
+                z_operand <= z[31:0];
+                h_stream_1 <= h[63:32];
+            end else if (front[1]) begin
+                h_operand <= h_stream_1;
+                z_operand <= z[63:32];
+            end
+        end
+    end
+
+    // |H0|^2 + |H1|^2 and conj(H0) Z0 + conj(H1) Z1: the stream 0 product
+    // carries the rounding and stream 1 accumulates onto it, so the low
+    // bits matter only as carries
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [33:0] power;
+    logic [33:0] numerator_re;
+    logic [33:0] numerator_im;
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    /* verilator lint_off PINCONNECTEMPTY */
+    complex_multiplier power_multiplier (
+        .clk        (clk),
+        .rst_n      (rst_n),
+        .a          (h_operand),
+        .b          (h_operand),
+        .conjugate  (1'b1),
+        .accumulate (front[4]),
+        .rounding   (front[3] ? 34'h4000 : 34'd0),
+        .sum_re     (),
+        .sum_im     (),
+        .product_re (power),
+        .product_im ()
+    );
+
+    complex_multiplier numerator_multiplier (
+        .clk        (clk),
+        .rst_n      (rst_n),
+        .a          (z_operand),
+        .b          (h_operand),
+        .conjugate  (1'b1),
+        .accumulate (front[4]),
+        .rounding   (front[3] ? 34'h200 : 34'd0),
+        .sum_re     (),
+        .sum_im     (),
+        .product_re (numerator_re),
+        .product_im (numerator_im)
+    );
+    /* verilator lint_on PINCONNECTEMPTY */
+
+    // denominator and its normalization
+    logic [17:0] denominator;
+    logic [47:0] numerator;
+    logic [4:0]  exponent;
+    logic [16:0] normalized;
+    logic [47:0] numerator_held;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            denominator <= '0;
+            numerator <= '0;
+            exponent <= '0;
+            normalized <= '0;
+            numerator_held <= '0;
+        end else begin
+            if (front[5]) begin
+                denominator <= power[32:15] + {2'd0, noise};
+                numerator <= {numerator_im[33:10], numerator_re[33:10]};
+            end
+            if (front[6]) begin
+                exponent <= leading_one(denominator);
+                normalized <= 17'(denominator << (5'd17 - leading_one(denominator)));
+                numerator_held <= numerator;
+            end
+        end
+    end
+
+    logic        quotient_valid;
+    logic [17:0] quotient;
+    logic [17:0] divisor;
+    logic [52:0] carried;
+
+    reciprocal_pipeline #(
+        .PAYLOAD (53)
+    ) reciprocal (
+        .clk         (clk),
+        .rst_n       (rst_n),
+        .valid_in    (front[7]),
+        .divisor_in  (normalized),
+        .payload_in  ({exponent, numerator_held}),
+        .valid_out   (quotient_valid),
+        .quotient    (quotient),
+        .divisor_out (divisor),
+        .payload_out (carried)
+    );
+
+    // scaling: the equalized symbol first, the gain a cycle later from the
+    // denominator recovered out of its normalized form
+    logic [17:0] later_denominator;
+    logic [4:0]  later_exponent;
+    logic [17:0] later_quotient;
+    logic        later_valid;
+    logic [17:0] gain_in;
+
+    assign gain_in = later_denominator - {2'd0, noise};
+
+    logic [23:0] scale_re;
+    logic [23:0] scale_im;
+    logic [17:0] scale_by;
+    logic [4:0]  shift [3];
+    logic        scaling [4];
+    logic        gain [4];
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            later_denominator <= '0;
+            later_exponent <= '0;
+            later_quotient <= '0;
+            later_valid <= 1'b0;
+            scale_re <= '0;
+            scale_im <= '0;
+            scale_by <= '0;
+            shift[0] <= '0;
+            scaling[0] <= 1'b0;
+            gain[0] <= 1'b0;
+        end else begin
+            later_valid <= quotient_valid;
+            if (quotient_valid) begin
+                later_denominator <= divisor >> (5'd17 - carried[52:48]);
+                later_exponent <= carried[52:48];
+                later_quotient <= quotient;
+            end
+
+            scaling[0] <= quotient_valid | later_valid;
+            gain[0] <= later_valid;
+            if (quotient_valid) begin
+                scale_re <= carried[23:0];
+                scale_im <= carried[47:24];
+                scale_by <= quotient;
+                shift[0] <= carried[52:48] + 5'd6;
+            end else if (later_valid) begin
+                scale_re <= {6'd0, gain_in};
+                scale_im <= '0;
+                scale_by <= later_quotient;
+                shift[0] <= later_exponent + 5'd1;
+            end
+        end
+    end
+
+    logic [41:0] scaled_re;
+    logic [41:0] scaled_im;
+
+    scale_multiplier scale (
+        .clk        (clk),
+        .rst_n      (rst_n),
+        .a_re       (scale_re),
+        .a_im       (scale_im),
+        .b          (scale_by),
+        .product_re (scaled_re),
+        .product_im (scaled_im)
+    );
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            shift[1] <= '0;
+            shift[2] <= '0;
+            for (int k = 1; k < 4; k++) begin
+                scaling[k] <= 1'b0;
+                gain[k] <= 1'b0;
+            end
+        end else begin
+            shift[1] <= shift[0];
+            shift[2] <= shift[1];
+            for (int k = 1; k < 4; k++) begin
+                scaling[k] <= scaling[k-1];
+                gain[k] <= gain[k-1];
+            end
+        end
+    end
+
+    // rnd(v, s) is taken as ((v >> (s - 1)) + 1) >> 1, which puts the
+    // variable shift and the increment in separate stages
+    logic [35:0] shifted_re;
+    logic [35:0] shifted_im;
+    logic [34:0] rounded_re;
+    logic [34:0] rounded_im;
+
+    assign rounded_re = 35'((shifted_re + 36'd1) >> 1);
+    assign rounded_im = 35'((shifted_im + 36'd1) >> 1);
+
+    logic [23:0] symbol_re;
+    logic [23:0] symbol_im;
+    logic [15:0] gain_out;
+    logic [9:0]  beat_count;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            shifted_re <= '0;
+            shifted_im <= '0;
+            symbol_re <= '0;
+            symbol_im <= '0;
+            gain_out <= '0;
+            beat_valid <= 1'b0;
+            beat_count <= '0;
+            done <= 1'b0;
+        end else begin
+            if (scaling[2]) begin
+                shifted_re <= 36'($signed(scaled_re) >>> shift[2]);
+                shifted_im <= 36'($signed(scaled_im) >>> shift[2]);
+            end
+
+            if (scaling[3] && !gain[3]) begin
+                symbol_re <= saturate(rounded_re);
+                symbol_im <= saturate(rounded_im);
+            end
+            if (scaling[3] && gain[3]) begin
+                gain_out <= |rounded_re[34:16] ? 16'hffff : rounded_re[15:0];
+            end
+            beat_valid <= scaling[3] && gain[3];
+
+            if (begin_pass) begin
+                beat_count <= '0;
+                done <= 1'b0;
+            end else if (beat_valid) begin
+                beat_count <= beat_count + 10'd1;
+                if (beat_last) begin
+                    done <= 1'b1;
+                end
+            end
+        end
+    end
+
+    assign beat_data = {gain_out, symbol_im, symbol_re};
+    assign beat_last = beat_count == 10'd791;
+
+    function automatic logic [4:0] leading_one(input logic [17:0] value);
+        leading_one = '0;
+        for (int i = 0; i < 18; i++) begin
+            if (value[i]) begin
+                leading_one = 5'(i);
+            end
+        end
+    endfunction
+
+    function automatic logic [23:0] saturate(input logic [34:0] value);
+        if (value[34] && !(&value[33:23])) begin
+            return 24'h800000;
+        end
+        if (!value[34] && (|value[33:23])) begin
+            return 24'h7fffff;
+        end
+        return value[23:0];
+    endfunction
+
+endmodule
