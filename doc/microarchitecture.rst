@@ -3,9 +3,11 @@ gypsum-pnt microarchitecture
 
 This document fixes the units of ``gypsum_pnt`` and the signals between
 them. Each unit is one or more modules in ``rtl/``, one module per file.
-Every functional register takes a synchronous, active-low reset ``rst_n``
-that is the registered reset of its domain (see *gypsum-pnt specification*,
-section Resets). No register in ``rtl/`` uses an asynchronous reset except
+Every control register (state, valid bits, counters, pointers, handshakes)
+takes a synchronous, active-low reset ``rst_n`` that is the registered reset
+of its domain (see *gypsum-pnt specification*, section Resets). Pipeline
+data registers whose contents are only used under a reset valid or state bit
+take no reset, because a reset there costs a gate a bit and serves nothing. No register in ``rtl/`` uses an asynchronous reset except
 inside ``reset_sync`` and the TAP's state and instruction registers.
 
 A complex field of width 2w holds the real part in bits ``w-1:0`` and the

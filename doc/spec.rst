@@ -202,7 +202,10 @@ A subcarrier needs 14 complex products a pass: two for the reference, six
 for the autocorrelation and six for the cross-correlation. The estimator
 array has ``CMUL_UNITS`` complex multipliers, so a subcarrier takes
 ``ceil(14 / CMUL_UNITS)`` cycles. The compensator and re-equalizer accept a
-subcarrier every 2 cycles and never limit the array.
+subcarrier at that rate, so they never limit the array. The compensator
+needs three products a subcarrier on each stream, so it has two complex
+multipliers a stream where a subcarrier takes 2 cycles (7 and 8 units) and
+one where it takes 3 or 4.
 
 =============================================  ===========  ===========  ===========
 item                                           4 units      6 units      8 units
@@ -345,8 +348,8 @@ Resets
 Each domain has one active-low reset pin. The pin clears a two-flop
 synchronizer asynchronously, and the synchronizer releases synchronously.
 The synchronizer output is registered once more in its domain, and that
-register is the domain's reset: it drives every functional register's
-synchronous reset, forces every clock-gate enable of the domain on, and
+register is the domain's reset: it drives the synchronous reset of every
+control register, forces every clock-gate enable of the domain on, and
 gates every ready of the domain's ports. Assertion and release therefore
 both happen at a clock edge of the domain, for all registers and ports at
 once, and no port accepts a transfer while the logic behind it is in reset.
