@@ -303,7 +303,10 @@ stream accepts grid packets only after it.
 
 A channel-estimate buffer is freed once the ``rx`` stream has left its slot
 and no buffered or released grid packet belongs to it. A stream whose next
-packet needs a buffer that is not free holds ``tready`` low until one is.
+packet needs a buffer that is not free stops taking beats until one is.
+Because each port has a two-entry input buffer behind a registered
+``tready``, the first one or two beats of that packet can still be accepted
+before ``tready`` falls. They wait in the input buffer and nothing is lost.
 
 These rules make the set of processed symbols a function of the two
 streams' contents alone, not of their relative timing. The only exception
