@@ -117,7 +117,8 @@ sigma2              in     16     at start: SIGMA2 as taken at slot start
 eq_header           in     7      at start: ``eq_tuser`` for this symbol's output
 done                out    1      one-cycle pulse once all 792 subcarriers are accumulated and,
                                   on the last pass, all output beats are in the skid buffer
-busy                out    1      high from start until done, and while the skid buffer holds beats
+busy                out    1      high from start through the done cycle, and while the skid buffer
+                                  holds beats; the unit's clock gate follows it
 r0, r1, r2,         out    32/64  statistics of the pass, stable from done until the next start
 pm, p0, pp
 grid_rd             out    1      grid read request
@@ -153,7 +154,7 @@ pm, p0, pp
 coef_in             in     96     at start: C(i-1)
 thresh              in     32     at start: THRESH as taken at slot start
 done                out    1      one-cycle pulse, at most 150 edges after the start edge
-busy                out    1      high from start until done
+busy                out    1      high from start through the done cycle
 coef_out            out    96     C(i), stable from done until the next start
 held                out    1      the solve was held by the threshold, stable like coef_out
 ==================  =====  =====  ==============================================================

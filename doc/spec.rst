@@ -125,11 +125,13 @@ compared first. The solve is held, and the symbol flagged, when::
 
     R0 < THRESH    or    |P0.re| + |P0.im| < THRESH
 
-A held solve gives ``C(i) = C(i-1)``. Otherwise the statistics are loaded
+A held solve gives ``C(i) = C(i-1)``. With ``THRESH`` at 0 no solve is
+held, so all-zero statistics give zero coefficients. Software must keep
+``THRESH`` at 1 or more. Otherwise the statistics are loaded
 and normalized::
 
     R0L = R0 + max(R0 >> 6, 1024)
-    sh  = msb(R0L) - 16                       (-6 to 14)
+    sh  = msb(R0L) - 16                       (-6 to 16, R0 taken as unsigned)
     nrm(v) = sat(rnd(v, sh), 24)   if sh > 0
              sat(v << -sh, 24)     otherwise
 
