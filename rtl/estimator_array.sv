@@ -33,18 +33,18 @@ module estimator_array #(
     logic [9:0]  z_count;
 
     always_ff @(posedge clk) begin
+        if (z_load) begin
+            z_centre <= z;
+            z_previous <= z_centre;
+        end
+    end
+
+    always_ff @(posedge clk) begin
         if (!rst_n) begin
-            z_centre <= '0;
-            z_previous <= '0;
             slot_active <= 1'b0;
             phase <= '0;
             z_count <= '0;
         end else begin
-            if (z_load) begin
-                z_centre <= z;
-                z_previous <= z_centre;
-            end
-
             if (begin_pass) begin
                 slot_active <= 1'b0;
                 z_count <= '0;
@@ -146,7 +146,6 @@ module estimator_array #(
             .LOW  (11)
         ) multiplier (
             .clk        (clk),
-            .rst_n      (rst_n),
             .a          (a),
             .b          (b),
             .conjugate  (~reference_product),
@@ -163,9 +162,7 @@ module estimator_array #(
     // subcarrier's cross-correlations can use it one cycle earlier
     for (genvar p = 0; p < 2; p++) begin : reference_register
         always_ff @(posedge clk) begin
-            if (!rst_n) begin
-                reference_sum[p] <= '0;
-            end else if (sum_kind[p] == 4'(p + 1)) begin
+            if (sum_kind[p] == 4'(p + 1)) begin
                 reference_sum[p] <= {sum_im[p][32:15], sum_re[p][32:15]};
             end
         end
@@ -192,13 +189,15 @@ module estimator_array #(
 
         always_ff @(posedge clk) begin
             if (!rst_n) begin
-                tree_re <= '0;
                 tree_valid <= 1'b0;
             end else begin
-                tree_re <= (take_0 ? 23'($signed(product_re[UNIT_0])) : 23'd0)
-                         + (take_1 ? 23'($signed(product_re[UNIT_1])) : 23'd0);
                 tree_valid <= take_0 | take_1;
             end
+        end
+
+        always_ff @(posedge clk) begin
+            tree_re <= (take_0 ? 23'($signed(product_re[UNIT_0])) : 23'd0)
+                     + (take_1 ? 23'($signed(product_re[UNIT_1])) : 23'd0);
         end
 
         correlation_accumulator real_part (
@@ -215,12 +214,8 @@ module estimator_array #(
             logic [22:0] tree_im;
 
             always_ff @(posedge clk) begin
-                if (!rst_n) begin
-                    tree_im <= '0;
-                end else begin
-                    tree_im <= (take_0 ? 23'($signed(product_im[UNIT_0])) : 23'd0)
-                             + (take_1 ? 23'($signed(product_im[UNIT_1])) : 23'd0);
-                end
+                tree_im <= (take_0 ? 23'($signed(product_im[UNIT_0])) : 23'd0)
+                         + (take_1 ? 23'($signed(product_im[UNIT_1])) : 23'd0);
             end
 
             correlation_accumulator imaginary_part (

@@ -144,13 +144,14 @@ module estimator_schedule #(
     end
 
     always_ff @(posedge clk) begin
+        a <= a_next;
+        b <= b_next;
+    end
+
+    always_ff @(posedge clk) begin
         if (!rst_n) begin
-            a <= '0;
-            b <= '0;
             kind <= NONE;
         end else begin
-            a <= a_next;
-            b <= b_next;
             kind <= kind_next;
         end
     end

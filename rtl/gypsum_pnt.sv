@@ -1,5 +1,5 @@
 module gypsum_pnt #(
-    parameter int CMUL_UNITS = 6
+    parameter int CMUL_UNITS = 5
 ) (
     input  logic         clk,
     input  logic         clk_axil,

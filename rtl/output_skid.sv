@@ -26,27 +26,26 @@ module output_skid (
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             count <= '0;
-            entry[0] <= '0;
-            entry[1] <= '0;
-            entry[2] <= '0;
         end else begin
             count <= kept + {1'b0, write};
+        end
+    end
 
-            if (write && kept == 2'd0) begin
-                entry[0] <= {write_last, write_data};
-            end else if (read) begin
-                entry[0] <= entry[1];
-            end
+    always_ff @(posedge clk) begin
+        if (write && kept == 2'd0) begin
+            entry[0] <= {write_last, write_data};
+        end else if (read) begin
+            entry[0] <= entry[1];
+        end
 
-            if (write && kept == 2'd1) begin
-                entry[1] <= {write_last, write_data};
-            end else if (read) begin
-                entry[1] <= entry[2];
-            end
+        if (write && kept == 2'd1) begin
+            entry[1] <= {write_last, write_data};
+        end else if (read) begin
+            entry[1] <= entry[2];
+        end
 
-            if (write && kept == 2'd2) begin
-                entry[2] <= {write_last, write_data};
-            end
+        if (write && kept == 2'd2) begin
+            entry[2] <= {write_last, write_data};
         end
     end
 

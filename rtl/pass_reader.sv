@@ -113,31 +113,30 @@ module pass_reader #(
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
-            ce_data <= '0;
-            ce_odd <= '0;
-            soft_data <= '0;
-            soft_rest <= '0;
             subcarrier <= '0;
-        end else begin
-            if (ce_load) begin
-                ce_data <= ce_rdata;
-            end
-            if (soft_load) begin
-                soft_data <= soft_rdata;
-            end
+        end else if (begin_pass) begin
+            subcarrier <= '0;
+        end else if (reference_step) begin
+            subcarrier <= subcarrier + 2'd1;
+        end
+    end
 
-            if (begin_pass) begin
-                subcarrier <= '0;
-            end else if (reference_step) begin
-                subcarrier <= subcarrier + 2'd1;
-                if (!subcarrier[0]) begin
-                    ce_odd <= ce_data[127:64];
-                end
-                if (subcarrier == 2'd0) begin
-                    soft_rest <= soft_data[63:16];
-                end else begin
-                    soft_rest <= {16'd0, soft_rest[47:16]};
-                end
+    always_ff @(posedge clk) begin
+        if (ce_load) begin
+            ce_data <= ce_rdata;
+        end
+        if (soft_load) begin
+            soft_data <= soft_rdata;
+        end
+
+        if (reference_step && !begin_pass) begin
+            if (!subcarrier[0]) begin
+                ce_odd <= ce_data[127:64];
+            end
+            if (subcarrier == 2'd0) begin
+                soft_rest <= soft_data[63:16];
+            end else begin
+                soft_rest <= {16'd0, soft_rest[47:16]};
             end
         end
     end

@@ -23,21 +23,22 @@ module pass_settings (
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             last_q <= 1'b0;
-            coef_q <= '0;
             grid_half_q <= 1'b0;
             ce_slot_q <= 1'b0;
             soft_half_q <= 1'b0;
-            sigma2_q <= '0;
-            eq_header_q <= '0;
         end else begin
             last_q <= last;
-            coef_q <= coef;
             grid_half_q <= grid_half;
             ce_slot_q <= ce_slot;
             soft_half_q <= soft_half;
-            sigma2_q <= sigma2;
-            eq_header_q <= eq_header;
         end
+    end
+
+    // used only while a pass runs or under eq_tvalid
+    always_ff @(posedge clk) begin
+        coef_q <= coef;
+        sigma2_q <= sigma2;
+        eq_header_q <= eq_header;
     end
 
 endmodule

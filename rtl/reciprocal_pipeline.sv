@@ -62,24 +62,23 @@ module reciprocal_pipeline #(
 
         always_ff @(posedge clk) begin
             if (!rst_n) begin
-                remainder[s] <= '0;
-                divisor[s] <= '0;
-                payload[s] <= '0;
-                bits <= '0;
                 first[s] <= 1'b0;
                 second[s] <= 1'b0;
             end else begin
                 first[s] <= arrive;
                 second[s] <= first[s];
-                if (arrive) begin
-                    remainder[s] <= remainder_next;
-                    divisor[s] <= divisor_source;
-                    payload[s] <= payload_source;
-                    bits[2*s+1:1] <= arriving_bits;
-                end else if (first[s]) begin
-                    remainder[s] <= remainder_next;
-                    bits[0] <= bit_value;
-                end
+            end
+        end
+
+        always_ff @(posedge clk) begin
+            if (arrive) begin
+                remainder[s] <= remainder_next;
+                divisor[s] <= divisor_source;
+                payload[s] <= payload_source;
+                bits[2*s+1:1] <= arriving_bits;
+            end else if (first[s]) begin
+                remainder[s] <= remainder_next;
+                bits[0] <= bit_value;
             end
         end
     end

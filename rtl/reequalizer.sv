@@ -25,9 +25,7 @@ module reequalizer #(
         logic [63:0] h_previous;
 
         always_ff @(posedge clk) begin
-            if (!rst_n) begin
-                h_previous <= '0;
-            end else if (reference_step) begin
+            if (reference_step) begin
                 h_previous <= channel;
             end
         end
@@ -54,19 +52,19 @@ module reequalizer #(
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             front <= '0;
-            h_operand <= '0;
-            z_operand <= '0;
-            h_stream_1 <= '0;
         end else begin
             front <= {front[6:1], subcarrier_start};
-            if (subcarrier_start) begin
-                h_operand <= h[31:0];
-                z_operand <= z[31:0];
-                h_stream_1 <= h[63:32];
-            end else if (front[1]) begin
-                h_operand <= h_stream_1;
-                z_operand <= z[63:32];
-            end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (subcarrier_start) begin
+            h_operand <= h[31:0];
+            z_operand <= z[31:0];
+            h_stream_1 <= h[63:32];
+        end else if (front[1]) begin
+            h_operand <= h_stream_1;
+            z_operand <= z[63:32];
         end
     end
 
@@ -82,7 +80,6 @@ module reequalizer #(
     /* verilator lint_off PINCONNECTEMPTY */
     complex_multiplier power_multiplier (
         .clk        (clk),
-        .rst_n      (rst_n),
         .a          (h_operand),
         .b          (h_operand),
         .conjugate  (1'b1),
@@ -96,7 +93,6 @@ module reequalizer #(
 
     complex_multiplier numerator_multiplier (
         .clk        (clk),
-        .rst_n      (rst_n),
         .a          (z_operand),
         .b          (h_operand),
         .conjugate  (1'b1),
@@ -117,22 +113,14 @@ module reequalizer #(
     logic [47:0] numerator_held;
 
     always_ff @(posedge clk) begin
-        if (!rst_n) begin
-            denominator <= '0;
-            numerator <= '0;
-            exponent <= '0;
-            normalized <= '0;
-            numerator_held <= '0;
-        end else begin
-            if (front[5]) begin
-                denominator <= power[32:15] + {2'd0, noise};
-                numerator <= {numerator_im[33:10], numerator_re[33:10]};
-            end
-            if (front[6]) begin
-                exponent <= leading_one(denominator);
-                normalized <= 17'(denominator << (5'd17 - leading_one(denominator)));
-                numerator_held <= numerator;
-            end
+        if (front[5]) begin
+            denominator <= power[32:15] + {2'd0, noise};
+            numerator <= {numerator_im[33:10], numerator_re[33:10]};
+        end
+        if (front[6]) begin
+            exponent <= leading_one(denominator);
+            normalized <= 17'(denominator << (5'd17 - leading_one(denominator)));
+            numerator_held <= numerator;
         end
     end
 
@@ -174,37 +162,33 @@ module reequalizer #(
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
-            later_denominator <= '0;
-            later_exponent <= '0;
-            later_quotient <= '0;
             later_valid <= 1'b0;
-            scale_re <= '0;
-            scale_im <= '0;
-            scale_by <= '0;
-            shift[0] <= '0;
             scaling[0] <= 1'b0;
             gain[0] <= 1'b0;
         end else begin
             later_valid <= quotient_valid;
-            if (quotient_valid) begin
-                later_denominator <= divisor >> (5'd17 - carried[52:48]);
-                later_exponent <= carried[52:48];
-                later_quotient <= quotient;
-            end
-
             scaling[0] <= quotient_valid | later_valid;
             gain[0] <= later_valid;
-            if (quotient_valid) begin
-                scale_re <= carried[23:0];
-                scale_im <= carried[47:24];
-                scale_by <= quotient;
-                shift[0] <= carried[52:48] + 5'd6;
-            end else if (later_valid) begin
-                scale_re <= {6'd0, gain_in};
-                scale_im <= '0;
-                scale_by <= later_quotient;
-                shift[0] <= later_exponent + 5'd1;
-            end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (quotient_valid) begin
+            later_denominator <= divisor >> (5'd17 - carried[52:48]);
+            later_exponent <= carried[52:48];
+            later_quotient <= quotient;
+        end
+
+        if (quotient_valid) begin
+            scale_re <= carried[23:0];
+            scale_im <= carried[47:24];
+            scale_by <= quotient;
+            shift[0] <= carried[52:48] + 5'd6;
+        end else if (later_valid) begin
+            scale_re <= {6'd0, gain_in};
+            scale_im <= '0;
+            scale_by <= later_quotient;
+            shift[0] <= later_exponent + 5'd1;
         end
     end
 
@@ -213,7 +197,6 @@ module reequalizer #(
 
     scale_multiplier scale (
         .clk        (clk),
-        .rst_n      (rst_n),
         .a_re       (scale_re),
         .a_im       (scale_im),
         .b          (scale_by),
@@ -223,20 +206,21 @@ module reequalizer #(
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
-            shift[1] <= '0;
-            shift[2] <= '0;
             for (int k = 1; k < 4; k++) begin
                 scaling[k] <= 1'b0;
                 gain[k] <= 1'b0;
             end
         end else begin
-            shift[1] <= shift[0];
-            shift[2] <= shift[1];
             for (int k = 1; k < 4; k++) begin
                 scaling[k] <= scaling[k-1];
                 gain[k] <= gain[k-1];
             end
         end
+    end
+
+    always_ff @(posedge clk) begin
+        shift[1] <= shift[0];
+        shift[2] <= shift[1];
     end
 
     // rnd(v, s) is taken as ((v >> (s - 1)) + 1) >> 1, which puts the
@@ -255,28 +239,26 @@ module reequalizer #(
     logic [9:0]  beat_count;
 
     always_ff @(posedge clk) begin
+        if (scaling[2]) begin
+            shifted_re <= 36'($signed(scaled_re) >>> shift[2]);
+            shifted_im <= 36'($signed(scaled_im) >>> shift[2]);
+        end
+
+        if (scaling[3] && !gain[3]) begin
+            symbol_re <= saturate(rounded_re);
+            symbol_im <= saturate(rounded_im);
+        end
+        if (scaling[3] && gain[3]) begin
+            gain_out <= |rounded_re[34:16] ? 16'hffff : rounded_re[15:0];
+        end
+    end
+
+    always_ff @(posedge clk) begin
         if (!rst_n) begin
-            shifted_re <= '0;
-            shifted_im <= '0;
-            symbol_re <= '0;
-            symbol_im <= '0;
-            gain_out <= '0;
             beat_valid <= 1'b0;
             beat_count <= '0;
             done <= 1'b0;
         end else begin
-            if (scaling[2]) begin
-                shifted_re <= 36'($signed(scaled_re) >>> shift[2]);
-                shifted_im <= 36'($signed(scaled_im) >>> shift[2]);
-            end
-
-            if (scaling[3] && !gain[3]) begin
-                symbol_re <= saturate(rounded_re);
-                symbol_im <= saturate(rounded_im);
-            end
-            if (scaling[3] && gain[3]) begin
-                gain_out <= |rounded_re[34:16] ? 16'hffff : rounded_re[15:0];
-            end
             beat_valid <= scaling[3] && gain[3];
 
             if (begin_pass) begin

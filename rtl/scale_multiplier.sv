@@ -1,6 +1,5 @@
 module scale_multiplier (
     input  logic        clk,
-    input  logic        rst_n,
 
     input  logic [23:0] a_re,
     input  logic [23:0] a_im,
@@ -27,27 +26,15 @@ module scale_multiplier (
     logic signed [32:0] im_high;
 
     always_ff @(posedge clk) begin
-        if (!rst_n) begin
-            re_low <= '0;
-            re_high <= '0;
-            im_low <= '0;
-            im_high <= '0;
-        end else begin
-            re_low <= 33'(value_re * b_low);
-            re_high <= 33'(value_re * b_high);
-            im_low <= 33'(value_im * b_low);
-            im_high <= 33'(value_im * b_high);
-        end
+        re_low <= 33'(value_re * b_low);
+        re_high <= 33'(value_re * b_high);
+        im_low <= 33'(value_im * b_low);
+        im_high <= 33'(value_im * b_high);
     end
 
     always_ff @(posedge clk) begin
-        if (!rst_n) begin
-            product_re <= '0;
-            product_im <= '0;
-        end else begin
-            product_re <= {re_high, 9'd0} + 42'(re_low);
-            product_im <= {im_high, 9'd0} + 42'(im_low);
-        end
+        product_re <= {re_high, 9'd0} + 42'(re_low);
+        product_im <= {im_high, 9'd0} + 42'(im_low);
     end
 
 endmodule
