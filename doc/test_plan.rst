@@ -1,0 +1,281 @@
+gypsum-pnt test plan
+====================
+
+The self-checking testbench ``gypsum_pnt_tb`` drives ``gypsum_pnt`` at its
+ports and compares everything that it sees with the reference model's
+vectors (*gypsum-pnt verification*, section Vector files) and with the rules
+of the interface document (*gypsum-pnt interface*). It is built by Verilator
+with ``--binary --timing`` and is run once for each entry of
+``bench.plusargs`` in ``design.json``. Every mismatch prints a line that
+starts with ``BENCH FAIL``. A run passes when its last line is
+``BENCH PASS``, and otherwise ends with ``BENCH FAIL`` and its error count.
+
+Testbench
+---------
+
+The design stands once, as ``dut``, with its default parameters. The bench
+reads ``CMUL_UNITS`` from the ID register, which must hold 4 to 8, and takes
+the default iteration count from it. The case vectors assume three
+iterations wherever CTRL.ITER is 0, so they hold for 5 to 8 units. The bench
+reaches the design only through its ports, reads the case folders of
+``tests/cases/`` with ``$readmemh`` and writes no file.
+
+=========================  =====================================================================
+file                       contents
+=========================  =====================================================================
+``tb/gypsum_pnt_tb.sv``    top level with clocks, resets, port monitors, case loading, run selection
+``tb/bench_pkg.sv``        register map, reset lengths, error count, seeded random numbers
+``tb/stream_source.sv``    ``rx`` and ``soft`` masters with random gaps, short and relabelled packets
+``tb/stream_sink.sv``      ``eq`` slave with random ``tready`` and stalls, beat comparison,
+                           AXI4-Stream checks
+``tb/axil_master.sv``      AXI4-Lite master, one read and one write at a time, response accounting
+``tb/jtag_master.sv``      IEEE 1149.1 driver for state moves and IR and DR scans
+``tb/tests_streams.svh``   runs ``workload``, ``levels``, ``zeros``, ``sigma0``, ``restart``
+``tb/tests_resets.svh``    runs ``reset_length``, ``reset_axil``
+``tb/tests_control.svh``   runs ``tap_mbist``, ``registers``
+=========================  =====================================================================
+
+Clocks and sampling
+~~~~~~~~~~~~~~~~~~~
+
+``clk`` has the period given by ``+period_ns``, which sign-off sets to
+1.0 ns. ``clk_axil`` toggles in the same process at every rising edge of
+``clk``, so its rising edges coincide with every other rising edge of
+``clk``. ``tck`` runs at 20 ns with its first edge at 3.3 ns, so that its
+edges never meet those of ``clk``.
+
+Inputs change 0.2 ``clk`` periods after a rising edge of their clock.
+Handshakes are sampled just before the next edge (0.8 ``clk`` periods after
+a ``clk`` edge, 1.8 after a ``clk_axil`` edge), where the next edge's
+flip-flops see them. TMS and TDI change on the falling edge of ``tck`` and
+TDO is sampled on the rising edge.
+
+Checks in every run
+~~~~~~~~~~~~~~~~~~~
+
+* Every run starts with all three resets asserted together for their
+  minimum lengths of the specification (8 ``clk`` cycles, 4 ``clk_axil``
+  cycles, 2 ``tck`` cycles).
+* From the third ``clk`` edge after ``rst_n`` falls until it rises,
+  ``rx_tready``, ``soft_tready`` and ``eq_tvalid`` must be low. From the
+  third ``clk_axil`` edge after ``rst_axil_n`` falls until it rises,
+  ``axil_awready``, ``axil_wready``, ``axil_arready``, ``axil_bvalid``,
+  ``axil_rvalid`` and ``axil_irq`` must be low.
+* Every ``eq`` beat is compared in order with the expected beat
+  (``tdata``, ``tuser`` and ``tlast``). Once ``eq_tvalid`` is high it must
+  stay high with the same beat until the beat transfers, except across a
+  core reset. A beat that is not expected fails, and so does a run that ends
+  with expected beats missing.
+* An AXI4-Lite response with no request outstanding fails. A request that a
+  ``rst_axil_n`` assertion cancelled may still be answered within three
+  ``clk_axil`` cycles of the assertion, and not later. Every request times
+  out after 300 ``clk_axil`` cycles.
+* Statistics words are read lane by lane through the window at ``0x800``
+  and compared with the words of a ``stats*.hex`` file whose check bit is 1.
+* A watchdog ends the run with a failure after 160,000 ``clk`` cycles for
+  ``workload``, ``restart`` and ``reset_length``, 100,000 for ``registers``
+  and 80,000 for the others.
+
+Runs
+----
+
+The review findings are those of the design review (*gypsum-pnt design
+review*). The slotpair case has slot A (slot number 1) and slot B (slot
+number 2) of three symbols each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 62 24
+
+   * - run
+     - what it checks
+     - covers
+   * - ``workload``
+     - The workload case at full rate, with both input streams always valid
+       and ``eq_tready`` always high. Every ``eq`` beat and statistics word is
+       compared with the model. During the slot, statistics words of
+       finished symbols are read back to back and compared while the tracker
+       writes the words of later symbols. The run prints
+       ``FIGURE slot_cycles N``, counted from the first ``rx`` beat to the
+       last ``eq`` beat, and fails above 125,000. DROPS, DISCARDS, SYMBOLS
+       (14), LAST and STATUS are then read, and so are the symbol done and
+       slot done bits of IRQ_STATUS, with ``axil_irq`` high while they are
+       enabled and low once they are cleared.
+     - sustained workload and power activity, DR-2 (each grid and soft
+       ping-pong half is rewritten seven times), DR-3, a statistics write
+       and read in one cycle
+   * - ``levels +seed=1``
+     - The levels case (a full-scale slot, then a -12 dBFS slot that carries
+       its coefficients, two iterations) with gaps on ``rx`` (30%) and
+       ``soft`` (50%), ``eq_tready`` high in 70% of the cycles and stalls of
+       up to 400 cycles. The output must equal the same vectors.
+     - DR-1, backpressure and gaps
+   * - ``zeros +seed=2``
+     - The zeros case with gaps and ``eq_tready`` at 50%. All-zero soft
+       symbols, an all-zero grid, a weak symbol and the normal symbols after
+       them are compared to the end of the slot, together with the symbol
+       flagged bit of IRQ_STATUS and ``axil_irq``.
+     - DR-4, R2-3
+   * - ``sigma0 +seed=3``
+     - The sigma0 case (ten subcarriers with a zero channel estimate on both
+       streams, SIGMA2 written and read back as 0, one iteration) with gaps
+       and stalls.
+     - DR-11
+   * - ``restart``
+     - Three sequences of slot A and slot B. In the first, COEF_RESET is
+       written twice and then 0 before A. It reads 1 while pending and 0
+       once A starts. SIGMA2, THRESH and CTRL.ITER are changed during A and
+       restored before B, and A must still match. A is followed by an extra
+       grid packet labelled symbol 3 and a repeat of symbol 2, and B by a
+       channel estimate of 395 beats before the full one. B must equal
+       ``eq_b_cont``, which shows that two requests gave one restart. In the
+       second, slot A lacks its last grid symbol, and B, which a COEF_RESET
+       written during A starts from the identity, must equal
+       ``eq_b_ident``. In the third, ``eq_tready`` is held low until the
+       output skid buffer is full, and ``rst_n`` is asserted while A's first
+       symbol is output. The ``rx`` stream goes on from where it was, past
+       A's start, while the ``soft`` stream starts again at A, so B pairs
+       only by slot number and must equal ``eq_b_ident``. DROPS, DISCARDS
+       and SYMBOLS are checked after each sequence.
+     - DR-5, R2-1, R2-2, COEF_RESET and settings taken only at slot start
+   * - ``reset_length``
+     - Each reset alone at its minimum length in mid-traffic, asserted
+       between edges during a live handshake. ``rst_n`` falls during ``rx``
+       and ``soft`` transfers, and the first beat of the slot is offered
+       again throughout the reset. ``rst_axil_n`` falls during a read
+       handshake, the next read is offered in the first cycle after it, and
+       the registers hold their reset values while the slot runs on
+       unchanged. ``trst_n`` falls in the middle of a DR scan. All three are
+       then asserted together at their minimum lengths during handshakes.
+       Last, a memory test request (group B) is cut by ``rst_n`` in each of
+       the 17 ``clk`` cycles after the Update-DR edge, and by ``trst_n`` at
+       -5, 5, 15, 25 and 35 ns from it. Each request must end in no test or
+       in a whole test that passes, and a slot afterwards must be correct.
+     - DR-6, R2-4, R2-5 (the reset reaches gated units), DR-10, each reset
+       alone and together, a test request crossing from ``tck``
+   * - ``reset_axil``
+     - While the core is in reset, STATUS, LAST and the counters read 0 and
+       a statistics read gets SLVERR with data 0. A statistics read is then
+       repeated with ``rst_n`` asserted in each cycle from six before it to
+       four after its answer. The answer must be OKAY with the right data
+       or SLVERR with 0. It must be SLVERR for a read accepted three cycles
+       or more into the reset, and for a read accepted before the reset but
+       answered seven cycles or more after it began. A read is offered in
+       the first cycle after ``rst_n`` ends, and another once the core is
+       out of reset. The same read is repeated with ``rst_axil_n`` in each
+       cycle. It is then cancelled with no late answer, and the next read,
+       of another word in the first cycle after the reset, must get its own
+       data. A configuration write is repeated with each reset in each of 15
+       cycles around it. A slot afterwards must be correct.
+     - DR-7, each reset in each cycle of a read and a configuration write
+       between clocks
+   * - ``tap_mbist``
+     - ``trst_n`` is released 3 ns before a rising edge of ``tck`` with TMS
+       low, and an IR scan starts on that edge. Capture-IR must give
+       ``0001`` and IDCODE ``0x1A570001``. Test-Logic-Reset selects IDCODE,
+       and ``1111`` and two unused codes select BYPASS. MBIST_RESULT is all
+       zero before a test. A test of both groups is requested while slot A's
+       first symbol is output. That symbol's output completes and no other
+       symbol starts. While the test runs, the stream readies stay low, the
+       tracker is idle and statistics reads get SLVERR. The result must show
+       done, no failing macro and a length from 5,120 to 7,999 cycles, and
+       slot B must then equal ``eq_b_ident``. A second test, of group B
+       alone, is requested with the streams idle, and slot B is offered
+       while it runs. The readies must stay low until the test ends, and B
+       must again equal ``eq_b_ident``.
+     - DR-9, DR-10, R2-6, the specification's MBIST limit
+   * - ``registers``
+     - Reset values of every register, field widths, byte strobes, the
+       COEF_RESET rules and writes to read-only registers. Misaligned reads
+       get SLVERR with data 0, misaligned writes get SLVERR and change
+       nothing, unmapped addresses read 0 and ignore writes. The STATUS sync
+       bits, a drop on each stream, IRQ_ENABLE, ``axil_irq`` and W1C writes
+       that clear nothing are checked. A drop is placed in each of 33 cycles
+       around a write that clears its bit. Every drop must raise
+       ``axil_irq``, and the bit after the write must step once from
+       cleared to set across the sweep, so one drop meets the write in its
+       cycle. DROPS must saturate at ``0xFFFF``.
+     - the register table and the outcomes where requests meet, of the
+       interface document
+
+Expected counters
+~~~~~~~~~~~~~~~~~
+
+The counter values of the ``restart`` run follow from the ingress rules
+(*gypsum-pnt specification*, section Ingress). A stream out of sync discards
+packets other than a slot start without counting them.
+
+=================================  =====  =====  ============  ============  =======
+after                              rx     soft   grid          soft          SYMBOLS
+                                   drops  drops  discards      discards
+=================================  =====  =====  ============  ============  =======
+slot A with the extra packets      1      0      0             0             3
+slot B after A                     2      0      1             0             6
+short slot A and B                 2      0      1             1             11
+slot B after ``rst_n``             0      0      0             3             3
+=================================  =====  =====  ============  ============  =======
+
+Four-state simulation
+---------------------
+
+``scripts/fourstate.sh`` builds ``tb/fourstate_tb.sv`` with Icarus Verilog
+(``-g2012``) around the RTL, the SRAM models of ``sim/`` and the kit's
+models of the cells that the RTL instantiates, read where they lie under
+``$FLOW_HOME/platforms/asap7/verilog/stdcell``. Every input is held at a
+known value, the clocks run, and the three resets are applied together at
+their minimum lengths. For 200 ``clk`` cycles after the resets, every
+``*_tready``, ``eq_tvalid``, ``eq_tlast``, AXI4-Lite ready, valid and
+response, ``axil_irq`` and ``tdo`` must be 0 or 1. The script exits non-zero
+otherwise. A folder other than ``rtl/`` can be given as its argument.
+
+Results
+-------
+
+The last run of ``signoff run signoff/gypsum_pnt.toml --only design,bench``
+passed every run. The processor times are Verilator's own, and all nine runs
+take about 6.6 s together.
+
+=======================  ==========  =========  ====================================================
+run                      eq beats    cpu (s)    figures printed by the run
+=======================  ==========  =========  ====================================================
+``workload``             11,088      1.2        ``FIGURE slot_cycles 106239``, 7,088 statistics reads
+                                                during traffic
+``levels +seed=1``       3,168       0.5
+``zeros +seed=2``        4,752       0.6
+``sigma0 +seed=3``       1,584       0.1
+``restart``              11,389      1.6
+``reset_length``         4,752       1.3        requests cut by ``rst_n`` up to 10 cycles after
+                                                Update-DR still ran their test
+``reset_axil``           3,168       0.1        5 reads outstanding at ``rst_n`` answered SLVERR
+``tap_mbist``            5,544       0.6        memory test of both groups 5,124 cycles
+``registers``            0           0.7        the race sweep steps from cleared to set at -1 cycle
+=======================  ==========  =========  ====================================================
+
+The sign-off coverage check measured 99.1% of lines and 94.8% of branches.
+The mutant check caught 27 of 30 mutants over all modules and 14 of 20 in
+control logic, which is exactly its bar of 70%. Most survivors in control
+logic are lost resets of registers that the next pass or test loads again.
+
+Icarus Verilog 13 does not read three constructs of the present RTL: the
+assignment patterns with member names in ``rtl/solver.sv``, the conditional
+operator between enumeration constants assigned to an enumerated variable in
+``rtl/half_queue.sv`` and ``rtl/tracker_seq.sv``, and the bit select with a
+variable index into a two-dimensional packed array in
+``rtl/solver_multiply.sv``. ``scripts/fourstate.sh`` therefore fails at its
+build on the RTL as it stands. On a copy with only those lines rewritten it
+passes, and on such a copy with the reset of the output skid buffer's count
+removed it fails with ``eq_tvalid`` unknown, as it should.
+
+Not covered
+-----------
+
+* Other values of ``CMUL_UNITS``, because the bench may not override
+  parameters.
+* Saturation of DISCARDS and the wrap of SYMBOLS.
+* A statistics read outstanding at the very cycle a memory test starts
+  (reads during the test are covered).
+* A register write in the cycle of the slot start that takes it, where the
+  order is free.
+* Scan and test mode, which the scan shift simulation covers.
+* Random register start states, which only the gate-level runs of sign-off
+  provide.
