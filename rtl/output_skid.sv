@@ -53,6 +53,7 @@ module output_skid (
     assign filling = count[1];
     assign tvalid = ~empty;
     assign tdata = entry[0][63:0];
-    assign tlast = entry[0][64];
+    // tlast is qualified so that the port never shows an unknown before the first beat
+    assign tlast = entry[0][64] & tvalid;
 
 endmodule
