@@ -33,6 +33,8 @@ file                       contents
 ``tb/tests_streams.svh``   runs ``workload``, ``levels``, ``zeros``, ``sigma0``, ``restart``
 ``tb/tests_resets.svh``    runs ``reset_length``, ``reset_axil``
 ``tb/tests_control.svh``   runs ``tap_mbist``, ``registers``
+``tb/tests_tones.svh``     tone slots of ``sigma0`` with the estimator, solver and
+                           re-equalizer arithmetic of the specification
 =========================  =====================================================================
 
 Clocks and sampling
@@ -119,8 +121,17 @@ number 2) of three symbols each.
    * - ``sigma0 +seed=3``
      - The sigma0 case (ten subcarriers with a zero channel estimate on both
        streams, SIGMA2 written and read back as 0, one iteration) with gaps
-       and stalls.
-     - DR-11
+       and stalls. Four slots of one symbol follow, each after a
+       COEF_RESET request. Their grid is a single tone on both streams and
+       their channel estimate a tone of 32,000 at the same frequency, so
+       the rounded correlation products leave the loaded matrix nearly
+       singular and the solver multiplies saturated words by large
+       reciprocals. The bench computes the statistics, the coefficients and
+       every output beat of these slots from the formulas of the
+       specification (*gypsum-pnt specification*, sections Estimator,
+       Solver and Re-equalizer) and compares them with the statistics
+       words and the ``eq`` stream.
+     - DR-11, solver products above 2^41
    * - ``restart``
      - Three sequences of slot A and slot B. In the first, COEF_RESET is
        written twice and then 0 before A. It reads 1 while pending and 0
@@ -231,30 +242,41 @@ otherwise. A folder other than ``rtl/`` can be given as its argument.
 Results
 -------
 
-The last run of ``signoff run signoff/gypsum_pnt.toml --only design,bench``
-passed every run. The processor times are Verilator's own, and all nine runs
-take about 6.6 s together.
+The last run of ``signoff run signoff/gypsum_pnt.toml --only
+lock,design,bench,coverage,mutants`` passed every check. The processor times
+are Verilator's own, and all nine runs take about 5.5 s together.
 
 =======================  ==========  =========  ====================================================
 run                      eq beats    cpu (s)    figures printed by the run
 =======================  ==========  =========  ====================================================
-``workload``             11,088      1.2        ``FIGURE slot_cycles 106239``, 7,088 statistics reads
+``workload``             11,088      0.9        ``FIGURE slot_cycles 106239``, 7,088 statistics reads
                                                 during traffic
-``levels +seed=1``       3,168       0.5
-``zeros +seed=2``        4,752       0.6
-``sigma0 +seed=3``       1,584       0.1
-``restart``              11,389      1.6
-``reset_length``         4,752       1.3        requests cut by ``rst_n`` up to 10 cycles after
+``levels +seed=1``       3,168       0.3
+``zeros +seed=2``        4,752       0.4
+``sigma0 +seed=3``       4,752       0.2        1,584 beats of the case and 3,168 of the tone slots
+``restart``              11,389      1.1
+``reset_length``         4,752       1.2        requests cut by ``rst_n`` up to 10 cycles after
                                                 Update-DR still ran their test
 ``reset_axil``           3,168       0.1        5 reads outstanding at ``rst_n`` answered SLVERR
-``tap_mbist``            5,544       0.6        memory test of both groups 5,124 cycles
-``registers``            0           0.7        the race sweep steps from cleared to set at -1 cycle
+``tap_mbist``            5,544       0.7        memory test of both groups 5,124 cycles
+``registers``            0           0.6        the race sweep steps from cleared to set at -1 cycle
 =======================  ==========  =========  ====================================================
 
-The sign-off coverage check measured 99.1% of lines and 94.8% of branches.
-The mutant check caught 27 of 30 mutants over all modules and 14 of 20 in
-control logic, which is exactly its bar of 70%. Most survivors in control
-logic are lost resets of registers that the next pass or test loads again.
+==========================================  ========  ===========
+sign-off figure                             measured  bar
+==========================================  ========  ===========
+lines reached                               99.1%     90%
+branches reached                            95.2%     90%
+mutants caught, all modules (default seed)  28 of 30  26 of 30
+mutants caught, control logic               14 of 20  14 of 20
+==========================================  ========  ===========
+
+The control mutants stand exactly at their bar. The six control survivors
+of the default draw are explained under the next heading, and none of them
+can be reached from the ports. The draw of ``--seed 2`` caught 26 of 30 and
+17 of 20, with the first figure at its bar. Its survivors include bit 3 of
+the grid discard count, which needs eight discards in one run (see Not
+covered).
 
 Icarus Verilog 13 does not read three constructs of the present RTL: the
 assignment patterns with member names in ``rtl/solver.sv``, the conditional
@@ -265,6 +287,70 @@ variable index into a two-dimensional packed array in
 build on the RTL as it stands. On a copy with only those lines rewritten it
 passes, and on such a copy with the reset of the output skid buffer's count
 removed it fails with ``eq_tvalid`` unknown, as it should.
+
+Mutants that no port can show
+-----------------------------
+
+The mutants below change internal state that the design either rewrites
+before use or reads only when a memory is faulty. No stimulus at the ports
+can make them visible, and a check for them would have to reach inside
+``dut``.
+
+``rtl/mbist_lane.sv``, write enable of a lane stuck at 1
+    Every read of March C- becomes a write of the value that the read
+    expects. In a fault-free memory that value is already in the word, so
+    the contents, the length of the test and the result are unchanged. Only
+    the compares are lost, which matters for a faulty macro alone.
+
+``rtl/mbist_collar.sv``, reset of ``access_we`` and ``access_addr`` removed
+    The address register is clocked during reset and loads the idle
+    request. It is loaded again at the same edge that sets ``access`` for
+    every request, so only the macro's address and write-enable pins change,
+    and only while its chip enable is low.
+
+``rtl/solver_cmac.sv``, ``last`` stuck at 1
+    Every issue then ends a result. In the microcode every issue that is not
+    the last of its ``mac()`` has no destination, so the extra results are
+    written nowhere. The divisor select, the only other reader of
+    ``result_valid``, acts in step 3 of a solve, when no result is in flight.
+
+``rtl/mbist.sv``, ``state == SETUP`` stuck at 0 in ``lane_mode``
+    The collars enter test mode one cycle later, before the first request.
+    The clear of the pass/fail results in the SETUP cycle then meets a
+    stopped check clock. Those results can only be set by a failing compare,
+    which a fault-free memory never gives.
+
+``rtl/estimator_array.sv``, reset of a unit's product kind pipeline removed
+    The first stage is reset to no product, and a core reset of the
+    specification's minimum length holds the domain reset for at least four
+    edges, which flush the three stages just as the reset would. Every pass
+    also clears the accumulators at its start. Only a reset shorter than the
+    minimum could show the change.
+
+``rtl/solver_normalize.sv``, ``step == 0`` stuck at 1
+    The loading registers are then recomputed in every busy cycle. Their
+    inputs (R0, P0 and THRESH) hold from the start of the solve until step
+    3, and the registers are read only in steps 1 and 2, so every value read
+    is the same.
+
+``rtl/solver.sv``, ``!busy`` stuck at 1 in ``take``
+    A start during a solve would restart it. The tracker raises
+    ``solve_start`` only when a pass ends and then waits for the solve to
+    finish, and a memory test starts only with the tracker idle.
+
+``rtl/estimator_array.sv``, upper bound of ``reference_valid`` stuck at 1
+    One extra reference step follows the wrap-around subcarrier at the end
+    of every pass. It forms a reference that no product reads and advances
+    the pass reader's subcarrier count and held words. The start of the next
+    pass clears the count, and its first step reloads the held words and the
+    reference before any product uses them.
+
+The solver mutant that drops bit 43 of a carry-save product row
+(``rtl/solver_cmac.sv``, ``steer`` of ``product_two_to_im``) needs a
+product above about 2^41, which the loading of the specification allows
+only when rounding makes the loaded matrix nearly singular. The tone slots
+of ``sigma0`` give such products, and their expected coefficients differ
+from those of the mutant.
 
 Not covered
 -----------

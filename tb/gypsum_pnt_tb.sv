@@ -538,6 +538,7 @@ module gypsum_pnt_tb;
         fail($sformatf("%s: no live handshake to reset into", what));
     endtask
 
+    `include "tests_tones.svh"
     `include "tests_streams.svh"
     `include "tests_resets.svh"
     `include "tests_control.svh"

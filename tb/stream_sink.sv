@@ -47,6 +47,12 @@ module stream_sink #(
         expected_count += count;
     endtask
 
+    function automatic void expect_beat(logic [BEAT_WIDTH-1:0] beat);
+        expected[expected_count] = beat;
+        data_checked[expected_count] = 1'b1;
+        expected_count++;
+    endfunction
+
     // expect only packets first to first+count-1 of a file of beats
     logic [BEAT_WIDTH-1:0] scratch [DEPTH];
 

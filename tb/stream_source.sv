@@ -46,6 +46,12 @@ module stream_source #(
         end
     endtask
 
+    // beats made by the bench, placed after those loaded from files
+    function automatic void append(logic [BEAT_WIDTH-1:0] beat);
+        beats[loaded] = beat;
+        loaded++;
+    endfunction
+
     function automatic int packet_first(int packet);
         int found = 0;
         if (packet == 0) begin

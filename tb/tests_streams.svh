@@ -146,6 +146,8 @@
         check_stats("stats.hex", "sigma0");
         check_counters(0, 0, 0, 0, 2, "sigma0");
         check_last("stats.hex", 1, "sigma0");
+
+        test_tones(2);
     endtask
 
     // in the sources, rx packets 0 to 3 and soft packets 0 to 2 are slot A of the
