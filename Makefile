@@ -2,7 +2,7 @@ SHELL := /bin/bash
 PYTHON ?= python3
 SIGNOFF_CONFIG := signoff/gypsum_pnt.toml
 
-.PHONY: test model-test vectors vectors-check bench fourstate early signoff clean
+.PHONY: test model-test vectors vectors-check bench fourstate early clean
 
 include flow/flow.mk
 
@@ -22,8 +22,9 @@ vectors-check:
 	$(PYTHON) model/gen_vectors.py --out build/vectors
 	diff -r tests/cases build/vectors
 
+# bench, coverage and mutants on the RTL
 bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/function
 
 fourstate:
 	scripts/fourstate.sh

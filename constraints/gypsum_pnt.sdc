@@ -1,0 +1,145 @@
+set_units -time ps -capacitance fF
+
+# clocks
+set core_period [expr {$mode eq "shift" ? 10000 : 1000}]
+create_clock -name clk -period $core_period [get_ports clk]
+
+if {$mode in {func mbist}} {
+    # clk_axil comes from the chip's divider, outside the block, so no path
+    # inside joins its pin to clk. It is created at its own port with rising
+    # edges at 0, 2000, 4000 ps, which fall on every other clk edge. Port
+    # clocks are related unless grouped, so the crossings are timed as one
+    # core period, and no generated clock is needed whose source latency
+    # would have to come from a path that does not exist.
+    create_clock -name clk_axil -period [expr {2 * $core_period}] [get_ports clk_axil]
+
+    create_clock -name tck -period 20000 [get_ports tck]
+
+    # Each clock mux is an and-or cell, and with test_mode low its clk input
+    # no longer reaches the output. Case analysis leaves the arc in place,
+    # since the output stays live, so it is cut here.
+    set_disable_timing -from A1 -to Y [get_cells {axil_clock_mux.and_or tck_clock_mux.and_or}]
+} else {
+    # In shift and capture the muxes pass clk to every register, and the
+    # tester holds the unused clock pins low.
+    set_case_analysis 0 [get_ports {clk_axil tck}]
+}
+
+set_clock_uncertainty -setup 30 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# drive and load
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [get_ports *]
+
+source /opt/signoff/sdc.tcl
+
+# core clock ports
+set core [at_mean_arrival clk]
+
+if {$mode ne "shift"} {
+    set rx_inputs [get_ports -filter "direction == input" rx_*]
+    set_input_delay {*}$core -max [expr {0.40 * $core_period}] $rx_inputs
+    set_input_delay {*}$core -min 0 $rx_inputs
+    set_output_delay {*}$core -max [expr {0.40 * $core_period}] [get_ports rx_tready]
+    set_output_delay {*}$core -min 0 [get_ports rx_tready]
+
+    set soft_inputs [get_ports -filter "direction == input" soft_*]
+    set_input_delay {*}$core -max [expr {0.45 * $core_period}] $soft_inputs
+    set_input_delay {*}$core -min 0 $soft_inputs
+    set_output_delay {*}$core -max [expr {0.45 * $core_period}] [get_ports soft_tready]
+    set_output_delay {*}$core -min 0 [get_ports soft_tready]
+
+    set eq_outputs [get_ports -filter "direction == output" eq_*]
+    set_input_delay {*}$core -max [expr {0.45 * $core_period}] [get_ports eq_tready]
+    set_input_delay {*}$core -min 0 [get_ports eq_tready]
+    set_output_delay {*}$core -max [expr {0.45 * $core_period}] $eq_outputs
+    set_output_delay {*}$core -min 0 $eq_outputs
+} else {
+    set_input_delay {*}$core -max [expr {0.40 * $core_period}] [get_ports scan_in*]
+    set_input_delay {*}$core -min 0 [get_ports scan_in*]
+    set_output_delay {*}$core -max [expr {0.40 * $core_period}] [get_ports scan_out*]
+    set_output_delay {*}$core -min 0 [get_ports scan_out*]
+}
+
+# axi4-lite and jtag ports
+if {$mode in {func mbist}} {
+    set axil [at_mean_arrival clk_axil]
+    set axil_inputs [get_ports -filter "direction == input" axil_*]
+    set axil_outputs [get_ports -filter "direction == output" axil_*]
+    set_input_delay {*}$axil -max [expr {0.50 * 2 * $core_period}] $axil_inputs
+    set_input_delay {*}$axil -min 0 $axil_inputs
+    set_output_delay {*}$axil -max [expr {0.50 * 2 * $core_period}] $axil_outputs
+    set_output_delay {*}$axil -min 0 $axil_outputs
+
+    set jtag [at_mean_arrival tck]
+    set_input_delay {*}$jtag -max [expr {0.40 * 20000}] [get_ports {tms tdi}]
+    set_input_delay {*}$jtag -min 0 [get_ports {tms tdi}]
+    set_output_delay {*}$jtag -max [expr {0.40 * 20000}] [get_ports tdo]
+    set_output_delay {*}$jtag -min 0 [get_ports tdo]
+}
+
+# ports paced by the tester
+switch $mode {
+    shift {
+        set paced {rx_* soft_* eq_* axil_* tms tdi tdo}
+    }
+    capture {
+        set paced {axil_* tms tdi tdo scan_*}
+    }
+    default {
+        set paced {scan_*}
+    }
+}
+set paced_inputs [get_ports -filter "direction == input" $paced]
+set paced_outputs [get_ports -filter "direction == output" $paced]
+set shift_period 10000
+
+# Each port carries traffic at speed only in the modes that budget it above.
+# In the other modes the tester moves these inputs and strobes these outputs
+# at the shift rate at most, so each of their paths is bounded by one shift
+# period and has no hold check. The arrival of 0 at clk only marks the pins
+# as constrained for check_setup, since the bound replaces it.
+set_max_delay $shift_period -from $paced_inputs
+set_max_delay $shift_period -to $paced_outputs
+set_false_path -hold -from $paced_inputs
+set_false_path -hold -to $paced_outputs
+set_input_delay {*}$core 0 $paced_inputs
+set_output_delay {*}$core 0 $paced_outputs
+
+# resets
+# The reset pins are asynchronous. Each path from them, to the synchronizer
+# clears and in test mode to the bypass register, is bounded by one core
+# period and has no hold check. The arrival of 0 at the domain's clock only
+# marks the pins as constrained for check_setup, since the bound ignores the
+# clocks.
+set_max_delay -ignore_clock_latency $core_period -from [get_ports {rst_n rst_axil_n trst_n}]
+set_false_path -hold -from [get_ports {rst_n rst_axil_n trst_n}]
+set_input_delay {*}$core 0 [get_ports rst_n]
+if {$mode in {func mbist}} {
+    set_input_delay {*}$axil 0 [get_ports rst_axil_n]
+    set_input_delay {*}$jtag 0 [get_ports trst_n]
+} else {
+    set_input_delay {*}$core 0 [get_ports {rst_axil_n trst_n}]
+}
+
+# tck crossings
+if {$mode in {func mbist}} {
+    # Every crossing between tck and clk passes a two-flop synchronizer or
+    # carries data held stable behind a synchronized qualifier, so it is
+    # bounded by one core period and has no hold check.
+    set_max_delay -ignore_clock_latency $core_period -from [get_clocks tck] -to [get_clocks clk]
+    set_max_delay -ignore_clock_latency $core_period -from [get_clocks clk] -to [get_clocks tck]
+    set_false_path -hold -from [get_clocks tck] -to [get_clocks clk]
+    set_false_path -hold -from [get_clocks clk] -to [get_clocks tck]
+}
+
+# on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The fakeram views are typical only, so the macros take 10% in place of 5%.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram*]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram*]

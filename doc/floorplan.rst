@@ -1,0 +1,283 @@
+gypsum-pnt floorplan, clocking and power
+=======================================
+
+The block is a rectangle of 4:1 aspect with the ten buffer macros in a
+single row along it, grouped in back-to-back pairs and flush with the north
+core edge. The statistics macro stands at the west end beside the test and
+configuration spine, and the soft-symbol pair at the east end, flush with
+the south edge beside the soft-symbol pins. The pass engine and ingress fill
+the gap between the grid and channel-estimate memories, under the ``rx``
+pins on the north edge and over the ``eq`` pins on the south edge. Every
+stage that places or joins anything finds its objects by query, so the
+scripts in ``flow/`` follow the netlist without edits.
+
+Outline
+-------
+
+The core is sized from the synthesized netlist. Its area is the sum below
+divided by the target utilization of 52%, and utilization counts cells,
+taps and macros over the core.
+
+=================================  ==================================================
+term                               rule
+=================================  ==================================================
+synthesized cells                  area of every standard cell in ``1_synth.v``
+scan growth                        area of each flop's scan twin less its own
+tree, repair and hold buffers      15% of the two lines above
+taps                               one tap every 25 um of a row, and 12 end caps a row
+                                   for the row pieces that the macros leave (0.029 um2
+                                   each)
+macros                             8 x 1,404.5 + 2 x 702.2 + 1,556.1 = 14,196.4 um2
+=================================  ==================================================
+
+The 15% follows what was seen on ASAP7 blocks of this size, where cell area
+grew 8 to 24% from the scan netlist to routing. The core height is then
+rounded to a multiple of 2.16 um, which is 8 rows, 45 M4 tracks and 40
+sites, so that a macro flush with the north edge keeps its M4 pins on
+track. Of the two neighbouring multiples the one closer to 52% is taken,
+and the width is four times the height. The die adds a margin of 2.16 um on
+every side for the pins.
+
+For the netlist synthesized at the time of writing the terms come out as
+follows.
+
+=================================  ============
+term                               value
+=================================  ============
+synthesized cells                  15,918 um2
+scan growth (13,604 flops)         992 um2
+tree, repair and hold buffers      2,537 um2
+taps                               449 um2
+macros                             14,196 um2
+planned area                       34,092 um2
+core                               509.76 x 127.44 um
+planned utilization                52.5%
+=================================  ============
+
+The outline is fixed at RTL freeze from these figures. A height below the
+84 um macros plus 10 um stops the macro stage.
+
+Macro row
+---------
+
+The macros stand upright, with their pins on M4 along one long side. In a
+pair the west macro is placed R0 with its pins facing west and the east
+macro MY with its pins facing east, so the two backs touch. Each half of the
+grid ping-pong and each slot buffer of the channel estimate is one pair,
+because its even and odd beats are read together.
+
+=============  ===========  ===============  ===========  ==================================
+group          macros       orientation      edge         faces
+=============  ===========  ===============  ===========  ==================================
+statistics     10           MY               north        sequencer and solver
+grid half 0    0, 1         R0, MY           north        solver, grid half 1
+grid half 1    2, 3         R0, MY           north        grid half 0, pass engine
+slot buffer 0  4, 5         R0, MY           north        pass engine, slot buffer 1
+slot buffer 1  6, 7         R0, MY           north        slot buffer 0, soft-symbol pair
+soft symbols   8, 9         R0, MY           south        ingress, east core edge
+=============  ===========  ===============  ===========  ==================================
+
+Macro numbers are the specification's (*gypsum-pnt specification*, section
+Memories). The macro stage takes them from the instance names of
+``rtl/buffer_memories.sv`` and ``rtl/stats_memory.sv``.
+
+Every pin face has a channel of 12 um, so a gap between two pairs is 24 um
+wide. The rest of the core width is logic, shared in proportion to the
+synthesized area of the units that sit there: 78% between the grid and
+channel-estimate memories for the pass engine and ingress, 16% west of the
+grid memory for the sequencer and solver, and 6% west of the statistics
+macro for the spine. The units measured 82%, 15% and 3% of the logic
+outside the wrappers, and the spine is given twice its share for the west
+pins.
+
+Each macro has a halo of 3 um at its pin face and 2 um on its other sides.
+The taps cut the rows by the same amounts, so no cell is placed in a halo.
+The registers and clock gates of each wrapper are held by an inclusive
+region to its channel, from 3 to 12 um in front of the pin face, so that
+every macro input and output is registered next to its pin. Other cells
+may use the channel too.
+
+Pins
+----
+
+North and south pins are on M5 and west pins on M4, each on a track, spread
+evenly over the span given.
+
+=======  ================================================  ==============================================
+edge     ports                                             span
+=======  ================================================  ==============================================
+north    ``clk``                                           middle of the edge
+north    ``rx_*``                                          east end of the grid memory to the west end
+                                                           of the channel-estimate memory, 2 um clear
+                                                           of ``clk``
+south    ``eq_*``                                          the same span as ``rx_*``
+south    ``soft_*``                                        east end of the channel-estimate memory to the
+                                                           east core edge
+west     ``rst_n``, ``rst_axil_n``, ``test_mode``,         the whole edge, in this order from north to
+         ``scan_en``, ``scan_*``, ``clk_axil``,            south
+         ``axil_*``, ``tck``, ``trst_n``, ``tms``,
+         ``tdi``, ``tdo``
+=======  ================================================  ==============================================
+
+Clocks and constraints
+----------------------
+
+Each mode has its own file in ``constraints/``, which sets the mode's case
+analysis and sources ``constraints/gypsum_pnt.sdc``. Times are in ps and
+loads in fF.
+
+=========  =================  ===================  ==========  ===================================
+mode       clk                clk_axil             tck         case analysis
+=========  =================  ===================  ==========  ===================================
+func       1,000              2,000                20,000      ``test_mode`` 0, ``scan_en`` 0
+shift      10,000             held low             held low    ``test_mode`` 1, ``scan_en`` 1
+capture    1,000              held low             held low    ``test_mode`` 1, ``scan_en`` 0
+mbist      1,000              2,000                20,000      as func, and every collar lane's
+                                                               ``bist_mode`` 1
+=========  =================  ===================  ==========  ===================================
+
+``clk_axil`` is made by the chip's divider, so nothing inside the block
+joins its pin to ``clk``. It is created at its own port with rising edges
+at 0, 2,000, 4,000 ps, on every other ``clk`` edge. Clocks created this way
+are related, so the crossings are timed as one core period. A generated
+clock was not chosen, because its source latency would need a path from
+``clk`` to the pin. Every clock has 30 ps of setup and 8 ps of hold
+uncertainty. Every port is driven by ``BUFx4_ASAP7_75t_R`` and loaded with
+10 fF.
+
+Port budgets count from the mean clock arrival at the registers through
+``at_mean_arrival``. A port is budgeted only in the modes in which it
+carries traffic at speed.
+
+=================  ===================  ==========  =======  ======================
+ports              modes                clock       budget   share of the period
+=================  ===================  ==========  =======  ======================
+``rx_*``           func, capture,       clk         400      40%
+                   mbist
+``soft_*``,        func, capture,       clk         450      45%
+``eq_*``           mbist
+``axil_*``         func, mbist          clk_axil    1,000    50%
+``tms``, ``tdi``,  func, mbist          tck         8,000    40%
+``tdo``
+``scan_*``         shift                clk         4,000    40%
+=================  ===================  ==========  =======  ======================
+
+The exceptions are the following, each with its reason above it in the
+file.
+
+==========================================  ==========================  =======================================
+exception                                   modes                       reason
+==========================================  ==========================  =======================================
+``set_max_delay`` of one shift period       every mode, on the ports    the tester moves these inputs and
+(10,000), no hold check                     not budgeted there          strobes these outputs at the shift rate
+``set_max_delay -ignore_clock_latency`` of  every mode                  asynchronous reset pins
+one core period, no hold check, from
+``rst_n``, ``rst_axil_n``, ``trst_n``
+the same bound between ``tck`` and ``clk``  func, mbist                 two-flop synchronizers, or data held
+in both directions                                                      behind a synchronized qualifier
+``set_disable_timing`` of the ``A1`` arc    func, mbist                 with ``test_mode`` low the ``clk``
+of both clock muxes                                                     input no longer reaches the output
+``clk_axil`` and ``tck`` held at 0          shift, capture              the muxes pass ``clk``
+==========================================  ==========================  =======================================
+
+Cells and nets are derated by 5% early and late. The fakeram views are
+typical only, so the macros take 10%.
+
+OpenSTA passes no clock edge through an ICG whose ``ENA`` or ``SE`` pin is
+held at 1, and it leaves the registers behind the gate unclocked without a
+warning. That is every gate in shift mode and the collars' compare gates in
+mbist mode. The flow therefore sets those pins to don't-care after reading
+the constraints, so that the gates pass the clock as they do in silicon.
+The sign-off command times these registers on its own, and the constraint
+files carry no such setting.
+
+Power grid
+----------
+
+========  ==========  ===========  ============  ===========  =====================================
+layer     direction   width (um)   pitch (um)    offset (um)  role
+========  ==========  ===========  ============  ===========  =====================================
+M1, M2    rows        0.018        0.54          0            rails on the cell rows
+M5        vertical    0.12         5.4           0.3          also joins the macros' M4 supply bars
+M6        horizontal  0.288        5.4           0.513
+M7        vertical    0.544        12            3
+M8        horizontal  1.6          12            3
+M9        vertical    1.6          12            3            the block's supply pins
+========  ==========  ===========  ============  ===========  =====================================
+
+The pitch is per net, and the VSS strap of each layer lies half a pitch
+from its VDD strap. VDD and VSS bumps stand on a 48 um pitch over the block
+and are its only feed points. The M7 to M9 pitch of 12 um is a quarter of
+the bump pitch, so every bump has a strap of its own net within 6 um and a
+16 um bump pad covers at least one. The V6 arrays are drawn with a cut
+pitch of 0.078 um and the V8 arrays with 0.114 um, because the default
+arrays break the deck's cut spacing. Signals route on M1 to M7 and the
+clock tree on M4 to M7, so M8 and M9 carry only the supplies.
+
+The static drop limit is 2.4% of the supply at the workload's power, with
+2 mW for each 256x128 macro and 1 mW for each smaller one.
+
+Scan
+----
+
+The scan stage rebuilds every ``DFFHQN`` as the ``SDFH`` of the same drive
+and threshold voltage, and every ``DFFLQN`` as the matching ``SDFL``, under
+the flop's own name and in its own wrapper region. ``SE`` joins
+``scan_en``. Until the chains are stitched in placement order, each ``SI``
+reads the flop's own ``D``, which leaves the logic unchanged. Flops with an
+asynchronous clear have no scan twin and stay off the chains. They are the
+reset synchronizer stages and the TAP's state and instruction registers.
+
+Flow
+----
+
+``make flow-place`` runs the flow to global placement and the floorplan
+check, as CI does, and ``make flow-detail-place`` continues to detailed
+placement with a timing report for each mode and a layout picture. A stage
+is rerun only when the hash of its inputs changes, and every tool runs on
+four threads.
+
+==============  ==========================  ========================  ===============================================
+stage           script                      database                  stops on
+==============  ==========================  ========================  ===============================================
+synthesis       ``flow/config.mk``          ``1_synth.v``             a synthesis error
+floorplan       ``flow/floorplan.tcl``      ``2_floorplan.odb``
+macros          ``flow/macros.tcl``         ``3_1_macros.odb``        a macro without a role, an illegal placement
+pins            ``flow/pins.tcl``           ``3_2_pins.odb``          a port without a place
+power           ``flow/pdn.tcl``            ``3_3_pdn.odb``           an unconnected supply pin or grid
+scan            ``flow/scan_swap.tcl``      ``4_scan.odb``            an unconnected supply pin
+global place    ``flow/global_place.tcl``   ``5_gpl.odb``             a warning while reading the constraints, a
+                                                                      check_setup finding, an illegal macro
+detailed place  ``flow/detail_place.tcl``   ``6_dpl.odb``             the same, and an illegal placement
+reports         ``flow/report.tcl``                                   the same, in each mode
+==============  ==========================  ========================  ===============================================
+
+Synthesis runs OpenROAD-flow-scripts at the slow corner with LVT first,
+then RVT and SLVT, without the platform's adder map and without the inner
+ABC pass of ``synth``. ``DONT_USE_CELLS`` adds ``DFFHQx4`` and ``DFFLQx4``
+on make's command line, since they have no scan twin. Placement is
+timing-driven at a target density of 0.6, and the electrical and setup
+repairs that follow use the func constraints at the slow corner.
+
+Floorplan check
+---------------
+
+``scripts/check_floorplan.py`` holds a placed database to the targets
+below and fails on any miss.
+
+* The core aspect is 4:1 within 1%.
+* The planned utilization is 52% within 1.5 points, and the placed
+  utilization within 3 points.
+* Every macro is upright and flush with the north or south core edge, with
+  at least 10 um of core and no macro in front of its pin face.
+* Every macro has a halo of at least 3 um at its pin face and 2 um
+  elsewhere, and no row reaches into it.
+* The cells on each macro's signal nets lie on its pin side on average.
+* Every port lies on the edge of its interface, and ``clk`` within 5 um of
+  the middle of the north edge.
+* The signal layers end at M7, no signal shape lies above M7, and VDD and
+  VSS both have straps on M8 and M9.
+* Every flop without an asynchronous clear is a scan flop, and every scan
+  enable reaches ``scan_en`` through buffers alone.
+
+Chain lengths are not checked until the chains are stitched.

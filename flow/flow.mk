@@ -1,0 +1,79 @@
+flow_default_goal := $(.DEFAULT_GOAL)
+FLOW_OUT := build/flow
+FLOW_OPENROAD := openroad -no_init -no_splash -threads 4 -exit
+FLOW_SETUP := flow/setup.tcl
+FLOW_CONSTRAINTS := $(sort $(wildcard constraints/*.sdc))
+FLOW_MODES := func shift capture mbist
+
+# The platform sets DONT_USE_CELLS itself, so only the command line can add
+# DFFHQx4, the flop that yosys prefers and that has no scan twin.
+FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_*
+FLOW_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk 'DONT_USE_CELLS=$(FLOW_DONT_USE)'
+
+.PHONY: flow-synth flow-floorplan flow-place flow-detail-place flow-check FORCE
+
+flow-synth: $(FLOW_OUT)/1_synth.v
+flow-floorplan: $(FLOW_OUT)/3_3_pdn.odb
+flow-place: $(FLOW_OUT)/5_gpl.odb flow-check
+flow-detail-place: $(FLOW_OUT)/6_report.done $(FLOW_OUT)/6_dpl.png
+
+# content stamps
+# A stage reruns only when the hash of its inputs changes. The stamp is
+# rewritten only then, so make sees a new date on it exactly in that case.
+define flow_hash
+$(FLOW_OUT)/hash/$(1).sha: $(2) FORCE
+	@mkdir -p $$(@D)
+	@sha256sum $(2) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+define flow_stage
+$(call flow_hash,$(1),$(3) flow/$(2).tcl $(FLOW_SETUP))
+$(FLOW_OUT)/$(1).odb: $(FLOW_OUT)/hash/$(1).sha
+	@mkdir -p $(FLOW_OUT)/logs
+	@echo "flow: $(1)"
+	@$(FLOW_OPENROAD) flow/$(2).tcl > $(FLOW_OUT)/logs/$(1).log 2>&1 || (tail -20 $(FLOW_OUT)/logs/$(1).log; exit 1)
+endef
+
+# synthesis
+$(eval $(call flow_hash,1_synth,$(sort $(wildcard rtl/*.sv)) flow/config.mk))
+$(FLOW_OUT)/1_synth.v: $(FLOW_OUT)/hash/1_synth.sha
+	@mkdir -p $(FLOW_OUT)/logs $(FLOW_OUT)/reports
+	@echo "flow: 1_synth"
+	@$(FLOW_ORFS) clean_synth > $(FLOW_OUT)/logs/1_synth.log 2>&1
+	@$(FLOW_ORFS) synth >> $(FLOW_OUT)/logs/1_synth.log 2>&1 || (tail -20 $(FLOW_OUT)/logs/1_synth.log; exit 1)
+	@cp $(FLOW_OUT)/orfs/results/asap7/gypsum_pnt/base/1_2_yosys.v $@
+	@cp $(FLOW_OUT)/orfs/reports/asap7/gypsum_pnt/base/synth_stat.txt $(FLOW_OUT)/reports/1_synth_stat.txt
+
+# floorplan to detailed placement
+$(eval $(call flow_stage,2_floorplan,floorplan,$(FLOW_OUT)/1_synth.v))
+$(eval $(call flow_stage,3_1_macros,macros,$(FLOW_OUT)/2_floorplan.odb))
+$(eval $(call flow_stage,3_2_pins,pins,$(FLOW_OUT)/3_1_macros.odb))
+$(eval $(call flow_stage,3_3_pdn,pdn,$(FLOW_OUT)/3_2_pins.odb))
+$(eval $(call flow_stage,4_scan,scan_swap,$(FLOW_OUT)/3_3_pdn.odb))
+$(eval $(call flow_stage,5_gpl,global_place,$(FLOW_OUT)/4_scan.odb $(FLOW_CONSTRAINTS)))
+$(eval $(call flow_stage,6_dpl,detail_place,$(FLOW_OUT)/5_gpl.odb $(FLOW_CONSTRAINTS)))
+
+# timing of every mode, and the picture
+$(eval $(call flow_hash,6_report,$(FLOW_OUT)/6_dpl.odb flow/report.tcl $(FLOW_SETUP) $(FLOW_CONSTRAINTS)))
+$(FLOW_OUT)/6_report.done: $(FLOW_OUT)/hash/6_report.sha
+	@for mode in $(FLOW_MODES); do \
+	    echo "flow: report $$mode"; \
+	    REPORT_MODE=$$mode $(FLOW_OPENROAD) flow/report.tcl > $(FLOW_OUT)/logs/6_report_$$mode.log 2>&1 \
+	        || { tail -20 $(FLOW_OUT)/logs/6_report_$$mode.log; exit 1; }; \
+	done
+	@touch $@
+
+$(eval $(call flow_hash,6_image,$(FLOW_OUT)/6_dpl.odb flow/layout_image.py))
+$(FLOW_OUT)/6_dpl.png: $(FLOW_OUT)/hash/6_image.sha
+	@echo "flow: picture"
+	@klayout -b -r flow/layout_image.py -rd def_file=$(FLOW_OUT)/6_dpl.def -rd png_file=$@ -rd width=2400 \
+	    > $(FLOW_OUT)/logs/6_image.log 2>&1 || (tail -20 $(FLOW_OUT)/logs/6_image.log; exit 1)
+
+# floorplan and scan targets on the placed database
+FLOW_CHECKED ?= $(FLOW_OUT)/5_gpl.odb
+flow-check: $(FLOW_CHECKED)
+	openroad -python -no_splash -exit scripts/check_floorplan.py $(FLOW_CHECKED)
+
+# keep the including makefile's own default goal
+.DEFAULT_GOAL := $(flow_default_goal)
