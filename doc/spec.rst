@@ -4,8 +4,9 @@ gypsum-pnt specification
 gypsum-pnt tracks and removes the phase noise of one 100 MHz FR2 uplink
 carrier and re-equalizes its two receive polarizations into one stream. The
 carrier has 792 subcarriers at 120 kHz spacing and one layer. The block is
-one flat level, ``gypsum_pnt``, in ASAP7, clocked at 1.0 GHz, with about
-50,000 cells and 11 SRAM macros. A base station carries eight copies, one
+one flat level, ``gypsum_pnt``, in ASAP7, clocked at 1.0 GHz, with 11 SRAM
+macros. It was planned at about 50,000 cells and measures about 128,000
+(section Size). A base station carries eight copies, one
 per carrier.
 
 The ports and registers are specified in the interface document
@@ -225,6 +226,25 @@ slot period at 1.0 GHz                         125,000      125,000      125,000
 The testbench's workload run streams one full slot at three iterations and
 prints ``FIGURE slot_cycles N``, counted from the first ``rx`` beat to the
 last ``eq`` beat. The specification's limit is 125,000.
+
+Size
+----
+
+``CMUL_UNITS`` is 5 by default. Five units take 3 cycles a subcarrier, as
+six do, so the block runs three iterations and the workload slot fits in
+about 106,000 cycles. Four units would save one complex multiplier (about
+10,000 cells) but allow only two iterations in a slot.
+
+The first synthesis at 6 units gave 166,620 cells, against the plan's
+estimate of about 50,000, because each pipelined 16x16 complex multiplier
+maps to about 8,500 cells and the block holds eleven or more of them. After
+sizing the compensator to the array's rate, Booth recoding of the partial
+products and removing the reset from data-only registers, synthesis at 5
+units gives 127,790 cells (about 116,400 without buffers and ties) and
+15,900 um2 of standard cells, the figures of the third implementation run.
+The corrected estimate for the block is therefore about 130,000 cells
+before scan, tree and repair. The outline was derived from the measured
+area (*gypsum-pnt floorplan, clocking and power*).
 
 Memories
 --------
