@@ -89,6 +89,7 @@ Every open item has a row in `signoff/pending`. In short:
   corrected estimate is in the specification.
 - Six control mutants survive; the test plan argues each unreachable from
   the ports, which leaves the control figure exactly at its bar.
-- CI runs the flow through global placement, which takes about 45 minutes
-  of its run, above the 20-minute aim.
+- CI runs the flow through global placement, which takes 42 minutes of a
+  55-minute run on a clean clone (measured before landing), above the
+  20-minute aim.
 - RTL is not frozen.
