@@ -19,15 +19,71 @@ foreach port {test_mode scan_en} {
 
 # The cells fill about a third of the free core, so a target density of 0.6
 # keeps each unit compact without crowding the channels at the pin faces.
-# The small wrapper regions settle long before the rest, and near the stock
-# end at an overflow of 0.1 one of them diverges (GPL-0307), so placement
-# stops at 0.2 and leaves the rest to detailed placement.
-global_placement -timing_driven -density 0.60 -overflow 0.2
+global_placement -timing_driven -density 0.60
+
+# macro registers
+# The placer pulls the wrapper registers towards the logic that reads them,
+# which can leave a macro's registers on the far side of its pair. Every cell
+# that a macro pin reaches through buffers alone, the first register
+# included, is therefore moved into the channel 7.5 um in front of the pin
+# face, at its own height within the macro's span, so that every macro input
+# and output is registered within its channel. Detailed placement spreads
+# them there. Regions for the same purpose made global placement diverge
+# (GPL-0307).
+proc macro_neighbours {macro} {
+    set found {}
+    foreach iterm [$macro getITerms] {
+        set net [$iterm getNet]
+        if {[$iterm getSigType] ne "SIGNAL" || $net eq "NULL"} {
+            continue
+        }
+        set nets [list $net]
+        while {[llength $nets]} {
+            set nets [lassign $nets net]
+            foreach other [$net getITerms] {
+                set cell [$other getInst]
+                if {$cell eq $macro || [dict exists $found [$cell getName]]} {
+                    continue
+                }
+                dict set found [$cell getName] $cell
+                if {[string match BUF* [[$cell getMaster] getName]]} {
+                    foreach pin [$cell getITerms] {
+                        if {[$pin getSigType] eq "SIGNAL" && [$pin getNet] ne "NULL" && [$pin getNet] ne $net} {
+                            lappend nets [$pin getNet]
+                        }
+                    }
+                }
+            }
+        }
+    }
+    return [dict values $found]
+}
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set moved 0
+foreach macro [$block getInsts] {
+    if {![[$macro getMaster] isBlock]} {
+        continue
+    }
+    set box [$macro getBBox]
+    set offset [expr {round(7.5 * $dbu)}]
+    set x [expr {[$macro getOrient] in {R0 MX} ? [$box xMin] - $offset : [$box xMax] + $offset}]
+    foreach cell [macro_neighbours $macro] {
+        if {[$cell getPlacementStatus] ne "PLACED"} {
+            continue
+        }
+        set y [lindex [$cell getLocation] 1]
+        set y [expr {max([$box yMin], min($y, [$box yMax] - [[$cell getMaster] getHeight]))}]
+        $cell setLocation $x $y
+        incr moved
+    }
+}
+puts "macro registers moved: $moved"
 
 # tie cells
 # Synthesis leaves one tie cell for each constant, so each load now gets its
 # own next to it.
-set block [ord::get_db_block]
 set ties {}
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]

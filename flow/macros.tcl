@@ -129,45 +129,6 @@ foreach {group edge members} $groups {
 close $report
 check_macros
 
-# wrapper fences
-# Each wrapper's registers and clock gates stay in the channel in front of
-# its macro's pin face, so that every macro input and output is registered
-# within a few microns of its pin. The region is inclusive: other cells may
-# use the rest of the channel.
-set fences [open $flow_dir/reports/fences.txt w]
-foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} {
-        continue
-    }
-    set wrapper [string range [$inst getName] 0 end-[string length .macro]]
-    set box [$inst getBBox]
-    set west_face [expr {[$inst getOrient] in {R0 MX}}]
-    set face [expr {$west_face ? [$box xMin] : [$box xMax]}]
-    set near [expr {round(3.0 * $dbu)}]
-    set far [expr {round($channel * $dbu)}]
-    if {$west_face} {
-        set x0 [expr {$face - $far}]
-        set x1 [expr {$face - $near}]
-    } else {
-        set x0 [expr {$face + $near}]
-        set x1 [expr {$face + $far}]
-    }
-    set region [odb::dbRegion_create $block $wrapper]
-    $region setRegionType INCLUSIVE
-    odb::dbBox_create $region $x0 [$box yMin] $x1 [$box yMax]
-    set group [odb::dbGroup_create $region $wrapper]
-    set members 0
-    foreach cell [$block getInsts] {
-        if {$cell ne $inst && [string first $wrapper. [$cell getName]] == 0} {
-            $group addInst $cell
-            incr members
-        }
-    }
-    puts $fences [format "%-44s %5d cells  %8.3f %8.3f" $wrapper $members \
-        [expr {double($x0) / $dbu}] [expr {double($x1) / $dbu}]]
-}
-close $fences
-
 # keep-outs
 # A halo of 3 um in front of each pin face leaves the router room to reach
 # the pins from M4, and 2 um elsewhere keeps the rows off the macro edge.
