@@ -74,9 +74,13 @@ Checks in every run
   out after 300 ``clk_axil`` cycles.
 * Statistics words are read lane by lane through the window at ``0x800``
   and compared with the words of a ``stats*.hex`` file whose check bit is 1.
+* ``scan_in`` takes a new value after every ``clk`` edge, from a 16-bit
+  LFSR of its own, while ``scan_en`` and ``test_mode`` are low. Every other
+  check must still pass, which shows that no register takes the scan inputs
+  in functional mode.
 * A watchdog ends the run with a failure after 160,000 ``clk`` cycles for
   ``workload``, ``restart`` and ``reset_length``, 100,000 for ``registers``
-  and 80,000 for the others.
+  and ``tap_mbist``, and 80,000 for the others.
 
 Runs
 ----
@@ -161,7 +165,8 @@ number 2) of three symbols each.
        Last, a memory test request (group B) is cut by ``rst_n`` in each of
        the 17 ``clk`` cycles after the Update-DR edge, and by ``trst_n`` at
        -5, 5, 15, 25 and 35 ns from it. Each request must end in no test or
-       in a whole test that passes, and a slot afterwards must be correct.
+       in a whole test that passes and is shorter than two groups would
+       take, and a slot afterwards must be correct.
      - DR-6, R2-4, R2-5 (the reset reaches gated units), DR-10, each reset
        alone and together, a test request crossing from ``tck``
    * - ``reset_axil``
@@ -177,9 +182,13 @@ number 2) of three symbols each.
        cycle. It is then cancelled with no late answer, and the next read,
        of another word in the first cycle after the reset, must get its own
        data. A configuration write is repeated with each reset in each of 15
-       cycles around it. A slot afterwards must be correct.
+       cycles around it. A slot afterwards must be correct. Before it, the
+       ``rx`` stream sends a channel estimate and eight grid packets
+       labelled with the slot number before the case's, which meet the
+       case's first soft packet and are discarded. DISCARDS must then read
+       8 grid discards and no soft discard.
      - DR-7, each reset in each cycle of a read and a configuration write
-       between clocks
+       between clocks, bit 3 of the grid discard count
    * - ``tap_mbist``
      - ``trst_n`` is released 3 ns before a rising edge of ``tck`` with TMS
        low, and an IR scan starts on that edge. Capture-IR must give
@@ -193,8 +202,12 @@ number 2) of three symbols each.
        slot B must then equal ``eq_b_ident``. A second test, of group B
        alone, is requested with the streams idle, and slot B is offered
        while it runs. The readies must stay low until the test ends, and B
-       must again equal ``eq_b_ident``.
-     - DR-9, DR-10, R2-6, the specification's MBIST limit
+       must again equal ``eq_b_ident``. Last, a test of group A alone is
+       requested with the streams idle. Each test of one group must report
+       at least 2,560 cycles and fewer than 5,120, so that a second group
+       run by mistake is seen.
+     - DR-9, DR-10, R2-6, the specification's MBIST limit, each group
+       alone
    * - ``registers``
      - Reset values of every register, field widths, byte strobes, the
        COEF_RESET rules and writes to read-only registers. Misaligned reads
@@ -244,22 +257,23 @@ Results
 
 The last run of ``signoff run signoff/gypsum_pnt.toml --only
 lock,design,bench,coverage,mutants`` passed every check. The processor times
-are Verilator's own, and all nine runs take about 5.5 s together.
+are Verilator's own, and all nine runs take about 7.6 s together.
 
 =======================  ==========  =========  ====================================================
 run                      eq beats    cpu (s)    figures printed by the run
 =======================  ==========  =========  ====================================================
-``workload``             11,088      0.9        ``FIGURE slot_cycles 106239``, 7,088 statistics reads
+``workload``             11,088      1.6        ``FIGURE slot_cycles 106239``, 7,088 statistics reads
                                                 during traffic
-``levels +seed=1``       3,168       0.3
-``zeros +seed=2``        4,752       0.4
-``sigma0 +seed=3``       4,752       0.2        1,584 beats of the case and 3,168 of the tone slots
-``restart``              11,389      1.1
-``reset_length``         4,752       1.2        requests cut by ``rst_n`` up to 10 cycles after
+``levels +seed=1``       3,168       0.5
+``zeros +seed=2``        4,752       0.7
+``sigma0 +seed=3``       4,752       0.4        1,584 beats of the case and 3,168 of the tone slots
+``restart``              11,389      1.6
+``reset_length``         4,752       0.9        requests cut by ``rst_n`` up to 10 cycles after
                                                 Update-DR still ran their test
-``reset_axil``           3,168       0.1        5 reads outstanding at ``rst_n`` answered SLVERR
-``tap_mbist``            5,544       0.7        memory test of both groups 5,124 cycles
-``registers``            0           0.6        the race sweep steps from cleared to set at -1 cycle
+``reset_axil``           3,168       0.2        5 reads outstanding at ``rst_n`` answered SLVERR
+``tap_mbist``            5,544       1.0        memory test of both groups 5,124 cycles, of group A
+                                                alone 2,564
+``registers``            0           0.7        the race sweep steps from cleared to set at -1 cycle
 =======================  ==========  =========  ====================================================
 
 ==========================================  ========  ===========
@@ -273,10 +287,12 @@ mutants caught, control logic               14 of 20  14 of 20
 
 The control mutants stand exactly at their bar. The six control survivors
 of the default draw are explained under the next heading, and none of them
-can be reached from the ports. The draw of ``--seed 2`` caught 26 of 30 and
-17 of 20, with the first figure at its bar. Its survivors include bit 3 of
-the grid discard count, which needs eight discards in one run (see Not
-covered).
+can be reached from the ports. The draw of ``--seed 2`` catches 27 of 30
+and 18 of 20. Two of its earlier survivors could be reached and are now
+caught: bit 3 of the grid discard count, by the eight discards of
+``reset_axil``, and ``run_b`` held at 1, which ran group B after a request
+for group A alone, by the length check of ``tap_mbist``. Its other five
+survivors are explained under the next heading.
 
 Icarus Verilog 13 does not read three constructs of the present RTL: the
 assignment patterns with member names in ``rtl/solver.sv``, the conditional
@@ -344,6 +360,37 @@ can make them visible, and a check for them would have to reach inside
     the pass reader's subcarrier count and held words. The start of the next
     pass clears the count, and its first step reloads the held words and the
     reference before any product uses them.
+
+The draw of ``--seed 2`` leaves five more of this kind.
+
+``rtl/mbist_lane.sv``, reset value of a lane's ``bist_clear`` stuck at 1
+    The collar clears its result only on a check clock edge, and the check
+    clock runs only while ``bist_mode`` is high. After the reset the lane's
+    gate is closed until a test starts, and the lane then reloads
+    ``bist_clear`` in every cycle, so the stale 1 is never seen.
+
+``rtl/ingress_skid.sv``, ``tuser`` bit 1 of the ``rx`` skid register stuck at 0
+    The skid register fills only while the main register holds a beat that
+    is not taken. That is the first beat of a packet that waits for a
+    buffer, never a last beat, so the skid register always holds a beat
+    after the first, whose ``tuser`` is not read. A memory test hold closes
+    ``rx_tready`` in the same cycle as the take, so it fills nothing.
+
+``rtl/clock_gate.sv``, enable of the solver's clock gate stuck at 1
+    The solver is then clocked while idle. Its registers that move while
+    idle are the instruction, which holds NOP, and pipeline registers that
+    only busy steps read.
+
+``rtl/stats_memory.sv``, ``waiting`` set instead of cleared when a read meets a memory test
+    The read is still answered with SLVERR at once. ``waiting`` stays set
+    only until ``axil_regs`` drops the request, and the read that it could
+    issue is blocked while the test runs. The only change is a macro read
+    in the cycles between the end of a test and the drop of the request,
+    whose data nothing takes.
+
+``rtl/buffer_memories.sv``, reset of the ``soft`` read select pipeline removed
+    The three stages are loaded in every cycle, so a reset of the minimum
+    length flushes them, and no pass reads the soft buffers during it.
 
 The solver mutant that drops bit 43 of a carry-save product row
 (``rtl/solver_cmac.sv``, ``steer`` of ``product_two_to_im``) needs a

@@ -57,3 +57,132 @@ slotpair        slot A (slot number 1) and slot B (slot number 2) of 3 symbols e
 ==============  ===========================================================================
 
 The line counts in ``config.hex`` count data lines only, not comments.
+
+Timing exceptions
+-----------------
+
+Every exception in ``constraints/`` falls in one of four classes. A
+crossing between clocks and an asynchronous input are covered by the
+reason written above them in the constraints. A path inside one clock
+needs a proof in ``formal/`` or a testbench check that shows the claim the
+exception rests on. A pin that selects the mode is held static by the chip
+or the tester and is not a path exception. ``scripts/run_proofs.sh`` runs
+every proof and exits non-zero unless each task of each ``.sby`` file ends
+in PASS. It takes an output folder as its argument (``build/formal`` by
+default) and needs ``FLOW_HOME`` to read the kit's cell models.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 14 44
+
+   * - exception
+     - modes
+     - class
+     - evidence
+   * - ``set_case_analysis`` on ``test_mode`` and ``scan_en``
+     - all
+     - mode pin
+     - reason (*gypsum-pnt integration notes*, section Test)
+   * - ``set_disable_timing`` of the ``A1`` to ``Y`` arc of both clock muxes
+     - func, mbist
+     - one clock
+     - proof ``clock_mux_select``: with ``select`` low, ``clk_out`` equals
+       ``clk0`` for every value of ``clk1``, on the kit's model of
+       ``AO22x2_ASAP7_75t_R``
+   * - ``set_case_analysis 0`` on ``clk_axil`` and ``tck``
+     - shift, capture
+     - one clock
+     - proof ``clock_mux_select``: with ``select`` high, ``clk_out`` equals
+       ``clk1`` for every value of ``clk0``, so holding the pins hides no
+       path
+   * - ``set_case_analysis 0`` on the ``QN`` pins of the collar lanes'
+       ``bist_mode`` flops
+     - mbist
+     - one clock
+     - proof ``mbist_lane_mode``: every lane's ``bist_mode`` is high from
+       each of its requests until the fourth edge after it, which registers
+       the compare. The func mode times the same paths without the setting.
+   * - ``set_max_delay`` of one shift period and no hold check on
+       ``scan_*``
+     - func, mbist
+     - one clock
+     - testbench: every run changes ``scan_in`` after every ``clk`` edge
+       with ``scan_en`` low, and every check still passes. ``scan_out`` is
+       constant in the RTL. Not shown for the stitched chains.
+   * - the same on ``rx_*``, ``soft_*``, ``eq_*``, ``axil_*``, ``tms``,
+       ``tdi``, ``tdo``
+     - shift
+     - one clock
+     - not shown (see below)
+   * - the same on ``axil_*``, ``tms``, ``tdi``, ``tdo``, ``scan_*``
+     - capture
+     - one clock
+     - not shown (see below)
+   * - ``set_max_delay`` of one core period and no hold check from
+       ``rst_n``, ``rst_axil_n`` and ``trst_n``
+     - all
+     - asynchronous input
+     - reason, checked against ``reset_sync`` and ``tap`` (see below)
+   * - ``set_max_delay`` of one core period and no hold check between
+       ``tck`` and ``clk``
+     - func, mbist
+     - crossing
+     - reason, checked against ``mbist`` and ``tap``, with proofs
+       ``tap_request_hold`` and ``mbist_result_hold`` for the signals that
+       cross without a synchronizer
+
+The crossings between ``clk`` and ``clk_axil`` carry no exception and are
+timed as synchronous, as the constraints state.
+
+Resets and crossings
+~~~~~~~~~~~~~~~~~~~~
+
+``rst_n`` and ``rst_axil_n`` each clear the two stages of a ``reset_sync``
+asynchronously and reach its output register as data only in test mode,
+which matches the written reason. ``trst_n`` has no synchronizer. It clears
+the TAP's state and instruction registers directly (*gypsum-pnt
+specification*, section Resets), which the reason in the constraints does
+not name. Its release is still safe at any time relative to ``tck``:
+Test-Logic-Reset leads only to itself or to Run-Test/Idle, whose codes
+differ in bit 0 alone, and the instruction register reloads IDCODE there,
+so a release that some flops see one edge later ends in one of those two
+states. In shift and capture the reset pins also reach the bypass registers
+as data on ``clk``, which rests on the tester as the paced ports do.
+
+From ``tck`` to ``clk`` the start toggle passes a ``sync_2ff`` in
+``mbist``. The group bits cross without one and are read two ``clk`` edges
+after the first stage takes the toggle. ``tap_request_hold`` proves that
+they change only together with the toggle or to zero, and zero groups start
+no test. From ``clk`` to ``tck``, done and busy pass a ``sync_2ff`` each in
+``tap``. The length, fail flags and first failing addresses cross without
+one. ``mbist_result_hold`` proves, with the collars and free read data, that
+they never change while done stays high. They do change at the edge where
+done falls, and the TAP's synchronized done follows up to two ``tck``
+edges later. After a start request this cannot be seen, because the first
+Capture-DR of MBIST_RESULT comes twelve ``tck`` edges after the Update-DR
+that requested the test. After a core reset asserted while done is high,
+a Capture-DR of MBIST_RESULT within those two edges can take bits that are
+being cleared. No run covers that case.
+
+Not shown
+~~~~~~~~~
+
+The shift and capture exceptions on the functional ports rest on the
+tester. In shift every flop on a chain takes its scan input, and the bound
+equals the shift period, so only the hold waiver relaxes the check. The
+TAP's state register has no scan twin and still takes ``tms`` on ``clk``
+in shift. In capture the tester must hold the AXI4-Lite, JTAG and reset
+inputs through the capture pulses and strobe the outputs at the shift rate.
+The RTL has no scan multiplexers, the chains are not stitched yet, and the
+project has no test protocol, so none of this can be shown yet. The scan
+shift simulation of the stitched netlist is the place for the shift part.
+
+``scan_en`` is held by case analysis in every mode, so its path to the scan
+enable pins is never timed, including the change between the last shift
+and the launch pulse in capture.
+
+The proofs model the kit's clock gate by its function (``formal/icg_model.sv``),
+because neither Yosys reader accepts the kit's sequential cell models. They
+do not model metastability, and the proofs of ``mbist`` cannot reach the end
+of a memory test by bounded search, so the ``tap_mbist`` run shows that done
+is reached and read.

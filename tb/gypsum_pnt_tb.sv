@@ -46,6 +46,7 @@ module gypsum_pnt_tb;
     logic         tms;
     logic         tdi;
     logic         tdo;
+    logic [15:0]  scan_in = 16'h0001;
     logic [15:0]  scan_out;
 
     gypsum_pnt dut (
@@ -93,7 +94,7 @@ module gypsum_pnt_tb;
         .tdo          (tdo),
         .test_mode    (1'b0),
         .scan_en      (1'b0),
-        .scan_in      (16'h0000),
+        .scan_in      (scan_in),
         .scan_out     (scan_out)
     );
 
@@ -165,6 +166,14 @@ module gypsum_pnt_tb;
             #(period_ns / 2.0);
             clk = 1'b0;
         end
+    end
+
+    // The scan inputs change after every clk edge in every run. With scan_en
+    // low no register may take them, so every functional check must still
+    // pass. A register of their own keeps the seeded random numbers untouched.
+    always @(posedge clk) begin
+        #(drive_ns());
+        scan_in <= {scan_in[14:0], scan_in[15] ^ scan_in[14] ^ scan_in[12] ^ scan_in[3]};
     end
 
     // tck is free running, with its edges away from those of clk
@@ -573,6 +582,7 @@ module gypsum_pnt_tb;
             "restart":      watchdog_cycles = 160000;
             "reset_length": watchdog_cycles = 160000;
             "registers":    watchdog_cycles = 100000;
+            "tap_mbist":    watchdog_cycles = 100000;
             default:        watchdog_cycles = 80000;
         endcase
         fork

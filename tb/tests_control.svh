@@ -33,13 +33,15 @@
         jtag.scan_dr(RESULT_BITS, '0, result);
     endtask
 
-    task automatic check_result(input logic [127:0] result, input int least_cycles, input string what);
+    task automatic check_result(input logic [127:0] result, input int least_cycles, input int most_cycles,
+                                input string what);
         int length = int'(result[17:2]);
         if (!result[0] || result[1]) begin
             fail($sformatf("%s: result done %b busy %b", what, result[0], result[1]));
         end
-        if (length < least_cycles || length >= 8000) begin
-            fail($sformatf("%s: memory test took %0d cycles, expected %0d to 7999", what, length, least_cycles));
+        if (length < least_cycles || length > most_cycles) begin
+            fail($sformatf("%s: memory test took %0d cycles, expected %0d to %0d", what, length, least_cycles,
+                           most_cycles));
         end
         for (int macro = 0; macro < MACROS; macro++) begin
             if (result[18 + 9 * macro]) begin
@@ -168,7 +170,7 @@
                 break;
             end
         end
-        check_result(result, 2 * 10 * 256, "memory test in mid-slot");
+        check_result(result, 2 * 10 * 256, 7999, "memory test in mid-slot");
         note($sformatf("memory test length %0d cycles", result[17:2]));
 
         // traffic resumes at the next slot start, from the identity
@@ -211,12 +213,22 @@
         if (last_active - first_active < 2000.0 * period_ns) begin
             fail($sformatf("group B test seen active for only %0.0f cycles", (last_active - first_active) / period_ns));
         end
+
+        // a test of one group must end before a second group could have run
         read_result(result);
-        check_result(result, 10 * 256, "group B test");
+        check_result(result, 10 * 256, 2 * 10 * 256 - 1, "group B test");
         wait_output(40000, "slot B after the group B test");
         wait_symbols(7, "slot B after the group B test");
         check_stats("stats_b_ident.hex", "slot B after the group B test");
         check_counters(0, 0, 0, 0, 7, "slot B after the group B test");
+
+        // group A alone, with the streams idle
+        request_memory_test(2'b01);
+        wait_register(STATUS, 32'h8, 32'h8, 4000, "group A test start");
+        wait_register(STATUS, 32'h0, 32'h8, 9000, "group A test end");
+        read_result(result);
+        check_result(result, 10 * 256, 2 * 10 * 256 - 1, "group A test");
+        note($sformatf("group A test length %0d cycles", result[17:2]));
     endtask
 
     // event timing for the IRQ_STATUS race

@@ -198,7 +198,7 @@
         read_result(result);
         settled = result[0] ? $sformatf("test of %0d cycles", result[17:2]) : "no test";
         if (result[0]) begin
-            check_result(result, 10 * 256, what);
+            check_result(result, group_cycles, 2 * group_cycles - 1, what);
         end else if (result[RESULT_BITS-1:1] !== '0) begin
             fail($sformatf("%s: result %h without done", what, result[RESULT_BITS-1:0]));
         end
@@ -273,6 +273,7 @@
         int slverr_outstanding = 0;
         real reset_ns;
         bit must_fail;
+        logic [1:0] older_slot;
 
         load_plain_case("sigma0");
         configure_case();
@@ -426,12 +427,29 @@
             expect_register(THRESH, 32'h0002_0000 + offset, 32'hFFFF_FFFF, "first write after rst_axil_n");
         end
 
-        // the core still runs a slot correctly
+        // The core still runs a slot correctly. Eight grid packets of the slot
+        // before come first and meet the case's first soft packet, so each is
+        // the older of a pair and is discarded.
         configure_case();
         eq_sink.restart();
         expect_eq("eq.hex");
-        start_case_streams();
-        wait_output(20000, "slot after the sweeps");
+        older_slot = rx_source.user_of(0)[7:6] - 2'd1;
+        fork
+            begin
+                rx_source.user_forced = 1'b1;
+                rx_source.user_value = {older_slot, 4'd0, 1'b1, 1'b1};
+                rx_source.send_packets(0, 1);
+                for (int symbol = 0; symbol < 8; symbol++) begin
+                    rx_source.user_value = {older_slot, 4'(symbol), 1'b0, 1'b0};
+                    rx_source.send_packets(1 + symbol % 2, 1);
+                end
+                rx_source.user_forced = 1'b0;
+                rx_source.send(0, lines("rx.hex"));
+            end
+            soft_source.send(0, lines("soft.hex"));
+        join_none
+        wait_output(30000, "slot after the sweeps");
         wait_symbols(2, "slot after the sweeps");
         check_stats("stats.hex", "slot after the sweeps");
+        check_counters(0, 0, 8, 0, 2, "slot after eight grid discards");
     endtask
