@@ -109,7 +109,8 @@ set_output_delay {*}$core 0 $paced_outputs
 
 # resets
 # The reset pins are asynchronous. Each path from them, to the synchronizer
-# clears and in test mode to the bypass register, is bounded by one core
+# clears of rst_n and rst_axil_n, to the TAP registers that trst_n clears
+# directly, and in test mode to the bypass register, is bounded by one core
 # period and has no hold check. The arrival of 0 at the domain's clock only
 # marks the pins as constrained for check_setup, since the bound ignores the
 # clocks.

@@ -54,6 +54,48 @@ $(eval $(call flow_stage,4_scan,scan_swap,$(FLOW_OUT)/3_3_pdn.odb))
 $(eval $(call flow_stage,5_gpl,global_place,$(FLOW_OUT)/4_scan.odb $(FLOW_CONSTRAINTS)))
 $(eval $(call flow_stage,6_dpl,detail_place,$(FLOW_OUT)/5_gpl.odb $(FLOW_CONSTRAINTS)))
 
+# scan chains to routing
+$(eval $(call flow_stage,7_scan,scan_stitch,$(FLOW_OUT)/6_dpl.odb))
+$(eval $(call flow_stage,8_cts,clock_tree,$(FLOW_OUT)/7_scan.odb constraints/func.sdc constraints/gypsum_pnt.sdc))
+$(eval $(call flow_stage,9_repair,post_cts,$(FLOW_OUT)/8_cts.odb $(FLOW_CONSTRAINTS)))
+$(eval $(call flow_stage,10_grt,global_route,$(FLOW_OUT)/9_repair.odb $(FLOW_CONSTRAINTS)))
+$(eval $(call flow_stage,11_drt,detail_route,$(FLOW_OUT)/10_grt.odb))
+$(eval $(call flow_stage,final,finish,$(FLOW_OUT)/11_drt.odb))
+$(FLOW_OUT)/7_scan.v $(FLOW_OUT)/scan_chains.txt: $(FLOW_OUT)/7_scan.odb
+$(FLOW_OUT)/final.def $(FLOW_OUT)/final.v: $(FLOW_OUT)/final.odb
+
+# layout
+# The layer table's LEF paths count from the DEF's folder. The kit ships no
+# layout for the fakeram macros, so they stay empty cells in the stream.
+FLOW_PLATFORM = $(FLOW_HOME)/platforms/asap7
+FLOW_LEFS = $(FLOW_PLATFORM)/lef/asap7_tech_1x_201209.lef \
+    $(foreach flavor,L R SL,$(FLOW_PLATFORM)/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef) \
+    $(foreach name,fakeram_256x128 fakeram_256x64 fakeram7_64x256,$(FLOW_PLATFORM)/lef/$(name).lef)
+FLOW_GDS = $(foreach flavor,L R SL,$(FLOW_PLATFORM)/gds/asap7sc7p5t_28_$(flavor)_220121a.gds)
+
+$(FLOW_OUT)/final.gds: $(FLOW_OUT)/final.odb
+	@echo "flow: gds"
+	@$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(FLOW_PLATFORM)/KLayout/asap7.lyt \
+	    --output $(FLOW_OUT)/klayout.lyt --lef-files $(FLOW_LEFS) --reference-dir $(FLOW_OUT) \
+	    > $(FLOW_OUT)/logs/12_gds.log 2>&1
+	@GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=gypsum_pnt -rd in_def=$(FLOW_OUT)/final.def \
+	    -rd in_files="$(FLOW_GDS)" -rd seal_file="" -rd config_file="" -rd layer_map="" \
+	    -rd out_file=$@ -rd tech_file=$(FLOW_OUT)/klayout.lyt -r $(FLOW_HOME)/util/def2stream.py \
+	    >> $(FLOW_OUT)/logs/12_gds.log 2>&1 || (tail -20 $(FLOW_OUT)/logs/12_gds.log; exit 1)
+
+# hand-off views, one session a corner
+$(FLOW_OUT)/views/gypsum_pnt_SS.lib: $(FLOW_OUT)/final.odb $(FLOW_OUT)/final.gds flow/views.tcl $(FLOW_CONSTRAINTS)
+	@echo "flow: views SS"
+	@VIEW_CORNER=SS $(FLOW_OPENROAD) flow/views.tcl > $(FLOW_OUT)/logs/13_views_SS.log 2>&1 || (tail -20 $(FLOW_OUT)/logs/13_views_SS.log; exit 1)
+$(FLOW_OUT)/views/gypsum_pnt_FF.lib: $(FLOW_OUT)/final.odb flow/views.tcl $(FLOW_CONSTRAINTS)
+	@echo "flow: views FF"
+	@VIEW_CORNER=FF $(FLOW_OPENROAD) flow/views.tcl > $(FLOW_OUT)/logs/13_views_FF.log 2>&1 || (tail -20 $(FLOW_OUT)/logs/13_views_FF.log; exit 1)
+
+.PHONY: flow-route flow-final views
+views: $(FLOW_OUT)/views/gypsum_pnt_SS.lib $(FLOW_OUT)/views/gypsum_pnt_FF.lib
+flow-route: $(FLOW_OUT)/11_drt.odb
+flow-final: $(FLOW_OUT)/final.gds
+
 # timing of every mode, and the picture
 $(eval $(call flow_hash,6_report,$(FLOW_OUT)/6_dpl.odb flow/report.tcl $(FLOW_SETUP) $(FLOW_CONSTRAINTS)))
 $(FLOW_OUT)/6_report.done: $(FLOW_OUT)/hash/6_report.sha

@@ -9,6 +9,10 @@ open_held_clock_gates
 check_constrained func
 check_macros
 
+# The test muxes stay single cells, since the clock tree stage joins each
+# of them to the clk pin by name.
+set_dont_touch [get_cells {axil_clock_mux.and_or tck_clock_mux.and_or}]
+
 # port buffers
 # buffer_ports leaves out the inputs under case analysis. The test controls
 # change between modes, so they get their buffers by name.

@@ -22,20 +22,27 @@ foreach master $macro_masters {
     lappend macro_lefs $platform/lef/$master.lef
 }
 
-proc read_libraries {} {
+# With two corners, the slow one comes first, so that a report without
+# -corner shows setup at SS.
+proc read_libraries {{corners SS}} {
     global platform macro_masters
     source $platform/liberty_suppressions.tcl
-    set corner SS
-    foreach vt {LVT RVT SLVT} {
-        read_liberty $platform/lib/NLDM/asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib.gz
-        read_liberty $platform/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz
-        read_liberty $platform/lib/NLDM/asap7sc7p5t_OA_${vt}_${corner}_nldm_211120.lib.gz
-        read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
-        read_liberty $platform/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_211120.lib.gz
+    if {[llength $corners] > 1} {
+        define_corners {*}$corners
     }
-    # the macros have a typical view only, which the constraints derate
-    foreach master $macro_masters {
-        read_liberty $platform/lib/NLDM/$master.lib
+    foreach corner $corners {
+        set option [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
+        foreach vt {LVT RVT SLVT} {
+            read_liberty {*}$option $platform/lib/NLDM/asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib.gz
+            read_liberty {*}$option $platform/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz
+            read_liberty {*}$option $platform/lib/NLDM/asap7sc7p5t_OA_${vt}_${corner}_nldm_211120.lib.gz
+            read_liberty {*}$option $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+            read_liberty {*}$option $platform/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_211120.lib.gz
+        }
+        # the macros have a typical view only, which the constraints derate
+        foreach master $macro_masters {
+            read_liberty {*}$option $platform/lib/NLDM/$master.lib
+        }
     }
 }
 

@@ -1,0 +1,43 @@
+source flow/setup.tcl
+
+read_db $flow_dir/9_repair.odb
+read_libraries {SS FF}
+set_wire_parasitics
+set_flow_dont_use
+set ::clock_tree_built 1
+read_mode_sdc flow
+open_held_clock_gates
+
+# Signals on M2 to M7 and the tree on M4 to M7, as at the floorplan. M2 and
+# M3 carry the cells' pins and the dense local wiring, so they keep more
+# room for the detailed router.
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2 0.5
+set_global_routing_layer_adjustment M3 0.4
+set_global_routing_layer_adjustment M4-M7 0.2
+pin_access
+global_route -congestion_iterations 50 \
+    -congestion_report_file $flow_dir/reports/10_grt_congestion.rpt \
+    -verbose
+
+# repair on the routed estimate
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design
+repair_timing -setup -repair_tns 100 -setup_margin 5
+repair_timing -hold -hold_margin 10 -max_buffer_percent 25
+detailed_placement
+global_route -end_incremental -congestion_report_file $flow_dir/reports/10_grt_congestion_final.rpt
+estimate_parasitics -global_routing
+
+check_placement -verbose -report_file_name $flow_dir/reports/10_grt_placement.txt
+global_connect
+check_supplies
+
+report_worst_slack -max -digits 1 > $flow_dir/reports/10_grt.txt
+report_tns -digits 1 >> $flow_dir/reports/10_grt.txt
+report_worst_slack -min -digits 1 >> $flow_dir/reports/10_grt.txt
+report_checks -path_delay max -group_path_count 10 >> $flow_dir/reports/10_grt.txt
+report_checks -path_delay min -group_path_count 5 >> $flow_dir/reports/10_grt.txt
+write_guides $flow_dir/10_grt.guide
+save_stage 10_grt

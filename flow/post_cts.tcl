@@ -1,0 +1,39 @@
+source flow/setup.tcl
+
+read_db $flow_dir/8_cts.odb
+read_libraries {SS FF}
+set_wire_parasitics
+set_flow_dont_use
+
+# Port budgets now count from the built tree's mean arrival, so the
+# constraints are read again with the tree in place.
+set ::clock_tree_built 1
+read_mode_sdc flow
+open_held_clock_gates
+estimate_parasitics -placement
+
+# The scan enable is live from here on, and its net to every scan flop
+# was held constant before, so it gets its buffer tree now.
+repair_design
+detailed_placement
+estimate_parasitics -placement
+
+# setup, then hold at both corners
+# Hold keeps 10 ps beyond the 8 ps uncertainty, because the placement
+# estimate runs a little ahead of the extracted wires.
+repair_timing -setup -repair_tns 100 -setup_margin 5
+repair_timing -hold -hold_margin 10 -max_buffer_percent 25
+detailed_placement
+estimate_parasitics -placement
+
+check_placement -verbose -report_file_name $flow_dir/reports/9_repair_placement.txt
+global_connect
+check_supplies
+check_constrained flow
+
+report_worst_slack -max -digits 1 > $flow_dir/reports/9_repair.txt
+report_tns -digits 1 >> $flow_dir/reports/9_repair.txt
+report_worst_slack -min -digits 1 >> $flow_dir/reports/9_repair.txt
+report_checks -path_delay max -group_path_count 10 -format full_clock_expanded >> $flow_dir/reports/9_repair.txt
+report_checks -path_delay min -group_path_count 5 >> $flow_dir/reports/9_repair.txt
+save_stage 9_repair
