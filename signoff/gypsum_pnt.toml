@@ -1,4 +1,4 @@
-include = "signoff/gypsum_pnt.limits.toml"
+include = ["signoff/gypsum_pnt.limits.toml", "signoff/bumps.toml"]
 design = "design.json"
 
 [files]
