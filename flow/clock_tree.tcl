@@ -13,8 +13,7 @@ set block [ord::get_db_block]
 # In test mode clk must reach the muxes straight from its pin, not from a
 # leaf of its own tree, or the clk_axil and tck registers would be clocked
 # a whole tree late. Their clk inputs are therefore left out of the tree
-# and joined to the pin's net afterwards. The tree builder may clone a mux
-# to split its load, so every copy is then found by name.
+# and joined to the pin's net afterwards.
 proc test_muxes {} {
     set muxes [dict create clk_axil {} tck {}]
     foreach inst [[ord::get_db_block] getInsts] {
@@ -118,6 +117,24 @@ clock_tree_synthesis \
     -apply_ndr none \
     -repair_clock_nets
 
+# The tree builder clones a mux with many loads, but the constraints cut
+# the clk arc of the original cell alone, so each clone's loads go back to
+# the original's output and the clone is removed.
+foreach inst [$block getInsts] {
+    if {[regexp {^clone_\d+_((axil|tck)_clock_mux\.and_or)$} [$inst getName] -> original]} {
+        set kept [[[$block findInst $original] findITerm Y] getNet]
+        set cloned [[$inst findITerm Y] getNet]
+        foreach iterm [$cloned getITerms] {
+            if {![$iterm isOutputSignal]} {
+                $iterm disconnect
+                $iterm connect $kept
+            }
+        }
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $cloned
+    }
+}
+
 set clock_pin_net [[$block findBTerm clk] getNet]
 set muxes [test_muxes]
 dict for {clock copies} $muxes {
@@ -132,16 +149,17 @@ detailed_placement
 # leaf balance
 # The tree builder balances the gated subtrees against the free registers
 # only coarsely, which left about 500 ps between the earliest and latest
-# groups of clk registers. Each register is grouped by the nearest clock
-# gate above it, or by its leaf net where no gate lies above it, and each
-# group that is early by more than half a buffer gets BUFx4 buffers: ahead
-# of the gate's clock pin, so that the gate keeps its place just above its
-# registers and the gating check keeps its margin, or between the leaf net
-# and its registers. It runs in two rounds, the second from the
-# delay that the first measured.
-proc clock_group {iterm} {
+# groups of clk registers. Every leaf net, the net at a group of register
+# clock pins, is lifted to the latest leaf by BUFx4 buffers. The delay goes
+# as high as it can: ahead of a clock gate's clock pin goes the least delay
+# that any leaf below the gate needs, less what the gates above it already
+# give, and each leaf takes the rest between its net and its registers. A
+# gate's clock pin so stays just above its registers, which keeps the
+# margin of its gating check. It runs in three rounds, each on the
+# latencies that the one before left.
+proc clock_path {iterm} {
+    set gates {}
     set net [$iterm getNet]
-    set leaf [$net getName]
     while {1} {
         set driver ""
         foreach pin [$net getITerms] {
@@ -150,138 +168,143 @@ proc clock_group {iterm} {
             }
         }
         if {$driver eq ""} {
-            return [list leaf $leaf]
+            return $gates
         }
         set cell [$driver getInst]
         set master [[$cell getMaster] getName]
         if {[string match ICG* $master]} {
-            if {[dict exists $::parent_gates [$cell getName]]} {
-                return [list leaf $leaf]
-            }
-            return [list gate [$cell getName]]
+            lappend gates [$cell getName]
+            set net [[$cell findITerm CLK] getNet]
+        } elseif {[string match BUF* $master] || [string match INV* $master]} {
+            set net [[$cell findITerm A] getNet]
+        } else {
+            return $gates
         }
-        if {![string match BUF* $master] && ![string match INV* $master]} {
-            return [list leaf $leaf]
-        }
-        set net [[$cell findITerm A] getNet]
     }
 }
 
-proc clock_groups {} {
-    set groups {}
+# {leaf {mean gates}}: each leaf net's mean latency and the gates above it
+proc leaf_latencies {} {
+    set values {}
+    set paths {}
     foreach pin [all_registers -clock clk -clock_pins] {
-        set key [clock_group [sta::sta_to_db_pin $pin]]
-        dict lappend groups $key [expr {min([sta::pin_property $pin arrival_max_rise], [sta::pin_property $pin arrival_max_fall])}]
+        set iterm [sta::sta_to_db_pin $pin]
+        set leaf [[$iterm getNet] getName]
+        dict lappend values $leaf [expr {min([sta::pin_property $pin arrival_max_rise], [sta::pin_property $pin arrival_max_fall])}]
+        if {![dict exists $paths $leaf]} {
+            dict set paths $leaf [clock_path $iterm]
+        }
     }
-    set means {}
-    dict for {key values} $groups {
-        dict set means $key [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    set leaves {}
+    dict for {leaf list} $values {
+        dict set leaves $leaf [list [expr {[tcl::mathop::+ {*}$list] / [llength $list]}] [dict get $paths $leaf]]
     }
-    return $means
+    return $leaves
 }
 
-# The chain goes between a net and one gate's clock pin, or between a leaf
-# net and its register clock pins, so that nothing else on the net moves.
-proc delay_group {key count} {
+proc add_chain {block master net x y count} {
     global leaf_buffers
-    set block [ord::get_db_block]
-    set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
-    lassign $key kind name
-    if {$kind eq "gate"} {
-        set gate [$block findInst $name]
-        set sink [$gate findITerm CLK]
-        lassign [$gate getLocation] x y
-        for {set index 0} {$index < $count} {incr index} {
-            set buffer_name leaf_delay_$leaf_buffers
-            incr leaf_buffers
-            set net [$sink getNet]
-            set fed [odb::dbNet_create $block ${buffer_name}_out]
-            set buffer [odb::dbInst_create $block $master $buffer_name]
-            $sink disconnect
-            [$buffer findITerm A] connect $net
-            [$buffer findITerm Y] connect $fed
-            $sink connect $fed
-            $buffer setLocation $x $y
-            $buffer setPlacementStatus PLACED
-        }
-        return $count
-    }
-    set net [$block findNet $name]
-    set pins {}
-    foreach iterm [$net getITerms] {
-        if {![$iterm isOutputSignal] && ![string match ICG* [[[$iterm getInst] getMaster] getName]]} {
-            lappend pins $iterm
-        }
-    }
-    if {![llength $pins]} {
-        return 0
-    }
-    lassign [[[lindex $pins 0] getInst] getLocation] x y
     for {set index 0} {$index < $count} {incr index} {
-        set buffer_name leaf_delay_$leaf_buffers
+        set name leaf_delay_$leaf_buffers
         incr leaf_buffers
-        set fed [odb::dbNet_create $block ${buffer_name}_out]
-        set buffer [odb::dbInst_create $block $master $buffer_name]
+        set fed [odb::dbNet_create $block ${name}_out]
+        set buffer [odb::dbInst_create $block $master $name]
         [$buffer findITerm A] connect $net
         [$buffer findITerm Y] connect $fed
         $buffer setLocation $x $y
         $buffer setPlacementStatus PLACED
         set net $fed
     }
-    foreach pin $pins {
-        $pin disconnect
-        $pin connect $net
-    }
-    return $count
+    return $net
 }
 
-# A gate with other gates below it is delayed at its registers' leaves
-# instead, since a delay at its clock pin would also move the gates below.
-set parent_gates {}
-foreach inst [$block getInsts] {
-    if {[string match ICG* [[$inst getMaster] getName]]} {
-        set parent [clock_group [$inst findITerm CLK]]
-        if {[lindex $parent 0] eq "gate"} {
-            dict set parent_gates [lindex $parent 1] 1
+# One round: the gates' share first, from the top down, then the leaves'.
+proc balance_round {target stage} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+    set leaves [leaf_latencies]
+    set need {}
+    dict for {leaf info} $leaves {
+        lassign $info mean gates
+        set short [expr {$target - $mean}]
+        foreach gate $gates {
+            if {![dict exists $need $gate] || $short < [dict get $need $gate]} {
+                dict set need $gate $short
+            }
         }
     }
+    set added 0
+    dict for {leaf info} $leaves {
+        lassign $info mean gates
+        set above 0.0
+        foreach gate [lreverse $gates] {
+            set own [expr {[dict get $need $gate] - $above}]
+            set count [expr {int(floor($own / $stage + 0.5))}]
+            if {$count > 0 && ![dict exists $::delayed_gates $gate]} {
+                set cell [$block findInst $gate]
+                set sink [$cell findITerm CLK]
+                lassign [$cell getLocation] x y
+                set net [$sink getNet]
+                $sink disconnect
+                $sink connect [add_chain $block $master $net $x $y $count]
+                incr added $count
+                dict set ::delayed_gates $gate 1
+            }
+            set above [dict get $need $gate]
+        }
+    }
+    dict for {leaf info} $leaves {
+        lassign $info mean gates
+        set above [expr {[llength $gates] ? [dict get $need [lindex $gates 0]] : 0.0}]
+        set count [expr {int(floor(($target - $mean - $above) / $stage + 0.5))}]
+        if {$count <= 0} {
+            continue
+        }
+        set net [$block findNet $leaf]
+        set pins {}
+        foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal] && ![string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+                lappend pins $iterm
+            }
+        }
+        if {![llength $pins]} {
+            continue
+        }
+        lassign [[[lindex $pins 0] getInst] getLocation] x y
+        set fed [add_chain $block $master $net $x $y $count]
+        foreach pin $pins {
+            $pin disconnect
+            $pin connect $fed
+        }
+        incr added $count
+    }
+    return $added
 }
 
 set leaf_buffers 0
+set delayed_gates {}
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-set means [clock_groups]
-set target [tcl::mathfunc::max {*}[dict values $means]]
-set first_round {}
-dict for {key mean} $means {
-    set count [expr {round(0.8 * ($target - $mean) / 20.0)}]
-    if {$count > 0} {
-        dict set first_round $key [delay_group $key $count]
-    }
-}
+set before [leaf_latencies]
+set means [lmap info [dict values $before] {lindex $info 0}]
+set target [tcl::mathfunc::max {*}$means]
+# At the slow corner a BUFx4 in a chain adds about 30 ps, so the first
+# round gives 60% of the need at 30 ps a buffer, and the second and third
+# count 30 ps a buffer.
+set first [balance_round $target 50.0]
 estimate_parasitics -placement
-set later [clock_groups]
-dict for {key mean} $later {
-    set short [expr {$target - $mean}]
-    if {$short < 10} {
-        continue
-    }
-    set stage 20.0
-    if {[dict exists $first_round $key] && [dict exists $means $key]} {
-        set gained [expr {$mean - [dict get $means $key]}]
-        if {$gained > 5} {
-            set stage [expr {$gained / [dict get $first_round $key]}]
-        }
-    }
-    delay_group $key [expr {round($short / $stage)}]
-}
+set delayed_gates {}
+set second [balance_round $target 30.0]
 estimate_parasitics -placement
-set final [dict values [clock_groups]]
-set gates [llength [lsearch -all -index 0 [dict keys $means] gate]]
+set delayed_gates {}
+incr second [balance_round $target 30.0]
+estimate_parasitics -placement
+set after [lmap info [dict values [leaf_latencies]] {lindex $info 0}]
 set report [open $flow_dir/reports/8_cts_leaves.txt w]
-puts $report [format "groups %d (%d behind a gate), target %.1f ps, %d delay buffers" [dict size $means] $gates $target $leaf_buffers]
-puts $report [format "group means before %.1f to %.1f ps, after %.1f to %.1f ps" \
-    [tcl::mathfunc::min {*}[dict values $means]] $target [tcl::mathfunc::min {*}$final] [tcl::mathfunc::max {*}$final]]
+puts $report [format "leaves %d, target %.1f ps, %d delay buffers in the first round and %d in the other two" \
+    [dict size $before] $target $first $second]
+puts $report [format "leaf means before %.1f to %.1f ps, after %.1f to %.1f ps" \
+    [tcl::mathfunc::min {*}$means] $target [tcl::mathfunc::min {*}$after] [tcl::mathfunc::max {*}$after]]
 close $report
 
 # balance clk_axil and tck against clk
@@ -304,8 +327,8 @@ proc mean_latency {clock} {
 
 # Buffers go in by odb, right after each mux, since each insert_buffer
 # would estimate the parasitics again. The first buffer also unloads the
-# mux, so it adds less than the later ones: the count is reached in two
-# steps, the second from the delay measured over the first.
+# mux and can even shorten the path, so the count is reached in steps, the
+# last from the delay that the one before measured.
 set delay_buffers 0
 proc add_delay_buffers {muxes count} {
     global delay_buffers
@@ -341,21 +364,24 @@ dict for {clock copies} $muxes {
     if {$core_latency - $before > 0} {
         add_delay_buffers $copies 1
         estimate_parasitics -placement
-        set first [expr {[mean_latency $clock] - $before}]
-        if {$first < 5} {
-            error "$clock: a delay buffer added only [format %.1f $first] ps"
-        }
-        set more [expr {max(0, int(0.7 * ($core_latency - $before) / $first) - 1)}]
-        add_delay_buffers $copies $more
-        estimate_parasitics -placement
-        set added [expr {1 + $more}]
         set latency [mean_latency $clock]
-        set stage [expr {($latency - $before) / $added}]
-        set rest [expr {round(($core_latency - $latency) / $stage)}]
-        if {$rest > 0} {
-            add_delay_buffers $copies $rest
+        set added 1
+        set more [expr {max(0, int(0.7 * ($core_latency - $latency) / 30.0))}]
+        if {$more > 0} {
+            add_delay_buffers $copies $more
             estimate_parasitics -placement
-            incr added $rest
+            set stage [expr {([mean_latency $clock] - $latency) / $more}]
+            if {$stage < 5} {
+                error "$clock: a delay buffer added only [format %.1f $stage] ps"
+            }
+            incr added $more
+            set latency [mean_latency $clock]
+            set rest [expr {round(($core_latency - $latency) / $stage)}]
+            if {$rest > 0} {
+                add_delay_buffers $copies $rest
+                estimate_parasitics -placement
+                incr added $rest
+            }
         }
     }
     puts $balance [format "%-8s mean latency %.1f ps before, %.1f ps after %d delay buffers after each of %d muxes" \
