@@ -2,7 +2,8 @@ SHELL := /bin/bash
 PYTHON ?= python3
 SIGNOFF_CONFIG := signoff/gypsum_pnt.toml
 
-.PHONY: test model-test vectors vectors-check bench fourstate early clean
+.PHONY: test model-test vectors vectors-check bench fourstate early clean signoff signoff-bumps signoff-run \
+    signoff-scan signoff-mbist signoff-targets
 
 include flow/flow.mk
 
@@ -31,6 +32,30 @@ fourstate:
 
 early: $(FLOW_OUT)/5_gpl.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_OUT)/5_gpl.odb --out build/signoff/early
+
+# full sign-off from a clean checkout: the layout and its views, the
+# command in every mode at both corners, then the project's own targets
+signoff:
+	@scripts/run_checks.sh flow-final views signoff-bumps signoff-run signoff-scan signoff-mbist signoff-targets
+
+# the committed feed points must match the grid that was built
+signoff-bumps: $(FLOW_OUT)/final.odb
+	openroad -python -no_splash -exit scripts/bump_sources.py $(FLOW_OUT)/final.odb $(FLOW_OUT)/bumps.toml
+	diff signoff/bumps.toml $(FLOW_OUT)/bumps.toml
+
+signoff-run: $(FLOW_OUT)/final.gds
+	signoff run $(SIGNOFF_CONFIG) -j 8 --record --out build/signoff/gypsum_pnt
+
+signoff-scan: $(FLOW_OUT)/final.odb
+	scripts/scan_shift_sim.sh $(FLOW_OUT)/final.v $(FLOW_OUT)/scan_chains.txt
+
+signoff-mbist: $(FLOW_OUT)/final.odb
+	set -o pipefail; scripts/mbist_netlist_sim.sh $(FLOW_OUT)/final.v handoff/mbist_results.txt | tee $(FLOW_OUT)/mbist_netlist.log
+
+signoff-targets: $(FLOW_OUT)/final.odb
+	openroad -python -no_splash -exit scripts/check_targets.py --odb $(FLOW_OUT)/final.odb \
+	    --chains $(FLOW_OUT)/scan_chains.txt --mbist-log $(FLOW_OUT)/mbist_netlist.log \
+	    --json $(FLOW_OUT)/targets.json
 
 clean:
 	rm -rf build/*

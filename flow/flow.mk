@@ -1,6 +1,6 @@
 flow_default_goal := $(.DEFAULT_GOAL)
 FLOW_OUT := build/flow
-FLOW_OPENROAD := openroad -no_init -no_splash -threads 4 -exit
+FLOW_OPENROAD = FLOW_DIR=$(FLOW_OUT) openroad -no_init -no_splash -threads 4 -exit
 FLOW_SETUP := flow/setup.tcl
 FLOW_CONSTRAINTS := $(sort $(wildcard constraints/*.sdc))
 FLOW_MODES := func shift capture mbist
