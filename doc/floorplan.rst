@@ -92,10 +92,13 @@ pins.
 
 Each macro has a halo of 3 um at its pin face and 2 um on its other sides.
 The taps cut the rows by the same amounts, so no cell is placed in a halo.
-The registers and clock gates of each wrapper are held by an inclusive
-region to its channel, from 3 to 12 um in front of the pin face, so that
-every macro input and output is registered next to its pin. Other cells
-may use the channel too.
+After global placement every cell that a macro pin reaches through buffers
+alone, the first register included, is moved into the channel 7.5 um in
+front of the pin face, within the macro's span, and detailed placement
+spreads it there. Every macro input and output is so registered within its
+channel. The placer alone had pulled some of these registers to the far
+side of their pair, and regions that held them in place made global
+placement diverge (GPL-0307).
 
 Pins
 ----
@@ -222,11 +225,101 @@ Scan
 
 The scan stage rebuilds every ``DFFHQN`` as the ``SDFH`` of the same drive
 and threshold voltage, and every ``DFFLQN`` as the matching ``SDFL``, under
-the flop's own name and in its own wrapper region. ``SE`` joins
+the flop's own name. ``SE`` joins
 ``scan_en``. Until the chains are stitched in placement order, each ``SI``
 reads the flop's own ``D``, which leaves the logic unchanged. Flops with an
 asynchronous clear have no scan twin and stay off the chains. They are the
 reset synchronizer stages and the TAP's state and instruction registers.
+
+The chains are stitched after detailed placement. The scan flops are cut
+by height into 32 bands of equal count, and chain i runs east along band
+2i and back west along band 2i+1, so both of its ends lie at the west edge
+beside its pins. Along a band the flops are taken in 10 um steps and,
+within a step, grouped by clock tree, which keeps placement order to within
+one step and needs fewer lockups. A lockup latch is placed wherever a chain
+passes from one tree to another. It is the low-transparent ``DLLx1`` on the
+launching flop's clock, or ``DHLx1`` after a falling-edge flop, so the bit
+is held for half a shift cycle beyond the launching edge. The only
+falling-edge flop (``tap.tdo``) goes first in its chain, because a
+rising-edge flop ahead of it would pass its bit on within the same cycle.
+No chain ends on a synchronizer's first stage. Each ``scan_in`` pin gets a
+buffer beside it, and the output buffer that port buffering left on each
+tied-off ``scan_out`` reads the chain's last flop instead.
+
+The stage writes the chain definition, ``scan_chains.txt``, beside the
+database. It lists each chain's pins and flop count, then every element
+from ``scan_in`` to ``scan_out`` with its clock tree. Every scan flop
+inverts, since the kit's scan flop has only ``QN``, and the lockup latches
+and buffers do not.
+
+Clock trees
+-----------
+
+Nearly every register sits behind a clock gate, most of them behind a few
+gates that each serve a whole unit (the compensator gate alone drives 4,593
+registers). Left as they are, such a gate sits at the top of a deep
+subtree, and its clock pin sees the clock about 600 ps before the registers
+that compute its enable, so the gating check fails by some 300 ps. Before
+the tree is built, every gate with more than 48 loads is therefore copied,
+one copy for each group of up to 48 loads taken in vertical strips, and the
+copy is placed amid its group. The copies share the gate's clock, enable
+and test enable, so the logic is unchanged, and each copy's clock pin then
+sits one small subtree above its registers.
+
+One tree grows from each clock source: the ``clk`` pin, and the outputs of
+the two test muxes in front of the ``clk_axil`` and ``tck`` registers. The
+muxes' ``clk`` inputs are disconnected while the tree is built and then
+joined to the ``clk`` pin's net, so that in test mode the two smaller trees
+hang from the pin and not from a leaf of the ``clk`` tree. The trees use LVT
+buffers (``BUFx4`` to ``BUFx12f``, with a ``BUFx16f`` root), so they add
+nothing to the SLVT share. Register clusters hold 16 sinks within 30 um and
+clock gate clusters 8 within 40 um. Wire delay is estimated on M5, which
+the trees use, in place of the platform's default clock estimate.
+
+The tree builder balances the gated subtrees against the free registers
+only coarsely, and the mean latencies of the leaf nets spread from 652 to
+869 ps (run 8). Every leaf net is therefore lifted to the latest one by
+``BUFx4`` buffers, and the delay goes as high in the tree as it can. Ahead
+of a clock gate's clock pin goes the least delay that any leaf below the
+gate needs, less what the gates above it already give, and each leaf takes
+the rest between its net and its registers. A gate's clock pin so stays
+just above its registers, which keeps the margin of its gating check. A
+chained ``BUFx4`` adds about 30 ps at the slow corner, and the balance runs
+in three rounds, each on the latencies that the one before left. In run 8
+it added 1,102 buffers and left the leaf means between 847 and 939 ps.
+
+The tree builder also clones a test mux that has many loads. The
+constraints cut the ``clk`` arc of the original cell alone, so each clone's
+loads go back to the original's output and the clone is removed.
+
+``clk_axil`` and ``clk`` have coincident edges at the pins, and in test mode
+``clk`` drives every tree through the muxes. Each of the two smaller trees
+therefore gets a chain of ``BUFx4`` buffers after its mux until its mean
+register latency matches ``clk``'s. The chain is built in two steps, since
+the first buffer also unloads the mux and adds less delay than the later
+ones. The crossings between ``clk`` and ``clk_axil`` then need no more hold
+repair than paths within one tree, and in capture mode the ``tck``
+registers are clocked with the rest.
+
+After the tree the constraints are read again, so that the port budgets
+count from the tree's mean arrival, and setup and then hold are repaired at
+the slow and fast corners together. The repair reads ``constraints/flow.sdc``,
+the functional constraints with ``scan_en`` left free, so that the path
+from each flop to the next scan input is repaired for hold too. Hold is
+repaired with 10 ps of margin beyond the 8 ps uncertainty.
+
+Routing
+-------
+
+Global routing keeps half of M2, 40% of M3 and 20% of M4 to M7 free for
+the detailed router, repairs slew, capacitance and hold once more on the
+routed estimate, and writes the guides. Setup is repaired only after the
+tree, since a full setup repair takes about an hour at this size. Detailed routing runs on twelve threads, which fixes its
+result for that count. The kit's LEF carries no antenna rules, so the
+antenna check runs but can find nothing. Fillers then close the rows, and
+the stream is written by KLayout from the DEF with the kit's cell layouts.
+The kit has no layout for the fakeram macros, which stay empty cells in
+the stream.
 
 Flow
 ----

@@ -10,7 +10,7 @@ detailed_route \
     -bottom_routing_layer M2 \
     -top_routing_layer M7 \
     -output_drc $flow_dir/reports/11_drt_violations.rpt \
-    -droute_end_iter 64 \
+    -droute_end_iter 40 \
     -verbose 1
 
 # antennas

@@ -19,9 +19,11 @@ detailed_placement
 estimate_parasitics -placement
 
 # setup, then hold at both corners
-# Hold keeps 10 ps beyond the 8 ps uncertainty, because the placement
-# estimate runs a little ahead of the extracted wires.
-repair_timing -setup -repair_tns 100 -setup_margin 5
+# Setup repair works on the worst path alone, for at most 50 passes, since
+# a repair of every violating endpoint takes well over half an hour at this
+# size. Hold keeps 10 ps beyond the 8 ps uncertainty,
+# because the placement estimate runs a little ahead of the extracted wires.
+repair_timing -setup -repair_tns 0 -setup_margin 5 -max_passes 50
 repair_timing -hold -hold_margin 10 -max_buffer_percent 25
 detailed_placement
 estimate_parasitics -placement

@@ -15,4 +15,15 @@ run  RTL and flow                        stage         WNS (ps)       TNS (ns)  
                                          placement     (GPL-0307)
 3    run 2 with target overflow 0.2      global        -1,716.9       -8,720.9    not     not       not    18,665 um2   03_detail_place
                                          placement     (no repair)                run     routed    run    (placer)
+4    run 3 without fences, overflow 0.2  detailed      -62.5          not kept    not     not       not    not kept     04_placement_without_fences
+                                         placement                                run     routed    run
+5    run 4, overflow 0.1, macro          global        -132.1         -90.8       not     not       not    19,364 um2   04_placement_without_fences
+     registers moved into the channels   placement     (no repair)                run     routed    run    (placer)
+6    run 5 continued                     detailed      -62.0          -7.55       not     not       not    17,788 um2   04_placement_without_fences
+                                         placement                                run     routed    run
+7    run 6, chains, stock tree           clock tree    -326.5         -19.8       not     not       not    not kept     05_clock_tree
+                                         (stopped)     (gating)       (start of   run     routed    run
+                                                                      repair)
+8    run 6, chains, gate copies, leaf    see the       see the        see the     see     see       see    see the      05_clock_tree
+     balance                             record        record         record      record  record    record record
 ===  ==================================  ============  =============  ==========  ======  ========  =====  ===========  ====================
