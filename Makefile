@@ -50,12 +50,12 @@ signoff-scan: $(FLOW_OUT)/final.odb
 	scripts/scan_shift_sim.sh $(FLOW_OUT)/final.v $(FLOW_OUT)/scan_chains.txt
 
 signoff-mbist: $(FLOW_OUT)/final.odb
-	set -o pipefail; scripts/mbist_netlist_sim.sh $(FLOW_OUT)/final.v handoff/mbist_results.txt | tee $(FLOW_OUT)/mbist_netlist.log
+	scripts/mbist_netlist_sim.sh $(FLOW_OUT)/final.v handoff/mbist_results.txt
 
 signoff-targets: $(FLOW_OUT)/final.odb
-	openroad -python -no_splash -exit scripts/check_targets.py --odb $(FLOW_OUT)/final.odb \
-	    --chains $(FLOW_OUT)/scan_chains.txt --mbist-log $(FLOW_OUT)/mbist_netlist.log \
-	    --json $(FLOW_OUT)/targets.json
+	python3 scripts/check_targets.py --odb $(FLOW_OUT)/final.odb --chains $(FLOW_OUT)/scan_chains.txt \
+	    --mbist-log handoff/mbist_results.txt --spef $(FLOW_OUT)/views/gypsum_pnt_SS.spef \
+	    --json $(FLOW_OUT)/reports/targets.json
 
 clean:
 	rm -rf build/*

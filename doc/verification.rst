@@ -186,3 +186,38 @@ because neither Yosys reader accepts the kit's sequential cell models. They
 do not model metastability, and the proofs of ``mbist`` cannot reach the end
 of a memory test by bounded search, so the ``tap_mbist`` run shows that done
 is reached and read.
+
+Targets measured by the project
+-------------------------------
+
+The sign-off command does not judge some of the specification's targets.
+``scripts/check_targets.py`` measures them on the routed database, prints
+one line for each with its figure, limit and verdict, and fails on any miss
+and on any figure that it cannot measure. ``make signoff`` runs it after the
+netlist simulations.
+
+=====================  ===========================================================  ===========
+target                 measured as                                                  limit
+=====================  ===========================================================  ===========
+SLVT share             SLVT cells over standard cells, taps, fill and macros         32%
+                       left out
+core clock skew        spread of the late arrival of the active edge over the       80 ps
+                       flops and latches of ``clk``, at SS and at FF, one corner a
+                       session; clock gates and macro pins are reported beside it
+hold buffers           area of the ``hold<N>`` buffers that repair inserts, over    10%
+                       standard-cell area
+scan chains            16 chains, flop counts within 1%, every element present and  1%
+                       joined to the next through buffers only, a lockup latch at
+                       every change of clock tree
+scan wirelength        routed wire on the paths to scan inputs alone, over routed   8%
+                       signal wire
+memory test            ``FIGURE mbist_cycles`` of the netlist MBIST simulation      8,000
+utilization, pins      ``scripts/check_floorplan.py --final``                       52%, sides
+=====================  ===========================================================  ===========
+
+A clock gate sits one subtree above its registers by design, so its clock
+pin is not held to the skew limit, and its timing is judged by the gating
+checks of sign-off. Each check of the script was seen to fail on a bad
+input (an all-SLVT copy, 40,000 added hold buffers, chain files with a wrong
+count, a swapped pair, a missing lockup, and a small design over the skew
+and scan wirelength limits).

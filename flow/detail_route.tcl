@@ -7,8 +7,6 @@ read_guides $flow_dir/10_grt.guide
 set_thread_count 12
 set_routing_layers -signal M2-M7 -clock M4-M7
 detailed_route \
-    -bottom_routing_layer M2 \
-    -top_routing_layer M7 \
     -output_drc $flow_dir/reports/11_drt_violations.rpt \
     -droute_end_iter 40 \
     -verbose 1

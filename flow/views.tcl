@@ -16,8 +16,11 @@ set_clock_latency -source 0 [all_clocks]
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 
+# The timing model is written from the SPEF read back, since the
+# extraction left in the session carries too little capacitance.
 file mkdir $flow_dir/views
 write_spef $flow_dir/views/gypsum_pnt_$corner.spef
+read_spef $flow_dir/views/gypsum_pnt_$corner.spef
 write_timing_model -library_name gypsum_pnt_$corner $flow_dir/views/gypsum_pnt_$corner.lib
 if {$corner eq "SS"} {
     write_abstract_lef -bloat_occupied_layers $flow_dir/views/gypsum_pnt.lef

@@ -12,28 +12,31 @@ IEEE 1149.1 TAP.
 
 ![placed layout](runs/layout.png)
 
-**Status: not signed off.** The design is placed but not yet routed. The
-table gives every target of the specification against the latest measured
-figure, the run that produced it, and what is still open.
+**Status: not signed off, RTL not frozen.** The design is placed, its scan
+chains are stitched, its clock trees are built and it is globally routed
+without overflow (run 8). The table gives every target of the specification
+against the latest measured figure and the run that produced it.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock at SS, setup | 1.0 ns, WNS >= 0 | -85.9 ps after detailed placement (first RTL); the reduced RTL has not passed detailed placement | runs 1 and 3, `runs/runs.rst` |
-| slot throughput (`bench_slot_cycles`) | at most 125,000 cycles | 106,239 | `signoff --only bench`, workload run, commit 75960e5 |
-| cells | about 50,000 (estimate); sign-off ceiling 150,000 logic cells | 127,790 synthesized (about 116,400 without buffers and ties) at `CMUL_UNITS` 5 | run 3 synthesis |
+| core clock at SS, setup | 1.0 ns, WNS >= 0 | -62.0 ps after detailed placement with ideal clocks; -256 ps after the clock tree and repair | runs 6 and 8, `runs/runs.rst` |
+| hold at FF | WNS >= 0 | -150 ps after the tree and 5,773 hold buffers (about 140 ps of skew between neighbouring scan flops at FF) | run 8 |
+| slot throughput (`bench_slot_cycles`) | at most 125,000 cycles | 106,239 | `signoff --only bench`, workload run |
+| cells | about 50,000 (estimate); sign-off ceiling 150,000 logic cells | 127,790 synthesized (about 116,400 without buffers and ties) at `CMUL_UNITS` 5; 136,558 placed | runs 3 and 6 |
 | complex multiply units | 4 to 8, planned 6 | 5 (the smallest count that keeps 3 cycles a subcarrier and three iterations) | specification, Cycle budget |
-| outline | 4:1 rectangle at 52% | core 509.76 x 127.44 um, planned 52.5%; 48.4% placed before tree and repair | run 3 floorplan and global placement |
-| Vt mix | SLVT at most 32% of cells | 12.0% | run 1 detailed placement |
-| memory test | March C- on 11 macros in at most two groups, under 8,000 cycles | 5,124 cycles for both groups (RTL simulation) | testbench run `tap_mbist` |
-| coverage | 90% of lines and branches | 99.1% lines, 95.2% branches | `signoff --only coverage`, commit 75960e5 |
-| mutants | 85% of 30, 70% of 20 in control | 28 of 30, 14 of 20 | `signoff --only mutants`, commit 75960e5 |
-| constraints and taps (`--early`) | every check it makes passes | PARTIAL with lock, placement, sdc, constrained and exceptions passing | run 3 global placement |
+| outline | 4:1 rectangle at 52% | core 509.76 x 127.44 um, planned 52.5%, 49.6% after detailed placement | run 6 |
+| Vt mix | SLVT at most 32% of cells | 11.0% after detailed placement | run 6 |
+| scan | 16 chains within 1%, lockup latches, scan nets under 8% | 16 chains of 850 or 851 flops, 92 lockup latches; shift simulation passes on the stitched netlist; scan wirelength not measured on a routed layout | run 8 stitching, `scripts/scan_shift_sim.sh` |
+| clock skew | 80 ps in the core domain | leaf means within 847 to 939 ps at SS; register latencies from 732 to 949 ps | run 8, `runs/05_clock_tree.rst` |
+| hold buffers | under 10% of cell area | 5,773 hold buffers, +3.3% of area after the tree | run 8 |
+| memory test | March C- on 11 macros in at most two groups, under 8,000 cycles | 5,124 cycles for both groups on the synthesized and on the stitched netlist, through the TAP, with an injected fault read back at its address | `scripts/mbist_netlist_sim.sh`, `handoff/mbist_results.txt` |
+| coverage | 90% of lines and branches | 99.1% lines, 95.2% branches | `signoff --only coverage` |
+| mutants | 85% of 30, 70% of 20 in control | 28 of 30, 14 of 20 | `signoff --only mutants` |
+| constraints and taps (`--early`) | every check it makes passes | PARTIAL with lock, placement, sdc, constrained and exceptions passing | CI on the global placement |
 | four-state simulation | no control output unknown after reset | pass | `scripts/fourstate.sh` |
-| scan | 16 chains within 1%, lockup latches, scan nets under 8% | flops swapped to scan flops; chains not stitched | open |
-| clock skew, hold buffers | 80 ps; under 10% of cell area | no clock tree yet | open |
-| routing, DRC, LVS, antennas | clean | not routed | open |
-| IR drop | 2.4% at the workload's power | not routed | open |
-| hold at FF, modes shift, capture, mbist | every mode at both corners | constraints read and checked early; no timed layout | open |
+| routing, DRC, LVS, antennas | clean | global route without overflow; detailed routing in progress when this was written | run 8 |
+| IR drop | 2.4% at the workload's power | not measured; the bump feed points are in `signoff/bumps.toml` | open |
+| every mode at both corners | SIGNOFF PASS | `make signoff` is written but has not run end to end | open |
 
 ## Contents
 
@@ -46,9 +49,11 @@ figure, the run that produced it, and what is still open.
 | `tests/cases/` | testbench vectors written by `model/gen_vectors.py` (generated, do not edit) |
 | `tb/` | self-checking top-level testbench and the four-state bench |
 | `constraints/` | one SDC per mode (`func`, `shift`, `capture`, `mbist`) and the shared clock and interface constraints |
-| `flow/` | synthesis settings for OpenROAD-flow-scripts and the project's own OpenROAD stages from floorplan to detailed placement |
+| `flow/` | synthesis settings for OpenROAD-flow-scripts and the project's own OpenROAD stages from floorplan to GDS and views |
 | `signoff/` | sign-off configuration, the specification's limits, open items |
-| `scripts/` | the project's own checks (four-state simulation, floorplan check) |
+| `scripts/` | the project's own checks (four-state simulation, floorplan check, netlist MBIST and scan shift simulations, proofs, targets that the sign-off command does not measure) and the bump feed-point generator |
+| `formal/` | SymbiYosys proofs behind the timing exceptions inside one clock |
+| `handoff/` | the TAP sequence of the memory test and its netlist simulation results (generated, do not edit) |
 | `runs/` | table of runs, run records, layout picture |
 
 ## Tools
@@ -67,6 +72,9 @@ The project needs these installed tools and builds from its own checkout:
 |---|---|
 | `make test` | the CI checks: model self-test, vectors equal to the generator's, `signoff --only lock,design,bench,coverage,mutants`, four-state simulation, the flow through global placement with the floorplan check, and `signoff --early` on the placed database; ends with `N passed, N failed` |
 | `make flow-detail-place` | the flow through detailed placement with timing reports of every mode and the layout picture |
+| `make flow-final` | the flow through scan stitching, clock trees, repair, routing and fill to `build/flow/final.gds` |
+| `make signoff` | from a clean checkout: the layout and its views, `signoff run` in every mode at both corners with `--record`, the feed-point check, the netlist scan and MBIST simulations, and `scripts/check_targets.py` |
+| `scripts/run_proofs.sh` | the proofs behind the timing exceptions |
 | `make vectors` | rewrites `tests/cases/` |
 
 `build/` is scratch and is never committed. Make it a link to a folder under
@@ -76,20 +84,31 @@ The project needs these installed tools and builds from its own checkout:
 
 Every open item has a row in `signoff/pending`. In short:
 
-- The reduced RTL fails to legalize at detailed placement (1,459 repair
-  buffers, run 3), so the placed timing target of the reduced design is
-  not measured. The first RTL reached -85.9 ps after detailed placement.
-- Scan chains are not stitched, no clock tree is built and the design is
-  not routed, so skew, hold, scan wirelength, IR drop, DRC, LVS and the
-  hand-off views do not exist yet. `make signoff` is not written yet.
-- The memory test and the TAP are shown in RTL simulation only.
+- `make signoff` has not run end to end, so no sign-off report of the
+  routed design exists yet, and the IR drop, DRC, LVS, the power breakdown
+  of the macros and the hand-off views are not measured.
+- Setup misses by 256 ps and hold by 150 ps after the clock tree (run 8).
+  The worst setup path is an estimator accumulator, a ripple of 22
+  majority cells (1,045 ps of data path) whose capture register is clocked
+  188 ps before its launch register. The hold misses come from about
+  140 ps of skew at FF between neighbouring scan flops. The leaf balance
+  lines the leaves up at SS only, and at FF its buffer chains and the gated
+  subtrees scale differently, which is the likely cause.
+- The complex multiplier's third stage (the worst placed paths, -62 ps)
+  has a bit-exact restructure that is verified on its own and with the
+  bench but not laid out, so it is not in this revision.
 - The cell count is 2.5 times the specification's estimate of 50,000. At 4
   units it would be about 10,000 cells lower, but 4 units allow only two
   iterations and cannot run the three-iteration workload in a slot. The
   corrected estimate is in the specification.
-- Six control mutants survive; the test plan argues each unreachable from
-  the ports, which leaves the control figure exactly at its bar.
-- CI runs the flow through global placement, which takes 42 minutes of a
-  55-minute run on a clean clone (measured before landing), above the
-  20-minute aim.
-- RTL is not frozen.
+- Six control mutants survive at the default seed; the test plan argues
+  each unreachable from the ports, which leaves the control figure exactly
+  at its bar.
+- The exceptions for ports paced by the tester in shift and capture mode
+  have no proof yet, and the written reason of the `tck` crossing misses
+  a capture of the memory test result in the two `tck` edges after a core
+  reset (verification document, Timing exceptions).
+- CI runs the flow through global placement, which takes 41 minutes of a
+  53-minute run on a clean clone, above the 20-minute aim.
+- RTL is not frozen, since the routed design still misses timing by more
+  than the placement can recover.
