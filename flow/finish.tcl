@@ -1,6 +1,7 @@
 source flow/setup.tcl
 
 read_db $flow_dir/11_drt.odb
+set block [ord::get_db_block]
 
 # fill
 # Fillers close every gap in the rows after routing, since they carry only
@@ -14,6 +15,26 @@ global_connect
 check_placement -verbose -report_file_name $flow_dir/reports/12_final_placement.txt
 check_supplies
 check_macros
+
+# chain definition
+# Repair resizes and swaps the threshold voltage of scan flops and lockup
+# latches after stitching, so the hand-off copy takes each element's master
+# from the final database.
+set chains [open $flow_dir/scan_chains.txt]
+set lines [split [string trimright [read $chains] "\n"] "\n"]
+close $chains
+set chains [open $flow_dir/scan_chains.txt w]
+foreach line $lines {
+    if {[regexp {^(flop|lockup) (\S+) \S+ (\S+)$} $line -> kind name root]} {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+            error "scan element $name is not in the database"
+        }
+        set line "$kind $name [[$inst getMaster] getName] $root"
+    }
+    puts $chains $line
+}
+close $chains
 
 write_db $flow_dir/final.odb
 write_def $flow_dir/final.def
