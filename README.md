@@ -19,24 +19,24 @@ against the latest measured figure and the run that produced it.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock at SS, setup | 1.0 ns, WNS >= 0 | -62.0 ps after detailed placement with ideal clocks; -256 ps after the clock tree and repair | runs 6 and 8, `runs/runs.rst` |
-| hold at FF | WNS >= 0 | -150 ps after the tree and 5,773 hold buffers (about 140 ps of skew between neighbouring scan flops at FF) | run 8 |
+| core clock at SS, setup | 1.0 ns, WNS >= 0 | -62.0 ps after detailed placement with ideal clocks; -262 ps after the clock tree, repair and global routing | runs 6 and 8, `runs/runs.rst` |
+| hold at FF | WNS >= 0 | +7.2 ps after global routing and a second hold repair (-150 ps after the tree alone) | run 8 |
 | slot throughput (`bench_slot_cycles`) | at most 125,000 cycles | 106,239 | `signoff --only bench`, workload run |
 | cells | about 50,000 (estimate); sign-off ceiling 150,000 logic cells | 127,790 synthesized (about 116,400 without buffers and ties) at `CMUL_UNITS` 5; 136,558 placed | runs 3 and 6 |
 | complex multiply units | 4 to 8, planned 6 | 5 (the smallest count that keeps 3 cycles a subcarrier and three iterations) | specification, Cycle budget |
-| outline | 4:1 rectangle at 52% | core 509.76 x 127.44 um, planned 52.5%, 49.6% after detailed placement | run 6 |
-| Vt mix | SLVT at most 32% of cells | 11.0% after detailed placement | run 6 |
+| outline | 4:1 rectangle at 52% | core 509.76 x 127.44 um, planned 52.5%, 52.9% after global routing | run 8, `scripts/check_targets.py` |
+| Vt mix | SLVT at most 32% of cells | 10.6% after global routing | run 8, `scripts/check_targets.py` |
 | scan | 16 chains within 1%, lockup latches, scan nets under 8% | 16 chains of 850 or 851 flops, 92 lockup latches; shift simulation passes on the stitched netlist; scan wirelength not measured on a routed layout | run 8 stitching, `scripts/scan_shift_sim.sh` |
-| clock skew | 80 ps in the core domain | leaf means within 847 to 939 ps at SS; register latencies from 732 to 949 ps | run 8, `runs/05_clock_tree.rst` |
-| hold buffers | under 10% of cell area | 5,773 hold buffers, +3.3% of area after the tree | run 8 |
+| clock skew | 80 ps in the core domain | 165.8 ps at SS and 105.4 ps at FF over the flops and latches of `clk`, after global routing | run 8, `scripts/check_targets.py` |
+| hold buffers | under 10% of cell area | 16,196 hold buffers, 5.9% of standard-cell area after global routing | run 8, `scripts/check_targets.py` |
 | memory test | March C- on 11 macros in at most two groups, under 8,000 cycles | 5,124 cycles for both groups on the synthesized and on the stitched netlist, through the TAP, with an injected fault read back at its address | `scripts/mbist_netlist_sim.sh`, `handoff/mbist_results.txt` |
 | coverage | 90% of lines and branches | 99.1% lines, 95.2% branches | `signoff --only coverage` |
 | mutants | 85% of 30, 70% of 20 in control | 28 of 30, 14 of 20 | `signoff --only mutants` |
 | constraints and taps (`--early`) | every check it makes passes | PARTIAL with lock, placement, sdc, constrained and exceptions passing | CI on the global placement |
 | four-state simulation | no control output unknown after reset | pass | `scripts/fourstate.sh` |
-| routing, DRC, LVS, antennas | clean | global route without overflow; detailed routing in progress when this was written | run 8 |
+| routing, DRC, LVS, antennas | clean | global route without overflow (M2 39% used); detailed routing in progress when this was written | run 8 |
 | IR drop | 2.4% at the workload's power | not measured; the bump feed points are in `signoff/bumps.toml` | open |
-| every mode at both corners | SIGNOFF PASS | `make signoff` is written but has not run end to end | open |
+| every mode at both corners | SIGNOFF PASS | `make signoff` is written but has not run end to end; on the globally routed database `signoff --only` passed size, structure, crossings and equiv | open |
 
 ## Contents
 
@@ -87,13 +87,13 @@ Every open item has a row in `signoff/pending`. In short:
 - `make signoff` has not run end to end, so no sign-off report of the
   routed design exists yet, and the IR drop, DRC, LVS, the power breakdown
   of the macros and the hand-off views are not measured.
-- Setup misses by 256 ps and hold by 150 ps after the clock tree (run 8).
+- Setup misses by 262 ps after global routing (run 8).
   The worst setup path is an estimator accumulator, a ripple of 22
   majority cells (1,045 ps of data path) whose capture register is clocked
-  188 ps before its launch register. The hold misses come from about
-  140 ps of skew at FF between neighbouring scan flops. The leaf balance
-  lines the leaves up at SS only, and at FF its buffer chains and the gated
-  subtrees scale differently, which is the likely cause.
+  188 ps before its launch register. The core skew is 165.8 ps at
+  SS, twice the limit. The leaf balance lines the leaf means up at SS only,
+  and registers within a leaf group and the gated subtrees at FF still
+  differ; hold closes only with 16,196 hold buffers.
 - The complex multiplier's third stage (the worst placed paths, -62 ps)
   has a bit-exact restructure that is verified on its own and with the
   bench but not laid out, so it is not in this revision.
