@@ -375,9 +375,13 @@ synchronizer asynchronously, and the synchronizer releases synchronously.
 The synchronizer output is registered once more in its domain, and that
 register is the domain's reset: it drives the synchronous reset of every
 control register, forces every clock-gate enable of the domain on, and
-gates every ready of the domain's ports. Assertion and release therefore
-both happen at a clock edge of the domain, for all registers and ports at
-once, and no port accepts a transfer while the logic behind it is in reset.
+gates every ready of the domain's ports, and every valid that the block
+drives (``eq_tvalid``, ``axil_bvalid``, ``axil_rvalid``). Assertion and
+release therefore both happen at a clock edge of the domain, for all
+registers and ports at once, no port accepts a transfer while the logic
+behind it is in reset, and no port offers one. The valids matter from power
+up, when the registers behind them hold random values until the first edge
+in reset.
 The ASAP7 scan flops have no reset pin, which is why the functional
 registers use a synchronous reset.
 

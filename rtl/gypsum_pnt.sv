@@ -60,7 +60,9 @@ module gypsum_pnt #(
 
     // clocks and resets
     logic core_rst_n;
+    logic core_held_n;
     logic axil_rst_n;
+    logic axil_held_n;
     logic clk_axil_tree;
     logic tck_tree;
 
@@ -68,7 +70,8 @@ module gypsum_pnt #(
         .clk       (clk),
         .rst_in_n  (rst_n),
         .test_mode (test_mode),
-        .rst_out_n (core_rst_n)
+        .rst_out_n  (core_rst_n),
+        .rst_held_n (core_held_n)
     );
 
     clock_mux axil_clock_mux (
@@ -82,7 +85,8 @@ module gypsum_pnt #(
         .clk       (clk_axil_tree),
         .rst_in_n  (rst_axil_n),
         .test_mode (test_mode),
-        .rst_out_n (axil_rst_n)
+        .rst_out_n  (axil_rst_n),
+        .rst_held_n (axil_held_n)
     );
 
     clock_mux tck_clock_mux (
@@ -125,6 +129,12 @@ module gypsum_pnt #(
     // no beat is accepted while the core is in reset or held by the memory test
     assign rx_tready = rx_ready && core_rst_n && !mbist_hold;
     assign soft_tready = soft_ready && core_rst_n && !mbist_hold;
+
+    // Every valid is masked by the domain's reset and by its synchronizer's
+    // last stage, which clears at once on the pin. The registers behind a
+    // valid hold random values from power up until an edge in reset.
+    logic eq_valid;
+    assign eq_tvalid = eq_valid && core_rst_n && core_held_n;
 
     ingress ingress (
         .clk           (clk),
@@ -391,7 +401,7 @@ module gypsum_pnt #(
         .eq_tdata     (eq_tdata),
         .eq_tuser     (eq_tuser),
         .eq_tlast     (eq_tlast),
-        .eq_tvalid    (eq_tvalid),
+        .eq_tvalid    (eq_valid),
         .eq_tready    (eq_tready)
     );
 
@@ -431,6 +441,12 @@ module gypsum_pnt #(
     logic        stats_rd_error;
     logic [31:0] stats_rd_data;
 
+    logic axil_bvalid_regs;
+    logic axil_rvalid_regs;
+
+    assign axil_bvalid = axil_bvalid_regs && axil_held_n;
+    assign axil_rvalid = axil_rvalid_regs && axil_held_n;
+
     axil_regs #(
         .CMUL_UNITS (CMUL_UNITS)
     ) axil_regs (
@@ -444,14 +460,14 @@ module gypsum_pnt #(
         .axil_wvalid      (axil_wvalid),
         .axil_wready      (axil_wready),
         .axil_bresp       (axil_bresp),
-        .axil_bvalid      (axil_bvalid),
+        .axil_bvalid      (axil_bvalid_regs),
         .axil_bready      (axil_bready),
         .axil_araddr      (axil_araddr),
         .axil_arvalid     (axil_arvalid),
         .axil_arready     (axil_arready),
         .axil_rdata       (axil_rdata),
         .axil_rresp       (axil_rresp),
-        .axil_rvalid      (axil_rvalid),
+        .axil_rvalid      (axil_rvalid_regs),
         .axil_rready      (axil_rready),
         .axil_irq         (axil_irq),
         .cfg_iter         (cfg_iter),

@@ -2,7 +2,8 @@ module reset_sync (
     input  logic clk,
     input  logic rst_in_n,
     input  logic test_mode,
-    output logic rst_out_n
+    output logic rst_out_n,
+    output logic rst_held_n
 );
 
     logic stage1;
@@ -17,6 +18,10 @@ module reset_sync (
             stage2 <= stage1;
         end
     end
+
+    // The last stage clears at once on the pin, so it can hold outputs off
+    // from power up, before the first edge reaches rst_out_n.
+    assign rst_held_n = stage2;
 
     // Test mode samples the pin in the clock domain so that scan controls
     // the reset, which makes rst_in_n both an async clear and a data input.
