@@ -24,6 +24,7 @@ run  RTL and flow                        stage         WNS (ps)       TNS (ns)  
 7    run 6, chains, stock tree           clock tree    -326.5         -19.8       not     not       not    not kept     05_clock_tree
                                          (stopped)     (gating)       (start of   run     routed    run
                                                                       repair)
-8    run 6, chains, gate copies, leaf    see the       see the        see the     see     see       see    see the      05_clock_tree
-     balance                             record        record         record      record  record    record record
+8    run 6, chains, gate copies, leaf    detailed      -262.0         -145.1      +7.2    0         0      19,978 um2   05_clock_tree,
+     balance, repair, routing, fill      route, GDS    (global                   (global           (router)            06_first_route
+                                                       route)                    route)
 ===  ==================================  ============  =============  ==========  ======  ========  =====  ===========  ====================
