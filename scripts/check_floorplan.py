@@ -64,7 +64,9 @@ elif abs(100 * planned.getValue() - UTILIZATION) > PLANNED_TOLERANCE:
 # Before the clock tree and repair the placed figure lies below the plan by
 # about the allowance for them, so only a routed database (--final) is held
 # to the lower bound too.
-used = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() for inst in insts)
+# Fill and decap close the rows after routing and are not counted.
+used = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() for inst in insts
+           if not re.match(r"(FILLER|DECAP)", inst.getMaster().getName()))
 placed = 100 * used / core.area()
 print(f"placed utilization {placed:.1f}%")
 if placed > UTILIZATION + PLACED_TOLERANCE:

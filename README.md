@@ -13,8 +13,8 @@ IEEE 1149.1 TAP.
 ![placed layout](runs/layout.png)
 
 **Status: not signed off, RTL not frozen.** The design is placed, its scan
-chains are stitched, its clock trees are built and it is globally routed
-without overflow (run 8). The table gives every target of the specification
+chains are stitched, its clock trees are built, and it is routed without
+router violations and streamed to GDS (run 8). The table gives every target of the specification
 against the latest measured figure and the run that produced it.
 
 | target | limit | measured | run |
@@ -24,17 +24,17 @@ against the latest measured figure and the run that produced it.
 | slot throughput (`bench_slot_cycles`) | at most 125,000 cycles | 106,239 | `signoff --only bench`, workload run |
 | cells | about 50,000 (estimate); sign-off ceiling 150,000 logic cells | 127,790 synthesized (about 116,400 without buffers and ties) at `CMUL_UNITS` 5; 136,558 placed | runs 3 and 6 |
 | complex multiply units | 4 to 8, planned 6 | 5 (the smallest count that keeps 3 cycles a subcarrier and three iterations) | specification, Cycle budget |
-| outline | 4:1 rectangle at 52% | core 509.76 x 127.44 um, planned 52.5%, 52.9% after global routing | run 8, `scripts/check_targets.py` |
-| Vt mix | SLVT at most 32% of cells | 10.6% after global routing | run 8, `scripts/check_targets.py` |
-| scan | 16 chains within 1%, lockup latches, scan nets under 8% | 16 chains of 850 or 851 flops, 92 lockup latches; shift simulation passes on the stitched netlist; scan wirelength not measured on a routed layout | run 8 stitching, `scripts/scan_shift_sim.sh` |
-| clock skew | 80 ps in the core domain | 165.8 ps at SS and 105.4 ps at FF over the flops and latches of `clk`, after global routing | run 8, `scripts/check_targets.py` |
-| hold buffers | under 10% of cell area | 16,196 hold buffers, 5.9% of standard-cell area after global routing | run 8, `scripts/check_targets.py` |
-| memory test | March C- on 11 macros in at most two groups, under 8,000 cycles | 5,124 cycles for both groups on the synthesized and on the stitched netlist, through the TAP, with an injected fault read back at its address | `scripts/mbist_netlist_sim.sh`, `handoff/mbist_results.txt` |
+| outline | 4:1 rectangle at 52% | core 509.76 x 127.44 um (die 514.08 x 131.76 um, 67,735 um2), planned 52.5%, 52.9% routed | run 8, `scripts/check_targets.py` |
+| Vt mix | SLVT at most 32% of cells | 10.6% routed | run 8, `scripts/check_targets.py` |
+| scan | 16 chains within 1%, lockup latches, scan nets under 8% | 16 chains of 850 or 851 flops (0.12%), 92 lockup latches, scan nets 4.14% of routed signal wire; shift simulation passes on the routed netlist | run 8, `scripts/check_targets.py`, `scripts/scan_shift_sim.sh` |
+| clock skew | 80 ps in the core domain | 179.4 ps at SS and 119.3 ps at FF over the flops and latches of `clk`, routed and extracted | run 8, `scripts/check_targets.py` |
+| hold buffers | under 10% of cell area | 16,196 hold buffers, 5.9% of standard-cell area, routed | run 8, `scripts/check_targets.py` |
+| memory test | March C- on 11 macros in at most two groups, under 8,000 cycles | 5,124 cycles for both groups on the routed netlist, through the TAP, with an injected fault read back at its address | run 8, `scripts/mbist_netlist_sim.sh`, `handoff/mbist_results.txt` |
 | coverage | 90% of lines and branches | 99.1% lines, 95.2% branches | `signoff --only coverage` |
 | mutants | 85% of 30, 70% of 20 in control | 28 of 30, 14 of 20 | `signoff --only mutants` |
 | constraints and taps (`--early`) | every check it makes passes | PARTIAL with lock, placement, sdc, constrained and exceptions passing | CI on the global placement |
 | four-state simulation | no control output unknown after reset | pass | `scripts/fourstate.sh` |
-| routing, DRC, LVS, antennas | clean | global route without overflow (M2 39% used); detailed routing in progress when this was written | run 8 |
+| routing, DRC, LVS, antennas | clean | detailed routing without router violations (855,074 um, 1,452,116 vias); the kit has no antenna rules; DRC and LVS by sign-off below | run 8 |
 | IR drop | 2.4% at the workload's power | not measured; the bump feed points are in `signoff/bumps.toml` | open |
 | every mode at both corners | SIGNOFF PASS | `make signoff` is written but has not run end to end; on the globally routed database `signoff --only` passed size, structure, crossings and equiv | open |
 
@@ -84,14 +84,16 @@ The project needs these installed tools and builds from its own checkout:
 
 Every open item has a row in `signoff/pending`. In short:
 
-- `make signoff` has not run end to end, so no sign-off report of the
-  routed design exists yet, and the IR drop, DRC, LVS, the power breakdown
-  of the macros and the hand-off views are not measured.
+- `make signoff` has not run end to end from a clean checkout. The stages
+  of run 8 were run one by one from the committed scripts, and the views
+  stage has not run.
+- Run 8 predates the RTL fix that masks the output valids in reset, so its
+  netlists fail sign-off's gate-level runs from random start states.
 - Setup misses by 262 ps after global routing (run 8).
   The worst setup path is an estimator accumulator, a ripple of 22
   majority cells (1,045 ps of data path) whose capture register is clocked
-  188 ps before its launch register. The core skew is 165.8 ps at
-  SS, twice the limit. The leaf balance lines the leaf means up at SS only,
+  188 ps before its launch register. The core skew is 179.4 ps at
+  SS, over twice the limit. The leaf balance lines the leaf means up at SS only,
   and registers within a leaf group and the gated subtrees at FF still
   differ; hold closes only with 16,196 hold buffers.
 - The complex multiplier's third stage (the worst placed paths, -62 ps)
