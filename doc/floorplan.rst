@@ -325,10 +325,11 @@ Flow
 ----
 
 ``make flow-place`` runs the flow to global placement and the floorplan
-check, as CI does, and ``make flow-detail-place`` continues to detailed
-placement with a timing report for each mode and a layout picture. A stage
+check, as CI does, ``make flow-detail-place`` continues to detailed
+placement with a timing report for each mode and a layout picture, and
+``make flow-final`` runs on to the stream. A stage
 is rerun only when the hash of its inputs changes, and every tool runs on
-four threads.
+four threads except the router, which runs on twelve.
 
 ==============  ==========================  ========================  ===============================================
 stage           script                      database                  stops on
@@ -343,6 +344,15 @@ global place    ``flow/global_place.tcl``   ``5_gpl.odb``             a warning 
                                                                       check_setup finding, an illegal macro
 detailed place  ``flow/detail_place.tcl``   ``6_dpl.odb``             the same, and an illegal placement
 reports         ``flow/report.tcl``                                   the same, in each mode
+scan chains     ``flow/scan_stitch.tcl``    ``7_scan.odb``            an illegal placement, an unconnected supply pin
+clock tree      ``flow/clock_tree.tcl``     ``8_cts.odb``             a delay buffer that adds no latency, an illegal
+                                                                      placement
+repair          ``flow/post_cts.tcl``       ``9_repair.odb``          a check_setup finding, an illegal placement
+global route    ``flow/global_route.tcl``   ``10_grt.odb``            a routing or placement error
+detailed route  ``flow/detail_route.tcl``   ``11_drt.odb``            a routing error
+finish          ``flow/finish.tcl``         ``final.odb``, ``.v``     an illegal placement, a chain element missing
+stream          ``flow/flow.mk``            ``final.gds``             a KLayout error
+views           ``flow/views.tcl``          ``views/``                an extraction or model error
 ==============  ==========================  ========================  ===============================================
 
 Synthesis runs OpenROAD-flow-scripts at the slow corner with LVT first,
