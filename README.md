@@ -19,8 +19,8 @@ against the latest measured figure and the run that produced it.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock at SS, setup | 1.0 ns, WNS >= 0 | -62.0 ps after detailed placement with ideal clocks; -262 ps after the clock tree, repair and global routing | runs 6 and 8, `runs/runs.rst` |
-| hold at FF | WNS >= 0 | +7.2 ps after global routing and a second hold repair (-150 ps after the tree alone) | run 8 |
+| core clock at SS, setup | 1.0 ns, WNS >= 0 | sign-off: -244.7 ps in func, -287.9 ps in capture (routed); -62.0 ps after detailed placement with ideal clocks | runs 8 and 6, `runs/06_first_route.rst` |
+| hold, every mode | WNS >= 0 | sign-off: -13.2 ps func FF; -367.6 ps shift SS and -255.3 ps capture SS, where the test-mode trees come late | run 8, `runs/06_first_route.rst` |
 | slot throughput (`bench_slot_cycles`) | at most 125,000 cycles | 106,239 | `signoff --only bench`, workload run |
 | cells | about 50,000 (estimate); sign-off ceiling 150,000 logic cells | 127,790 synthesized (about 116,400 without buffers and ties) at `CMUL_UNITS` 5; 136,558 placed | runs 3 and 6 |
 | complex multiply units | 4 to 8, planned 6 | 5 (the smallest count that keeps 3 cycles a subcarrier and three iterations) | specification, Cycle budget |
@@ -34,9 +34,9 @@ against the latest measured figure and the run that produced it.
 | mutants | 85% of 30, 70% of 20 in control | 28 of 30, 14 of 20 | `signoff --only mutants` |
 | constraints and taps (`--early`) | every check it makes passes | PARTIAL with lock, placement, sdc, constrained and exceptions passing | CI on the global placement |
 | four-state simulation | no control output unknown after reset | pass | `scripts/fourstate.sh` |
-| routing, DRC, LVS, antennas | clean | detailed routing without router violations (855,074 um, 1,452,116 vias); the kit has no antenna rules; DRC and LVS by sign-off below | run 8 |
-| IR drop | 2.4% at the workload's power | not measured; the bump feed points are in `signoff/bumps.toml` | open |
-| every mode at both corners | SIGNOFF PASS | `make signoff` is written but has not run end to end; on the globally routed database `signoff --only` passed size, structure, crossings and equiv | open |
+| routing, DRC, LVS, antennas | clean | router: 0 violations (855,074 um, 1,452,116 vias); sign-off DRC 3 of 3 and LVS 7 of 7 pass; the kit has no antenna rules; sign-off's routing check had not finished | run 8 |
+| IR drop, power | 2.4% at the workload's power | workload power 62.7 mW at TT, macros 2.84 mW of Liberty power with gated clocks; static drop had not finished | run 8 |
+| every mode at both corners | SIGNOFF PASS | not signed off: on run 8 lock, size, structure, equiv, crossings, placement, grid, DRC, LVS, power, parasitics and corners pass; rtl, gatesim and electrical fail and slack is open | run 8, `runs/06_first_route.rst` |
 
 ## Contents
 
@@ -85,11 +85,20 @@ The project needs these installed tools and builds from its own checkout:
 Every open item has a row in `signoff/pending`. In short:
 
 - `make signoff` has not run end to end from a clean checkout. The stages
-  of run 8 were run one by one from the committed scripts, and the views
-  stage has not run.
+  of run 8 were run one by one from the committed scripts, the views stage
+  has not run, and the sign-off run of run 8 had not finished its routing,
+  IR, clock and constraint checks when this revision landed, so
+  `runs/signoff.csv` is not written yet.
+- In test mode the `clk_axil` and `tck` trees hang from the `clk` pin's net
+  by a long wire, which breaks the slew limit at the test muxes (0.566 ns)
+  and clocks those registers about 410 ps late in shift and capture.
+- Sign-off's `rtl` check finds 985 registers whose next states differ from
+  the RTL in its random runs, while `equiv` against the synthesized netlist
+  passes. The cause is not yet known.
 - Run 8 predates the RTL fix that masks the output valids in reset, so its
   netlists fail sign-off's gate-level runs from random start states.
-- Setup misses by 262 ps after global routing (run 8).
+- Setup misses by 244.7 ps in func and hold by 367.6 ps in shift at sign-off
+  (run 8).
   The worst setup path is an estimator accumulator, a ripple of 22
   majority cells (1,045 ps of data path) whose capture register is clocked
   188 ps before its launch register. The core skew is 179.4 ps at
