@@ -10,12 +10,14 @@ stream with its gain. It is one flat ASAP7 block, `gypsum_pnt`, clocked at
 1.0 GHz, with 11 SRAM macros, full scan and March C- memory test behind an
 IEEE 1149.1 TAP.
 
-![placed layout](runs/layout.png)
+![routed layout](runs/layout.png)
 
 **Status: not signed off, RTL not frozen.** The design is placed, its scan
 chains are stitched, its clock trees are built, and it is routed without
-router violations and streamed to GDS (run 8). The table gives every target of the specification
-against the latest measured figure and the run that produced it.
+router violations and streamed to GDS (run 8). Run 8 was made from the RTL
+of commit 27747c0 and the flow scripts as of commit 611fbec; the RTL fix of commit 7bb5a13 has not been laid out
+yet. The table gives every target of the specification against the latest
+measured figure and the run that produced it.
 
 | target | limit | measured | run |
 |---|---|---|---|
