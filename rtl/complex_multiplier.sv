@@ -53,36 +53,64 @@ module complex_multiplier #(
         ir_high <= booth(a_im, b_re_high, 1'b1);
     end
 
-    // real products
-    logic [31:0] rr;
-    logic [31:0] ii;
-    logic [31:0] ri;
-    logic [31:0] ir;
+    // halves of each real product, widened before they are added. a 16x16
+    // product fits in 32 bits, so the widened halves give the same sums as
+    // the 32-bit products would
+    logic [32:0] rr_upper;
+    logic [32:0] rr_lower;
+    logic [32:0] ii_upper;
+    logic [32:0] ii_lower;
+    logic [32:0] ri_upper;
+    logic [32:0] ri_lower;
+    logic [32:0] ir_upper;
+    logic [32:0] ir_lower;
+
+    assign rr_upper = 33'($signed({rr_high, 8'd0}));
+    assign rr_lower = 33'($signed(rr_low));
+    assign ii_upper = 33'($signed({ii_high, 8'd0}));
+    assign ii_lower = 33'($signed(ii_low));
+    assign ri_upper = 33'($signed({ri_high, 8'd0}));
+    assign ri_lower = 33'($signed(ri_low));
+    assign ir_upper = 33'($signed({ir_high, 8'd0}));
+    assign ir_lower = 33'($signed(ir_low));
+
+    // complex sums
+    // conjugate arrives with the third stage, so both a * b and a * conj(b)
+    // are summed here. a caller that ties conjugate leaves one pair without
+    // a load, and synthesis removes it
+    logic [32:0] direct_re;
+    logic [32:0] direct_im;
+    logic [32:0] conjugate_re;
+    logic [32:0] conjugate_im;
 
     always_ff @(posedge clk) begin
-        rr <= {rr_high, 8'd0} + 32'($signed(rr_low));
-        ii <= {ii_high, 8'd0} + 32'($signed(ii_low));
-        ri <= {ri_high, 8'd0} + 32'($signed(ri_low));
-        ir <= {ir_high, 8'd0} + 32'($signed(ir_low));
+        direct_re <= rr_lower - ii_lower + rr_upper - ii_upper;
+        direct_im <= ir_lower + ri_lower + ir_upper + ri_upper;
+        conjugate_re <= rr_lower + ii_lower + rr_upper + ii_upper;
+        conjugate_im <= ir_lower - ri_lower + ir_upper - ri_upper;
     end
 
-    // complex add
-    // a * b subtracts ii and adds ri, a * conj(b) does the opposite; the
-    // subtracted product is inverted and its carry enters as a constant 1
-    logic [33:0] ii_term;
-    logic [33:0] ri_term;
-    logic [33:0] bias_re;
-    logic [33:0] bias_im;
+    // bias
+    logic [33:0] complex_re;
+    logic [33:0] complex_im;
+    logic [33:0] accumulated_re;
+    logic [33:0] accumulated_im;
+    logic [33:0] rounded_re;
+    logic [33:0] rounded_im;
 
-    assign ii_term = 34'($signed(ii)) ^ {34{~conjugate}};
-    assign ri_term = 34'($signed(ri)) ^ {34{conjugate}};
+    assign complex_re = 34'($signed(conjugate ? conjugate_re : direct_re));
+    assign complex_im = 34'($signed(conjugate ? conjugate_im : direct_im));
 
     // accumulate needs the whole product, so it is only used with LOW = 0
-    assign bias_re = accumulate ? 34'($signed(product_re)) : rounding;
-    assign bias_im = accumulate ? 34'($signed(product_im)) : rounding;
+    assign accumulated_re = complex_re + 34'($signed(product_re));
+    assign accumulated_im = complex_im + 34'($signed(product_im));
+    assign rounded_re = complex_re + rounding;
+    assign rounded_im = complex_im + rounding;
 
-    assign sum_re = 34'($signed(rr)) + ii_term + bias_re + {33'd0, ~conjugate};
-    assign sum_im = 34'($signed(ir)) + ri_term + bias_im + {33'd0, conjugate};
+    // accumulate selects between two finished sums rather than between the
+    // addends, which keeps the control fanout out of the carry chain
+    assign sum_re = accumulate ? accumulated_re : rounded_re;
+    assign sum_im = accumulate ? accumulated_im : rounded_im;
 
     always_ff @(posedge clk) begin
         product_re <= sum_re[HIGH:LOW];
