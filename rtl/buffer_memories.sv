@@ -118,9 +118,9 @@ module buffer_memories (
     end
 
     // read data select, delayed to meet the wrapper read data register
-    logic [1:0] grid_select [3];
-    logic [1:0] ce_select [3];
-    logic       soft_select [3];
+    logic [2:0][1:0] grid_select;
+    logic [2:0][1:0] ce_select;
+    logic [2:0]      soft_select;
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin

@@ -20,7 +20,7 @@ module compensator #(
     localparam int STEPS = PAIRED ? 2 : 3;
 
     // four subcarriers of both streams, shifted by one beat per load
-    logic [63:0] window [4];
+    logic [3:0][63:0] window;
 
     always_ff @(posedge clk) begin
         if (grid_load) begin

@@ -31,9 +31,9 @@ module half_queue #(
         TAKEN
     } half_state_t;
 
-    half_state_t          state [2];
-    half_state_t          state_next [2];
-    logic [TAG_WIDTH-1:0] tag [2];
+    half_state_t [1:0]          state;
+    half_state_t [1:0]          state_next;
+    logic [1:0][TAG_WIDTH-1:0]  tag;
     logic                 older;
     logic                 older_next;
 

@@ -225,8 +225,8 @@ module solver (
 
     // threshold, loading and normalization
     logic [31:0] pivot_slot;
-    logic [63:0] wide_slot [5];
-    logic [47:0] word_slot [3];
+    logic [4:0][63:0] wide_slot;
+    logic [2:0][47:0] word_slot;
     logic [63:0] lane;
     logic [47:0] normalized;
 
@@ -266,10 +266,8 @@ module solver (
 
     logic [47:0] wide_view [5];
 
-    always_comb begin
-        for (int i = 0; i < 5; i++) begin
-            wide_view[i] = {wide_slot[i][55:32], wide_slot[i][23:0]};
-        end
+    for (genvar i = 0; i < 5; i++) begin : view
+        assign wide_view[i] = {wide_slot[i][55:32], wide_slot[i][23:0]};
     end
 
     logic [23:0] reciprocal;
