@@ -108,13 +108,15 @@ set_input_delay {*}$core 0 $paced_inputs
 set_output_delay {*}$core 0 $paced_outputs
 
 # resets
-# The reset pins are asynchronous. Each path from them, to the synchronizer
-# clears of rst_n and rst_axil_n, to the TAP registers that trst_n clears
-# directly, and in test mode to the bypass register, is bounded by one core
-# period and has no hold check. The arrival of 0 at the domain's clock only
-# marks the pins as constrained for check_setup, since the bound ignores the
-# clocks.
-set_max_delay -ignore_clock_latency $core_period -from [get_ports {rst_n rst_axil_n trst_n}]
+# The reset pins are asynchronous. Each path from rst_n and rst_axil_n to
+# the synchronizer clears, and in test mode to the bypass register, is
+# bounded by one core period and has no hold check. trst_n is a JTAG pin
+# and clears the TAP registers directly, so its paths get the JTAG budget
+# of 40% of the TCK period instead. The arrival of 0 at the domain's clock
+# only marks the pins as constrained for check_setup, since the bounds
+# ignore the clocks.
+set_max_delay -ignore_clock_latency $core_period -from [get_ports {rst_n rst_axil_n}]
+set_max_delay -ignore_clock_latency [expr {0.40 * 20000}] -from [get_ports trst_n]
 set_false_path -hold -from [get_ports {rst_n rst_axil_n trst_n}]
 set_input_delay {*}$core 0 [get_ports rst_n]
 if {$mode in {func mbist}} {

@@ -13,7 +13,7 @@ set block [ord::get_db_block]
 # In test mode clk must reach the muxes straight from its pin, not from a
 # leaf of its own tree, or the clk_axil and tck registers would be clocked
 # a whole tree late. Their clk inputs are therefore left out of the tree
-# and joined to the pin's net afterwards.
+# and fed from the pin by their own repeaters afterwards.
 proc test_muxes {} {
     set muxes [dict create clk_axil {} tck {}]
     foreach inst [[ord::get_db_block] getInsts] {
@@ -135,14 +135,50 @@ foreach inst [$block getInsts] {
     }
 }
 
-set clock_pin_net [[$block findBTerm clk] getNet]
+# test clock feed
+# The muxes sit at the west end, about 250 um from the clk pin, and a bare
+# wire from the pin's net gave 0.57 ns of slew at their clk inputs. A line
+# of repeaters from the pin drives them instead, one every 60 um or less.
+set dbu [$block getDbUnitsPerMicron]
+set clock_pin [$block findBTerm clk]
+set pin_box [lindex [[lindex [$clock_pin getBPins] 0] getBoxes] 0]
+set from_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+set from_y [expr {[lindex [[$block getCoreArea] ll] 1] + [[$block getCoreArea] dy] - 3 * $dbu}]
 set muxes [test_muxes]
+set to_x 0
+set to_y 0
+set mux_count 0
+dict for {clock copies} $muxes {
+    foreach mux $copies {
+        lassign [$mux getLocation] x y
+        incr to_x $x
+        incr to_y $y
+        incr mux_count
+    }
+}
+set to_x [expr {$to_x / $mux_count}]
+set to_y [expr {$to_y / $mux_count}]
+set distance [expr {double(abs($to_x - $from_x) + abs($to_y - $from_y)) / $dbu}]
+set repeaters [expr {max(1, int(ceil($distance / 60.0)))}]
+set feed_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+set feed_net [$clock_pin getNet]
+for {set index 0} {$index < $repeaters} {incr index} {
+    set repeater [odb::dbInst_create $block $feed_master test_clock_feed_$index]
+    set fed [odb::dbNet_create $block test_clock_feed_${index}_out]
+    [$repeater findITerm A] connect $feed_net
+    [$repeater findITerm Y] connect $fed
+    set share [expr {double($index) / $repeaters}]
+    $repeater setLocation [expr {int($from_x + $share * ($to_x - $from_x))}] [expr {int($from_y + $share * ($to_y - $from_y))}]
+    $repeater setPlacementStatus PLACED
+    set feed_net $fed
+}
 dict for {clock copies} $muxes {
     foreach mux $copies {
         [$mux findITerm A1] disconnect
-        [$mux findITerm A1] connect $clock_pin_net
+        [$mux findITerm A1] connect $feed_net
     }
 }
+puts "test clock feed: $repeaters repeaters over [format %.0f $distance] um"
 estimate_parasitics -placement
 detailed_placement
 
@@ -290,13 +326,20 @@ set means [lmap info [dict values $before] {lindex $info 0}]
 set target [tcl::mathfunc::max {*}$means]
 # At the slow corner a BUFx4 in a chain adds about 30 ps, so the first
 # round gives 60% of the need at 30 ps a buffer, and the second and third
-# count 30 ps a buffer.
+# count 30 ps a buffer. A chain also changes the load upstream, so a few
+# groups end above the first target (one gated group by 80 ps on run 8's
+# placement), and the later rounds aim at the latest leaf as it then stands.
+proc latest_leaf {} {
+    tcl::mathfunc::max {*}[lmap info [dict values [leaf_latencies]] {lindex $info 0}]
+}
 set first [balance_round $target 50.0]
 estimate_parasitics -placement
 set delayed_gates {}
+set target [expr {max($target, [latest_leaf])}]
 set second [balance_round $target 30.0]
 estimate_parasitics -placement
 set delayed_gates {}
+set target [expr {max($target, [latest_leaf])}]
 incr second [balance_round $target 30.0]
 estimate_parasitics -placement
 set after [lmap info [dict values [leaf_latencies]] {lindex $info 0}]
@@ -353,10 +396,66 @@ proc add_delay_buffers {muxes count} {
     }
 }
 
+# mux inputs
+# The tree after a mux serves clk in test mode and its own clock in
+# functional mode, so both must reach the mux at the same time before the
+# chain after it is sized in functional mode. The earlier input of each mux
+# gets buffers in front of it, counted from the measured difference.
+proc pin_arrival {iterm} {
+    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    return [expr {min([sta::pin_property $pin arrival_max_rise], [sta::pin_property $pin arrival_max_fall])}]
+}
+
+set input_buffers 0
+proc delay_mux_input {mux pin count} {
+    global input_buffers
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+    set sink [$mux findITerm $pin]
+    lassign [$mux getLocation] x y
+    set net [$sink getNet]
+    $sink disconnect
+    for {set index 0} {$index < $count} {incr index} {
+        set name mux_input_delay_$input_buffers
+        incr input_buffers
+        set fed [odb::dbNet_create $block ${name}_out]
+        set buffer [odb::dbInst_create $block $master $name]
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $fed
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        set net $fed
+    }
+    $sink connect $net
+}
+
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-set core_latency [mean_latency clk]
 set balance [open $flow_dir/reports/8_cts_balance.txt w]
+dict for {clock copies} $muxes {
+    foreach mux $copies {
+        set test_arrival [pin_arrival [$mux findITerm A1]]
+        set own_arrival [pin_arrival [$mux findITerm B1]]
+        set added 0
+        foreach round {1 2} {
+            set gap [expr {$test_arrival - $own_arrival}]
+            set pin [expr {$gap > 0 ? "B1" : "A1"}]
+            set count [expr {int(floor(abs($gap) / 30.0 + 0.5))}]
+            if {$count == 0} {
+                break
+            }
+            delay_mux_input $mux $pin $count
+            incr added $count
+            estimate_parasitics -placement
+            set test_arrival [pin_arrival [$mux findITerm A1]]
+            set own_arrival [pin_arrival [$mux findITerm B1]]
+        }
+        puts $balance [format "%-8s clk at A1 %.1f ps, own clock at B1 %.1f ps, %d buffers ahead of the mux" \
+            $clock $test_arrival $own_arrival $added]
+    }
+}
+
+set core_latency [mean_latency clk]
 puts $balance [format "clk mean latency %.1f ps" $core_latency]
 dict for {clock copies} $muxes {
     set before [mean_latency $clock]
