@@ -175,7 +175,9 @@ exception                                   modes                       reason
 (10,000), no hold check                     not budgeted there          strobes these outputs at the shift rate
 ``set_max_delay -ignore_clock_latency`` of  every mode                  asynchronous reset pins
 one core period, no hold check, from
-``rst_n``, ``rst_axil_n``, ``trst_n``
+``rst_n``, ``rst_axil_n``
+the same with 40% of the ``tck`` period     every mode                  asynchronous JTAG reset pin, which
+(8,000), from ``trst_n``                                                clears the TAP registers directly
 the same bound between ``tck`` and ``clk``  func, mbist                 two-flop synchronizers, or data held
 in both directions                                                      behind a synchronized qualifier
 ``set_disable_timing`` of the ``A1`` arc    func, mbist                 with ``test_mode`` low the ``clk``

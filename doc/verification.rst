@@ -119,7 +119,8 @@ default) and needs ``FLOW_HOME`` to read the kit's cell models.
      - one clock
      - not shown (see below)
    * - ``set_max_delay`` of one core period and no hold check from
-       ``rst_n``, ``rst_axil_n`` and ``trst_n``
+       ``rst_n`` and ``rst_axil_n``, and of 40% of the ``tck`` period from
+       ``trst_n``
      - all
      - asynchronous input
      - reason, checked against ``reset_sync`` and ``tap`` (see below)
@@ -141,8 +142,8 @@ Resets and crossings
 asynchronously and reach its output register as data only in test mode,
 which matches the written reason. ``trst_n`` has no synchronizer. It clears
 the TAP's state and instruction registers directly (*gypsum-pnt
-specification*, section Resets), which the reason in the constraints does
-not name. Its release is still safe at any time relative to ``tck``:
+specification*, section Resets), as the reason in the constraints states.
+Its release is still safe at any time relative to ``tck``:
 Test-Logic-Reset leads only to itself or to Run-Test/Idle, whose codes
 differ in bit 0 alone, and the instruction register reloads IDCODE there,
 so a release that some flops see one edge later ends in one of those two
