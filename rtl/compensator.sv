@@ -189,7 +189,7 @@ module compensator #(
         end
     end
 
-    logic [31:0] z_stream [2];
+    logic [1:0][31:0] z_stream;
 
     for (genvar p = 0; p < 2; p++) begin : output_stage
         always_ff @(posedge clk) begin

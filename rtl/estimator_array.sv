@@ -73,7 +73,7 @@ module estimator_array #(
     assign subcarrier_start = slot_active && phase == 2'd0 && z_count >= 10'd2 && z_count <= 10'd793;
 
     // references, saturated on their way to the operands
-    logic [35:0] reference_sum [2];
+    logic [1:0][35:0] reference_sum;
     logic [63:0] reference;
 
     for (genvar p = 0; p < 2; p++) begin : saturate_reference

@@ -15,7 +15,7 @@ module output_skid (
 );
 
     // entry 0 drives the port, later entries move down as beats leave
-    logic [64:0] entry [3];
+    logic [2:0][64:0] entry;
     logic [1:0]  count;
     logic        read;
     logic [1:0]  kept;

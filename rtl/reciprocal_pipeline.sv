@@ -22,7 +22,7 @@ module reciprocal_pipeline #(
 
     logic [17:0]        remainder [STAGES];
     logic [16:0]        divisor [STAGES];
-    logic [PAYLOAD-1:0] payload [STAGES];
+    logic [STAGES-1:0][PAYLOAD-1:0] payload;
     logic               first [STAGES];
     logic               second [STAGES];
 

@@ -156,7 +156,7 @@ module reequalizer #(
     logic [23:0] scale_re;
     logic [23:0] scale_im;
     logic [17:0] scale_by;
-    logic [4:0]  shift [3];
+    logic [2:0][4:0] shift;
     logic        scaling [4];
     logic        gain [4];
 
