@@ -25,3 +25,12 @@ export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
 export ASAP7_USE_VT = LVT RVT SLVT
 export ABC_AREA = 0
+
+# ABC maps the flat design against its own longest path, so an adder off
+# that path is mapped for area, and each correlation accumulator became a
+# ripple of majority gates (795 ps of its 1 ns loop with ideal wires). Each
+# adder and multiplier is therefore mapped as an operator of its own, with
+# a Han-Carlson adder by default (620 ps). The odb that the platform writes
+# after synthesis must then be read with its hierarchy.
+export SYNTH_WRAPPED_OPERATORS = 1
+export OPENROAD_HIERARCHICAL = 1
