@@ -270,9 +270,12 @@ sits one small subtree above its registers.
 
 One tree grows from each clock source: the ``clk`` pin, and the outputs of
 the two test muxes in front of the ``clk_axil`` and ``tck`` registers. The
-muxes' ``clk`` inputs are disconnected while the tree is built and then
-joined to the ``clk`` pin's net, so that in test mode the two smaller trees
-hang from the pin and not from a leaf of the ``clk`` tree. The trees use LVT
+muxes' ``clk`` inputs are disconnected while the tree is built, so that in
+test mode the two smaller trees hang from the pin and not from a leaf of the
+``clk`` tree. The muxes sit at the west end, about 250 um from the ``clk``
+pin, and a bare wire there gave 0.57 ns of slew at SS (run 8), so a line of
+``BUFx12f`` repeaters, one every 60 um or less, carries ``clk`` from the pin
+to them. The trees use LVT
 buffers (``BUFx4`` to ``BUFx12f``, with a ``BUFx16f`` root), so they add
 nothing to the SLVT share. Register clusters hold 16 sinks within 30 um and
 clock gate clusters 8 within 40 um. Wire delay is estimated on M5, which
@@ -287,17 +290,23 @@ gate needs, less what the gates above it already give, and each leaf takes
 the rest between its net and its registers. A gate's clock pin so stays
 just above its registers, which keeps the margin of its gating check. A
 chained ``BUFx4`` adds about 30 ps at the slow corner, and the balance runs
-in three rounds, each on the latencies that the one before left. In run 8
-it added 1,102 buffers and left the leaf means between 847 and 939 ps.
+in three rounds, each on the latencies that the one before left. A chain
+also changes the load upstream, so a few groups end above the first target,
+and the second and third rounds aim at the latest leaf as it then stands.
+In run 8, where every round aimed at the first target, the balance added
+1,102 buffers and left the leaf means between 847 and 939 ps.
 
 The tree builder also clones a test mux that has many loads. The
 constraints cut the ``clk`` arc of the original cell alone, so each clone's
 loads go back to the original's output and the clone is removed.
 
 ``clk_axil`` and ``clk`` have coincident edges at the pins, and in test mode
-``clk`` drives every tree through the muxes. Each of the two smaller trees
-therefore gets a chain of ``BUFx4`` buffers after its mux until its mean
-register latency matches ``clk``'s. The chain is built in two steps, since
+``clk`` drives every tree through the muxes. The tree after a mux serves
+both modes, so the earlier of the mux's two clock inputs first gets
+``BUFx4`` buffers in front of it until both clocks reach the mux together.
+Each of the two smaller trees then gets a chain of ``BUFx4`` buffers after
+its mux until its mean register latency matches ``clk``'s in functional
+mode, which then holds in test mode as well. The chain is built in two steps, since
 the first buffer also unloads the mux and adds less delay than the later
 ones. The crossings between ``clk`` and ``clk_axil`` then need no more hold
 repair than paths within one tree, and in capture mode the ``tck``
