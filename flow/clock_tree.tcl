@@ -135,6 +135,22 @@ foreach inst [$block getInsts] {
     }
 }
 
+# macro clock gates
+# Each macro's gate drives the macro's clock pin alone, and at ICGx1 that
+# edge reached 0.40 ns at SS after routing (run 8), over the 0.32 ns limit.
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![string match ICGx1_* $master]} {
+        continue
+    }
+    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+        if {[[[$iterm getInst] getMaster] isBlock]} {
+            $inst swapMaster [[ord::get_db] findMaster [string map {ICGx1_ ICGx4_} $master]]
+            break
+        }
+    }
+}
+
 # test clock feed
 # The muxes sit at the west end, about 250 um from the clk pin, and a bare
 # wire from the pin's net gave 0.57 ns of slew at their clk inputs. A line
@@ -373,10 +389,13 @@ proc mean_latency {clock} {
 # mux and can even shorten the path, so the count is reached in steps, the
 # last from the delay that the one before measured.
 set delay_buffers 0
+# The first buffer after a mux drives the wire to its tree's root, which
+# gave 0.46 ns of slew at SS from a BUFx4 (run 8), so it is a BUFx12f.
 proc add_delay_buffers {muxes count} {
     global delay_buffers
     set block [ord::get_db_block]
     set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+    set root_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
     foreach mux $muxes {
         set driver [$mux findITerm Y]
         lassign [$mux getLocation] x y
@@ -384,7 +403,13 @@ proc add_delay_buffers {muxes count} {
             set name clock_delay_$delay_buffers
             incr delay_buffers
             set net [$driver getNet]
-            set buffer [odb::dbInst_create $block $master $name]
+            set first 1
+            foreach iterm [$net getITerms] {
+                if {[string match clock_delay_* [[$iterm getInst] getName]]} {
+                    set first 0
+                }
+            }
+            set buffer [odb::dbInst_create $block [expr {$first ? $root_master : $master}] $name]
             set feed [odb::dbNet_create $block ${name}_in]
             $driver disconnect
             $driver connect $feed

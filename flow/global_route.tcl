@@ -23,10 +23,12 @@ global_route -congestion_iterations 50 \
 # repair on the routed estimate
 # Setup was repaired after the tree. Here only slew, capacitance and hold
 # are repaired, because a full setup repair takes about an hour at this
-# size. Setup is judged again on the routed database.
+# size. Setup is judged again on the routed database. The extracted slews
+# of run 8 came out up to 15% above this estimate, so slew and capacitance
+# keep a 20% margin.
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_design
+repair_design -slew_margin 20 -cap_margin 20
 repair_timing -hold -hold_margin 10 -max_buffer_percent 25
 detailed_placement
 global_route -end_incremental -congestion_report_file $flow_dir/reports/10_grt_congestion_final.rpt
