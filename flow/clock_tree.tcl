@@ -26,8 +26,8 @@ proc test_muxes {} {
 
 dict for {clock copies} [test_muxes] {
     foreach mux $copies {
-        [$mux findITerm A1] disconnect
         unset_dont_touch [get_cells [$mux getName]]
+        [$mux findITerm A1] disconnect
     }
 }
 
