@@ -312,10 +312,13 @@ proc balance_round {target stage} {
         if {$count <= 0} {
             continue
         }
+        # Only register pins move behind the chain. A repeater on the leaf
+        # net feeds a leaf of its own, which takes its own chain.
         set net [$block findNet $leaf]
         set pins {}
         foreach iterm [$net getITerms] {
-            if {![$iterm isOutputSignal] && ![string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+            set cell [[[$iterm getInst] getMaster] getName]
+            if {![$iterm isOutputSignal] && ![regexp {^(ICG|BUF|INV)} $cell]} {
                 lappend pins $iterm
             }
         }
@@ -343,19 +346,20 @@ set target [tcl::mathfunc::max {*}$means]
 # At the slow corner a BUFx4 in a chain adds about 30 ps, so the first
 # round gives 60% of the need at 30 ps a buffer, and the second and third
 # count 30 ps a buffer. A chain also changes the load upstream, so a few
-# groups end above the first target (one gated group by 80 ps on run 8's
-# placement), and the later rounds aim at the latest leaf as it then stands.
+# groups end above the first target, and the later rounds aim at the latest
+# leaf as it then stands, but at most 40 ps above the first target.
 proc latest_leaf {} {
     tcl::mathfunc::max {*}[lmap info [dict values [leaf_latencies]] {lindex $info 0}]
 }
 set first [balance_round $target 50.0]
 estimate_parasitics -placement
 set delayed_gates {}
-set target [expr {max($target, [latest_leaf])}]
+set ceiling [expr {$target + 40.0}]
+set target [expr {min($ceiling, max($target, [latest_leaf]))}]
 set second [balance_round $target 30.0]
 estimate_parasitics -placement
 set delayed_gates {}
-set target [expr {max($target, [latest_leaf])}]
+set target [expr {min($ceiling, max($target, [latest_leaf]))}]
 incr second [balance_round $target 30.0]
 estimate_parasitics -placement
 set after [lmap info [dict values [leaf_latencies]] {lindex $info 0}]
