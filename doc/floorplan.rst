@@ -368,7 +368,15 @@ views           ``flow/views.tcl``          ``views/``                an extract
 
 Synthesis runs OpenROAD-flow-scripts at the slow corner with LVT first,
 then RVT and SLVT, without the platform's adder map and without the inner
-ABC pass of ``synth``. ``DONT_USE_CELLS`` adds ``DFFHQx4`` and ``DFFLQx4``
+ABC pass of ``synth``. ABC maps a flat design against its own longest path,
+so every adder off that path was mapped for area, and each correlation
+accumulator's loop became a ripple of majority gates (795 ps with ideal
+wires). Each adder and multiplier is therefore kept as an operator of its
+own and mapped alone, with a Han-Carlson adder by default, which brought
+that loop to 620 ps for 3.8% more cell area. The synthesized netlist keeps
+these operators as small modules, and the flow links it flat. At detailed
+placement with ideal clocks both netlists closed (run 9), but the flat
+mapping needed 1,078 resized cells to do so and the mapping by operator 116. ``DONT_USE_CELLS`` adds ``DFFHQx4`` and ``DFFLQx4``
 on make's command line, since they have no scan twin. Placement is
 timing-driven at a target density of 0.6, and the electrical and setup
 repairs that follow use the func constraints at the slow corner.
