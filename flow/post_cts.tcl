@@ -12,6 +12,39 @@ read_mode_sdc flow
 open_held_clock_gates
 estimate_parasitics -placement
 
+# clock tree cells
+# Repair would swap chained tree buffers to SLVT for setup (78 of them in
+# run 9), which pulled their registers in by up to 260 ps and left hold
+# 140 ps short. Every cell on a clock path is therefore kept as built.
+set block [ord::get_db_block]
+set through {BUF A INV A ICG CLK AO22 A1 AO22 B1}
+set nets {}
+foreach port {clk clk_axil tck} {
+    lappend nets [[$block findBTerm $port] getNet]
+}
+set tree_cells 0
+while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set pin [[$iterm getMTerm] getName]
+        set cell [[$inst getMaster] getName]
+        foreach {prefix input} $through {
+            if {[string match $prefix* $cell] && $pin eq $input && ![$inst isDoNotTouch]} {
+                $inst setDoNotTouch 1
+                incr tree_cells
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        lappend nets [$output getNet]
+                    }
+                }
+            }
+        }
+    }
+}
+puts "clock tree cells held: $tree_cells"
+
 # The scan enable is live from here on, and its net to every scan flop
 # was held constant before, so it gets its buffer tree now.
 repair_design
