@@ -12,10 +12,12 @@ read_mode_sdc flow
 open_held_clock_gates
 estimate_parasitics -placement
 
-# clock tree cells
+# clock tree buffers
 # Repair would swap chained tree buffers to SLVT for setup (78 of them in
 # run 9), which pulled their registers in by up to 260 ps and left hold
-# 140 ps short. Every cell on a clock path is therefore kept as built.
+# 140 ps short. Every buffer and inverter on a clock path is therefore kept
+# as built. Gates and muxes stay free, since their enable and select pins
+# sit on data nets that repair must be able to buffer.
 set block [ord::get_db_block]
 set through {BUF A INV A ICG CLK AO22 A1 AO22 B1}
 set nets {}
@@ -23,6 +25,7 @@ foreach port {clk clk_axil tck} {
     lappend nets [[$block findBTerm $port] getNet]
 }
 set tree_cells 0
+set seen {}
 while {[llength $nets]} {
     set net [lindex $nets 0]
     set nets [lrange $nets 1 end]
@@ -31,9 +34,12 @@ while {[llength $nets]} {
         set pin [[$iterm getMTerm] getName]
         set cell [[$inst getMaster] getName]
         foreach {prefix input} $through {
-            if {[string match $prefix* $cell] && $pin eq $input && ![$inst isDoNotTouch]} {
-                $inst setDoNotTouch 1
-                incr tree_cells
+            if {[string match $prefix* $cell] && $pin eq $input && ![dict exists $seen [$inst getName]]} {
+                dict set seen [$inst getName] 1
+                if {[regexp {^(BUF|INV)} $cell]} {
+                    $inst setDoNotTouch 1
+                    incr tree_cells
+                }
                 foreach output [$inst getITerms] {
                     if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
                         lappend nets [$output getNet]
@@ -43,7 +49,7 @@ while {[llength $nets]} {
         }
     }
 }
-puts "clock tree cells held: $tree_cells"
+puts "clock tree buffers held: $tree_cells"
 
 # The scan enable is live from here on, and its net to every scan flop
 # was held constant before, so it gets its buffer tree now.
