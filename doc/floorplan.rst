@@ -284,7 +284,10 @@ the trees use, in place of the platform's default clock estimate.
 The tree builder balances the gated subtrees against the free registers
 only coarsely, and the mean latencies of the leaf nets spread from 652 to
 869 ps (run 8). Every leaf net is therefore lifted to the latest one by
-``BUFx4`` buffers, and the delay goes as high in the tree as it can. Ahead
+``BUFx4`` buffers, and the delay goes as high in the tree as it can. Only
+register clock pins move behind a leaf's chain: a repeater that the tree
+builder put on a long leaf net feeds a leaf of its own, which takes its
+own chain. Ahead
 of a clock gate's clock pin goes the least delay that any leaf below the
 gate needs, less what the gates above it already give, and each leaf takes
 the rest between its net and its registers. A gate's clock pin so stays
@@ -292,7 +295,8 @@ just above its registers, which keeps the margin of its gating check. A
 chained ``BUFx4`` adds about 30 ps at the slow corner, and the balance runs
 in three rounds, each on the latencies that the one before left. A chain
 also changes the load upstream, so a few groups end above the first target,
-and the second and third rounds aim at the latest leaf as it then stands.
+and the second and third rounds aim at the latest leaf as it then stands,
+but at most 40 ps above the first target.
 In run 8, where every round aimed at the first target, the balance added
 1,102 buffers and left the leaf means between 847 and 939 ps.
 
@@ -317,7 +321,11 @@ count from the tree's mean arrival, and setup and then hold are repaired at
 the slow and fast corners together. The repair reads ``constraints/flow.sdc``,
 the functional constraints with ``scan_en`` left free, so that the path
 from each flop to the next scan input is repaired for hold too. Hold is
-repaired with 10 ps of margin beyond the 8 ps uncertainty.
+repaired with 10 ps of margin beyond the 8 ps uncertainty. Every buffer and
+inverter on a clock path is held (``dont_touch``) through these repairs,
+since a threshold swap on a chained tree buffer moves its registers'
+latency. The clock gates and muxes stay free, because their enable and
+select pins sit on data nets that the electrical repair must buffer.
 
 Routing
 -------
