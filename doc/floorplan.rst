@@ -38,20 +38,21 @@ track. Of the two neighbouring multiples the one closer to 52% is taken,
 and the width is four times the height. The die adds a margin of 2.16 um on
 every side for the pins.
 
-For the netlist synthesized at the time of writing the terms come out as
-follows.
+For the netlist synthesized at the time of writing (run 9, each
+arithmetic operator mapped alone) the terms come out as follows.
 
 =================================  ============
 term                               value
 =================================  ============
-synthesized cells                  15,918 um2
-scan growth (13,604 flops)         992 um2
-tree, repair and hold buffers      2,537 um2
-taps                               449 um2
+synthesized cells                  17,096 um2
+scan growth (13,208 flops)         963 um2
+tree, repair and hold buffers      2,709 um2
+taps                               463 um2
 macros                             14,196 um2
-planned area                       34,092 um2
-core                               509.76 x 127.44 um
-planned utilization                52.5%
+planned area                       35,428 um2
+core                               518.40 x 129.60 um
+die                                522.72 x 133.92 um
+planned utilization                52.7%
 =================================  ============
 
 The outline is fixed at RTL freeze from these figures. A height below the
