@@ -341,6 +341,13 @@ the stream is written by KLayout from the DEF with the kit's cell layouts.
 The kit has no layout for the fakeram macros, which stay empty cells in
 the stream.
 
+A hold ECO on the routed database is written (``flow/eco_hold.tcl``) but is
+not yet a stage of the flow. On run 8's routed database it extracted the
+wires, matched sign-off's hold figures (-13.2 ps at FF, -3.3 ps at SS) and
+repaired them to +1.5 and +6.0 ps in its own timing with 225 buffers, but
+its detailed route needed more than the 20 GB that was free beside the
+other runs and was stopped, so the stage has never finished.
+
 Flow
 ----
 

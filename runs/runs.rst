@@ -6,25 +6,34 @@ corner (SS, 0.63 V, 100 C) in the ``func`` mode, with 5% OCV and 30 ps of
 setup uncertainty, from the flow's own report after the stage named. Runs
 that decided something have a record beside this table.
 
-===  ==================================  ============  =============  ==========  ======  ========  =====  ===========  ====================
-run  RTL and flow                        stage         WNS (ps)       TNS (ns)    hold    overflow  DRC    cell area    record
-===  ==================================  ============  =============  ==========  ======  ========  =====  ===========  ====================
-1    first full RTL, CMUL_UNITS 6        detailed      -85.9          -149.7      not     not       not    23,582 um2   01_first_placement
+===  ==================================  ============  =============  ==========  ======  ========  ========  ===========  ====================
+run  RTL and flow                        stage         WNS (ps)       TNS (ns)    hold    overflow  DRC       cell area    record
+===  ==================================  ============  =============  ==========  ======  ========  ========  ===========  ====================
+1    first full RTL, CMUL_UNITS 6        detailed      -85.9          -149.7      not     not       not       23,582 um2   01_first_placement
                                          placement                                run     routed    run
-2    reduced RTL, CMUL_UNITS 5           global        diverged       -           -       -         -      -            02_shrunk_rtl
+2    reduced RTL, CMUL_UNITS 5           global        diverged       -           -       -         -         -            02_shrunk_rtl
                                          placement     (GPL-0307)
-3    run 2 with target overflow 0.2      global        -1,716.9       -8,720.9    not     not       not    18,665 um2   03_detail_place
-                                         placement     (no repair)                run     routed    run    (placer)
-4    run 3 without fences, overflow 0.2  detailed      -62.5          not kept    not     not       not    not kept     04_placement_without_fences
+3    run 2 with target overflow 0.2      global        -1,716.9       -8,720.9    not     not       not       18,665 um2   03_detail_place
+                                         placement     (no repair)                run     routed    run       (placer)
+4    run 3 without fences, overflow 0.2  detailed      -62.5          not kept    not     not       not       not kept     04_placement_without_fences
                                          placement                                run     routed    run
-5    run 4, overflow 0.1, macro          global        -132.1         -90.8       not     not       not    19,364 um2   04_placement_without_fences
-     registers moved into the channels   placement     (no repair)                run     routed    run    (placer)
-6    run 5 continued                     detailed      -62.0          -7.55       not     not       not    17,788 um2   04_placement_without_fences
+5    run 4, overflow 0.1, macro          global        -132.1         -90.8       not     not       not       19,364 um2   04_placement_without_fences
+     registers moved into the channels   placement     (no repair)                run     routed    run       (placer)
+6    run 5 continued                     detailed      -62.0          -7.55       not     not       not       17,788 um2   04_placement_without_fences
                                          placement                                run     routed    run
-7    run 6, chains, stock tree           clock tree    -326.5         -19.8       not     not       not    not kept     05_clock_tree
+7    run 6, chains, stock tree           clock tree    -326.5         -19.8       not     not       not       not kept     05_clock_tree
                                          (stopped)     (gating)       (start of   run     routed    run
                                                                       repair)
-8    run 6, chains, gate copies, leaf    detailed      -262.0         -145.1      +7.2    0         0      19,978 um2   05_clock_tree,
-     balance, repair, routing, fill      route, GDS    (global                   (global           (router)            06_first_route
-                                                       route)                    route)
-===  ==================================  ============  =============  ==========  ======  ========  =====  ===========  ====================
+8    run 6, chains, gate copies, leaf    detailed      -262.0         -145.1      +7.2    0         0         19,978 um2   05_clock_tree,
+     balance, repair, routing, fill      route, GDS    (global        (global     (GR)              (router)               06_first_route
+                                                       route)         route)
+9a   RTL 18ed134, flat mapping, the      global        -160.7         -49.9       -129.6  not       not       17,549 um2   07_second_route
+     flow of 0a52750                     route         (after tree    (after      (tree   routed    run       (placed)
+                                         (stopped)     repair)        tree        fix)
+                                                                      repair)
+9b   RTL 18ed134, operators mapped       detailed      +1.42          0.0         +0.4    0         0         18,973 um2   07_second_route
+     alone, flow 52655f1, make           route, GDS,   (placed);      (placed);   (GR)                        (placed)
+     signoff from a clean clone          sign-off      -143.7         -38.2
+                                                       (global        (global
+                                                       route)         route)
+===  ==================================  ============  =============  ==========  ======  ========  ========  ===========  ====================
