@@ -183,7 +183,8 @@ for inst in insts:
         continue
     net = inst.findITerm("SE").getNet()
     inverted = False
-    for _ in range(32):
+    # the repeater lines on the enable reach 33 buffers on a routed layout
+    for _ in range(256):
         if net is None or net.getName() == scan_enable.getName() or any(True for _ in net.getBTerms()):
             break
         driver = next((iterm for iterm in net.getITerms() if iterm.isOutputSignal()), None)
