@@ -12,33 +12,42 @@ IEEE 1149.1 TAP.
 
 ![routed layout](runs/layout.png)
 
-**Status: not signed off, RTL not frozen.** The design is placed, its scan
-chains are stitched, its clock trees are built, and it is routed without
-router violations and streamed to GDS (run 8). Run 8 was made from the RTL
-of commit 27747c0 and the flow scripts as of commit 611fbec; the RTL fix of commit 7bb5a13 has not been laid out
-yet. The table gives every target of the specification against the latest
-measured figure and the run that produced it.
+**Status: not signed off, RTL frozen at commit 18ed134.** `make signoff`
+ran from a clean checkout through every stage to GDS, the views and the
+feed points, and then ran the sign-off command, which had not finished its
+clock, routing, IR and constraint audits when this revision landed. The
+project's own checks ran from the same make targets beside it (run 9). The
+run was started on an earlier commit and resumed four times, each time
+from the clock tree or repair stage after a fault there was fixed, so the
+stages from synthesis to scan stitching ran once and the later ones ran
+with the scripts of commit 52655f1 (`runs/07_second_route.rst`). The table gives every target
+of the specification against the latest measured figure and the run that
+produced it.
+
+The RTL is frozen at commit 18ed134, the RTL that run 9 was made from. A
+later RTL change names in its commit the report, review or failing test
+that calls for it.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock at SS, setup | 1.0 ns, WNS >= 0 | sign-off: -244.7 ps in func, -287.9 ps in capture (routed); -62.0 ps after detailed placement with ideal clocks | runs 8 and 6, `runs/06_first_route.rst` |
-| hold, every mode | WNS >= 0 | sign-off: -13.2 ps func FF; -367.6 ps shift SS and -255.3 ps capture SS, where the test-mode trees come late | run 8, `runs/06_first_route.rst` |
-| slot throughput (`bench_slot_cycles`) | at most 125,000 cycles | 106,239 | `signoff --only bench`, workload run |
-| cells | about 50,000 (estimate); sign-off ceiling 150,000 logic cells | 127,790 synthesized (about 116,400 without buffers and ties) at `CMUL_UNITS` 5; 136,558 placed | runs 3 and 6 |
+| core clock at SS, setup | 1.0 ns, WNS >= 0 | sign-off: -117.5 ps in func and mbist (640 endpoints, re-equalizer rounding), -134.0 ps in capture (the `rst_n` bound); +1.42 ps after detailed placement with ideal clocks | run 9, `runs/07_second_route.rst` |
+| hold, every mode | WNS >= 0 | sign-off: func -24.4 ps SS, -19.2 ps TT, -16.2 ps FF; shift and capture -127.8 ps SS, -108.0 ps TT, -99.3 ps FF at one lockup latch | run 9, `runs/07_second_route.rst` |
+| slot throughput (`bench_slot_cycles`) | at most 125,000 cycles | 106,239 | run 9 sign-off, workload run |
+| cells | about 50,000 (estimate); sign-off ceiling 150,000 logic cells | 131,880 synthesized at `CMUL_UNITS` 5; 145,338 placed; 171,511 standard cells (fill and decap aside) routed | run 9 |
 | complex multiply units | 4 to 8, planned 6 | 5 (the smallest count that keeps 3 cycles a subcarrier and three iterations) | specification, Cycle budget |
-| outline | 4:1 rectangle at 52% | core 509.76 x 127.44 um (die 514.08 x 131.76 um, 67,735 um2), planned 52.5%, 52.9% routed | run 8, `scripts/check_targets.py` |
-| Vt mix | SLVT at most 32% of cells | 10.6% routed | run 8, `scripts/check_targets.py` |
-| scan | 16 chains within 1%, lockup latches, scan nets under 8% | 16 chains of 850 or 851 flops (0.12%), 92 lockup latches, scan nets 4.14% of routed signal wire; shift simulation passes on the routed netlist | run 8, `scripts/check_targets.py`, `scripts/scan_shift_sim.sh` |
-| clock skew | 80 ps in the core domain | 179.4 ps at SS and 119.3 ps at FF over the flops and latches of `clk`, routed and extracted | run 8, `scripts/check_targets.py` |
-| hold buffers | under 10% of cell area | 16,196 hold buffers, 5.9% of standard-cell area, routed | run 8, `scripts/check_targets.py` |
-| memory test | March C- on 11 macros in at most two groups, under 8,000 cycles | 5,124 cycles for both groups on the routed netlist, through the TAP, with an injected fault read back at its address | run 8, `scripts/mbist_netlist_sim.sh`, `handoff/mbist_results.txt` |
-| coverage | 90% of lines and branches | 99.1% lines, 95.2% branches | `signoff --only coverage` |
-| mutants | 85% of 30, 70% of 20 in control | 28 of 30, 14 of 20 | `signoff --only mutants` |
+| outline | 4:1 rectangle at 52% | core 518.40 x 129.60 um (die 522.72 x 133.92 um, 70,003 um2), planned 52.7%, 49.7% placed, 53.5% routed | run 9, `scripts/check_targets.py` |
+| Vt mix | SLVT at most 32% of cells | 1.07% routed (1,839 of 171,511 cells); 99% of the cells are LVT, since the mapping by operator takes the first Vt named | run 9, `scripts/check_targets.py` |
+| scan | 16 chains within 1%, lockup latches, scan nets under 8% | 16 chains of 825 or 826 flops (0.12%), 96 lockup latches, scan nets 4.03% of routed signal wire; shift simulation passes on the routed netlist | run 9, `scripts/check_targets.py`, `scripts/scan_shift_sim.sh` |
+| clock skew | 80 ps in the core domain | 133.3 ps at SS and 106.6 ps at FF over the flops and latches of `clk`, routed and extracted (179.4 and 119.3 ps on run 8) | run 9, `scripts/check_targets.py` |
+| hold buffers | under 10% of cell area | 21,278 hold buffers, 7.2% of standard-cell area, routed | run 9, `scripts/check_targets.py` |
+| memory test | March C- on 11 macros in at most two groups, under 8,000 cycles | 5,124 cycles for both groups on the routed netlist, through the TAP, with an injected fault read back at its address | run 9, `scripts/mbist_netlist_sim.sh`, `handoff/mbist_results.txt` |
+| coverage | 90% of lines and branches | pass (3 of 3 items) | run 9 sign-off |
+| mutants | 85% of 30, 70% of 20 in control | pass (2 of 2 items); six control survivors at the default seed | run 9 sign-off |
 | constraints and taps (`--early`) | every check it makes passes | PARTIAL with lock, placement, sdc, constrained and exceptions passing | CI on the global placement |
 | four-state simulation | no control output unknown after reset | pass | `scripts/fourstate.sh` |
-| routing, DRC, LVS, antennas | clean | router: 0 violations (855,074 um, 1,452,116 vias); sign-off DRC 3 of 3 and LVS 7 of 7 pass; the kit has no antenna rules; sign-off's routing check had not finished | run 8 |
-| IR drop, power | 2.4% at the workload's power | workload power 62.7 mW at TT, macros 2.84 mW of Liberty power with gated clocks; static drop had not finished | run 8 |
-| every mode at both corners | SIGNOFF PASS | not signed off: on run 8 lock, size, structure, equiv, crossings, placement, grid, DRC, LVS, power, parasitics and corners pass; rtl, gatesim and electrical fail and slack is open | run 8, `runs/06_first_route.rst` |
+| routing, DRC, LVS, antennas | clean | router: 0 violations (905,881 um, 1,572,375 vias); sign-off DRC 3 of 3 and LVS 7 of 7 pass; the kit has no antenna rules; sign-off's routing check had not finished when this revision landed | run 9 |
+| IR drop, power | 2.4% at the workload's power | power passes (5 of 5 items); VDD drops 2.62% (18.3 mV) at worst in sign-off's analysis log, over the limit; VSS had not finished when this revision landed | run 9 |
+| every mode at both corners | SIGNOFF PASS | not signed off: on run 9 lock, size, structure, design, bench, coverage, equiv, placement, DRC, mutants, grid, power, macros, parasitics, corners and LVS pass; rtl, crossings and electrical fail, slack is open, and gatesim passes but for its pending row, now removed; clocks, routing, IR, sdc, constrained and exceptions had not finished | run 9, `runs/07_second_route.rst` |
 
 ## Contents
 
@@ -86,42 +95,46 @@ The project needs these installed tools and builds from its own checkout:
 
 Every open item has a row in `signoff/pending`. In short:
 
-- `make signoff` has not run end to end from a clean checkout. The stages
-  of run 8 were run one by one from the committed scripts, the views stage
-  has not run, and the sign-off run of run 8 had not finished its routing,
-  IR, clock and constraint checks when this revision landed, so
-  `runs/signoff.csv` is not written yet.
-- In test mode the `clk_axil` and `tck` trees hang from the `clk` pin's net
-  by a long wire, which breaks the slew limit at the test muxes (0.566 ns)
-  and clocks those registers about 410 ps late in shift and capture.
-- Sign-off's `rtl` check finds 985 registers whose next states differ from
-  the RTL in its random runs, while `equiv` against the synthesized netlist
-  passes. The cause is not yet known.
-- Run 8 predates the RTL fix that masks the output valids in reset, so its
-  netlists fail sign-off's gate-level runs from random start states.
-- Setup misses by 244.7 ps in func and hold by 367.6 ps in shift at sign-off
-  (run 8).
-  The worst setup path is an estimator accumulator, a ripple of 22
-  majority cells (1,045 ps of data path) whose capture register is clocked
-  188 ps before its launch register. The core skew is 179.4 ps at
-  SS, over twice the limit. The leaf balance lines the leaf means up at SS only,
-  and registers within a leaf group and the gated subtrees at FF still
-  differ; hold closes only with 16,196 hold buffers.
-- The complex multiplier's third stage (the worst placed paths, -62 ps)
-  has a bit-exact restructure that is verified on its own and with the
-  bench but not laid out, so it is not in this revision.
-- The cell count is 2.5 times the specification's estimate of 50,000. At 4
+- Setup misses by 117.5 ps at SS in func (640 endpoints, the re-equalizer's
+  rounding after its variable shift) and by 134.0 ps in capture, where
+  `rst_n` is timed from the mean clock arrival of about 946 ps while its
+  bound of one core period ignores the clock, so the tree's latency uses
+  up the bound. The same holds for `rst_axil_n` at global routing.
+- Hold misses by 127.8 ps in shift and capture at one lockup latch, and by
+  16 to 24 ps in func at the scan inputs of the soft macro read registers.
+  A hold ECO on the routed database is written (`flow/eco_hold.tcl`) but its
+  route has not finished once, so it is not a stage of the flow.
+- The core skew is 133.3 ps at SS and 106.6 ps at FF over the registers,
+  against 80 ps. The leaf balance lines up the leaf means at SS only, a
+  chain of small buffers shrinks more at FF than a wired trunk does, and one
+  long leaf of the settings registers ends about 70 ps late.
+- The static drop on VDD reads 2.62% at worst in sign-off's analysis log,
+  over the 2.4% limit, with the feed points regenerated for the larger
+  outline.
+- One clock pin, the input of the `tck` tree's root buffer, sees 0.351 ns of
+  slew at SS against the 0.32 ns limit.
+- Sign-off's `rtl` check finds 577 registers whose next states differ from
+  the RTL in its random runs (985 on run 8). The register arrays are now
+  packed, so their names agree; 44 RTL registers that synthesis merged have
+  no partner, and whether the rest follows from them is not yet known.
+- Sign-off's `crossings` check fails on names: the reset entries name the
+  synchronizers' second stage, which the netlist now calls `rst_held_n`, and
+  chain 0 ends on a `tck` register that drives `scan_out[0]`.
+- Sign-off's run on run 9 had not finished its clock, routing, IR (VSS)
+  and constraint audits when this revision landed, so `runs/signoff.csv` is
+  not written yet; `make signoff` had built every stage, the views and the
+  feed points, and the project's own checks were run from the same make
+  targets beside it.
+- The cell count is 2.6 times the specification's estimate of 50,000. At 4
   units it would be about 10,000 cells lower, but 4 units allow only two
   iterations and cannot run the three-iteration workload in a slot. The
   corrected estimate is in the specification.
 - Six control mutants survive at the default seed; the test plan argues
-  each unreachable from the ports, which leaves the control figure exactly
-  at its bar.
+  each unreachable from the ports.
 - The exceptions for ports paced by the tester in shift and capture mode
   have no proof yet, and the written reason of the `tck` crossing misses
   a capture of the memory test result in the two `tck` edges after a core
   reset (verification document, Timing exceptions).
-- CI runs the flow through global placement, which takes 41 minutes of a
-  53-minute run on a clean clone, above the 20-minute aim.
-- RTL is not frozen, since the routed design still misses timing by more
-  than the placement can recover.
+- CI runs the flow through global placement, which takes 51 minutes of a
+  65-minute run on a clean clone (synthesis by operator adds 5 minutes),
+  above the 20-minute aim.
