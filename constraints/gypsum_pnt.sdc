@@ -113,17 +113,19 @@ set_output_delay {*}$core 0 $paced_outputs
 # bounded by one core period and has no hold check. trst_n is a JTAG pin
 # and clears the TAP registers directly, so its paths get the JTAG budget
 # of 40% of the TCK period instead. The arrival of 0 at the domain's clock
-# only marks the pins as constrained for check_setup, since the bounds
-# ignore the clocks.
+# only marks the pins as constrained for check_setup. It is taken at the
+# clock's edge without a reference pin, because an arrival at the mean
+# register (about 950 ps after the tree, run 9) would count the latency
+# that the bounds leave out.
 set_max_delay -ignore_clock_latency $core_period -from [get_ports {rst_n rst_axil_n}]
 set_max_delay -ignore_clock_latency [expr {0.40 * 20000}] -from [get_ports trst_n]
 set_false_path -hold -from [get_ports {rst_n rst_axil_n trst_n}]
-set_input_delay {*}$core 0 [get_ports rst_n]
+set_input_delay -clock clk 0 [get_ports rst_n]
 if {$mode in {func mbist}} {
-    set_input_delay {*}$axil 0 [get_ports rst_axil_n]
-    set_input_delay {*}$jtag 0 [get_ports trst_n]
+    set_input_delay -clock clk_axil 0 [get_ports rst_axil_n]
+    set_input_delay -clock tck 0 [get_ports trst_n]
 } else {
-    set_input_delay {*}$core 0 [get_ports {rst_axil_n trst_n}]
+    set_input_delay -clock clk 0 [get_ports {rst_axil_n trst_n}]
 }
 
 # tck crossings

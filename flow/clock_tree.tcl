@@ -135,6 +135,48 @@ foreach inst [$block getInsts] {
     }
 }
 
+# far tree roots
+# The clone that the tree builder placed beside a far group of registers
+# leaves its root buffer on the original mux's net, over 300 um away for
+# the TAP's data registers beside the memory collars (0.351 ns of slew at
+# SS on run 9). Each root farther than 60 um gets a line of repeaters.
+set dbu [$block getDbUnitsPerMicron]
+set far_repeaters 0
+set repeater_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+dict for {clock copies} [test_muxes] {
+    foreach mux $copies {
+        set mux_net [[$mux findITerm Y] getNet]
+        lassign [$mux getLocation] from_x from_y
+        foreach iterm [$mux_net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                continue
+            }
+            lassign [[$iterm getInst] getLocation] to_x to_y
+            set distance [expr {double(abs($to_x - $from_x) + abs($to_y - $from_y)) / $dbu}]
+            set count [expr {int(ceil($distance / 60.0)) - 1}]
+            if {$count < 1} {
+                continue
+            }
+            $iterm disconnect
+            set feed_net $mux_net
+            for {set index 1} {$index <= $count} {incr index} {
+                set repeater [odb::dbInst_create $block $repeater_master clock_far_root_$far_repeaters]
+                set fed [odb::dbNet_create $block clock_far_root_${far_repeaters}_out]
+                [$repeater findITerm A] connect $feed_net
+                [$repeater findITerm Y] connect $fed
+                set share [expr {double($index) / ($count + 1)}]
+                $repeater setLocation [expr {int($from_x + $share * ($to_x - $from_x))}] \
+                    [expr {int($from_y + $share * ($to_y - $from_y))}]
+                $repeater setPlacementStatus PLACED
+                set feed_net $fed
+                incr far_repeaters
+            }
+            $iterm connect $feed_net
+        }
+    }
+}
+puts "far tree root repeaters: $far_repeaters"
+
 # macro clock gates
 # Each macro's gate drives the macro's clock pin alone, and at ICGx1 that
 # edge reached 0.40 ns at SS after routing (run 8), over the 0.32 ns limit.

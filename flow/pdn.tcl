@@ -18,18 +18,19 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # core grid
-# Rails and the M5 and M6 straps are the kit's. Above them an M7, M8 and M9
-# mesh at a 12 um pitch a net, a quarter of the 48 um bump pitch, puts a
-# strap of each net within 6 um of any bump. The block's supply pins are its
-# M9 straps.
+# Rails and the M5 and M6 straps are the kit's. Above them an M7 mesh at a
+# 12 um pitch a net, and M8 and M9 at 8 um, a sixth of the 48 um bump pitch,
+# so that every 16 um bump pad covers two M9 straps of its net. At 12 um
+# the VDD pads covered one strap, and VDD dropped 2.62% at sign-off (run 9).
+# The block's supply pins are its M9 straps.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 5.456 -pitch 12 -offset 3
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 4.4 -pitch 12 -offset 3
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 4.4 -pitch 12 -offset 3
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 2.4 -pitch 8 -offset 3
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 2.4 -pitch 8 -offset 3
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

@@ -133,12 +133,20 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     set rising [lsearch -all -inline -index 4 $members 0]
     set members [concat $falling $rising]
 
-    # A chain must not end on a synchronizer's first stage, which would
-    # then drive a port straight from a crossing.
-    set last [lindex $members end]
-    if {[string match *sync.stage* [[lindex $last 0] getName]]} {
-        set members [lreplace $members end-1 end $last [lindex $members end-1]]
+    # scan_out is timed on clk, so the chain ends on the nearest rising flop
+    # of clk or clk_axil that is no synchronizer's first stage. A tck flop
+    # there would drive the port across domains in func mode.
+    for {set position [expr {[llength $members] - 1}]} {$position >= 0} {incr position -1} {
+        set member [lindex $members $position]
+        if {[lindex $member 3] ne "tck" && ![lindex $member 4]
+            && ![string match *sync.stage* [[lindex $member 0] getName]]} {
+            break
+        }
     }
+    if {$position < 0} {
+        error "chain $chain has no rising clk or clk_axil flop to end on"
+    }
+    set members [concat [lreplace $members $position $position] [list [lindex $members $position]]]
 
     set in_port [lindex $inputs $chain]
     set out_port [lindex $outputs $chain]
@@ -160,10 +168,15 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     set previous_net $driven
     foreach member $members {
         lassign $member inst x y root edge
-        if {$previous ne "" && [lindex $previous 3] ne $root} {
+        # A falling-edge flop ahead of a rising one already gives the next
+        # flop half a cycle of hold, and a latch opening on the rising edge
+        # would race it, so that step takes no lockup.
+        set half_cycle [expr {$previous ne "" && [lindex $previous 4] && !$edge}]
+        if {$previous ne "" && [lindex $previous 3] ne $root && !$half_cycle} {
             # lockup latch on the launching tree, open in its second half
             lassign $previous from_inst from_x from_y from_root from_edge
-            set latch [odb::dbInst_create $block [dict get $lockup_masters $from_edge] scan_lockup_${index}_$lockup_count]
+            set from_falling [string match SDFL* [[$from_inst getMaster] getName]]
+            set latch [odb::dbInst_create $block [dict get $lockup_masters $from_falling] scan_lockup_${index}_$lockup_count]
             set latch_net [odb::dbNet_create $block scan_lockup_${index}_${lockup_count}_q]
             [$latch findITerm CLK] connect [[$from_inst findITerm CLK] getNet]
             [$latch findITerm D] connect $previous_net

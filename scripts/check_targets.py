@@ -195,17 +195,21 @@ def scan_structure(block, chains):
         if scan_out is None or scan_out.getIoType() != "OUTPUT":
             problems.append(f"{label}: no output port {chain['scan_out']}")
 
-        # a change of clock tree between two flops needs a lockup latch
+        # a change of clock tree between two flops needs a lockup latch,
+        # except from a falling-edge flop to a rising one (half a cycle)
         root = None
+        falling = False
         for element in chain["elements"]:
+            rising = not element["master"].startswith("SDFL")
             if element["kind"] == "lockup":
                 root = None
-            elif root is not None and element["root"] != root:
+            elif root is not None and element["root"] != root and not (falling and rising):
                 problems.append(f"{label}: {element['name']} follows a flop of another clock tree "
                                 f"without a lockup latch")
                 root = element["root"]
             else:
                 root = element["root"]
+            falling = element["kind"] == "flop" and not rising
 
         previous = scan_in
         for element in chain["elements"]:

@@ -75,14 +75,14 @@ reason = "the group selection holds still from before the start toggle, which re
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
-to = ["core_reset.stage1", "core_reset.stage2"]
+to = ["core_reset.stage1", "core_reset.rst_held_n"]
 modes = ["func", "mbist"]
 reason = "the core reset asserts at once and is released through a two-flop synchronizer"
 
 [[crossing]]
 scheme = "reset"
 from = ["rst_axil_n"]
-to = ["axil_reset.stage1", "axil_reset.stage2"]
+to = ["axil_reset.stage1", "axil_reset.rst_held_n"]
 modes = ["func", "mbist"]
 reason = "the AXI4-Lite reset asserts at once and is released through a two-flop synchronizer"
 
