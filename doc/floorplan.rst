@@ -186,6 +186,12 @@ of both clock muxes                                                     input no
 ``clk_axil`` and ``tck`` held at 0          shift, capture              the muxes pass ``clk``
 ==========================================  ==========================  =======================================
 
+The reset pins' input delay of 0 is taken at their clock's edge, not at
+the mean register arrival as the port budgets are. The bounds ignore clock
+latency, and on run 9 an arrival at the mean register added the tree's
+950 ps to them, which failed the capture-mode bound by 134 ps and made it
+the worst path that the flow's setup repair worked on.
+
 Cells and nets are derated by 5% early and late. The fakeram views are
 typical only, so the macros take 10%.
 
@@ -207,15 +213,16 @@ M1, M2    rows        0.018        0.54          0            rails on the cell 
 M5        vertical    0.12         5.4           0.3          also joins the macros' M4 supply bars
 M6        horizontal  0.288        5.4           0.513
 M7        vertical    0.544        12            3
-M8        horizontal  1.6          12            3
-M9        vertical    1.6          12            3            the block's supply pins
+M8        horizontal  1.6          8             3
+M9        vertical    1.6          8             3            the block's supply pins
 ========  ==========  ===========  ============  ===========  =====================================
 
 The pitch is per net, and the VSS strap of each layer lies half a pitch
 from its VDD strap. VDD and VSS bumps stand on a 48 um pitch over the block
-and are its only feed points. The M7 to M9 pitch of 12 um is a quarter of
-the bump pitch, so every bump has a strap of its own net within 6 um and a
-16 um bump pad covers at least one. The V6 arrays are drawn with a cut
+and are its only feed points. The M8 and M9 pitch of 8 um is a sixth of
+the bump pitch, so a 16 um bump pad covers two M9 straps of its net
+wherever the bump grid falls. At 12 um the VDD pads covered one strap and
+the VSS pads two, and sign-off read a VDD drop of 2.62% on run 9. The V6 arrays are drawn with a cut
 pitch of 0.078 um and the V8 arrays with 0.114 um, because the default
 arrays break the deck's cut spacing. Signals route on M1 to M7 and the
 clock tree on M4 to M7, so M8 and M9 carry only the supplies.
@@ -245,7 +252,12 @@ launching flop's clock, or ``DHLx1`` after a falling-edge flop, so the bit
 is held for half a shift cycle beyond the launching edge. The only
 falling-edge flop (``tap.tdo``) goes first in its chain, because a
 rising-edge flop ahead of it would pass its bit on within the same cycle.
-No chain ends on a synchronizer's first stage. Each ``scan_in`` pin gets a
+The step from it to the rising-edge flop after it takes no latch, since
+the bit already leaves half a cycle before the next capture edge, and a
+``DHLx1`` there opened on that capture edge and missed hold by 127.8 ps
+at SS on run 9. ``scan_out`` is timed on ``clk`` in every mode, so each
+chain ends on a rising-edge ``clk`` or ``clk_axil`` flop that is no
+synchronizer's first stage. The nearest such flop is moved to the end. Each ``scan_in`` pin gets a
 buffer beside it, and the output buffer that port buffering left on each
 tied-off ``scan_out`` reads the chain's last flop instead.
 
@@ -303,7 +315,12 @@ In run 8, where every round aimed at the first target, the balance added
 
 The tree builder also clones a test mux that has many loads. The
 constraints cut the ``clk`` arc of the original cell alone, so each clone's
-loads go back to the original's output and the clone is removed.
+loads go back to the original's output and the clone is removed. A clone
+that stood beside a far group of registers leaves its tree root far from
+the mux. On run 9 the ``tck`` root beside the TAP's data registers at the
+memory collars lay 327 um from the mux, and its input slew was 0.351 ns at
+SS. Every root more than 60 um from its mux is therefore fed through a line
+of ``BUFx12f`` repeaters, one every 60 um or less.
 
 ``clk_axil`` and ``clk`` have coincident edges at the pins, and in test mode
 ``clk`` drives every tree through the muxes. The tree after a mux serves
@@ -333,7 +350,9 @@ Routing
 
 Global routing keeps half of M2, 40% of M3 and 20% of M4 to M7 free for
 the detailed router, repairs slew, capacitance and hold once more on the
-routed estimate, and writes the guides. Setup is repaired only after the
+routed estimate, and writes the guides. Hold keeps 25 ps of margin there,
+because paths that this estimate passed with 0.4 ps missed by up to 24 ps
+at sign-off on run 9. Setup is repaired only after the
 tree, since a full setup repair takes about an hour at this size. Detailed routing runs on twelve threads, which fixes its
 result for that count. The kit's LEF carries no antenna rules, so the
 antenna check runs but can find nothing. Fillers then close the rows, and
