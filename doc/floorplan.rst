@@ -189,8 +189,7 @@ of both clock muxes                                                     input no
 The reset pins' input delay of 0 is taken at their clock's edge, not at
 the mean register arrival as the port budgets are. The bounds ignore clock
 latency, and on run 9 an arrival at the mean register added the tree's
-950 ps to them, which failed the capture-mode bound by 134 ps and made it
-the worst path that the flow's setup repair worked on.
+950 ps to them, which failed the capture-mode bound by 134 ps.
 
 Cells and nets are derated by 5% early and late. The fakeram views are
 typical only, so the macros take 10%.
