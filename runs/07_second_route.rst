@@ -96,10 +96,19 @@ The global router's congestion report::
 Sign-off
 --------
 
-The sign-off command ran with ``--record`` on the routed layout. When this
-record was written it had finished every check but clocks, routing, IR on
-VSS and the constraint audits (sdc, constrained, exceptions), so its
-verdict and ``runs/signoff.csv`` are not available.
+The sign-off command ran with ``--record`` on the routed layout. The first
+attempt was stopped before clocks, routing, IR on VSS and the constraint
+audits (sdc, constrained, exceptions) had finished. ``make signoff`` was then
+started again in the same clone, where every flow stage was up to date, and
+this time the command finished in 7,417 s (the four modes' constraint
+audits run one after another and take about 50 minutes of it). Its verdict
+was SIGNOFF FAIL: gatesim and routing failed only because their open rows
+no longer had anything under them, crossings failed, and rtl, ir, slack,
+clocks and electrical stayed open. The figures it recorded::
+
+    die_area_um2 70002.7   core_area_um2 67184.6   cell_area_um2 21559
+    synth_cells 131883     wire_length_um 905881   power_mw 81.959
+    setup_slack_ns -0.133989   hold_slack_ns -0.127832   bench_slot_cycles 106239
 
 ============  =====================  =====================================================
 check         run 8                  run 9
@@ -120,15 +129,36 @@ SS/TT/FF      ps
 hold, shift   -367.6 / -288.0 /      -127.8 / -108.0 / -99.3 ps
 SS/TT/FF      -231.2 ps
 recovery      -25.7 ps (trst_n)      met
+IR drop       not finished           VDD 2.62% (18.3 mV at 237.3, 76.4 um) with 45
+                                     feed points; VSS passes with 90
+clocks        not run                port skew passes in every mode; 235 of 13,328
+                                     register clock pins over the 60 ps slew limit at
+                                     TT (worst 189.9 ps)
+routing       not run                passes
 ============  =====================  =====================================================
 
 lock, size, structure, design, bench, coverage, equiv, placement, DRC,
-mutants, grid, power, macros, parasitics, corners and LVS pass. The VDD
-analysis log shows a worst static drop of 18.3 mV (2.62%) against the 2.4%
-limit.
+mutants, grid, power, macros, parasitics, corners, LVS, sdc, constrained
+and exceptions pass.
+
+The clock pins over 60 ps sit on two kinds of leaf. Most hang on the last
+``BUFx4`` of a leaf delay chain, which drives all 9 to 17 registers of its
+leaf. The rest hang on the tree builder's ``BUFx12f`` leaf buffers under the
+copies of ``pass_engine.run_gate`` and on the ``tck`` tree, whose leaves span
+long wires (measured with sign-off's TT parasitics on the routed layout).
 
 The worst setup path is the re-equalizer's rounding after its variable
-shift (``shifted_im[0]`` to ``symbol_im[7]``). The worst hold paths in shift
+shift (``shifted_im[0]`` to ``symbol_im[7]``). Its launch clock arrives at
+936 ps (late) and its capture clock at 812 ps (early), while the two pins'
+late arrivals at the placement estimate differ by only 5 ps. The 124 ps
+between them is the 5% OCV on a clock path of over 900 ps of which only the
+root buffer is shared, and the same loss falls on every path between two
+leaves. The data path itself takes 956 ps, a 16-level OR chain for the
+rounding increment. Synthesis built the same chain (814 ps with ideal
+clocks, against 834) when the increment was written as ``(v >> 1) + v[0]``,
+which was proved equal for every 36-bit input, and a delay target of 750 ps
+in place of 1,000 for ABC gave a netlist identical to the committed one.
+Both were tried on synthesis only and are not in the design. The worst hold paths in shift
 and capture start at the lockup latch ``scan_lockup_14_0``, and in func at
 the scan inputs of the soft macro read registers, which sign-off times with
 the scan enable held low.
