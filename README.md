@@ -14,15 +14,16 @@ IEEE 1149.1 TAP.
 
 **Status: not signed off, RTL frozen at commit 18ed134.** `make signoff`
 ran from a clean checkout through every stage to GDS, the views and the
-feed points, and then ran the sign-off command, which had not finished its
-clock, routing, IR and constraint audits when this revision landed. The
-project's own checks ran from the same make targets beside it (run 9). The
-run was started on an earlier commit and resumed four times, each time
-from the clock tree or repair stage after a fault there was fixed, so the
-stages from synthesis to scan stitching ran once and the later ones ran
-with the scripts of commit 52655f1 (`runs/07_second_route.rst`). The table gives every target
-of the specification against the latest measured figure and the run that
-produced it.
+feed points, the sign-off command in every mode at both corners, and the
+project's own checks (run 9). The run was started on an earlier commit and
+resumed in the same clone after each stop, so the stages from synthesis to
+scan stitching ran once, the later ones ran with the scripts of commit
+52655f1, and the sign-off command's complete run came from the last
+`make signoff`, with every stage up to date (`runs/07_second_route.rst`).
+Its verdict is SIGNOFF FAIL, and its figures are in `runs/signoff.csv`.
+The table gives every target of the specification against the latest
+measured figure and the run that produced it. The flow changes that
+followed run 9's sign-off (commit 9073c3b) are not in these figures.
 
 The RTL is frozen at commit 18ed134, the RTL that run 9 was made from. A
 later RTL change names in its commit the report, review or failing test
@@ -45,9 +46,9 @@ that calls for it.
 | mutants | 85% of 30, 70% of 20 in control | pass (2 of 2 items); six control survivors at the default seed | run 9 sign-off |
 | constraints and taps (`--early`) | every check it makes passes | PARTIAL with lock, placement, sdc, constrained and exceptions passing | CI on the global placement |
 | four-state simulation | no control output unknown after reset | pass | `scripts/fourstate.sh` |
-| routing, DRC, LVS, antennas | clean | router: 0 violations (905,881 um, 1,572,375 vias); sign-off DRC 3 of 3 and LVS 7 of 7 pass; the kit has no antenna rules; sign-off's routing check had not finished when this revision landed | run 9 |
-| IR drop, power | 2.4% at the workload's power | power passes (5 of 5 items); VDD drops 2.62% (18.3 mV) at worst in sign-off's analysis log, over the limit; VSS had not finished when this revision landed | run 9 |
-| every mode at both corners | SIGNOFF PASS | not signed off: on run 9 lock, size, structure, design, bench, coverage, equiv, placement, DRC, mutants, grid, power, macros, parasitics, corners and LVS pass; rtl, crossings and electrical fail, slack is open, and gatesim passes but for its pending row, now removed; clocks, routing, IR, sdc, constrained and exceptions had not finished | run 9, `runs/07_second_route.rst` |
+| routing, DRC, LVS, antennas | clean | router: 0 violations (905,881 um, 1,572,375 vias); sign-off routing, DRC 3 of 3 and LVS 7 of 7 pass; the kit has no antenna rules | run 9 |
+| IR drop, power | 2.4% at the workload's power | power passes (81.96 mW on the workload); VDD drops 2.62% (18.3 mV), over the limit, with one M9 strap under each VDD bump pad; VSS passes | run 9 |
+| every mode at both corners | SIGNOFF PASS | SIGNOFF FAIL on run 9: lock, size, structure, design, bench, coverage, equiv, placement, macros, grid, power, DRC, LVS, corners, parasitics, sdc, constrained, exceptions, routing and goals pass; crossings fails; rtl, IR, slack, clocks and electrical are open; gatesim and routing failed only on open rows that had nothing left under them, since removed | run 9, `runs/07_second_route.rst` |
 
 ## Contents
 
@@ -114,17 +115,18 @@ Every open item has a row in `signoff/pending`. In short:
 - One clock pin, the input of the `tck` tree's root buffer, sees 0.351 ns of
   slew at SS against the 0.32 ns limit.
 - Sign-off's `rtl` check finds 577 registers whose next states differ from
-  the RTL in its random runs (985 on run 8). The register arrays are now
-  packed, so their names agree; 44 RTL registers that synthesis merged have
-  no partner, and whether the rest follows from them is not yet known.
-- Sign-off's `crossings` check fails on names: the reset entries name the
-  synchronizers' second stage, which the netlist now calls `rst_held_n`, and
-  chain 0 ends on a `tck` register that drives `scan_out[0]`.
-- Sign-off's run on run 9 had not finished its clock, routing, IR (VSS)
-  and constraint audits when this revision landed, so `runs/signoff.csv` is
-  not written yet; `make signoff` had built every stage, the views and the
-  feed points, and the project's own checks were run from the same make
-  targets beside it.
+  the RTL in its random runs, and 22 statistics macro inputs. Synthesis
+  merged 34 to 44 RTL registers into others with the same next state (the
+  statistics write data bits 233 to 255 all come from bit 254), so they have
+  no partner and start apart in the random runs, and the differing
+  registers lie behind them. Listed under `[[retimed]]`, the merged
+  registers leave 228 differing on the run 9 layout.
+- Sign-off's `crossings` check fails because chain 0 ends on a `tck`
+  register that drives `scan_out[0]`. The reset entries pass with the
+  second stage named `rst_held_n`.
+- Sign-off's `clocks` check finds 235 of 13,328 register clock pins over
+  the 60 ps slew limit at TT (worst 189.9 ps). Most hang on the last
+  `BUFx4` of a leaf delay chain, which drives the whole leaf.
 - The cell count is 2.6 times the specification's estimate of 50,000. At 4
   units it would be about 10,000 cells lower, but 4 units allow only two
   iterations and cannot run the three-iteration workload in a slot. The
