@@ -349,9 +349,10 @@ Routing
 
 Global routing keeps half of M2, 40% of M3 and 20% of M4 to M7 free for
 the detailed router, repairs slew, capacitance and hold once more on the
-routed estimate, and writes the guides. Hold keeps 25 ps of margin there,
-because paths that this estimate passed with 0.4 ps missed by up to 24 ps
-at sign-off on run 9. Setup is repaired only after the
+routed estimate, and writes the guides. Hold keeps 10 ps of margin there.
+Paths that this estimate passed with 0.4 ps missed by up to 24 ps at
+sign-off on run 9, but a margin of 25 ps put 13,820 endpoints under repair
+in place of 1,419, and that repair had not ended after an hour. Setup is repaired only after the
 tree, since a full setup repair takes about an hour at this size. Detailed routing runs on twelve threads, which fixes its
 result for that count. The kit's LEF carries no antenna rules, so the
 antenna check runs but can find nothing. Fillers then close the rows, and
