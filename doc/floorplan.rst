@@ -275,10 +275,13 @@ registers). Left as they are, such a gate sits at the top of a deep
 subtree, and its clock pin sees the clock about 600 ps before the registers
 that compute its enable, so the gating check fails by some 300 ps. Before
 the tree is built, every gate with more than 48 loads is therefore copied,
-one copy for each group of up to 48 loads taken in vertical strips, and the
-copy is placed amid its group. The copies share the gate's clock, enable
-and test enable, so the logic is unchanged, and each copy's clock pin then
-sits one small subtree above its registers.
+one copy for each group of up to 48 loads taken in strips, and the copy is
+placed amid its group. The copies share the gate's clock, enable and test
+enable, so the logic is unchanged, and each copy's clock pin then sits one
+small subtree above its registers. The count of strips follows the shape of
+the loads' box, so that each group stays about square. With a fixed count,
+a wide and flat box gave groups 224 um long and one row high (run 9), whose
+leaves missed the clock slew limit.
 
 One tree grows from each clock source: the ``clk`` pin, and the outputs of
 the two test muxes in front of the ``clk_axil`` and ``tck`` registers. The
@@ -296,7 +299,9 @@ the trees use, in place of the platform's default clock estimate.
 The tree builder balances the gated subtrees against the free registers
 only coarsely, and the mean latencies of the leaf nets spread from 652 to
 869 ps (run 8). Every leaf net is therefore lifted to the latest one by
-``BUFx4`` buffers, and the delay goes as high in the tree as it can. Only
+``BUFx4`` buffers, and the delay goes as high in the tree as it can. The
+last buffer of a leaf's chain drives the whole leaf, so it is a ``BUFx12f``
+placed amid the leaf's registers. Only
 register clock pins move behind a leaf's chain: a repeater that the tree
 builder put on a long leaf net feeds a leaf of its own, which takes its
 own chain. Ahead

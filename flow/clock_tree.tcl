@@ -36,8 +36,11 @@ dict for {clock copies} [test_muxes] {
 # clock pin sees the clock some 600 ps before the registers that compute its
 # enable, and the gating check cannot close. Each gate with more than 48
 # loads is therefore copied, one copy for each group of up to 48 loads taken
-# in vertical strips, with the copy placed amid its group. Every copy shares
-# the gate's clock, enable and test enable, so the logic is unchanged.
+# in strips, with the copy placed amid its group. Every copy shares the
+# gate's clock, enable and test enable, so the logic is unchanged. The
+# strips follow the shape of the loads' box, so that each group stays about
+# square. With a fixed count of strips a wide, flat box gave groups 224 um
+# long and one row high (run 9), whose leaves missed the 60 ps clock slew.
 set split_limit 48
 set gate_copies 0
 set gates {}
@@ -60,7 +63,11 @@ foreach gate $gates {
         continue
     }
     set groups [expr {($count + $split_limit - 1) / $split_limit}]
-    set strips [expr {max(1, round(sqrt($groups / 2.0)))}]
+    set load_xs [lmap load $loads {lindex $load 1}]
+    set load_ys [lmap load $loads {lindex $load 2}]
+    set span_x [expr {max(1, [tcl::mathfunc::max {*}$load_xs] - [tcl::mathfunc::min {*}$load_xs])}]
+    set span_y [expr {max(1, [tcl::mathfunc::max {*}$load_ys] - [tcl::mathfunc::min {*}$load_ys])}]
+    set strips [expr {max(1, min($groups, round(sqrt($groups * double($span_x) / $span_y))))}]
     set per_strip [expr {($count + $strips - 1) / $strips}]
     set loads [lsort -integer -index 1 $loads]
     set pieces {}
@@ -296,13 +303,14 @@ proc leaf_latencies {} {
     return $leaves
 }
 
-proc add_chain {block master net x y count} {
+proc add_chain {block master net x y count {last_master ""}} {
     global leaf_buffers
     for {set index 0} {$index < $count} {incr index} {
         set name leaf_delay_$leaf_buffers
         incr leaf_buffers
         set fed [odb::dbNet_create $block ${name}_out]
-        set buffer [odb::dbInst_create $block $master $name]
+        set this_master [expr {$last_master ne "" && $index == $count - 1 ? $last_master : $master}]
+        set buffer [odb::dbInst_create $block $this_master $name]
         [$buffer findITerm A] connect $net
         [$buffer findITerm Y] connect $fed
         $buffer setLocation $x $y
@@ -367,8 +375,19 @@ proc balance_round {target stage} {
         if {![llength $pins]} {
             continue
         }
-        lassign [[[lindex $pins 0] getInst] getLocation] x y
-        set fed [add_chain $block $master $net $x $y $count]
+        # The chain's last buffer drives the whole leaf, so it is a BUFx12f
+        # amid the registers. A BUFx4 beside the first register left 235
+        # clock pins over the 60 ps slew limit at TT (run 9).
+        set x 0
+        set y 0
+        foreach pin $pins {
+            lassign [[$pin getInst] getLocation] pin_x pin_y
+            incr x $pin_x
+            incr y $pin_y
+        }
+        set x [expr {$x / [llength $pins]}]
+        set y [expr {$y / [llength $pins]}]
+        set fed [add_chain $block $master $net $x $y $count [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]]
         foreach pin $pins {
             $pin disconnect
             $pin connect $fed
