@@ -1,5 +1,5 @@
 gypsum-pnt floorplan, clocking and power
-=======================================
+========================================
 
 The block is a rectangle of 4:1 aspect with the ten buffer macros in a
 single row along it, grouped in back-to-back pairs and flush with the north

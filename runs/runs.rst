@@ -36,4 +36,18 @@ run  RTL and flow                        stage         WNS (ps)       TNS (ns)  
      signoff from a clean clone          sign-off      -143.7         -38.2
                                                        (global        (global
                                                        route)         route)
+10   RTL 18ed134, flow 9073c3b with      detailed      -116.4         -2.3        +0.4    0         0         see          08_third_route
+     the global-route hold margin of     route, GDS,   (after tree    (after      (GR)              (router)  sign-off
+     f055850, make signoff from a        sign-off      repair);       tree
+     clean clone                                       -142.8         repair);
+                                                       (global        -35.7
+                                                       route)         (global
+                                                                      route)
+11   run 9b's placement, run 10's        global        -42.3          -0.16       -0.8    0         not       not kept     08_third_route
+     chains, tree of 35478cf             route         (after tree    (after      (GR)              run
+                                         (experiment)  repair);       tree
+                                                       -56.4          repair);
+                                                       (global        -12.9
+                                                       route)         (global
+                                                                      route)
 ===  ==================================  ============  =============  ==========  ======  ========  ========  ===========  ====================
