@@ -13,17 +13,17 @@ IEEE 1149.1 TAP.
 ![routed layout](runs/layout.png)
 
 **Status: not signed off, RTL frozen at commit 18ed134.** `make signoff`
-ran from a clean checkout through every stage to GDS, the views and the
-feed points, the sign-off command in every mode at both corners, and the
-project's own checks (run 9). The run was started on an earlier commit and
-resumed in the same clone after each stop, so the stages from synthesis to
-scan stitching ran once, the later ones ran with the scripts of commit
-52655f1, and the sign-off command's complete run came from the last
-`make signoff`, with every stage up to date (`runs/07_second_route.rst`).
-Its verdict is SIGNOFF FAIL, and its figures are in `runs/signoff.csv`.
-The table gives every target of the specification against the latest
-measured figure and the run that produced it. The flow changes that
-followed run 9's sign-off (commit 9073c3b) are not in these figures.
+ran from a clean checkout of commit 9073c3b through every stage to GDS, the
+views and the feed points, the sign-off command in every mode at both
+corners, and the project's own checks (run 10). It was stopped once during
+global routing, whose hold margin was then set back (commit f055850), and
+the same clone resumed from that stage (`runs/08_third_route.rst`). The
+sign-off verdict is SIGNOFF FAIL, with setup, hold, core skew, clock slew
+and the RTL comparison open, and its figures are in `runs/signoff.csv`. The
+table gives every target of the specification against the latest measured
+figure and the run that produced it. The clock tree change of commit
+35478cf, which took setup at global routing from -142.8 to -56.4 ps on the
+same placement, has not yet been through a full run.
 
 The RTL is frozen at commit 18ed134, the RTL that run 9 was made from. A
 later RTL change names in its commit the report, review or failing test
@@ -31,24 +31,24 @@ that calls for it.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock at SS, setup | 1.0 ns, WNS >= 0 | sign-off: -117.5 ps in func and mbist (640 endpoints, re-equalizer rounding), -134.0 ps in capture (the `rst_n` bound); +1.42 ps after detailed placement with ideal clocks | run 9, `runs/07_second_route.rst` |
-| hold, every mode | WNS >= 0 | sign-off: func -24.4 ps SS, -19.2 ps TT, -16.2 ps FF; shift and capture -127.8 ps SS, -108.0 ps TT, -99.3 ps FF at one lockup latch | run 9, `runs/07_second_route.rst` |
-| slot throughput (`bench_slot_cycles`) | at most 125,000 cycles | 106,239 | run 9 sign-off, workload run |
-| cells | about 50,000 (estimate); sign-off ceiling 150,000 logic cells | 131,880 synthesized at `CMUL_UNITS` 5; 145,338 placed; 171,511 standard cells (fill and decap aside) routed | run 9 |
+| core clock at SS, setup | 1.0 ns, WNS >= 0 | sign-off: -119.7 ps in func and mbist (668 endpoints, re-equalizer rounding, about 124 ps of OCV on the clock paths), -122.8 ps in capture (`soft_tvalid` at 1 GHz); TT and FF pass; -56.4 ps at global routing with the tree of commit 35478cf (run 11, experiment) | run 10, `runs/08_third_route.rst` |
+| hold, every mode | WNS >= 0 | sign-off: func -20.2 ps SS, -15.8 ps TT, -18.2 ps FF; shift and capture -114.5 ps SS, -93.9 ps TT, -86.6 ps FF on paths between the `clk` and `tck` trees | run 10, `runs/08_third_route.rst` |
+| slot throughput (`bench_slot_cycles`) | at most 125,000 cycles | 106,239 | run 10 sign-off, workload run |
+| cells | about 50,000 (estimate); sign-off ceiling 150,000 logic cells | 131,880 synthesized at `CMUL_UNITS` 5; 171,467 standard cells (fill and decap aside) routed | run 10 |
 | complex multiply units | 4 to 8, planned 6 | 5 (the smallest count that keeps 3 cycles a subcarrier and three iterations) | specification, Cycle budget |
-| outline | 4:1 rectangle at 52% | core 518.40 x 129.60 um (die 522.72 x 133.92 um, 70,003 um2), planned 52.7%, 49.7% placed, 53.5% routed | run 9, `scripts/check_targets.py` |
-| Vt mix | SLVT at most 32% of cells | 1.07% routed (1,839 of 171,511 cells); 99% of the cells are LVT, since the mapping by operator takes the first Vt named | run 9, `scripts/check_targets.py` |
-| scan | 16 chains within 1%, lockup latches, scan nets under 8% | 16 chains of 825 or 826 flops (0.12%), 96 lockup latches, scan nets 4.03% of routed signal wire; shift simulation passes on the routed netlist | run 9, `scripts/check_targets.py`, `scripts/scan_shift_sim.sh` |
-| clock skew | 80 ps in the core domain | 133.3 ps at SS and 106.6 ps at FF over the flops and latches of `clk`, routed and extracted (179.4 and 119.3 ps on run 8) | run 9, `scripts/check_targets.py` |
-| hold buffers | under 10% of cell area | 21,278 hold buffers, 7.2% of standard-cell area, routed | run 9, `scripts/check_targets.py` |
-| memory test | March C- on 11 macros in at most two groups, under 8,000 cycles | 5,124 cycles for both groups on the routed netlist, through the TAP, with an injected fault read back at its address | run 9, `scripts/mbist_netlist_sim.sh`, `handoff/mbist_results.txt` |
-| coverage | 90% of lines and branches | pass (3 of 3 items) | run 9 sign-off |
-| mutants | 85% of 30, 70% of 20 in control | pass (2 of 2 items); six control survivors at the default seed | run 9 sign-off |
+| outline | 4:1 rectangle at 52% | core 518.40 x 129.60 um (die 522.72 x 133.92 um, 70,003 um2), planned 52.7%, 53.5% routed | run 10, `scripts/check_targets.py` |
+| Vt mix | SLVT at most 32% of cells | 1.08% routed (1,847 of 171,467 cells); 99% of the cells are LVT, since the mapping by operator takes the first Vt named | run 10, `scripts/check_targets.py` |
+| scan | 16 chains within 1%, lockup latches, scan nets under 8% | 16 chains of 825 or 826 flops (0.12%), 96 lockup latches, each chain ending on a `clk` or `clk_axil` flop, scan nets 4.02% of routed signal wire; shift simulation passes on the routed netlist | run 10, `scripts/check_targets.py`, `scripts/scan_shift_sim.sh` |
+| clock skew | 80 ps in the core domain | 126.3 ps at SS and 98.1 ps at FF over the flops and latches of `clk`, routed and extracted (133.3 and 106.6 ps on run 9); leaf means 782 to 831 ps at the placement estimate with the tree of commit 35478cf, against 927 to 1,004 ps | run 10, `scripts/check_targets.py`; run 11 |
+| hold buffers | under 10% of cell area | 21,233 hold buffers, 7.18% of standard-cell area, routed | run 10, `scripts/check_targets.py` |
+| memory test | March C- on 11 macros in at most two groups, under 8,000 cycles | 5,124 cycles for both groups on the routed netlist, through the TAP, with an injected fault read back at its address (0xa7) | run 10, `scripts/mbist_netlist_sim.sh`, `handoff/mbist_results.txt` |
+| coverage | 90% of lines and branches | pass (3 of 3 items) | run 10 sign-off |
+| mutants | 85% of 30, 70% of 20 in control | pass (2 of 2 items); six control survivors at the default seed | run 10 sign-off |
 | constraints and taps (`--early`) | every check it makes passes | PARTIAL with lock, placement, sdc, constrained and exceptions passing | CI on the global placement |
 | four-state simulation | no control output unknown after reset | pass | `scripts/fourstate.sh` |
-| routing, DRC, LVS, antennas | clean | router: 0 violations (905,881 um, 1,572,375 vias); sign-off routing, DRC 3 of 3 and LVS 7 of 7 pass; the kit has no antenna rules | run 9 |
-| IR drop, power | 2.4% at the workload's power | power passes (81.96 mW on the workload); VDD drops 2.62% (18.3 mV), over the limit, with one M9 strap under each VDD bump pad; VSS passes | run 9 |
-| every mode at both corners | SIGNOFF PASS | SIGNOFF FAIL on run 9: lock, size, structure, design, bench, coverage, equiv, placement, macros, grid, power, DRC, LVS, corners, parasitics, sdc, constrained, exceptions, routing and goals pass; crossings fails; rtl, IR, slack, clocks and electrical are open; gatesim and routing failed only on open rows that had nothing left under them, since removed | run 9, `runs/07_second_route.rst` |
+| routing, DRC, LVS, antennas | clean | router: 0 violations (905,267 um, 1,570,612 vias); sign-off DRC 3 of 3 and LVS 7 of 7 pass; routing passed on run 9; the kit has no antenna rules | run 10 |
+| IR drop, power | 2.4% at the workload's power | power passes (82.0 mW on the workload); static drop 1.22% on VDD and 1.07% on VSS with two M9 straps under each bump pad (2.62% on VDD on run 9) | run 10 |
+| every mode at both corners | SIGNOFF PASS | SIGNOFF FAIL on run 10: lock, size, structure, design, bench, coverage, equiv, gatesim, placement, macros, grid, power, DRC, LVS, corners and parasitics pass, and crossings, IR and electrical pass but for open rows left from run 9, since removed; rtl and slack are open | run 10, `runs/08_third_route.rst` |
 
 ## Contents
 
@@ -96,37 +96,35 @@ The project needs these installed tools and builds from its own checkout:
 
 Every open item has a row in `signoff/pending`. In short:
 
-- Setup misses by 117.5 ps at SS in func (640 endpoints, the re-equalizer's
-  rounding after its variable shift) and by 134.0 ps in capture, where
-  `rst_n` is timed from the mean clock arrival of about 946 ps while its
-  bound of one core period ignores the clock, so the tree's latency uses
-  up the bound. The same holds for `rst_axil_n` at global routing.
-- Hold misses by 127.8 ps in shift and capture at one lockup latch, and by
-  16 to 24 ps in func at the scan inputs of the soft macro read registers.
-  A hold ECO on the routed database is written (`flow/eco_hold.tcl`) but its
-  route has not finished once, so it is not a stage of the flow.
-- The core skew is 133.3 ps at SS and 106.6 ps at FF over the registers,
-  against 80 ps. The leaf balance lines up the leaf means at SS only, a
-  chain of small buffers shrinks more at FF than a wired trunk does, and one
-  long leaf of the settings registers ends about 70 ps late.
-- The static drop on VDD reads 2.62% at worst in sign-off's analysis log,
-  over the 2.4% limit, with the feed points regenerated for the larger
-  outline.
-- One clock pin, the input of the `tck` tree's root buffer, sees 0.351 ns of
-  slew at SS against the 0.32 ns limit.
-- Sign-off's `rtl` check finds 577 registers whose next states differ from
+- Setup misses by 119.7 ps at SS in func and mbist (668 endpoints) and by
+  122.8 ps in capture. On the worst path, the re-equalizer's rounding after
+  its variable shift, the launch clock arrives 124 ps later than the capture
+  clock only because of the 5% OCV on clock paths of over 900 ps that share
+  nothing but the root, and its data path is a 16-level OR chain. The tree
+  of commit 35478cf groups the clock gate copies by the shape of their
+  loads and drives each leaf from a `BUFx12f`, which lowered the balance
+  target from 951 to 811 ps and took setup at global routing from -142.8
+  to -56.4 ps on the same placement. It has not been through a full run.
+- Hold misses by 114.5 ps in shift and capture on paths between the `clk`
+  and `tck` trees (memory test results into the TAP's data register, the
+  TAP's start toggle into its synchronizer), which the flow repairs in func
+  mode only, where they are crossings, and by 16 to 20 ps in func. A hold
+  ECO on the routed database is written (`flow/eco_hold.tcl`) but its route
+  has not finished once, so it is not a stage of the flow.
+- The core skew is 126.3 ps at SS and 98.1 ps at FF over the registers,
+  against 80 ps.
+- Sign-off's `clocks` check found 235 of 13,328 register clock pins over the
+  60 ps slew limit at TT on run 9 (worst 189.9 ps), most on the last `BUFx4`
+  of a leaf delay chain, which drives the whole leaf. Commit 35478cf makes
+  that buffer a `BUFx12f`; at the placement estimate the pins over the limit
+  fell from 306 to 87.
+- Sign-off's `rtl` check finds 323 registers whose next states differ from
   the RTL in its random runs, and 22 statistics macro inputs. Synthesis
-  merged 34 to 44 RTL registers into others with the same next state (the
+  merged 34 RTL registers into others with the same next state (the
   statistics write data bits 233 to 255 all come from bit 254), so they have
   no partner and start apart in the random runs, and the differing
-  registers lie behind them. Listed under `[[retimed]]`, the merged
-  registers leave 228 differing on the run 9 layout.
-- Sign-off's `crossings` check fails because chain 0 ends on a `tck`
-  register that drives `scan_out[0]`. The reset entries pass with the
-  second stage named `rst_held_n`.
-- Sign-off's `clocks` check finds 235 of 13,328 register clock pins over
-  the 60 ps slew limit at TT (worst 189.9 ps). Most hang on the last
-  `BUFx4` of a leaf delay chain, which drives the whole leaf.
+  registers lie behind them. The merged registers are listed under
+  `[[retimed]]`.
 - The cell count is 2.6 times the specification's estimate of 50,000. At 4
   units it would be about 10,000 cells lower, but 4 units allow only two
   iterations and cannot run the three-iteration workload in a slot. The
