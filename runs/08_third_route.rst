@@ -101,3 +101,65 @@ Also tried, on the same placement, and left out: the tree builder without
 its insertion-delay balancing (``-no_insertion_delay``) cut the mean
 latency from 946 to 834 ps and took the repair after the tree to -88.8 ps,
 but the leaf balance then needed 4,756 delay buffers in place of 1,365.
+
+Routing and sign-off
+--------------------
+
+Detailed routing finished with 0 violations (905,267 um, 1,570,612 vias)
+in 20 minutes on twelve threads, at a peak of 25.1 GB. The sign-off
+command then ran with ``--record``:
+
+============  ==========================================  ==========================================
+check         run 9                                       run 10
+============  ==========================================  ==========================================
+setup, func   -117.5 ps (640 endpoints)                   -119.7 ps (668 endpoints), the same path
+SS
+setup,        -134.0 ps (``rst_n`` against one core       -122.8 ps (``soft_tvalid`` to the soft skid
+capture SS    period)                                     buffer); the reset bounds pass
+hold, func    -24.4 / -19.2 / -16.2 ps                    -20.2 / -15.8 / -18.2 ps
+SS/TT/FF
+hold, shift   -127.8 / -108.0 / -99.3 ps (lockup latch    -114.5 / -93.9 / -86.6 ps (paths between
+SS/TT/FF      ``scan_lockup_14_0``)                       the ``clk`` and ``tck`` trees)
+crossings     chain 0 ends on a ``tck`` register          pass
+electrical    0.351 ns at the ``tck`` tree's root         pass
+IR drop       VDD 2.62%, VSS passes                       VDD 1.22%, VSS 1.07%
+rtl           577 registers differ                        323 registers differ (random runs)
+gatesim       pass                                        pass
+clocks        235 of 13,328 clock pins over 60 ps at TT   246 over, worst 191.9 ps; port skew passes
+              (worst 189.9 ps)
+routing       pass                                        pass
+============  ==========================================  ==========================================
+
+lock, size, structure, design, bench, coverage, equiv, placement, macros,
+grid, power, DRC, LVS, corners, parasitics, sdc, constrained and exceptions
+pass on both. The command finished in 7,124 s with SIGNOFF FAIL. Crossings,
+electrical and IR failed on run 10 only because their open rows, written
+for run 9, had nothing left under them. Those rows are removed. The
+recorded figures::
+
+    die_area_um2 70002.7   core_area_um2 67184.6   cell_area_um2 21556.3
+    synth_cells 131883     wire_length_um 905267   power_mw 81.96
+    setup_slack_ns -0.122765   hold_slack_ns -0.114532   bench_slot_cycles 106239
+
+The lockup latch that raced its capture flop is gone, and the shift and
+capture hold misses that remain are functional crossings between the
+``clk`` and ``tck`` trees, such as a memory test result into
+``tap.dr_shift[71]`` and ``tap.mbist_start_toggle`` into its synchronizer.
+In test mode both trees carry ``clk``, so sign-off checks their hold, but
+the flow repairs hold with the functional constraints, where those paths
+are crossings without a hold check.
+
+The project's own targets on the routed layout:
+
+==================  ================================================  ===========  ======
+target              figure                                            limit        result
+==================  ================================================  ===========  ======
+SLVT share          1.08% (1,847 of 171,467 cells)                    32%          pass
+core skew           126.3 ps SS, 98.1 ps FF over flops and latches    80 ps        miss
+hold buffers        21,233, 7.18% of standard-cell area               10%          pass
+chains              16 of 825 or 826 flops, 0.12%, 96 lockups         1%           pass
+scan wirelength     4.02% of 906,823 um                               8%           pass
+memory test         5,124 cycles, fault read back at 0xa7             8,000        pass
+floorplan           53.5% routed, 0 failures                          52 +- 3%     pass
+scan shift          16 chains shift through the routed netlist        pass         pass
+==================  ================================================  ===========  ======

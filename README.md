@@ -18,8 +18,11 @@ views and the feed points, the sign-off command in every mode at both
 corners, and the project's own checks (run 10). It was stopped once during
 global routing, whose hold margin was then set back (commit f055850), and
 the same clone resumed from that stage (`runs/08_third_route.rst`). The
-sign-off verdict is SIGNOFF FAIL, with setup, hold, core skew, clock slew
-and the RTL comparison open, and its figures are in `runs/signoff.csv`. The
+sign-off verdict is SIGNOFF FAIL. Its failures were three open rows
+written for run 9 (crossings, IR, electrical) that had nothing left under
+them, since removed, and setup, hold, clock slew and the RTL comparison
+stay open, with the core skew of the project's own check. Its figures are
+in `runs/signoff.csv`. The
 table gives every target of the specification against the latest measured
 figure and the run that produced it. The clock tree change of commit
 35478cf, which took setup at global routing from -142.8 to -56.4 ps on the
@@ -46,9 +49,9 @@ that calls for it.
 | mutants | 85% of 30, 70% of 20 in control | pass (2 of 2 items); six control survivors at the default seed | run 10 sign-off |
 | constraints and taps (`--early`) | every check it makes passes | PARTIAL with lock, placement, sdc, constrained and exceptions passing | CI on the global placement |
 | four-state simulation | no control output unknown after reset | pass | `scripts/fourstate.sh` |
-| routing, DRC, LVS, antennas | clean | router: 0 violations (905,267 um, 1,570,612 vias); sign-off DRC 3 of 3 and LVS 7 of 7 pass; routing passed on run 9; the kit has no antenna rules | run 10 |
+| routing, DRC, LVS, antennas | clean | router: 0 violations (905,267 um, 1,570,612 vias); sign-off routing 6 of 6, DRC 3 of 3 and LVS 7 of 7 pass; the kit has no antenna rules | run 10 |
 | IR drop, power | 2.4% at the workload's power | power passes (82.0 mW on the workload); static drop 1.22% on VDD and 1.07% on VSS with two M9 straps under each bump pad (2.62% on VDD on run 9) | run 10 |
-| every mode at both corners | SIGNOFF PASS | SIGNOFF FAIL on run 10: lock, size, structure, design, bench, coverage, equiv, gatesim, placement, macros, grid, power, DRC, LVS, corners and parasitics pass, and crossings, IR and electrical pass but for open rows left from run 9, since removed; rtl and slack are open | run 10, `runs/08_third_route.rst` |
+| every mode at both corners | SIGNOFF PASS | SIGNOFF FAIL on run 10: lock, size, structure, design, bench, coverage, equiv, gatesim, placement, macros, grid, routing, power, DRC, LVS, corners, parasitics, sdc, constrained, exceptions and goals pass (22); crossings, IR and electrical pass but for open rows left from run 9, since removed; rtl, slack and clocks are open | run 10, `runs/08_third_route.rst` |
 
 ## Contents
 
@@ -113,9 +116,9 @@ Every open item has a row in `signoff/pending`. In short:
   has not finished once, so it is not a stage of the flow.
 - The core skew is 126.3 ps at SS and 98.1 ps at FF over the registers,
   against 80 ps.
-- Sign-off's `clocks` check found 235 of 13,328 register clock pins over the
-  60 ps slew limit at TT on run 9 (worst 189.9 ps), most on the last `BUFx4`
-  of a leaf delay chain, which drives the whole leaf. Commit 35478cf makes
+- Sign-off's `clocks` check finds 246 of 13,328 register clock pins over the
+  60 ps slew limit at TT (worst 191.9 ps), most on the last `BUFx4` of a
+  leaf delay chain, which drives the whole leaf. Commit 35478cf makes
   that buffer a `BUFx12f`; at the placement estimate the pins over the limit
   fell from 306 to 87.
 - Sign-off's `rtl` check finds 323 registers whose next states differ from
