@@ -163,3 +163,8 @@ memory test         5,124 cycles, fault read back at 0xa7             8,000     
 floorplan           53.5% routed, 0 failures                          52 +- 3%     pass
 scan shift          16 chains shift through the routed netlist        pass         pass
 ==================  ================================================  ===========  ======
+
+The skew figure at FF is read with the SS extraction (``make signoff-targets``
+passes only ``gypsum_pnt_SS.spef``), so it is an estimate of the fast
+corner's spread. ``make signoff`` ended with 5 of its 7 targets passing:
+the sign-off run failed as above, and the targets check failed on skew.
