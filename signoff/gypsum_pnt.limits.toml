@@ -98,3 +98,8 @@ load_ff = 10
 [[goal]]
 figure = "bench_slot_cycles"
 max = 125000
+
+# outline fixed at RTL freeze: die 522.72 x 133.92 um, core 518.40 x 129.60 um at 4:1 and 52% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 70003
