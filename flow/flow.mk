@@ -94,9 +94,9 @@ $(FLOW_OUT)/views/gypsum_pnt_FF.lib: $(FLOW_OUT)/final.odb flow/views.tcl $(FLOW
 .PHONY: flow-route flow-final views
 views: $(FLOW_OUT)/views/gypsum_pnt_SS.lib $(FLOW_OUT)/views/gypsum_pnt_FF.lib
 flow-route: $(FLOW_OUT)/11_drt.odb
-flow-final: $(FLOW_OUT)/final.gds
+flow-final: $(FLOW_OUT)/final.gds $(FLOW_OUT)/final.png
 
-# timing of every mode, and the picture
+# timing of every mode
 $(eval $(call flow_hash,6_report,$(FLOW_OUT)/6_dpl.odb flow/report.tcl $(FLOW_SETUP) $(FLOW_CONSTRAINTS)))
 $(FLOW_OUT)/6_report.done: $(FLOW_OUT)/hash/6_report.sha
 	@for mode in $(FLOW_MODES); do \
@@ -106,11 +106,22 @@ $(FLOW_OUT)/6_report.done: $(FLOW_OUT)/hash/6_report.sha
 	done
 	@touch $@
 
-$(eval $(call flow_hash,6_image,$(FLOW_OUT)/6_dpl.odb flow/layout_image.py))
-$(FLOW_OUT)/6_dpl.png: $(FLOW_OUT)/hash/6_image.sha
-	@echo "flow: picture"
-	@klayout -b -r flow/layout_image.py -rd def_file=$(FLOW_OUT)/6_dpl.def -rd png_file=$@ -rd width=2400 \
-	    > $(FLOW_OUT)/logs/6_image.log 2>&1 || (tail -20 $(FLOW_OUT)/logs/6_image.log; exit 1)
+# layout pictures
+# Cells are coloured by unit from their names in the database, so the unit
+# table is printed with each picture to show what fell into "other".
+define flow_image
+$(call flow_hash,$(1)_image,$(FLOW_OUT)/$(1).odb flow/layout_units.py flow/layout_image.py)
+$(FLOW_OUT)/$(1).png: $(FLOW_OUT)/hash/$(1)_image.sha
+	@mkdir -p $(FLOW_OUT)/logs
+	@echo "flow: picture $(1)"
+	@openroad -python -no_init -no_splash -exit flow/layout_units.py $(FLOW_OUT)/$(1).odb $(FLOW_OUT)/$(1)_cells.txt \
+	    > $(FLOW_OUT)/logs/$(1)_image.log 2>&1 || (tail -20 $(FLOW_OUT)/logs/$(1)_image.log; exit 1)
+	@sed -n '/^unit /,/^unnamed /p' $(FLOW_OUT)/logs/$(1)_image.log
+	@klayout -b -r flow/layout_image.py -rd table=$(FLOW_OUT)/$(1)_cells.txt -rd png_file=$$@ -rd width=1200 \
+	    >> $(FLOW_OUT)/logs/$(1)_image.log 2>&1 || (tail -20 $(FLOW_OUT)/logs/$(1)_image.log; exit 1)
+endef
+$(eval $(call flow_image,6_dpl))
+$(eval $(call flow_image,final))
 
 # floorplan and scan targets on the placed database
 FLOW_CHECKED ?= $(FLOW_OUT)/5_gpl.odb

@@ -12,6 +12,8 @@ IEEE 1149.1 TAP.
 
 ![routed layout](runs/layout.png)
 
+*Run 10 after routing, standard cells coloured by unit (drawn from `build/flow/final.odb` by `flow/layout_units.py` and `flow/layout_image.py`).*
+
 **Status: not signed off, RTL frozen at commit 18ed134.** `make signoff`
 ran from a clean checkout of commit 9073c3b through every stage to GDS, the
 views and the feed points, the sign-off command in every mode at both
