@@ -58,7 +58,8 @@ $(eval $(call flow_stage,6_dpl,detail_place,$(FLOW_OUT)/5_gpl.odb $(FLOW_CONSTRA
 $(eval $(call flow_stage,7_scan,scan_stitch,$(FLOW_OUT)/6_dpl.odb))
 $(eval $(call flow_stage,8_cts,clock_tree,$(FLOW_OUT)/7_scan.odb constraints/func.sdc constraints/gypsum_pnt.sdc))
 $(eval $(call flow_stage,9_repair,post_cts,$(FLOW_OUT)/8_cts.odb $(FLOW_CONSTRAINTS)))
-$(eval $(call flow_stage,10_grt,global_route,$(FLOW_OUT)/9_repair.odb $(FLOW_CONSTRAINTS)))
+$(eval $(call flow_stage,9_test_hold,test_hold,$(FLOW_OUT)/9_repair.odb $(FLOW_CONSTRAINTS) flow/test_hold.sdc))
+$(eval $(call flow_stage,10_grt,global_route,$(FLOW_OUT)/9_test_hold.odb $(FLOW_CONSTRAINTS)))
 $(eval $(call flow_stage,11_drt,detail_route,$(FLOW_OUT)/10_grt.odb))
 $(eval $(call flow_stage,final,finish,$(FLOW_OUT)/11_drt.odb))
 $(FLOW_OUT)/7_scan.v $(FLOW_OUT)/scan_chains.txt: $(FLOW_OUT)/7_scan.odb

@@ -1,6 +1,6 @@
 source flow/setup.tcl
 
-read_db $flow_dir/9_repair.odb
+read_db $flow_dir/9_test_hold.odb
 read_libraries {SS FF}
 set_wire_parasitics
 set_flow_dont_use

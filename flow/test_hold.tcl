@@ -1,0 +1,32 @@
+source flow/setup.tcl
+
+read_db $flow_dir/9_repair.odb
+read_libraries {SS FF}
+set_wire_parasitics
+set_flow_dont_use
+set ::clock_tree_built 1
+read_sdc flow/test_hold.sdc
+open_held_clock_gates
+estimate_parasitics -placement
+
+# test mode hold
+# The functional repair leaves the paths between the clk and tck trees
+# alone, since they are crossings there. In shift and capture the tck and
+# clk_axil registers take clk through the test muxes, and those paths
+# missed hold by up to 114.5 ps at SS on run 10. They are repaired here
+# with the tree in place, with the functional margin of 10 ps.
+set report $flow_dir/reports/9_test_hold.txt
+tee -file $report {report_worst_slack -min -digits 1}
+tee -file $report -append {report_checks -path_delay min -group_path_count 5}
+repair_timing -hold -hold_margin 10 -max_buffer_percent 5
+detailed_placement
+estimate_parasitics -placement
+
+tee -file $report -append {report_worst_slack -min -digits 1}
+tee -file $report -append {report_worst_slack -max -digits 1}
+tee -file $report -append {report_checks -path_delay min -group_path_count 5}
+
+check_placement -verbose -report_file_name $flow_dir/reports/9_test_hold_placement.txt
+global_connect
+check_supplies
+save_stage 9_test_hold
