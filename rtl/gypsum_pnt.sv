@@ -355,19 +355,11 @@ module gypsum_pnt #(
     );
 
     // pass engine
-    logic pass_clk;
-
-    clock_gate pass_gate (
-        .clk         (clk),
-        .enable      (pass_busy || pass_start || !core_rst_n),
-        .test_enable (scan_en),
-        .gated_clk   (pass_clk)
-    );
-
     pass_engine #(
         .CMUL_UNITS (CMUL_UNITS)
     ) pass_engine (
-        .clk          (pass_clk),
+        .clk          (clk),
+        .clock_enable (pass_busy || pass_start || !core_rst_n),
         .rst_n        (core_rst_n),
         .scan_en      (scan_en),
         .start        (pass_start),

@@ -2,6 +2,7 @@ module pass_engine #(
     parameter int CMUL_UNITS = 6
 ) (
     input  logic         clk,
+    input  logic         clock_enable,
     input  logic         rst_n,
     input  logic         scan_en,
 
@@ -56,6 +57,19 @@ module pass_engine #(
     logic skid_empty;
     logic skid_filling;
 
+    // engine clock
+    // Each unit's gate also takes the engine's enable, in place of a gate
+    // behind the engine's gate, so that every register of the engine is one
+    // gate from the clock tree, as the core's other registers are.
+    logic engine_clk;
+
+    clock_gate engine_gate (
+        .clk         (clk),
+        .enable      (clock_enable),
+        .test_enable (scan_en),
+        .gated_clk   (engine_clk)
+    );
+
     // settings taken at start
     logic        settings_clk;
     logic        last_q;
@@ -64,7 +78,7 @@ module pass_engine #(
 
     clock_gate settings_gate (
         .clk         (clk),
-        .enable      (begin_pass | ~rst_n),
+        .enable      ((begin_pass | ~rst_n) & clock_enable),
         .test_enable (scan_en),
         .gated_clk   (settings_clk)
     );
@@ -89,7 +103,7 @@ module pass_engine #(
     );
 
     pass_control control (
-        .clk            (clk),
+        .clk            (engine_clk),
         .rst_n          (rst_n),
         .start          (start),
         .last           (last_q),
@@ -109,7 +123,7 @@ module pass_engine #(
 
     clock_gate run_gate (
         .clk         (clk),
-        .enable      (begin_pass | run_enable | ~rst_n),
+        .enable      ((begin_pass | run_enable | ~rst_n) & clock_enable),
         .test_enable (scan_en),
         .gated_clk   (run_clk)
     );
@@ -203,7 +217,7 @@ module pass_engine #(
 
     clock_gate reeq_gate (
         .clk         (clk),
-        .enable      (begin_pass | (run_enable & last_q) | ~rst_n),
+        .enable      ((begin_pass | (run_enable & last_q) | ~rst_n) & clock_enable),
         .test_enable (scan_en),
         .gated_clk   (reeq_clk)
     );
@@ -227,7 +241,7 @@ module pass_engine #(
 
     // output
     output_skid skid (
-        .clk        (clk),
+        .clk        (engine_clk),
         .rst_n      (rst_n),
         .write      (beat_valid & run_enable),
         .write_data (beat_data),
