@@ -34,14 +34,15 @@ dict for {clock copies} [test_muxes] {
 # clock gate split
 # A gate that drives a whole unit sits at the top of a deep subtree, so its
 # clock pin sees the clock some 600 ps before the registers that compute its
-# enable, and the gating check cannot close. Each gate with more than 48
-# loads is therefore copied, one copy for each group of up to 48 loads taken
-# in strips, with the copy placed amid its group. Every copy shares the
+# enable, and the gating check cannot close. Each gate with more than 16
+# loads is therefore copied, one copy for each group of up to 16 loads taken
+# in strips, with the copy placed amid its group, so that the copy drives
+# its group as a leaf of the tree, as a buffer would. Every copy shares the
 # gate's clock, enable and test enable, so the logic is unchanged. The
 # strips follow the shape of the loads' box, so that each group stays about
 # square. With a fixed count of strips a wide, flat box gave groups 224 um
 # long and one row high (run 9), whose leaves missed the 60 ps clock slew.
-set split_limit 48
+set split_limit 16
 set gate_copies 0
 set gates {}
 foreach inst [$block getInsts] {
@@ -106,14 +107,167 @@ puts "clock gate copies: $gate_copies"
 global_connect
 detailed_placement
 
-# trees
-# One tree grows from each clock source: the clk pin, and the outputs of
-# the two test muxes in front of the clk_axil and tck registers. LVT
-# buffers keep the tree out of the SLVT share, and clusters of 16 sinks
+# H-trees
+# Each clock source drives an H-tree of BUFx16f buffers over a box: the
+# core for clk, and the box of its registers for each test mux. The clock
+# reaches the buffer at the centre of the box over a line of repeaters, one
+# every 80 um at most. The clk pin is 62 um from the core's centre, so its
+# buffer there is the first load of the pin. Each node then halves the longer side of its box
+# and drives the centres of the two halves, until a box is no larger than
+# the tap area. Every tap is so the same number of buffers and the same
+# length of wire from its source, and the taps need no delay to match one
+# another. A branch longer than 80 um gets a repeater halfway. A box
+# without clock pins gets no tap, and a node with no tap below it gets no
+# buffer. Every clock pin on the source's net, the clock gates included,
+# moves to the tap of its box, and the tree builder grows a local tree
+# below each tap.
+set tree_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
+set tree_taps {}
+set tree_buffers 0
+set dbu [$block getDbUnitsPerMicron]
+
+proc tree_buffer {net x y name} {
+    global tree_master tree_buffers
+    set block [ord::get_db_block]
+    set buffer [odb::dbInst_create $block $tree_master $name]
+    set fed [odb::dbNet_create $block ${name}_out]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $fed
+    $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+    $buffer setPlacementStatus PLACED
+    incr tree_buffers
+    return $fed
+}
+
+proc tree_node {net box sinks tap_area name} {
+    global tree_taps dbu
+    lassign $box x0 y0 x1 y1
+    set x [expr {($x0 + $x1) / 2.0}]
+    set y [expr {($y0 + $y1) / 2.0}]
+    set fed [tree_buffer $net $x $y $name]
+    if {($x1 - $x0) * ($y1 - $y0) <= $tap_area * $dbu * $dbu} {
+        foreach sink $sinks {
+            set iterm [lindex $sink 0]
+            $iterm disconnect
+            $iterm connect $fed
+        }
+        dict set tree_taps [$fed getName] [list $x $y]
+        return
+    }
+    if {$x1 - $x0 >= $y1 - $y0} {
+        set halves [list [list $x0 $y0 $x $y1] [list $x $y0 $x1 $y1]]
+        set axis 1
+    } else {
+        set halves [list [list $x0 $y0 $x1 $y] [list $x0 $y $x1 $y1]]
+        set axis 2
+    }
+    foreach half $halves side {0 1} {
+        set low [lindex $half [expr {$axis - 1}]]
+        set high [lindex $half [expr {$axis + 1}]]
+        set inside {}
+        foreach sink $sinks {
+            set at [lindex $sink $axis]
+            if {$at >= $low && ($at < $high || ($side == 1 && $at <= $high))} {
+                lappend inside $sink
+            }
+        }
+        if {![llength $inside]} {
+            continue
+        }
+        lassign $half hx0 hy0 hx1 hy1
+        set child_x [expr {($hx0 + $hx1) / 2.0}]
+        set child_y [expr {($hy0 + $hy1) / 2.0}]
+        set branch_net $fed
+        if {abs($child_x - $x) + abs($child_y - $y) > 80 * $dbu} {
+            set branch_net [tree_buffer $fed [expr {($x + $child_x) / 2}] [expr {($y + $child_y) / 2}] ${name}_${side}_repeater]
+        }
+        tree_node $branch_net $half $inside $tap_area ${name}_$side
+    }
+}
+
+proc clock_htree {net from_x from_y box tap_area name} {
+    global dbu
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+            lassign [[$iterm getInst] getLocation] x y
+            lappend sinks [list $iterm $x $y]
+        }
+    }
+    if {$box eq ""} {
+        set xs [lmap sink $sinks {lindex $sink 1}]
+        set ys [lmap sink $sinks {lindex $sink 2}]
+        set box [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] \
+            [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]]
+    }
+    lassign $box x0 y0 x1 y1
+    set to_x [expr {($x0 + $x1) / 2.0}]
+    set to_y [expr {($y0 + $y1) / 2.0}]
+    set distance [expr {double(abs($to_x - $from_x) + abs($to_y - $from_y)) / $dbu}]
+    set count [expr {max(0, int(ceil($distance / 80.0)) - 1)}]
+    set feed $net
+    for {set index 0} {$index < $count} {incr index} {
+        set share [expr {double($index + 1) / ($count + 1)}]
+        set feed [tree_buffer $feed [expr {$from_x + $share * ($to_x - $from_x)}] \
+            [expr {$from_y + $share * ($to_y - $from_y)}] ${name}_feed_$index]
+    }
+    tree_node $feed $box $sinks $tap_area $name
+    puts "$name: [llength $sinks] clock pins, feed of $count buffers over [format %.0f $distance] um"
+}
+
+# The core's taps are 32.4 x 64.8 um, five levels below the centre.
+set core [$block getCoreArea]
+set pin_box [lindex [[lindex [[$block findBTerm clk] getBPins] 0] getBoxes] 0]
+clock_htree [[$block findBTerm clk] getNet] [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] \
+    [expr {[$core yMax] - 3 * $dbu}] [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]] 2200 clock_trunk
+set core_taps $tree_taps
+dict for {clock copies} [test_muxes] {
+    foreach mux $copies {
+        lassign [$mux getLocation] x y
+        clock_htree [[$mux findITerm Y] getNet] $x $y "" 4000 ${clock}_tree
+    }
+}
+puts "clock H-trees: $tree_buffers buffers, [dict size $tree_taps] taps"
+detailed_placement
+
+# clock gates
+# Each gate drives its registers directly, without a tree, where they lie
+# within 40 um of one another, so it is an ICGx4. A gate with wider loads
+# gets a local tree like a tap.
+set local_roots [dict keys $tree_taps]
+set gated_direct 0
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![string match ICG* $master]} {
+        continue
+    }
+    $inst swapMaster [[ord::get_db] findMaster [regsub {^ICGx[0-9]+_} $master ICGx4_]]
+    set gated [[$inst findITerm GCLK] getNet]
+    set xs {}
+    set ys {}
+    foreach iterm [$gated getITerms] {
+        if {![$iterm isOutputSignal]} {
+            lassign [[$iterm getInst] getLocation] x y
+            lappend xs $x
+            lappend ys $y
+        }
+    }
+    if {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] > 40 * $dbu} {
+        lappend local_roots [$gated getName]
+    } else {
+        incr gated_direct
+    }
+}
+puts "clock gates driving their registers directly: $gated_direct"
+
+# local trees
+# LVT buffers keep the tree out of the SLVT share, and clusters of 16 sinks
 # within 30 um keep the leaf slew near 40 ps at the typical corner. The
 # clock gates are clustered in eights within 40 um, where the stock
-# clustering for macros would reach across 176 um.
+# clustering for macros would reach across 176 um. The names go as one
+# string, since a list would brace those with brackets.
 clock_tree_synthesis \
+    -clk_nets [join $local_roots " "] \
     -root_buf BUFx16f_ASAP7_75t_L \
     -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
     -sink_clustering_enable \
@@ -142,108 +296,52 @@ foreach inst [$block getInsts] {
     }
 }
 
-# far tree roots
-# The clone that the tree builder placed beside a far group of registers
-# leaves its root buffer on the original mux's net, over 300 um away for
-# the TAP's data registers beside the memory collars (0.351 ns of slew at
-# SS on run 9). Each root farther than 60 um gets a line of repeaters.
-set dbu [$block getDbUnitsPerMicron]
-set far_repeaters 0
-set repeater_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
-dict for {clock copies} [test_muxes] {
-    foreach mux $copies {
-        set mux_net [[$mux findITerm Y] getNet]
-        lassign [$mux getLocation] from_x from_y
-        foreach iterm [$mux_net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                continue
-            }
-            lassign [[$iterm getInst] getLocation] to_x to_y
-            set distance [expr {double(abs($to_x - $from_x) + abs($to_y - $from_y)) / $dbu}]
-            set count [expr {int(ceil($distance / 60.0)) - 1}]
-            if {$count < 1} {
-                continue
-            }
-            $iterm disconnect
-            set feed_net $mux_net
-            for {set index 1} {$index <= $count} {incr index} {
-                set repeater [odb::dbInst_create $block $repeater_master clock_far_root_$far_repeaters]
-                set fed [odb::dbNet_create $block clock_far_root_${far_repeaters}_out]
-                [$repeater findITerm A] connect $feed_net
-                [$repeater findITerm Y] connect $fed
-                set share [expr {double($index) / ($count + 1)}]
-                $repeater setLocation [expr {int($from_x + $share * ($to_x - $from_x))}] \
-                    [expr {int($from_y + $share * ($to_y - $from_y))}]
-                $repeater setPlacementStatus PLACED
-                set feed_net $fed
-                incr far_repeaters
-            }
-            $iterm connect $feed_net
-        }
-    }
-}
-puts "far tree root repeaters: $far_repeaters"
-
-# macro clock gates
-# Each macro's gate drives the macro's clock pin alone, and at ICGx1 that
-# edge reached 0.40 ns at SS after routing (run 8), over the 0.32 ns limit.
+# gate clones
+# The tree builder clones a clock gate whose loads it splits, and left the
+# clone's clock pin open (one register without a clock on run 10's
+# placement). Each open input of a clone takes the original gate's net.
+set reconnected 0
 foreach inst [$block getInsts] {
-    set master [[$inst getMaster] getName]
-    if {![string match ICGx1_* $master]} {
+    if {![regexp {^clone_\d+_(.*)$} [$inst getName] -> original_name]} {
         continue
     }
-    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
-        if {[[[$iterm getInst] getMaster] isBlock]} {
-            $inst swapMaster [[ord::get_db] findMaster [string map {ICGx1_ ICGx4_} $master]]
-            break
+    set original [$block findInst $original_name]
+    if {$original eq "NULL" || ![string match ICG* [[$inst getMaster] getName]]} {
+        continue
+    }
+    foreach pin {CLK ENA SE} {
+        set iterm [$inst findITerm $pin]
+        if {[$iterm getNet] eq "NULL"} {
+            $iterm connect [[$original findITerm $pin] getNet]
+            incr reconnected
         }
     }
 }
+puts "gate clone pins reconnected: $reconnected"
 
 # test clock feed
-# The muxes sit at the west end, about 250 um from the clk pin, and a bare
-# wire from the pin's net gave 0.57 ns of slew at their clk inputs. A line
-# of repeaters from the pin drives them instead, one every 60 um or less.
-set dbu [$block getDbUnitsPerMicron]
-set clock_pin [$block findBTerm clk]
-set pin_box [lindex [[lindex [$clock_pin getBPins] 0] getBoxes] 0]
-set from_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
-set from_y [expr {[lindex [[$block getCoreArea] ll] 1] + [[$block getCoreArea] dy] - 3 * $dbu}]
+# In test mode clk reaches the clk_axil and tck trees through the trunk
+# tap nearest their muxes, so that those registers stand at the same depth
+# as the core's own.
 set muxes [test_muxes]
-set to_x 0
-set to_y 0
-set mux_count 0
+set dbu [$block getDbUnitsPerMicron]
 dict for {clock copies} $muxes {
     foreach mux $copies {
         lassign [$mux getLocation] x y
-        incr to_x $x
-        incr to_y $y
-        incr mux_count
-    }
-}
-set to_x [expr {$to_x / $mux_count}]
-set to_y [expr {$to_y / $mux_count}]
-set distance [expr {double(abs($to_x - $from_x) + abs($to_y - $from_y)) / $dbu}]
-set repeaters [expr {max(1, int(ceil($distance / 60.0)))}]
-set feed_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
-set feed_net [$clock_pin getNet]
-for {set index 0} {$index < $repeaters} {incr index} {
-    set repeater [odb::dbInst_create $block $feed_master test_clock_feed_$index]
-    set fed [odb::dbNet_create $block test_clock_feed_${index}_out]
-    [$repeater findITerm A] connect $feed_net
-    [$repeater findITerm Y] connect $fed
-    set share [expr {double($index) / $repeaters}]
-    $repeater setLocation [expr {int($from_x + $share * ($to_x - $from_x))}] [expr {int($from_y + $share * ($to_y - $from_y))}]
-    $repeater setPlacementStatus PLACED
-    set feed_net $fed
-}
-dict for {clock copies} $muxes {
-    foreach mux $copies {
+        set nearest ""
+        dict for {tap centre} $core_taps {
+            lassign $centre tap_x tap_y
+            set distance [expr {abs($tap_x - $x) + abs($tap_y - $y)}]
+            if {$nearest eq "" || $distance < $best} {
+                set nearest $tap
+                set best $distance
+            }
+        }
         [$mux findITerm A1] disconnect
-        [$mux findITerm A1] connect $feed_net
+        [$mux findITerm A1] connect [$block findNet $nearest]
+        puts "test clock feed: $clock mux from $nearest, [format %.0f [expr {$best / $dbu}]] um"
     }
 }
-puts "test clock feed: $repeaters repeaters over [format %.0f $distance] um"
 estimate_parasitics -placement
 detailed_placement
 
