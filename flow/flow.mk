@@ -124,6 +124,19 @@ endef
 $(eval $(call flow_image,6_dpl))
 $(eval $(call flow_image,final))
 
+# clock tree picture, drawn on demand
+# The table of tree cells is printed with it, since the picture shows
+# neither the leaf delay chains nor the registers.
+$(eval $(call flow_hash,8_cts_tree,$(FLOW_OUT)/8_cts.odb flow/clock_tree_image.py flow/clock_tree_draw.py))
+$(FLOW_OUT)/8_cts_tree.png: $(FLOW_OUT)/hash/8_cts_tree.sha
+	@mkdir -p $(FLOW_OUT)/logs
+	@echo "flow: picture 8_cts_tree"
+	@openroad -python -no_init -no_splash -exit flow/clock_tree_image.py $(FLOW_OUT)/8_cts.odb $(FLOW_OUT)/8_cts_tree.txt \
+	    > $(FLOW_OUT)/logs/8_cts_tree.log 2>&1 || (tail -20 $(FLOW_OUT)/logs/8_cts_tree.log; exit 1)
+	@sed -n '/^clock tree of /,/^clock sinks /p' $(FLOW_OUT)/logs/8_cts_tree.log
+	@klayout -b -r flow/clock_tree_draw.py -rd table=$(FLOW_OUT)/8_cts_tree.txt -rd png_file=$@ -rd width=1200 \
+	    >> $(FLOW_OUT)/logs/8_cts_tree.log 2>&1 || (tail -20 $(FLOW_OUT)/logs/8_cts_tree.log; exit 1)
+
 # floorplan and scan targets on the placed database
 FLOW_CHECKED ?= $(FLOW_OUT)/5_gpl.odb
 flow-check: $(FLOW_CHECKED)
