@@ -9,7 +9,7 @@ include flow/flow.mk
 
 # the checks that CI runs on every landing
 test:
-	@scripts/run_checks.sh model-test vectors-check bench fourstate flow-place early
+	@scripts/run_checks.sh model-test vectors-check fourstate bench+flow-place early
 
 model-test:
 	$(PYTHON) model/test_model.py
@@ -54,7 +54,7 @@ signoff-mbist: $(FLOW_OUT)/final.odb
 
 signoff-targets: $(FLOW_OUT)/final.odb
 	python3 scripts/check_targets.py --odb $(FLOW_OUT)/final.odb --chains $(FLOW_OUT)/scan_chains.txt \
-	    --mbist-log handoff/mbist_results.txt --spef $(FLOW_OUT)/views/gypsum_pnt_SS.spef \
+	    --mbist-log handoff/mbist_results.txt --spef '$(FLOW_OUT)/views/gypsum_pnt_{corner}.spef' \
 	    --json $(FLOW_OUT)/reports/targets.json
 
 clean:

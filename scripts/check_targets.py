@@ -35,7 +35,8 @@ def arguments():
     parser.add_argument("--chains", required=True, help="scan chain definition")
     parser.add_argument("--mbist-log", required=True, help="log holding 'FIGURE mbist_cycles N'")
     parser.add_argument("--json", required=True, help="figures are written here")
-    parser.add_argument("--spef", help="parasitics for the skew sessions, else extracted")
+    parser.add_argument("--spef", help="parasitics for the skew sessions, else extracted; {corner} "
+                        "stands for the corner's name")
     parser.add_argument("--sdc", default="constraints/func.sdc")
     parser.add_argument("--placement-parasitics", action="store_true",
                         help="estimate the wires from placement, for a database that is not routed yet")
@@ -631,8 +632,9 @@ def corner_session(options, corner):
     tcl("set_propagated_clock [all_clocks]")
 
     if options.spef:
-        tcl(f"read_spef {options.spef}")
-        parasitics = f"SPEF {options.spef}"
+        spef = options.spef.format(corner=corner)
+        tcl(f"read_spef {spef}")
+        parasitics = f"SPEF {spef}"
     elif options.placement_parasitics:
         tcl(f"source {platform}/setRC.tcl")
         tcl("set_wire_rc -clock -layer M5")
