@@ -46,8 +46,10 @@ signoff-bumps: $(FLOW_OUT)/final.odb
 signoff-run: $(FLOW_OUT)/final.gds
 	signoff run $(SIGNOFF_CONFIG) -j 8 --record --out build/signoff/gypsum_pnt
 
+# the chain definition and its shift result are hand-off files
 signoff-scan: $(FLOW_OUT)/final.odb
-	scripts/scan_shift_sim.sh $(FLOW_OUT)/final.v $(FLOW_OUT)/scan_chains.txt
+	scripts/scan_shift_sim.sh $(FLOW_OUT)/final.v $(FLOW_OUT)/scan_chains.txt handoff/scan_shift_results.txt
+	python3 scripts/scan_definition.py $(FLOW_OUT)/scan_chains.txt handoff/scan_shift_results.txt handoff/scan_chains.txt
 
 signoff-mbist: $(FLOW_OUT)/final.odb
 	scripts/mbist_netlist_sim.sh $(FLOW_OUT)/final.v handoff/mbist_results.txt

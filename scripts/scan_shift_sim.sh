@@ -2,16 +2,33 @@
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
-if [ $# -ne 2 ]; then
-    echo "usage: $0 NETLIST CHAINFILE" >&2
+if [ $# -lt 2 ] || [ $# -gt 3 ]; then
+    echo "usage: $0 NETLIST CHAINFILE [RESULTFILE]" >&2
     exit 2
 fi
 netlist=$1
 chains=$2
+result=${3:-}
 out=build/netsim/scan
+
+# The result file gets the verdict whichever way the run ends.
+record() {
+    if [ -n "$result" ]; then
+        {
+            echo "# written by scripts/scan_shift_sim.sh"
+            echo "# netlist $netlist, sha256 $(sha256sum "$netlist" 2>/dev/null | cut -d' ' -f1)"
+            echo "# chains $chains, sha256 $(sha256sum "$chains" 2>/dev/null | cut -d' ' -f1)"
+            echo "# simulated with $(verilator --version | head -1), flops from random values (seed 1)"
+            echo
+            grep -E '^(chain|SCAN)|%Fatal' "$out/shift.log" 2>/dev/null || true
+            echo "$1"
+        } > "$result"
+    fi
+}
 
 fail() {
     echo "SCAN SHIFT FAIL: $*"
+    record "SCAN SHIFT FAIL: $*"
     exit 1
 }
 
@@ -92,3 +109,4 @@ if [ "$status" -ne 0 ] || ! grep -q '^SCAN PASS' "$out/shift.log"; then
     fail "$netlist against $chains, see $out/shift.log"
 fi
 echo "SCAN SHIFT PASS: 16 chains of $netlist shift as $chains lists them"
+record "SCAN SHIFT PASS: 16 chains of $netlist shift as $chains lists them"
