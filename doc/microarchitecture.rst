@@ -95,6 +95,10 @@ The request, address and data are registered in the wrapper at edge t, the
 macro is clocked at edge t+1 through a clock gate enabled by the registered
 request, and ``rdata`` is registered at edge t+2.
 
+The statistics word keeps bits 255 to 233 at zero, so ``sram_64x256``
+writes its ``wdata[233]`` to all of them from one data register and its
+collar compares them through one folded bit.
+
 Pass engine
 -----------
 

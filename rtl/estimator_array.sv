@@ -81,21 +81,42 @@ module estimator_array #(
         assign reference[32*p+16 +: 16] = saturate(reference_sum[p][35:18]);
     end
 
-    // units
-    localparam logic [3:0] REFERENCE_0 = 4'd1;
-    localparam logic [3:0] REFERENCE_1 = 4'd2;
+    // product stages
+    // All units issue in the same phase of a slot and each unit's product in
+    // a phase is fixed, so valid bits per phase stand for the kinds of all
+    // units. Stage 0 is the operand register, stage 2 the multiplier sums,
+    // stage 3 the products and stage 4 the adder trees. The references are
+    // the phase 0 products of units 0 and 1.
+    logic                 reference_issue;
+    logic [SLOT-1:0]      centre_issue;
+    logic [2:0]           reference_stage;
+    logic [4:0][SLOT-1:0] centre_stage;
 
+    assign reference_issue = slot_active && phase == 2'd0 && reference_valid;
+
+    for (genvar p = 0; p < SLOT; p++) begin : issue
+        assign centre_issue[p] = slot_active && phase == 2'(p) && centre_valid;
+    end
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            reference_stage <= '0;
+            centre_stage <= '0;
+        end else begin
+            reference_stage <= {reference_stage[1:0], reference_issue};
+            centre_stage <= {centre_stage[3:0], centre_issue};
+        end
+    end
+
+    // units
     logic [21:0] product_re [CMUL_UNITS];
     logic [21:0] product_im [CMUL_UNITS];
-    logic [3:0]  product_kind [CMUL_UNITS];
     logic [33:0] sum_re [CMUL_UNITS];
     logic [33:0] sum_im [CMUL_UNITS];
-    logic [3:0]  sum_kind [2];
 
     for (genvar u = 0; u < CMUL_UNITS; u++) begin : unit
         logic [31:0] a;
         logic [31:0] b;
-        logic [3:0]  kind [3];
         logic        reference_product;
 
         estimator_schedule #(
@@ -103,40 +124,22 @@ module estimator_array #(
             .SLOT       (SLOT),
             .UNIT       (u)
         ) schedule (
-            .clk             (clk),
-            .rst_n           (rst_n),
-            .active          (slot_active),
-            .phase           (phase),
-            .centre_valid    (centre_valid),
-            .reference_valid (reference_valid),
-            .z_next          (z),
-            .z_centre        (z_centre),
-            .z_previous      (z_previous),
-            .reference       (reference),
-            .channel         (channel),
-            .soft_symbol     (soft_symbol),
-            .a               (a),
-            .b               (b),
-            .kind            (kind[0])
+            .clk         (clk),
+            .phase       (phase),
+            .z_next      (z),
+            .z_centre    (z_centre),
+            .z_previous  (z_previous),
+            .reference   (reference),
+            .channel     (channel),
+            .soft_symbol (soft_symbol),
+            .a           (a),
+            .b           (b)
         );
-
-        always_ff @(posedge clk) begin
-            if (!rst_n) begin
-                kind[1] <= '0;
-                kind[2] <= '0;
-                product_kind[u] <= '0;
-            end else begin
-                kind[1] <= kind[0];
-                kind[2] <= kind[1];
-                product_kind[u] <= kind[2];
-            end
-        end
 
         // only units 0 and 1 form references: a H x16 rounded by 15, every
         // other product is a * conj(b) rounded by 11
         if (u < 2) begin : reference_unit
-            assign reference_product = kind[2] == REFERENCE_0 || kind[2] == REFERENCE_1;
-            assign sum_kind[u] = kind[2];
+            assign reference_product = reference_stage[2];
         end else begin : correlation_unit
             assign reference_product = 1'b0;
         end
@@ -162,38 +165,32 @@ module estimator_array #(
     // subcarrier's cross-correlations can use it one cycle earlier
     for (genvar p = 0; p < 2; p++) begin : reference_register
         always_ff @(posedge clk) begin
-            if (sum_kind[p] == 4'(p + 1)) begin
+            if (reference_stage[2]) begin
                 reference_sum[p] <= {sum_im[p][32:15], sum_re[p][32:15]};
             end
         end
     end
 
     // accumulator a takes kinds 3 + 2a and 4 + 2a (streams 0 and 1), which
-    // the schedule places on units 2 + 2a and 3 + 2a mod CMUL_UNITS
+    // the schedule places on units 2 + 2a and 3 + 2a mod CMUL_UNITS, in the
+    // phases given by the quotients
     logic [31:0] total_re [6];
     logic [31:0] total_im [1:5];
 
     for (genvar acc = 0; acc < 6; acc++) begin : accumulator
         localparam int UNIT_0 = (2 + 2 * acc) % CMUL_UNITS;
         localparam int UNIT_1 = (3 + 2 * acc) % CMUL_UNITS;
-        localparam logic [3:0] KIND_0 = 4'(3 + 2 * acc);
-        localparam logic [3:0] KIND_1 = 4'(4 + 2 * acc);
+        localparam int PHASE_0 = (2 + 2 * acc) / CMUL_UNITS;
+        localparam int PHASE_1 = (3 + 2 * acc) / CMUL_UNITS;
 
         logic        take_0;
         logic        take_1;
         logic [22:0] tree_re;
         logic        tree_valid;
 
-        assign take_0 = product_kind[UNIT_0] == KIND_0;
-        assign take_1 = product_kind[UNIT_1] == KIND_1;
-
-        always_ff @(posedge clk) begin
-            if (!rst_n) begin
-                tree_valid <= 1'b0;
-            end else begin
-                tree_valid <= take_0 | take_1;
-            end
-        end
+        assign take_0 = centre_stage[3][PHASE_0];
+        assign take_1 = centre_stage[3][PHASE_1];
+        assign tree_valid = centre_stage[4][PHASE_0] | centre_stage[4][PHASE_1];
 
         always_ff @(posedge clk) begin
             tree_re <= (take_0 ? 23'($signed(product_re[UNIT_0])) : 23'd0)

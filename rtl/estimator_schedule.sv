@@ -4,12 +4,7 @@ module estimator_schedule #(
     parameter int UNIT = 0
 ) (
     input  logic        clk,
-    input  logic        rst_n,
-
-    input  logic        active,
     input  logic [1:0]  phase,
-    input  logic        centre_valid,
-    input  logic        reference_valid,
 
     input  logic [63:0] z_next,
     input  logic [63:0] z_centre,
@@ -19,8 +14,7 @@ module estimator_schedule #(
     input  logic [15:0] soft_symbol,
 
     output logic [31:0] a,
-    output logic [31:0] b,
-    output logic [3:0]  kind
+    output logic [31:0] b
 );
 
     // product i of a subcarrier runs on unit i mod CMUL_UNITS in phase
@@ -58,15 +52,12 @@ module estimator_schedule #(
 
     logic [31:0] a_next;
     logic [31:0] b_next;
-    logic [3:0]  kind_next;
 
     always_comb begin
         a_next = '0;
         b_next = '0;
-        kind_next = NONE;
         for (int slot_phase = 0; slot_phase < SLOT; slot_phase++) begin
             if (phase == 2'(slot_phase)) begin
-                kind_next = kind_in_phase(slot_phase);
                 case (kind_in_phase(slot_phase))
                     REFERENCE_0: begin
                         a_next = channel[31:0];
@@ -131,29 +122,11 @@ module estimator_schedule #(
                 endcase
             end
         end
-
-        if (!active) begin
-            kind_next = NONE;
-        end else if (kind_next == REFERENCE_0 || kind_next == REFERENCE_1) begin
-            if (!reference_valid) begin
-                kind_next = NONE;
-            end
-        end else if (!centre_valid) begin
-            kind_next = NONE;
-        end
     end
 
     always_ff @(posedge clk) begin
         a <= a_next;
         b <= b_next;
-    end
-
-    always_ff @(posedge clk) begin
-        if (!rst_n) begin
-            kind <= NONE;
-        end else begin
-            kind <= kind_next;
-        end
     end
 
 endmodule

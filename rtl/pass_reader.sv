@@ -59,7 +59,6 @@ module pass_reader #(
             grid_request <= 1'b0;
             grid_beat <= '0;
             ce_request <= 1'b0;
-            ce_beat <= '0;
             soft_request <= 1'b0;
             soft_beat <= '0;
         end else begin
@@ -85,11 +84,14 @@ module pass_reader #(
             end
 
             if (period_end) begin
-                ce_beat <= next_lag;
                 soft_beat <= next_lag[8:1];
             end
         end
     end
+
+    // a soft beat spans two channel estimate beats, and the lag's low bit
+    // follows the period's, since the two differ by the constant LEAD
+    assign ce_beat = {soft_beat, period[0] ^ LEAD[0]};
 
     assign boundary = running && phase == 3'd0;
 

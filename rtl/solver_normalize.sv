@@ -85,7 +85,7 @@ module solver_normalize (
     logic signed [33:0] lane_re;
     logic signed [33:0] lane_im;
     logic signed [40:0] shifted_re;
-    logic signed [40:0] shifted_im;
+    logic signed [38:0] shifted_im;
 
     always_comb begin
         if (step == 7'd2) begin
@@ -97,13 +97,15 @@ module solver_normalize (
         end
     end
 
+    // lane_im has two sign bits above its 32, so the top three bits of its
+    // shifted value are equal and the register keeps one of them
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             shifted_re <= '0;
             shifted_im <= '0;
         end else begin
             shifted_re <= $signed({lane_re, 7'd0}) >>> shift;
-            shifted_im <= $signed({lane_im, 7'd0}) >>> shift;
+            shifted_im <= 39'($signed({lane_im, 7'd0}) >>> shift);
         end
     end
 
@@ -120,6 +122,6 @@ module solver_normalize (
         return half[23:0];
     endfunction
 
-    assign word = {round_word(shifted_im, round_up), round_word(shifted_re, round_up)};
+    assign word = {round_word(41'(shifted_im), round_up), round_word(shifted_re, round_up)};
 
 endmodule

@@ -20,18 +20,32 @@ module sram_64x256 (
     output logic [5:0]   bist_fail_addr
 );
 
-    logic         access;
-    logic         access_we;
-    logic [5:0]   access_addr;
-    logic [255:0] access_wdata;
-    logic         macro_clk;
-    logic [255:0] macro_rdata;
-    logic         read_pending;
-    logic         read_clk;
+    // The statistics word leaves bits 255 to 233 at zero. The collar holds
+    // one register for all of them, which carries the test pattern in a
+    // memory test, and its compare sees them through one folded bit: bit 233
+    // when they all agree, else the inverse of bit 232, which then differs
+    // from the pattern unless bit 232 already does.
+    localparam int LIVE_BITS = 233;
+
+    logic                 access;
+    logic                 access_we;
+    logic [5:0]           access_addr;
+    logic [LIVE_BITS:0]   access_wdata;
+    logic                 macro_clk;
+    logic [255:0]         macro_wdata;
+    logic [255:0]         macro_rdata;
+    logic                 read_pending;
+    logic                 read_clk;
+    logic                 zero_bits_agree;
+    logic [LIVE_BITS:0]   compare_rdata;
+
+    assign macro_wdata = {{(255 - LIVE_BITS){access_wdata[LIVE_BITS]}}, access_wdata};
+    assign zero_bits_agree = &rdata[255:LIVE_BITS] || !(|rdata[255:LIVE_BITS]);
+    assign compare_rdata = {zero_bits_agree ? rdata[LIVE_BITS] : !rdata[LIVE_BITS-1], rdata[LIVE_BITS-1:0]};
 
     mbist_collar #(
         .ADDR_WIDTH (6),
-        .DATA_WIDTH (256)
+        .DATA_WIDTH (LIVE_BITS + 1)
     ) collar (
         .clk            (clk),
         .rst_n          (rst_n),
@@ -39,7 +53,7 @@ module sram_64x256 (
         .req            (req),
         .we             (we),
         .addr           (addr),
-        .wdata          (wdata),
+        .wdata          (wdata[LIVE_BITS:0]),
         .bist_mode      (bist_mode),
         .bist_req       (bist_req),
         .bist_we        (bist_we),
@@ -53,7 +67,7 @@ module sram_64x256 (
         .access_we      (access_we),
         .access_addr    (access_addr),
         .access_wdata   (access_wdata),
-        .rdata          (rdata)
+        .rdata          (compare_rdata)
     );
 
     // The macro gate is enabled by the registered request alone, without
@@ -71,7 +85,7 @@ module sram_64x256 (
         .ce_in   (access),
         .we_in   (access_we),
         .addr_in (access_addr),
-        .wd_in   (access_wdata),
+        .wd_in   (macro_wdata),
         .rd_out  (macro_rdata)
     );
 

@@ -237,27 +237,39 @@ module tracker_seq #(
     end
 
     // statistics words
-    logic [31:0]  info;
-    logic [255:0] even_word;
-    logic [255:0] odd_word;
+    // The word address already holds sym, so the info field reads it from
+    // stats_wr_word instead of a second register. The top 23 bits are zero.
+    logic [223:0] even_body;
+    logic [223:0] odd_body;
+    logic [1:0]   stats_wr_slot;
+    logic [1:0]   stats_wr_iteration;
+    logic         stats_wr_held;
+    logic [223:0] stats_wr_body;
 
-    assign info = {23'd0, slot, sym, iteration, held};
-    assign even_word = {info, p0, r2, r1, r0};
-    assign odd_word = {info, coef, pp, pm};
+    assign even_body = {p0, r2, r1, r0};
+    assign odd_body = {coef, pp, pm};
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             stats_wr <= 1'b0;
             stats_wr_word <= 6'd0;
-            stats_wr_data <= '0;
+            stats_wr_slot <= 2'd0;
+            stats_wr_iteration <= 2'd0;
+            stats_wr_held <= 1'b0;
+            stats_wr_body <= '0;
         end else begin
             stats_wr <= state == WRITE;
             if (state == WRITE) begin
                 stats_wr_word <= {sym, word};
-                stats_wr_data <= word[0] ? odd_word : even_word;
+                stats_wr_slot <= slot;
+                stats_wr_iteration <= iteration;
+                stats_wr_held <= held;
+                stats_wr_body <= word[0] ? odd_body : even_body;
             end
         end
     end
+
+    assign stats_wr_data = {23'd0, stats_wr_slot, stats_wr_word[5:2], stats_wr_iteration, stats_wr_held, stats_wr_body};
 
     // symbol results
     logic symbol_done;

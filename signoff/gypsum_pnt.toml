@@ -97,7 +97,3 @@ scheme = "other"
 from = ["axil_*", "tms", "tdi", "rst_n", "rst_axil_n", "trst_n"]
 modes = ["capture"]
 reason = "in capture mode the tester holds these pins still through the capture pulses, and the reset synchronizers are bypassed from the pins"
-
-[[retimed]]
-registers = ["stats_memory.macro.access_wdata", "stats_memory.stats_wr_word", "buffer_memories.soft_rd_beat", "pass_engine.estimator.unit*.kind", "pass_engine.estimator.product_kind", "solver.normalize.shifted_im"]
-reason = "synthesis merged each of these registers into one with the same next state, so they have no partner in the netlist (statistics write data bits 233 to 255 all come from access_wdata[254] in the run 9 netlist)"
