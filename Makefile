@@ -3,7 +3,7 @@ PYTHON ?= python3
 SIGNOFF_CONFIG := signoff/gypsum_pnt.toml
 
 .PHONY: test model-test vectors vectors-check bench fourstate early clean signoff signoff-bumps signoff-run \
-    signoff-scan signoff-mbist signoff-targets
+    signoff-scan signoff-mbist signoff-targets views-check
 
 include flow/flow.mk
 
@@ -36,7 +36,7 @@ early: $(FLOW_OUT)/5_gpl.odb
 # full sign-off from a clean checkout: the layout and its views, the
 # command in every mode at both corners, then the project's own targets
 signoff:
-	@scripts/run_checks.sh flow-final views signoff-bumps signoff-run signoff-scan signoff-mbist signoff-targets
+	@scripts/run_checks.sh flow-final views views-check signoff-bumps signoff-run signoff-scan signoff-mbist signoff-targets
 
 # the committed feed points must match the grid that was built
 signoff-bumps: $(FLOW_OUT)/final.odb
@@ -58,6 +58,10 @@ signoff-targets: $(FLOW_OUT)/final.odb
 	python3 scripts/check_targets.py --odb $(FLOW_OUT)/final.odb --chains $(FLOW_OUT)/scan_chains.txt \
 	    --mbist-log handoff/mbist_results.txt --spef '$(FLOW_OUT)/views/gypsum_pnt_{corner}.spef' \
 	    --json $(FLOW_OUT)/reports/targets.json
+
+# hand-off views read back as a parent reads them
+views-check: views
+	$(PYTHON) scripts/check_views.py --views $(FLOW_OUT)/views --def $(FLOW_OUT)/final.def --out build/views_check
 
 clean:
 	rm -rf build/*

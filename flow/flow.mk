@@ -84,16 +84,29 @@ $(FLOW_OUT)/final.gds: $(FLOW_OUT)/final.odb
 	    -rd out_file=$@ -rd tech_file=$(FLOW_OUT)/klayout.lyt -r $(FLOW_HOME)/util/def2stream.py \
 	    >> $(FLOW_OUT)/logs/12_gds.log 2>&1 || (tail -20 $(FLOW_OUT)/logs/12_gds.log; exit 1)
 
-# hand-off views, one session a corner
-$(FLOW_OUT)/views/gypsum_pnt_SS.lib: $(FLOW_OUT)/final.odb $(FLOW_OUT)/final.gds flow/views.tcl $(FLOW_CONSTRAINTS)
-	@echo "flow: views SS"
-	@VIEW_CORNER=SS $(FLOW_OPENROAD) flow/views.tcl > $(FLOW_OUT)/logs/13_views_SS.log 2>&1 || (tail -20 $(FLOW_OUT)/logs/13_views_SS.log; exit 1)
-$(FLOW_OUT)/views/gypsum_pnt_FF.lib: $(FLOW_OUT)/final.odb flow/views.tcl $(FLOW_CONSTRAINTS)
-	@echo "flow: views FF"
-	@VIEW_CORNER=FF $(FLOW_OPENROAD) flow/views.tcl > $(FLOW_OUT)/logs/13_views_FF.log 2>&1 || (tail -20 $(FLOW_OUT)/logs/13_views_FF.log; exit 1)
+# hand-off views
+# One session a corner, because with several corners loaded the fast model
+# takes the slow corner's clock-to-output. The mode constraints read the SS
+# parasitics, so they come after the corners.
+VIEW_CORNERS := SS TT FF
+$(eval $(call flow_hash,13_views,$(FLOW_OUT)/final.odb $(FLOW_OUT)/final.gds flow/views.tcl $(FLOW_SETUP) $(FLOW_CONSTRAINTS)))
+$(FLOW_OUT)/views/views.done: $(FLOW_OUT)/hash/13_views.sha
+	@mkdir -p $(FLOW_OUT)/logs
+	@rm -rf $(FLOW_OUT)/views
+	@for corner in $(VIEW_CORNERS); do \
+	    echo "flow: views $$corner"; \
+	    VIEW_CORNER=$$corner $(FLOW_OPENROAD) flow/views.tcl > $(FLOW_OUT)/logs/13_views_$$corner.log 2>&1 \
+	        || { tail -20 $(FLOW_OUT)/logs/13_views_$$corner.log; exit 1; }; \
+	done
+	@for mode in $(FLOW_MODES); do \
+	    echo "flow: views $$mode"; \
+	    VIEW_MODE=$$mode $(FLOW_OPENROAD) flow/views.tcl > $(FLOW_OUT)/logs/13_views_$$mode.log 2>&1 \
+	        || { tail -20 $(FLOW_OUT)/logs/13_views_$$mode.log; exit 1; }; \
+	done
+	@touch $@
 
 .PHONY: flow-route flow-final views
-views: $(FLOW_OUT)/views/gypsum_pnt_SS.lib $(FLOW_OUT)/views/gypsum_pnt_FF.lib
+views: $(FLOW_OUT)/views/views.done
 flow-route: $(FLOW_OUT)/11_drt.odb
 flow-final: $(FLOW_OUT)/final.gds $(FLOW_OUT)/final.png
 

@@ -1,34 +1,85 @@
 source flow/setup.tcl
 
-# One corner a session, because with several corners loaded the fast model
-# takes the slow corner's clock-to-output times.
-set corner $::env(VIEW_CORNER)
 read_db $flow_dir/final.odb
-read_libraries $corner
+set view $flow_dir/views/gypsum_pnt
+file mkdir $flow_dir/views $flow_dir/model
 set ::clock_tree_built 1
-read_mode_sdc func
 
-# The model is written with ideal drivers, since the driving cell of the
-# clock pin would otherwise enter every arc and hide hold at the next level.
-set_drive 0 [all_inputs]
-set_clock_latency -source 0 [all_clocks]
+proc copy_replacing {source target pattern replacement {count 1}} {
+    set channel [open $source]
+    set text [read $channel]
+    close $channel
+    if {[regsub -all $pattern $text $replacement text] != $count} {
+        error "$source: the pattern $pattern must match $count times"
+    }
+    set channel [open $target w]
+    puts -nonewline $channel $text
+    close $channel
+}
 
+proc read_checked_sdc {file} {
+    tee -variable messages [list read_sdc $file]
+    if {[regexp -line {^\[WARNING STA-\d+\].*$} $messages warning]} {
+        error "$file: $warning"
+    }
+}
+
+# mode constraints
+# A parent has neither the block's Tcl nor the sign-off helper that puts each
+# port budget at the register nearest the mean clock arrival, so every mode
+# is written out as the timer holds it after reading, from a session of its
+# own on the SS parasitics with the tree propagated.
+if {[info exists ::env(VIEW_MODE)]} {
+    set view_mode $::env(VIEW_MODE)
+    read_libraries SS
+    read_spef ${view}_SS.spef
+    read_mode_sdc $view_mode
+    write_sdc -no_timestamp -digits 4 $flow_dir/model/gypsum_pnt_$view_mode.sdc
+
+    # The netlist has no supply ports, so the load that the constraints put
+    # on every port is taken off VDD and VSS.
+    copy_replacing $flow_dir/model/gypsum_pnt_$view_mode.sdc ${view}_$view_mode.sdc \
+        {(?n)^set_load [^\n]*\[get_ports \{(VDD|VSS)\}\]\n} "" 2
+    puts "views $view_mode: [expr {[clock seconds] - $stage_start}] s"
+    exit
+}
+
+set corner $::env(VIEW_CORNER)
+read_libraries $corner
+
+# parasitics
+# The kit has one set of extraction rules, so the SPEF of every corner holds
+# the same parasitics.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef ${view}_$corner.spef
 
-# The timing model is written from the SPEF read back, since the
-# extraction left in the session carries too little capacitance.
-file mkdir $flow_dir/views
-write_spef $flow_dir/views/gypsum_pnt_$corner.spef
-read_spef $flow_dir/views/gypsum_pnt_$corner.spef
-write_timing_model -library_name gypsum_pnt_$corner $flow_dir/views/gypsum_pnt_$corner.lib
+# timing model
+# The model is written from the SPEF read back, since the extraction left in
+# the session carries too little capacitance. The func constraints are read
+# from a copy without the port drivers, loads and clock uncertainty, which
+# belong to the parent. write_timing_model counts the driving cell of the
+# clock pin into every arc and a port's load into its pin capacitance.
+read_spef ${view}_$corner.spef
+copy_replacing constraints/gypsum_pnt.sdc $flow_dir/model/gypsum_pnt.sdc \
+    {(?n)^(set_driving_cell|set_load|set_clock_uncertainty) .*$} "" 4
+copy_replacing constraints/func.sdc $flow_dir/model/func.sdc {(?n)^source constraints/gypsum_pnt.sdc$} \
+    "source $flow_dir/model/gypsum_pnt.sdc"
+read_checked_sdc $flow_dir/model/func.sdc
+
+# write_timing_model leaves out set_timing_derate, so the model has no OCV
+# (gypsum-pnt integration notes, section Views).
+write_timing_model -library_name gypsum_pnt_$corner ${view}_$corner.lib
+
 if {$corner eq "SS"} {
-    write_abstract_lef -bloat_occupied_layers $flow_dir/views/gypsum_pnt.lef
-    foreach mode {func shift capture mbist} {
-        file copy -force constraints/$mode.sdc $flow_dir/views/gypsum_pnt_$mode.sdc
-    }
-    file copy -force constraints/gypsum_pnt.sdc $flow_dir/views/gypsum_pnt.sdc
-    file copy -force $flow_dir/final.v $flow_dir/views/gypsum_pnt.v
-    file copy -force $flow_dir/final.gds $flow_dir/views/gypsum_pnt.gds
+    # abstract
+    # Every layer with a shape is obstructed over the block. M9 carries only
+    # the supply straps, which are the pins, so its obstruction is taken out
+    # to leave them open to the bumps.
+    write_abstract_lef -bloat_occupied_layers $flow_dir/model/gypsum_pnt.lef
+    copy_replacing $flow_dir/model/gypsum_pnt.lef $view.lef {\n    LAYER M9 ;\n(?:     RECT [^\n]*\n)+} "\n"
+
+    file copy -force $flow_dir/final.v $view.v
+    file copy -force $flow_dir/final.gds $view.gds
 }
 puts "views $corner: [expr {[clock seconds] - $stage_start}] s"
