@@ -269,62 +269,69 @@ and buffers do not.
 Clock trees
 -----------
 
-Nearly every register sits behind a clock gate, most of them behind a few
-gates that each serve a whole unit (the compensator gate alone drives 4,593
-registers). Left as they are, such a gate sits at the top of a deep
-subtree, and its clock pin sees the clock about 600 ps before the registers
-that compute its enable, so the gating check fails by some 300 ps. Before
-the tree is built, every gate with more than 48 loads is therefore copied,
-one copy for each group of up to 48 loads taken in strips, and the copy is
-placed amid its group. The copies share the gate's clock, enable and test
-enable, so the logic is unchanged, and each copy's clock pin then sits one
-small subtree above its registers. The count of strips follows the shape of
-the loads' box, so that each group stays about square. With a fixed count,
-a wide and flat box gave groups 224 um long and one row high (run 9), whose
-leaves missed the clock slew limit.
+The core clock is distributed by an H-tree of ``BUFx16f`` buffers that is
+built by the flow before the tree builder runs. The ``clk`` pin feeds a
+buffer at the centre of the core, 62 um below it. From there each node
+halves the longer side of its box and drives the centres of the two halves,
+so the boxes go from 518.4 x 129.6 um to 259.2 x 129.6, 129.6 x 129.6,
+64.8 x 129.6, 64.8 x 64.8 and 32.4 x 64.8 um. The 32 boxes of the last
+level are the taps. The branches of the first level are 129.6 um long and
+get a repeater halfway, and those below are 64.8, 32.4, 32.4 and 16.2 um
+long, so every tap lies seven buffers and the same length of wire from the
+pin. A box that holds no clock pin gets no tap, and a node with no tap
+below it gets no buffer. A node that falls on a macro is moved to the
+nearest free site by the legalizer, which changes its wire by a few
+micrometres at most.
 
-One tree grows from each clock source: the ``clk`` pin, and the outputs of
-the two test muxes in front of the ``clk_axil`` and ``tck`` registers. The
-muxes' ``clk`` inputs are disconnected while the tree is built, so that in
-test mode the two smaller trees hang from the pin and not from a leaf of the
-``clk`` tree. The muxes sit at the west end, about 250 um from the ``clk``
-pin, and a bare wire there gave 0.57 ns of slew at SS (run 8), so a line of
-``BUFx12f`` repeaters, one every 60 um or less, carries ``clk`` from the pin
-to them. The trees use LVT
-buffers (``BUFx4`` to ``BUFx12f``, with a ``BUFx16f`` root), so they add
-nothing to the SLVT share. Register clusters hold 16 sinks within 30 um and
-clock gate clusters 8 within 40 um. Wire delay is estimated on M5, which
-the trees use, in place of the platform's default clock estimate.
+Every clock pin on the ``clk`` net moves to the tap of its box, and the
+tree builder then grows a local tree below each tap alone. Register
+clusters hold 16 sinks within 30 um and clock gate clusters 8 within 40 um.
+The local trees use LVT buffers (``BUFx4`` to ``BUFx12f``, with a
+``BUFx16f`` root), so the clock adds nothing to the SLVT share. Wire delay
+is estimated on M5, which the trees use, in place of the platform's
+default clock estimate. The depth was chosen from the tap load. After the
+gate split below, about 2,200 clock pins hang from the taps (roughly 1,400
+free registers and 800 gate copies), which is about 70 a tap and two
+levels of local tree. A sixth level of the H-tree would add a buffer to
+every path and take one level off only the densest taps.
 
-The tree builder balances the gated subtrees against the free registers
-only coarsely, and the mean latencies of the leaf nets spread from 652 to
-869 ps (run 8). Every leaf net is therefore lifted to the latest one by
-``BUFx4`` buffers, and the delay goes as high in the tree as it can. The
-last buffer of a leaf's chain drives the whole leaf, so it is a ``BUFx12f``
-placed amid the leaf's registers. Only
-register clock pins move behind a leaf's chain: a repeater that the tree
-builder put on a long leaf net feeds a leaf of its own, which takes its
-own chain. Ahead
-of a clock gate's clock pin goes the least delay that any leaf below the
-gate needs, less what the gates above it already give, and each leaf takes
-the rest between its net and its registers. A gate's clock pin so stays
-just above its registers, which keeps the margin of its gating check. A
-chained ``BUFx4`` adds about 30 ps at the slow corner, and the balance runs
-in three rounds, each on the latencies that the one before left. A chain
-also changes the load upstream, so a few groups end above the first target,
-and the second and third rounds aim at the latest leaf as it then stands,
-but at most 40 ps above the first target.
-In run 8, where every round aimed at the first target, the balance added
-1,102 buffers and left the leaf means between 847 and 939 ps.
+Each clock gate drives its registers directly as a leaf of the tree. Every
+gate with more than 16 loads is copied before the tree is built, one copy
+for each group of up to 16 loads taken in strips, and the copy is placed
+amid its group. The copies share the gate's clock, enable and test enable,
+so the logic is unchanged. The count of strips follows the shape of the
+loads' box, so that each group stays about square. The gate itself keeps
+the first group and moves amid it as well. Left where synthesis put it, its
+wire took repair buffers and put its registers 40 ps after every other leaf
+(run 13). Every gate is an
+``ICGx4``, which drives 16 registers within 40 um without a buffer. A gate
+whose loads lie further apart gets a local tree like a tap. The pass
+engine's units are gated in one level, each unit's gate taking the
+engine's enable, so no gate drives another. With two levels, as in run 10's
+netlist, half of the registers sat up to 300 ps below the rest. The tree
+builder clones a gate whose loads it splits and leaves the clone's inputs
+open, so each open input of a clone is joined to the original's net.
 
-The tree builder also clones a test mux that has many loads. The
-constraints cut the ``clk`` arc of the original cell alone, so each clone's
-loads go back to the original's output and the clone is removed. A clone
-that stood beside a far group of registers leaves its tree root far from
-the mux. On run 9 the ``tck`` root beside the TAP's data registers at the
-memory collars lay 327 um from the mux, and its input slew was 0.351 ns at
-SS. Every root more than 60 um from its mux is therefore fed through a line
-of ``BUFx12f`` repeaters, one every 60 um or less.
+A gated register sits one gate below its tap's local tree, and a free one
+does not. The leaves are therefore lifted to the latest one by ``BUFx4``
+buffers, and the delay goes as high in the tree as it can. Ahead of a clock
+gate's clock pin goes the least delay that any leaf below the gate needs,
+so the gate's clock pin stays just above its registers and keeps the
+margin of its gating check. A free leaf takes its delay between its net
+and its registers, and the last buffer of such a chain is a ``BUFx12f``
+amid the registers. A chained ``BUFx4`` adds about 30 ps at the slow
+corner, and the balance runs in three rounds, each on the latencies that
+the one before left, aiming at the latest leaf as it then stands but at
+most 40 ps above the first target.
+
+The ``clk_axil`` and ``tck`` registers are clocked through the test muxes,
+and each mux output drives an H-tree of its own over the box of its
+registers, with taps of at most 4,000 um2, fed from the mux by a line of
+repeaters one every 80 um at most. The ``tck`` registers reach from the
+TAP at the west end to the memory collars 430 um away, so their tree is
+deeper than the core's. In test mode the muxes take ``clk`` from the core
+tap nearest to them, so that the two smaller trees hang from the core tree
+at the depth of its own leaves.
 
 ``clk_axil`` and ``clk`` have coincident edges at the pins, and in test mode
 ``clk`` drives every tree through the muxes. The tree after a mux serves

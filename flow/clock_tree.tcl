@@ -80,6 +80,18 @@ foreach gate $gates {
             lappend pieces [lrange $column $first [expr {$first + $size - 1}]]
         }
     }
+    # The gate itself keeps the first group and moves amid it. Left where
+    # synthesis placed it, its wire to the group took repair buffers and put
+    # those registers 40 ps after every other leaf (run 13).
+    set sum_x 0
+    set sum_y 0
+    foreach load [lindex $pieces 0] {
+        incr sum_x [lindex $load 1]
+        incr sum_y [lindex $load 2]
+    }
+    set kept [llength [lindex $pieces 0]]
+    $gate setLocation [expr {$sum_x / $kept}] [expr {$sum_y / $kept}]
+
     set index 0
     foreach piece [lrange $pieces 1 end] {
         incr index
