@@ -3,7 +3,7 @@ PYTHON ?= python3
 SIGNOFF_CONFIG := signoff/gypsum_pnt.toml
 
 .PHONY: test model-test vectors vectors-check bench fourstate early clean signoff signoff-bumps signoff-run \
-    signoff-scan signoff-mbist signoff-targets views-check
+    signoff-scan signoff-mbist signoff-targets views-check power-corners
 
 include flow/flow.mk
 
@@ -36,7 +36,8 @@ early: $(FLOW_OUT)/5_gpl.odb
 # full sign-off from a clean checkout: the layout and its views, the
 # command in every mode at both corners, then the project's own targets
 signoff:
-	@scripts/run_checks.sh flow-final views views-check signoff-bumps signoff-run signoff-scan signoff-mbist signoff-targets
+	@scripts/run_checks.sh flow-final views views-check signoff-bumps signoff-run power-corners signoff-scan \
+	    signoff-mbist signoff-targets
 
 # the committed feed points must match the grid that was built
 signoff-bumps: $(FLOW_OUT)/final.odb
@@ -45,6 +46,13 @@ signoff-bumps: $(FLOW_OUT)/final.odb
 
 signoff-run: $(FLOW_OUT)/final.gds
 	signoff run $(SIGNOFF_CONFIG) -j 8 --record --out build/signoff/gypsum_pnt
+
+# workload power at every corner from the sign-off run's activity and
+# macro models, and its static drop at 1.25 times
+POWER_SIGNOFF ?= build/signoff/gypsum_pnt
+power-corners:
+	POWER_SIGNOFF=$(POWER_SIGNOFF) POWER_LIMITS=signoff/gypsum_pnt.limits.toml POWER_OUT=build/power \
+	    openroad -no_init -no_splash -exit scripts/power_corners.tcl
 
 # the chain definition and its shift result are hand-off files
 signoff-scan: $(FLOW_OUT)/final.odb

@@ -204,3 +204,83 @@ A copy of the views with ``rx_tvalid`` moved by 0.144 um along its edge,
 ``tdo`` removed from the abstract and the setup arc of ``rx_tdata[3]``
 raised by 20 ps failed on all three. The abstract check reported both
 pins, and ``rx_tdata[3]`` was 20.5 ps off without OCV at SS.
+
+Workload power
+--------------
+
+The power of the three-iteration full-load workload is computed at each
+corner by ``make power-corners`` (``scripts/power_corners.tcl``). It reads
+the sign-off run's routed database, its SPEF, the port loads and drivers of
+its power session, its activity annotation of the workload and its SRAM
+power models, with the kit's LVT, RVT and SLVT Liberty of the corner. Each
+corner is computed in an OpenROAD session of its own. The activity is the
+workload's at 1.0 GHz at every corner, and every one of the 563,144 pins is
+annotated. The figures below are from run 10.
+
+All figures are estimates, because the SRAM power is the specification's
+fixed figure and the macros have a typical view only. The SRAM figure (2 mW
+per 256x128 macro and 1 mW per smaller macro) is added to every macro
+instance as the sign-off adds it, on top of the macro models' own Liberty
+power (2.84 mW). Two of the 256x128 macros (``wide_macro[4]`` and
+``wide_macro[5]``) see no clock transition in the workload, so the
+specification's rule of power while enabled would give 4 mW less. The
+sign-off writes one extraction as the SPEF of all three corners, so the
+wire capacitance is the same at every corner and only the cells differ.
+
+Power by corner on run 10, in mW:
+
+======  ======  ========  =========  =======  ============  ======  ===========
+corner  total   internal  switching  leakage  SRAM figure   macros  macro share
+======  ======  ========  =========  =======  ============  ======  ===========
+SS      72.42   31.29     18.81      3.32     19.00         21.84   30.2%
+TT      81.96   36.98     24.36      1.62     19.00         21.84   26.6%
+FF      102.07  49.83     31.71      1.53     19.00         21.84   21.4%
+======  ======  ========  =========  =======  ============  ======  ===========
+
+Internal, switching and leakage power are the Liberty figures of all cells
+and macros. The total adds the SRAM figure to them. Leakage is highest at
+SS, which the kit characterizes at 100 C, and lowest at FF (0 C). The same
+totals by group on run 10, in mW:
+
+=========================  ========  ========  ========
+group                      SS        TT        FF
+=========================  ========  ========  ========
+macros                     21.84     21.84     21.84
+clock network              14.16     17.19     23.25
+register clock pins        6.08      7.43      9.62
+registers                  4.07      4.63      5.97
+combinational              26.27     30.88     41.39
+=========================  ========  ========  ========
+
+The clock network holds the 4,540 cells that are reached from ``clk``,
+``clk_axil`` and ``tck`` through combinational cells and clock gates
+(buffers, inverters, clock gates and clock muxes), with the switching
+power of the nets that they drive, so the load of the register clock pins
+is counted here. Liberty gives no power per pin, so the internal power at
+the register clock pins is found by computing the flops and latches again
+with every other pin held at zero transitions. The registers row holds the
+rest of their power, and the combinational row holds every other cell.
+
+At TT the total is 81.96 mW, which equals the sign-off's own figure. The
+Liberty power alone is 62.96 mW, and the difference is the 19.0 mW of SRAM
+figures. The clock network, combinational and macro groups equal the
+sign-off's clock, combinational and macro figures, and the two register
+rows together equal its sequential figure (12.05 mW).
+
+The specification limits the static drop to 3% per rail at 1.25 times the
+workload power. The drop was not simulated again at that power. The
+sign-off's static drop at the TT workload power was multiplied by 1.25,
+because static drop scales linearly with current.
+
+Static drop per rail on run 10:
+
+======  ============================  =============  =====
+rail    sign-off, TT workload power   at 1.25 times  limit
+======  ============================  =============  =====
+VDD     1.215%                        1.519%         3%
+VSS     1.068%                        1.335%         3%
+======  ============================  =============  =====
+
+The FF workload current (102.07 mW at 0.77 V) is 1.13 times the TT current
+(81.96 mW at 0.70 V), so it lies within the 1.25 times that the table
+covers.
