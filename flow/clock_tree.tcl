@@ -233,9 +233,44 @@ set pin_box [lindex [[lindex [[$block findBTerm clk] getBPins] 0] getBoxes] 0]
 clock_htree [[$block findBTerm clk] getNet] [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] \
     [expr {[$core yMax] - 3 * $dbu}] [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]] 2200 clock_trunk
 set core_taps $tree_taps
+
+# Each test mux moves to the centre of its registers' box, so that its tree
+# needs no feed, and its own clock comes from the pin over a line of
+# repeaters. Fed from the west end, the tck tree reached over 234 um of
+# feed and stood 232 ps below the core's leaves (run 13), which test mode
+# then had to make up with hold buffers on every path between the two.
 dict for {clock copies} [test_muxes] {
     foreach mux $copies {
-        lassign [$mux getLocation] x y
+        set xs {}
+        set ys {}
+        foreach iterm [[[$mux findITerm Y] getNet] getITerms] {
+            if {![$iterm isOutputSignal]} {
+                lassign [[$iterm getInst] getLocation] x y
+                lappend xs $x
+                lappend ys $y
+            }
+        }
+        set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+        set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+        $mux setLocation $x $y
+
+        set own [$mux findITerm B1]
+        set pin_net [$own getNet]
+        set pin_box [lindex [[lindex [[$block findBTerm $clock] getBPins] 0] getBoxes] 0]
+        set from_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+        set from_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+        set distance [expr {double(abs($x - $from_x) + abs($y - $from_y)) / $dbu}]
+        set count [expr {max(0, int(ceil($distance / 80.0)) - 1)}]
+        $own disconnect
+        set feed $pin_net
+        for {set index 0} {$index < $count} {incr index} {
+            set share [expr {double($index + 1) / ($count + 1)}]
+            set feed [tree_buffer $feed [expr {$from_x + $share * ($x - $from_x)}] \
+                [expr {$from_y + $share * ($y - $from_y)}] ${clock}_pin_feed_$index]
+        }
+        $own connect $feed
+        puts "$clock mux moved to its registers' centre, [format %.0f $distance] um from its pin, $count repeaters"
+
         clock_htree [[$mux findITerm Y] getNet] $x $y "" 4000 ${clock}_tree
     }
 }
