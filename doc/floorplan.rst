@@ -324,12 +324,14 @@ corner, and the balance runs in three rounds, each on the latencies that
 the one before left, aiming at the latest leaf as it then stands but at
 most 40 ps above the first target.
 
-The ``clk_axil`` and ``tck`` registers are clocked through the test muxes,
-and each mux output drives an H-tree of its own over the box of its
-registers, with taps of at most 4,000 um2, fed from the mux by a line of
-repeaters one every 80 um at most. The ``tck`` registers reach from the
-TAP at the west end to the memory collars 430 um away, so their tree is
-deeper than the core's. In test mode the muxes take ``clk`` from the core
+The ``clk_axil`` and ``tck`` registers are clocked through the test muxes.
+Each mux is moved to the centre of its registers' box and drives an H-tree
+of its own over that box, with taps of at most 4,000 um2, and its own
+clock comes from its pin over a line of repeaters, one every 80 um at most.
+The ``tck`` registers reach from the TAP at the west end to the memory
+collars 430 um away, so their tree is deeper than the core's. Fed from a
+mux at the west end, it stood 232 ps below the core's leaves (run 13), and
+from the centre of its box, 100 ps. In test mode the muxes take ``clk`` from the core
 tap nearest to them, so that the two smaller trees hang from the core tree
 at the depth of its own leaves.
 

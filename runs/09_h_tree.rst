@@ -1,0 +1,95 @@
+Clock H-tree
+============
+
+Run 10 signed off with every path between two leaves paying about 124 ps
+of OCV at setup, because the core tree's leaves sat 930 to 1,000 ps below
+the pin and shared only the root. About half of that depth was delay that
+lifted the early leaves to the latest one. This record follows the clock
+rebuilt as a structure, from a probe on run 10's placement to two full
+runs:
+
+* run 12, ``make signoff`` from a clean clone of commit a7c93cc: the RTL
+  of run 10, the tree of commit 35478cf (gate copies grouped by the shape
+  of their loads, a ``BUFx12f`` at the end of each leaf chain) and the new
+  hold repair in test mode (``9_test_hold``);
+* run 13, ``make signoff`` from a clean clone of commit 956524f (the pass
+  engine gated in one level), pulled to commit 586ae65 before the tree
+  stage: the H-tree of commit 261fd24 and the test-mode hold repair.
+
+Both clones took the views, power and scan hand-off scripts of later
+commits before their views step, and neither has the register changes of
+commit 7a39286.
+
+The tree on run 10's placement
+------------------------------
+
+The first H-tree (six levels, 64 taps, gates split to 48 loads with a
+local tree below each) was built on run 10's scan-stitched placement. The
+leaf latencies before the balance, at SS with the placement estimate, by
+what lies between the leaf and the trunk:
+
+====================================  ======  ==============
+leaves                                pins    latency (ps)
+====================================  ======  ==============
+no gate                                1,539  412 to 585
+one gate                               4,959  450 to 656
+two gates (pass engine units)          6,452  640 to 813
+====================================  ======  ==============
+
+The trunk itself worked as planned: every tap lay the same number of
+buffers from the pin, and a free register 11 buffers down saw the clock
+at 412 ps. But half of the registers sat two gates deep, behind the pass
+engine's gate and then a unit's gate, and with the local trees below each
+gate those leaves came 300 ps after the rest. The balance would have
+lifted everything to 813 ps again. Two changes followed:
+
+* the pass engine's units are gated in one level (commit 956524f), each
+  unit's gate taking the engine's enable;
+* gates are split to 16 loads and drive them directly as ``ICGx4``, with a
+  local tree only where the loads span more than 40 um, and the trunk
+  stops one level higher (32 taps of 32.4 x 64.8 um), since the taps then
+  hold about 70 clock pins each.
+
+With the second version on run 10's placement (still two gate levels in
+that netlist), the repair after the tree ended at -63.8 ps (TNS -1.7 ns),
+against -116.4 ps (TNS -2.3 ns) on run 10. The stage then stopped on an
+unclocked register: the tree builder had cloned one gate copy and left the
+clone's clock pin open. Open inputs of a gate clone now take the
+original's nets, and this probe went no further.
+
+Run 13's tree
+-------------
+
+On run 13's netlist, with every register at most one gate deep, the leaf
+means before the balance spread from 406.9 to 618.9 ps, against 542.9 to
+810.7 ps on run 12. The latest 26 pins were under the original gate of
+``pass_engine.run_gate``, which kept its first group but stayed where
+synthesis had put it, so its wire took repair buffers. Moving the original
+gate amid its group too (commit 9504e82) gave, on run 13's placement,
+407.1 to 576.9 ps before the balance and 555.5 to 587.4 ps after, with
+3,833 delay buffers in place of 5,272. Run 13 itself was built before that
+fix.
+
+==================================  ================  ==============  ==============
+tree stage, SS, placement estimate  run 10            run 12          run 13
+==================================  ================  ==============  ==============
+leaf means before the balance (ps)  605.6 to 951.5    542.9 to 810.7  406.9 to 618.9
+balance target (ps)                 951.5             810.7           618.9
+leaf means after the balance (ps)   927.1 to 1,003.8  782.2 to 830.6  596.5 to 629.3
+leaf delay buffers                  1,365             1,128           5,272
+``clk`` mean latency (ps)           946.0             806.7           615.3
+``tck`` mean latency (ps)           962.1             809.3           846.8
+==================================  ================  ==============  ==============
+
+The ``tck`` registers reach from the TAP at the west end to the memory
+collars 430 um away. Run 13 fed their H-tree from the mux at the west end
+over two repeaters and 234 um, and the tree stood 232 ps below the core's
+leaves. In functional mode that costs nothing, since ``tck`` is
+asynchronous, but in test mode every path from a ``clk`` register into a
+``tck`` register then needs that much hold delay: the test-mode repair
+found 461 endpoints, worst -220.4 ps, and left -11.3 ps (TNS -113.2 ps)
+with 186 buffers. The mux now moves to the centre of its registers' box
+and takes its own clock from the pin over repeaters, so its tree needs no
+feed (commit d737bef). On run 13's placement that put the ``tck`` mean at
+673.9 ps against 574.0 ps for ``clk``, 100 ps below it in place of 232.
+That change is not in run 13.
