@@ -98,8 +98,24 @@ set shift_period 10000
 # Each port carries traffic at speed only in the modes that budget it above.
 # In the other modes the tester moves these inputs and strobes these outputs
 # at the shift rate at most, so each of their paths is bounded by one shift
-# period and has no hold check. The arrival of 0 at clk only marks the pins
-# as constrained for check_setup, since the bound replaces it.
+# period and has no hold check. What that rests on, and what checks it:
+#  - shift: every chain element takes its scan input, so the tester may move
+#    the functional inputs at any time, the clk edge included, and it compares
+#    scan_out alone. The scan shift simulation (tb/netlist_scan_tb.sv) moves
+#    every functional and reset input at each clk edge and once more in the
+#    cycle, and fails unless every chain shifts as listed. That no functional
+#    output is compared rests on the test program alone.
+#  - capture: the tester holds the AXI4-Lite, JTAG, scan and reset inputs from
+#    one shift period before the launch pulse until scan_en rises, and strobes
+#    the outputs one shift period or more after the capture pulse. The tester
+#    model of the scan shift simulation fails on a move of one of those inputs
+#    with scan_en low, on a pulse less than a shift period after one, and on a
+#    strobe less than a shift period after the capture pulse.
+#  - func and mbist: scan_en is low, so no flop takes scan_in, and scan_out is
+#    not read. Every testbench run moves scan_in after every clk edge, also on
+#    the final netlist in sign-off's gatesim, and its checks must still pass.
+# The arrival of 0 at clk only marks the pins as constrained for check_setup,
+# since the bound replaces it.
 set_max_delay $shift_period -from $paced_inputs
 set_max_delay $shift_period -to $paced_outputs
 set_false_path -hold -from $paced_inputs
@@ -112,7 +128,11 @@ set_output_delay {*}$core 0 $paced_outputs
 # the synchronizer clears, and in test mode to the bypass register, is
 # bounded by one core period and has no hold check. trst_n is a JTAG pin
 # and clears the TAP registers directly, so its paths get the JTAG budget
-# of 40% of the TCK period instead. The arrival of 0 at the domain's clock
+# of 40% of the TCK period instead. In shift and capture the path to the
+# bypass register is data on clk, and its missing hold check rests on the
+# tester as the paced ports' does: the scan shift simulation moves the reset
+# pins with the functional inputs in shift, and its tester model fails on a
+# move of one with scan_en low. The arrival of 0 at the domain's clock
 # only marks the pins as constrained for check_setup. It is taken at the
 # clock's edge without a reference pin, because an arrival at the mean
 # register (about 950 ps after the tree, run 9) would count the latency
@@ -132,7 +152,9 @@ if {$mode in {func mbist}} {
 if {$mode in {func mbist}} {
     # Every crossing between tck and clk passes a two-flop synchronizer or
     # carries data held stable behind a synchronized qualifier, so it is
-    # bounded by one core period and has no hold check.
+    # bounded by one core period and has no hold check. The held data are
+    # proved stable by tap_request_hold, mbist_result_hold and
+    # mbist_result_capture in formal/.
     set_max_delay -ignore_clock_latency $core_period -from [get_clocks tck] -to [get_clocks clk]
     set_max_delay -ignore_clock_latency $core_period -from [get_clocks clk] -to [get_clocks tck]
     set_false_path -hold -from [get_clocks tck] -to [get_clocks clk]

@@ -436,6 +436,11 @@ runs, every stream port refuses transfers, the tracker is idle and
 statistics reads return SLVERR. Memory contents are lost, and traffic
 resumes at the next slot start on each stream.
 
+A core reset stops a running test and clears done, but leaves the length
+and the results as they are until the next start. The TAP's synchronized
+copy of done falls up to two ``tck`` edges after done, and a capture in
+between must not meet the results changing.
+
 Floorplan
 ---------
 

@@ -108,29 +108,36 @@ default) and needs ``FLOW_HOME`` to read the kit's cell models.
      - one clock
      - testbench: every run changes ``scan_in`` after every ``clk`` edge
        with ``scan_en`` low, and every check still passes. ``scan_out`` is
-       constant in the RTL. Not shown for the stitched chains.
+       constant in the RTL. For the stitched chains this rests on
+       sign-off's gatesim, which runs the same testbench on the final
+       netlist.
    * - the same on ``rx_*``, ``soft_*``, ``eq_*``, ``axil_*``, ``tms``,
        ``tdi``, ``tdo``
      - shift
      - one clock
-     - not shown (see below)
+     - scan shift simulation: every functional and reset input moves at
+       each ``clk`` edge and once more in the cycle, and every chain must
+       still shift as listed. That no functional output is compared rests
+       on the test program (see below).
    * - the same on ``axil_*``, ``tms``, ``tdi``, ``tdo``, ``scan_*``
      - capture
      - one clock
-     - not shown (see below)
+     - tester model of the scan shift simulation (see below)
    * - ``set_max_delay`` of one core period and no hold check from
        ``rst_n`` and ``rst_axil_n``, and of 40% of the ``tck`` period from
        ``trst_n``
      - all
-     - asynchronous input
-     - reason, checked against ``reset_sync`` and ``tap`` (see below)
+     - asynchronous input, and one clock in shift and capture
+     - reason, checked against ``reset_sync`` and ``tap`` (see below). In
+       shift and capture, the checks of the paced ports.
    * - ``set_max_delay`` of one core period and no hold check between
        ``tck`` and ``clk``
      - func, mbist
      - crossing
      - reason, checked against ``mbist`` and ``tap``, with proofs
-       ``tap_request_hold`` and ``mbist_result_hold`` for the signals that
-       cross without a synchronizer
+       ``tap_request_hold``, ``mbist_result_hold`` and
+       ``mbist_result_capture`` for the signals that cross without a
+       synchronizer, and the ``reset_length`` run
 
 The crossings between ``clk`` and ``clk_axil`` carry no exception and are
 timed as synchronous, as the constraints state.
@@ -148,7 +155,8 @@ Test-Logic-Reset leads only to itself or to Run-Test/Idle, whose codes
 differ in bit 0 alone, and the instruction register reloads IDCODE there,
 so a release that some flops see one edge later ends in one of those two
 states. In shift and capture the reset pins also reach the bypass registers
-as data on ``clk``, which rests on the tester as the paced ports do.
+as data on ``clk``, which rests on the tester as the paced ports do, and the
+checks of the paced ports below include them.
 
 From ``tck`` to ``clk`` the start toggle passes a ``sync_2ff`` in
 ``mbist``. The group bits cross without one and are read two ``clk`` edges
@@ -157,26 +165,51 @@ they change only together with the toggle or to zero, and zero groups start
 no test. From ``clk`` to ``tck``, done and busy pass a ``sync_2ff`` each in
 ``tap``. The length, fail flags and first failing addresses cross without
 one. ``mbist_result_hold`` proves, with the collars and free read data, that
-they never change while done stays high. They do change at the edge where
-done falls, and the TAP's synchronized done follows up to two ``tck``
-edges later. After a start request this cannot be seen, because the first
-Capture-DR of MBIST_RESULT comes twelve ``tck`` edges after the Update-DR
-that requested the test. After a core reset asserted while done is high,
-a Capture-DR of MBIST_RESULT within those two edges can take bits that are
-being cleared. No run covers that case.
+they never change while done stays high. The TAP's synchronized done
+follows done up to two ``tck`` edges late. A start request changes the
+length at the edge where done falls, which the TAP cannot see, because the
+first Capture-DR of MBIST_RESULT comes twelve ``tck`` edges after the
+Update-DR that requested the test. A core reset clears done alone and
+leaves the length and the results as they are.
 
-Not shown
-~~~~~~~~~
+``mbist_result_capture`` proves both cases on the TAP, the sequencer and
+the collars together. ``clk`` moves at every step, ``tck`` at free steps
+with each level held for two steps or more, the core reset follows any
+pattern, and ``trst_n`` and the JTAG pins are free. At every ``tck`` edge
+that loads MBIST_RESULT with the synchronized done high, the result must
+hold for a step on either side of the edge and equal the result that done
+last stood for. The proof takes 15 to 32 minutes on ``abc pdr``. Where
+the core reset also clears the collars and the
+length, the proof fails, in a copy whose March elements are cut to two
+addresses so that done is reached within the search. The
+``reset_length`` run finishes a group B test, then asserts ``rst_n`` 44,
+36, 22, 8 and 1 ns before the Capture-DR edge of MBIST_RESULT, and fails
+unless the TAP returns that test's done, busy and length or zero.
 
-The shift and capture exceptions on the functional ports rest on the
-tester. In shift every flop on a chain takes its scan input, and the bound
-equals the shift period, so only the hold waiver relaxes the check. The
-TAP's state register has no scan twin and still takes ``tms`` on ``clk``
-in shift. In capture the tester must hold the AXI4-Lite, JTAG and reset
-inputs through the capture pulses and strobe the outputs at the shift rate.
-The RTL has no scan multiplexers, the chains are not stitched yet, and the
-project has no test protocol, so none of this can be shown yet. The scan
-shift simulation of the stitched netlist is the place for the shift part.
+Ports paced by the tester
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In shift every flop on a chain takes its scan input, and the bound equals
+the shift period, so only the hold waiver relaxes the check. The scan shift
+simulation (``scripts/scan_shift_sim.sh``) drives every functional input and
+the three reset pins with new random values at each ``clk`` edge and once
+more within the cycle, and still requires every chain to shift as the chain
+file lists it. The TAP's state and instruction registers and the reset
+synchronizer stages take these pins in shift, but they are on no chain and
+no chain element reads them there. That the tester compares no functional
+output in shift rests on the test program, and no simulation can show it.
+
+In capture the tester holds the AXI4-Lite, JTAG, scan and reset inputs from
+one shift period before the launch pulse until ``scan_en`` rises, and
+strobes the outputs one shift period or more after the capture pulse. The
+simulation ends with a launch and a capture pulse at the core period and
+four shift cycles, and its tester model fails on a move of one of those
+inputs with ``scan_en`` low, on a pulse less than a shift period after such
+a move, and on a strobe less than a shift period after the capture pulse.
+``+capture_move=1`` moves ``axil_wdata`` between the pulses, which the model
+must report. The project has no capture patterns, so the chains' contents
+after capture are not compared, and the production patterns are not
+simulated against the model.
 
 ``scan_en`` is held by case analysis in every mode, so its path to the scan
 enable pins is never timed, including the change between the last shift

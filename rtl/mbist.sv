@@ -108,6 +108,9 @@ module mbist (
     end
 
     // sequencer
+    // A core reset clears done but leaves cycles alone, and the collars keep
+    // their results too. The tap sees done fall up to two tck edges late, and
+    // a result cleared at the same clk edge could be captured as it changes.
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             state <= IDLE;
@@ -118,7 +121,6 @@ module mbist (
             phase <= 1'b0;
             address <= 8'd0;
             drain_count <= 2'd0;
-            cycles <= 16'd0;
             done <= 1'b0;
             busy <= 1'b0;
             mbist_hold <= 1'b0;
@@ -271,7 +273,7 @@ module mbist (
         .bist_clear   (stats_bist_clear)
     );
 
-    // result, held by the collars until the next start or a core reset
+    // result, held by the collars until the next start
     assign fail = {stats_bist_fail, bist_fail};
     assign fail_addr = {2'b00, stats_bist_fail_addr, bist_fail_addr};
 

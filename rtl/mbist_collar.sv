@@ -126,12 +126,10 @@ module mbist_collar #(
 
     assign mismatch = compare_3 & (rdata != {DATA_WIDTH{pattern_3}});
 
-    // sticky result
+    // sticky result, cleared only by the next start so that a core reset
+    // never changes a result that the tap may be capturing
     always_ff @(posedge check_clk) begin
-        if (!rst_n) begin
-            bist_fail <= 1'b0;
-            bist_fail_addr <= '0;
-        end else if (bist_clear) begin
+        if (bist_clear) begin
             bist_fail <= 1'b0;
             bist_fail_addr <= '0;
         end else begin

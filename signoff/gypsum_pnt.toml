@@ -64,7 +64,7 @@ reason = "tck is asynchronous to clk; each of these single bits enters a two-flo
 scheme = "qualified"
 from = ["buffer_memories.soft_macro[*].memory.collar.bist_fail", "buffer_memories.soft_macro[*].memory.collar.bist_fail_addr", "buffer_memories.wide_macro[*].memory.collar.bist_fail", "buffer_memories.wide_macro[*].memory.collar.bist_fail_addr", "stats_memory.macro.collar.bist_fail", "stats_memory.macro.collar.bist_fail_addr", "mbist.cycles"]
 modes = ["func", "mbist"]
-reason = "the memory test results hold still while done is high, and the TAP captures them only after its synchronized done"
+reason = "the memory test results change only from a start request until done rises, and a core reset clears done but not them, so they hold still whenever the TAP's synchronized done is high; the TAP captures them only then, and its first capture after a start request comes twelve tck edges later (proofs mbist_result_hold and mbist_result_capture)"
 
 [[crossing]]
 scheme = "qualified"
@@ -96,4 +96,4 @@ reason = "IEEE 1149.1 has TRST* clear the TAP directly; on a release near a tck 
 scheme = "other"
 from = ["axil_*", "tms", "tdi", "rst_n", "rst_axil_n", "trst_n"]
 modes = ["capture"]
-reason = "in capture mode the tester holds these pins still through the capture pulses, and the reset synchronizers are bypassed from the pins"
+reason = "in capture mode the tester holds these pins still from one shift period before the launch pulse until scan_en rises, and the reset synchronizers are bypassed from the pins; the tester model of the scan shift simulation fails on a move of one with scan_en low"

@@ -10,8 +10,34 @@ module netlist_scan_tb;
     localparam int EXTRA_BITS = 64;
 
     logic        clk = 1'b0;
+    logic        scan_en = 1'b1;
     logic [15:0] scan_in = '0;
     logic [15:0] scan_out;
+
+    // functional and reset pins, moved by the tester model below
+    logic [127:0] rx_tdata = '0;
+    logic [7:0]   rx_tuser = '0;
+    logic         rx_tlast = 1'b0;
+    logic         rx_tvalid = 1'b0;
+    logic [63:0]  soft_tdata = '0;
+    logic [6:0]   soft_tuser = '0;
+    logic         soft_tlast = 1'b0;
+    logic         soft_tvalid = 1'b0;
+    logic         eq_tready = 1'b1;
+    logic [11:0]  axil_awaddr = '0;
+    logic         axil_awvalid = 1'b0;
+    logic [31:0]  axil_wdata = '0;
+    logic [3:0]   axil_wstrb = '0;
+    logic         axil_wvalid = 1'b0;
+    logic         axil_bready = 1'b1;
+    logic [11:0]  axil_araddr = '0;
+    logic         axil_arvalid = 1'b0;
+    logic         axil_rready = 1'b1;
+    logic         tms = 1'b1;
+    logic         tdi = 1'b0;
+    logic         rst_n = 1'b1;
+    logic         rst_axil_n = 1'b1;
+    logic         trst_n = 1'b1;
     logic        rx_tready;
     logic        soft_tready;
     logic [63:0] eq_tdata;
@@ -29,58 +55,159 @@ module netlist_scan_tb;
     logic        axil_irq;
     logic        tdo;
 
-    // shift mode: the test muxes put clk on every tree, so clk_axil and tck
+    // test mode: the test muxes put clk on every tree, so clk_axil and tck
     // are held low, and the resets are taken from the pins
     gypsum_pnt dut (
         .clk          (clk),
         .clk_axil     (1'b0),
         .tck          (1'b0),
-        .rst_n        (1'b1),
-        .rst_axil_n   (1'b1),
-        .trst_n       (1'b1),
-        .rx_tdata     (128'd0),
-        .rx_tuser     (8'd0),
-        .rx_tlast     (1'b0),
-        .rx_tvalid    (1'b0),
+        .rst_n        (rst_n),
+        .rst_axil_n   (rst_axil_n),
+        .trst_n       (trst_n),
+        .rx_tdata     (rx_tdata),
+        .rx_tuser     (rx_tuser),
+        .rx_tlast     (rx_tlast),
+        .rx_tvalid    (rx_tvalid),
         .rx_tready    (rx_tready),
-        .soft_tdata   (64'd0),
-        .soft_tuser   (7'd0),
-        .soft_tlast   (1'b0),
-        .soft_tvalid  (1'b0),
+        .soft_tdata   (soft_tdata),
+        .soft_tuser   (soft_tuser),
+        .soft_tlast   (soft_tlast),
+        .soft_tvalid  (soft_tvalid),
         .soft_tready  (soft_tready),
         .eq_tdata     (eq_tdata),
         .eq_tuser     (eq_tuser),
         .eq_tlast     (eq_tlast),
         .eq_tvalid    (eq_tvalid),
-        .eq_tready    (1'b1),
-        .axil_awaddr  (12'd0),
-        .axil_awvalid (1'b0),
+        .eq_tready    (eq_tready),
+        .axil_awaddr  (axil_awaddr),
+        .axil_awvalid (axil_awvalid),
         .axil_awready (axil_awready),
-        .axil_wdata   (32'd0),
-        .axil_wstrb   (4'd0),
-        .axil_wvalid  (1'b0),
+        .axil_wdata   (axil_wdata),
+        .axil_wstrb   (axil_wstrb),
+        .axil_wvalid  (axil_wvalid),
         .axil_wready  (axil_wready),
         .axil_bresp   (axil_bresp),
         .axil_bvalid  (axil_bvalid),
-        .axil_bready  (1'b1),
-        .axil_araddr  (12'd0),
-        .axil_arvalid (1'b0),
+        .axil_bready  (axil_bready),
+        .axil_araddr  (axil_araddr),
+        .axil_arvalid (axil_arvalid),
         .axil_arready (axil_arready),
         .axil_rdata   (axil_rdata),
         .axil_rresp   (axil_rresp),
         .axil_rvalid  (axil_rvalid),
-        .axil_rready  (1'b1),
+        .axil_rready  (axil_rready),
         .axil_irq     (axil_irq),
-        .tms          (1'b1),
-        .tdi          (1'b0),
+        .tms          (tms),
+        .tdi          (tdi),
         .tdo          (tdo),
         .test_mode    (1'b1),
-        .scan_en      (1'b1),
+        .scan_en      (scan_en),
         .scan_in      (scan_in),
         .scan_out     (scan_out)
     );
 
-    always #(SHIFT_PS / 2) clk = ~clk;
+    // shift clock, stopped for the capture pulses
+    bit shift_clock = 1'b1;
+
+    always begin
+        #(SHIFT_PS / 2);
+        if (shift_clock) begin
+            clk = ~clk;
+        end
+    end
+
+    // tester model
+    // In shift the tester may move every functional input and reset pin, even
+    // at the clk edge: no chain element takes them with scan_en high, which is
+    // why they have no hold check in shift. They move at every edge and once
+    // more within the cycle, and every chain must still shift as listed.
+    // The TAP state and the reset synchronizer stages do take them, but they
+    // are on no chain and no chain element reads them in shift.
+    bit move_pins = 1'b1;
+
+    task automatic move_functional_pins();
+        rx_tdata = {$urandom, $urandom, $urandom, $urandom};
+        rx_tuser = 8'($urandom);
+        rx_tlast = 1'($urandom);
+        rx_tvalid = 1'($urandom);
+        soft_tdata = {$urandom, $urandom};
+        soft_tuser = 7'($urandom);
+        soft_tlast = 1'($urandom);
+        soft_tvalid = 1'($urandom);
+        eq_tready = 1'($urandom);
+        axil_awaddr = 12'($urandom);
+        axil_awvalid = 1'($urandom);
+        axil_wdata = $urandom;
+        axil_wstrb = 4'($urandom);
+        axil_wvalid = 1'($urandom);
+        axil_bready = 1'($urandom);
+        axil_araddr = 12'($urandom);
+        axil_arvalid = 1'($urandom);
+        axil_rready = 1'($urandom);
+        tms = 1'($urandom);
+        tdi = 1'($urandom);
+        rst_n = 1'($urandom);
+        rst_axil_n = 1'($urandom);
+        trst_n = 1'($urandom);
+    endtask
+
+    initial begin
+        forever begin
+            @(posedge clk);
+            if (move_pins) begin
+                move_functional_pins();
+                #($urandom_range(SHIFT_PS / 20, SHIFT_PS - SHIFT_PS / 20));
+                if (move_pins) begin
+                    move_functional_pins();
+                end
+            end
+        end
+    end
+
+    // In capture the tester holds the AXI4-Lite, JTAG, scan and reset pins
+    // from at least one shift period before the launch pulse until scan_en
+    // rises again, and strobes the outputs no earlier than one shift period
+    // after the capture pulse. Their bound of one shift period and their
+    // missing hold check rest on this, so the model checks it of itself.
+    // +capture_move=1 moves axil_wdata between the pulses, to see the check fire.
+    localparam int CAPTURE_PS = 1000;
+
+    logic [70:0] capture_paced;
+    real         capture_paced_moved = 0.0;
+    real         last_capture_pulse = -1.0e9;
+    int          capture_pulses = 0;
+    int          protocol_errors = 0;
+
+    assign capture_paced = {axil_awaddr, axil_awvalid, axil_wdata, axil_wstrb, axil_wvalid, axil_bready,
+                            axil_araddr, axil_arvalid, axil_rready, tms, tdi, rst_n, rst_axil_n, trst_n};
+
+    always @(capture_paced or scan_in) begin
+        capture_paced_moved = $realtime;
+        if (!scan_en) begin
+            protocol_errors++;
+            $display("capture: a paced input moved at %0t ps with scan_en low", $time);
+        end
+    end
+
+    always @(posedge clk) begin
+        if (!scan_en) begin
+            capture_pulses++;
+            last_capture_pulse = $realtime;
+            if ($realtime - capture_paced_moved < SHIFT_PS) begin
+                protocol_errors++;
+                $display("capture: pulse at %0t ps, %0.0f ps after a paced input moved", $time,
+                         $realtime - capture_paced_moved);
+            end
+        end
+    end
+
+    task automatic strobe_outputs();
+        if ($realtime - last_capture_pulse < SHIFT_PS) begin
+            protocol_errors++;
+            $display("capture: outputs strobed at %0t ps, %0.0f ps after the capture pulse", $time,
+                     $realtime - last_capture_pulse);
+        end
+    endtask
 
     // chain file
     string chain_file;
@@ -338,10 +465,12 @@ module netlist_scan_tb;
                 scan_in[in_bit[chain]] = pattern[chain][cycle];
             end
             #(SAMPLE_PS - DRIVE_PS);
+            strobe_outputs();
             for (int chain = 0; chain < CHAINS; chain++) begin
                 observed[chain][cycle] = scan_out[out_bit[chain]];
             end
         end
+        move_pins = 1'b0;
 
         for (int chain = 0; chain < CHAINS; chain++) begin
             int compared;
@@ -367,9 +496,44 @@ module netlist_scan_tb;
                      mismatches == 0 && compared > declared[chain] ? "pass" : "FAIL");
         end
 
-        if (failed_chains != 0) begin
+        // capture
+        // scan_en falls a shift period after the last move, the launch and
+        // capture pulses follow at the core period, and the shift clock
+        // resumes after scan_en rises. What the chains then hold is not
+        // compared, since the project has no capture patterns.
+        @(negedge clk);
+        shift_clock = 1'b0;
+        #(SHIFT_PS / 2);
+        scan_en = 1'b0;
+        #(SHIFT_PS / 2);
+        clk = 1'b1;
+        #(CAPTURE_PS / 2);
+        clk = 1'b0;
+        if ($test$plusargs("capture_move")) begin
+            axil_wdata = ~axil_wdata;
+        end
+        #(CAPTURE_PS / 2);
+        clk = 1'b1;
+        #(CAPTURE_PS / 2);
+        clk = 1'b0;
+        #(SHIFT_PS / 2);
+        scan_en = 1'b1;
+        #(SHIFT_PS / 2 - CAPTURE_PS);
+        shift_clock = 1'b1;
+        for (int cycle = 0; cycle < 4; cycle++) begin
+            @(posedge clk);
+            #(SAMPLE_PS);
+            strobe_outputs();
+        end
+        $display("capture: %0d pulses with scan_en low, %0d protocol errors", capture_pulses, protocol_errors);
+        if (capture_pulses != 2) begin
+            protocol_errors++;
+        end
+
+        if (failed_chains != 0 || protocol_errors != 0) begin
             $display("SCAN FAIL");
-            $fatal(1, "%0d of %0d chains differ from %s", failed_chains, CHAINS, chain_file);
+            $fatal(1, "%0d of %0d chains differ from %s, %0d tester protocol errors", failed_chains, CHAINS,
+                   chain_file, protocol_errors);
         end
         $display("SCAN PASS");
         $finish;

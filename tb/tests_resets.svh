@@ -162,6 +162,7 @@
 
         // a memory test request crossing from tck, cut by rst_n and by trst_n
         memory_test_under_reset();
+        result_capture_under_reset();
 
         eq_sink.restart();
         expect_eq("eq.hex");
@@ -237,6 +238,59 @@
             jtag.to_idle();
             settle_memory_test(10 * 256, $sformatf("trst_n %0d ns from Update-DR", offset));
             note($sformatf("memory test request with trst_n %0d ns from Update-DR: %s", offset, settled));
+        end
+    endtask
+
+    // rst_n asserted a set time before the Capture-DR edge of MBIST_RESULT,
+    // after a finished test. The TAP must return that test's result with
+    // done, or no result at all, never done with cleared fields. Only done,
+    // busy and the length are shifted out, because every macro passes here.
+    task automatic result_capture_under_reset();
+        real          leads_ns [5] = '{44.0, 36.0, 22.0, 8.0, 1.0};
+        logic [127:0] reference;
+        logic [127:0] captured;
+        real          capture_ns;
+        bit           tdo_bit;
+
+        foreach (leads_ns[index]) begin
+            request_memory_test(2'b10);
+            wait_register(STATUS, 32'h8, 32'h8, 4000, "memory test before rst_n at Capture-DR");
+            wait_register(STATUS, 32'h0, 32'h8, 9000, "memory test before rst_n at Capture-DR");
+            tap_scan_ir(MBIST_RESULT, "result before rst_n");
+            if (index == 0) begin
+                jtag.scan_dr(RESULT_BITS, '0, reference);
+                check_result(reference, 10 * 256, 2 * 10 * 256 - 1, "result before rst_n at Capture-DR");
+            end
+
+            // the third edge from this one, through Select-DR-Scan and Capture-DR, captures
+            jtag.move(1'b0);
+            capture_ns = $realtime + 3.0 * TCK_PERIOD_NS;
+            fork
+                begin
+                    #(capture_ns - leads_ns[index] - $realtime);
+                    rst_n = 1'b0;
+                    #(CORE_RESET_CYCLES * period_ns);
+                    rst_n = 1'b1;
+                end
+            join_none
+            jtag.move(1'b1);
+            jtag.move(1'b0);
+            jtag.move(1'b0);
+            captured = '0;
+            for (int position = 0; position < 18; position++) begin
+                jtag.step(position == 17, 1'b0, tdo_bit);
+                captured[position] = tdo_bit;
+            end
+            jtag.move(1'b1);
+            jtag.move(1'b0);
+            cycles(CORE_RESET_CYCLES);
+
+            if (captured[0] ? captured[17:0] !== reference[17:0] : captured[17:0] !== '0) begin
+                fail($sformatf("rst_n %0.0f ns before Capture-DR: result bits 17:0 %h, expected %h or 0",
+                               leads_ns[index], captured[17:0], reference[17:0]));
+            end
+            note($sformatf("rst_n %0.0f ns before Capture-DR of MBIST_RESULT: done %b, length %0d",
+                           leads_ns[index], captured[0], captured[17:2]));
         end
     endtask
 
