@@ -221,6 +221,8 @@ start with neither group selected                   ignored
 start while a test runs, or while the core is in    ignored
 reset
 trst_n or a TMS reset alone                         never starts a test
-core reset during a test                            the test stops, results are cleared, and
-                                                    the hold is released
+core reset during a test                            the test stops, done is cleared, and the
+                                                    hold is released; MBIST_RESULT then reads
+                                                    0 but for busy, and the cycle count and
+                                                    fail flags clear at the next start
 ==================================================  ==========================================
