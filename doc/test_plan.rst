@@ -257,23 +257,23 @@ Results
 
 The last run of ``signoff run signoff/gypsum_pnt.toml --only
 lock,design,bench,coverage,mutants`` passed every check. The processor times
-are Verilator's own, and all nine runs take about 7.6 s together.
+are Verilator's own, and all nine runs take 4.7 s together.
 
 =======================  ==========  =========  ====================================================
 run                      eq beats    cpu (s)    figures printed by the run
 =======================  ==========  =========  ====================================================
-``workload``             11,088      1.6        ``FIGURE slot_cycles 106239``, 7,088 statistics reads
+``workload``             11,088      0.9        ``FIGURE slot_cycles 106239``, 7,088 statistics reads
                                                 during traffic
-``levels +seed=1``       3,168       0.5
-``zeros +seed=2``        4,752       0.7
-``sigma0 +seed=3``       4,752       0.4        1,584 beats of the case and 3,168 of the tone slots
-``restart``              11,389      1.6
-``reset_length``         4,752       0.9        requests cut by ``rst_n`` up to 10 cycles after
+``levels +seed=1``       3,168       0.3
+``zeros +seed=2``        4,752       0.4
+``sigma0 +seed=3``       4,752       0.2        1,584 beats of the case and 3,168 of the tone slots
+``restart``              11,389      1.0
+``reset_length``         4,752       0.7        requests cut by ``rst_n`` up to 10 cycles after
                                                 Update-DR still ran their test
-``reset_axil``           3,168       0.2        5 reads outstanding at ``rst_n`` answered SLVERR
-``tap_mbist``            5,544       1.0        memory test of both groups 5,124 cycles, of group A
+``reset_axil``           3,168       0.1        5 reads outstanding at ``rst_n`` answered SLVERR
+``tap_mbist``            5,544       0.6        memory test of both groups 5,124 cycles, of group A
                                                 alone 2,564
-``registers``            0           0.7        the race sweep steps from cleared to set at -1 cycle
+``registers``            0           0.4        the race sweep steps from cleared to set at -1 cycle
 =======================  ==========  =========  ====================================================
 
 ==========================================  ========  ===========
@@ -285,14 +285,17 @@ mutants caught, all modules (default seed)  28 of 30  26 of 30
 mutants caught, control logic               14 of 20  14 of 20
 ==========================================  ========  ===========
 
-The control mutants stand exactly at their bar. The six control survivors
-of the default draw are explained under the next heading, and none of them
-can be reached from the ports. The draw of ``--seed 2`` catches 27 of 30
-and 18 of 20. Two of its earlier survivors could be reached and are now
-caught: bit 3 of the grid discard count, by the eight discards of
-``reset_axil``, and ``run_b`` held at 1, which ran group B after a request
-for group A alone, by the length check of ``tap_mbist``. Its other five
-survivors are explained under the next heading.
+The control mutants stand exactly at their bar. None of the six control
+survivors of the default draw can be shown at the ports, so the bench has no
+test for them. Four of them are proven equivalent to the RTL by the proofs
+listed under the next heading, and the other two rest on the arguments given
+there. The sign-off check does not read these proofs, so its figure stays at
+14 of 20. The draw of ``--seed 2`` catches 27 of 30 and 18 of 20. Two of its
+earlier survivors could be reached and are now caught: bit 3 of the grid
+discard count, by the eight discards of ``reset_axil``, and ``run_b`` held
+at 1, which ran group B after a request for group A alone, by the length
+check of ``tap_mbist``. Its other five survivors are explained under the
+next heading.
 
 Icarus Verilog 13 does not read three constructs of the present RTL: the
 assignment patterns with member names in ``rtl/solver.sv``, the conditional
@@ -310,7 +313,96 @@ Mutants that no port can show
 The mutants below change internal state that the design either rewrites
 before use or reads only when a memory is faulty. No stimulus at the ports
 can make them visible, and a check for them would have to reach inside
-``dut``.
+``dut``. Where a proof in ``formal/`` covers one, the proof derives the
+mutant from the RTL itself (*gypsum-pnt verification*, section Mutant
+proofs), and ``scripts/run_proofs.sh`` runs it with the other proofs.
+
+The six control survivors of the default draw:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 30 36
+
+   * - mutant
+     - evidence
+     - result
+   * - ``rtl/solver_cmac.sv``, ``last`` stuck at 1 in ``operand_last``
+     - proof ``mutant_cmac_last``, mutant against the RTL at the
+       ports of ``solver``
+     - PASS
+   * - ``rtl/solver_normalize.sv``, ``step == 0`` stuck at 1 in
+       ``first_step``
+     - proof ``mutant_normalize_step``, mutant against the RTL at the
+       ports of ``solver``
+     - PASS
+   * - ``rtl/estimator_array.sv``, reset of the second and third stages
+       of unit 2's ``kind`` pipeline removed
+     - proof ``mutant_kind_reset``, mutant against the RTL at the ports
+       of ``estimator_array``, with every core reset at least 8 cycles
+       long
+     - PASS
+   * - ``rtl/solver.sv``, ``!busy`` stuck at 1 in ``take``
+     - proof ``mutant_solver_take``: no ``solve_start`` reaches a busy
+       solver that is not done, so ``take`` equals ``start``
+     - PASS
+   * - ``rtl/estimator_array.sv``, upper bound of ``reference_valid``
+       stuck at 1
+     - argument below, no proof
+     - open
+   * - ``rtl/mbist.sv``, ``state == SETUP`` stuck at 0 in ``lane_mode``
+     - argument below, no proof
+     - open
+
+``rtl/solver_cmac.sv``, ``last`` stuck at 1
+    Every issue then ends a result. In the microcode every issue that is not
+    the last of its ``mac()`` has no destination, so the extra results are
+    written nowhere. The divisor select, the only other reader of
+    ``result_valid``, acts in step 3 of a solve, when no result is in flight.
+
+``rtl/solver_normalize.sv``, ``step == 0`` stuck at 1
+    The loading registers are then recomputed in every busy cycle. Their
+    inputs (R0, P0 and THRESH) hold from the start of the solve until step
+    3, and the registers are read only in steps 1 and 2, so every value read
+    is the same.
+
+``rtl/estimator_array.sv``, reset of two stages of unit 2's kind pipeline removed
+    The first stage is reset to no product, and a core reset of the
+    specification's minimum length holds the domain reset for at least
+    eight edges, which flush the stages just as the reset would. The proof
+    assumes a core reset of at least eight cycles, so a shorter one is not
+    covered. Every pass also clears the accumulators at its start.
+
+``rtl/solver.sv``, ``!busy`` stuck at 1 in ``take``
+    A start during a solve would restart it. The tracker raises
+    ``solve_start`` only when a pass ends and then waits for the solve to
+    finish, and a memory test starts only with the tracker idle. The proof
+    holds ``tracker_seq``, ``solver`` and the sequencer of ``mbist``
+    together, with ingress, the pass engine, the registers and the TAP
+    request free.
+
+``rtl/estimator_array.sv``, upper bound of ``reference_valid`` stuck at 1
+    One extra reference step follows the wrap-around subcarrier at the end
+    of every pass. It forms a reference that no product reads and advances
+    the pass reader's subcarrier count and held words. The start of the next
+    pass clears the count, and its first step reloads the held words and the
+    reference before any product uses them. A proof at the ports of
+    ``pass_engine``, with two copies behind their own clock gates, was
+    tried. ABC's induction step (``scorr``) had not finished after 8
+    minutes, when it was stopped, and that proof is not kept. At
+    the ports of ``estimator_array`` or of the pass reader the extra step is
+    visible, so no smaller proof applies.
+
+``rtl/mbist.sv``, ``state == SETUP`` stuck at 0 in ``lane_mode``
+    The collars enter test mode one cycle later, before the first request.
+    The functional requests are already held off then, so the macro pins
+    do not change. The clear of the pass/fail results in the SETUP cycle
+    meets a stopped check clock, so a result of an earlier test is kept.
+    Those results can only be set by a failing compare, which a fault-free
+    memory never gives. A proof would need a model of every macro's
+    contents through a whole test, which no engine here finishes, so this
+    mutant stays an open survivor.
+
+The two survivors of the default draw outside control logic:
 
 ``rtl/mbist_lane.sv``, write enable of a lane stuck at 1
     Every read of March C- becomes a write of the value that the read
@@ -323,43 +415,6 @@ can make them visible, and a check for them would have to reach inside
     request. It is loaded again at the same edge that sets ``access`` for
     every request, so only the macro's address and write-enable pins change,
     and only while its chip enable is low.
-
-``rtl/solver_cmac.sv``, ``last`` stuck at 1
-    Every issue then ends a result. In the microcode every issue that is not
-    the last of its ``mac()`` has no destination, so the extra results are
-    written nowhere. The divisor select, the only other reader of
-    ``result_valid``, acts in step 3 of a solve, when no result is in flight.
-
-``rtl/mbist.sv``, ``state == SETUP`` stuck at 0 in ``lane_mode``
-    The collars enter test mode one cycle later, before the first request.
-    The clear of the pass/fail results in the SETUP cycle then meets a
-    stopped check clock. Those results can only be set by a failing compare,
-    which a fault-free memory never gives.
-
-``rtl/estimator_array.sv``, reset of a unit's product kind pipeline removed
-    The first stage is reset to no product, and a core reset of the
-    specification's minimum length holds the domain reset for at least four
-    edges, which flush the three stages just as the reset would. Every pass
-    also clears the accumulators at its start. Only a reset shorter than the
-    minimum could show the change.
-
-``rtl/solver_normalize.sv``, ``step == 0`` stuck at 1
-    The loading registers are then recomputed in every busy cycle. Their
-    inputs (R0, P0 and THRESH) hold from the start of the solve until step
-    3, and the registers are read only in steps 1 and 2, so every value read
-    is the same.
-
-``rtl/solver.sv``, ``!busy`` stuck at 1 in ``take``
-    A start during a solve would restart it. The tracker raises
-    ``solve_start`` only when a pass ends and then waits for the solve to
-    finish, and a memory test starts only with the tracker idle.
-
-``rtl/estimator_array.sv``, upper bound of ``reference_valid`` stuck at 1
-    One extra reference step follows the wrap-around subcarrier at the end
-    of every pass. It forms a reference that no product reads and advances
-    the pass reader's subcarrier count and held words. The start of the next
-    pass clears the count, and its first step reloads the held words and the
-    reference before any product uses them.
 
 The draw of ``--seed 2`` leaves five more of this kind.
 

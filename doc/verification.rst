@@ -221,6 +221,59 @@ do not model metastability, and the proofs of ``mbist`` cannot reach the end
 of a memory test by bounded search, so the ``tap_mbist`` run shows that done
 is reached and read.
 
+Mutant proofs
+-------------
+
+Some mutants of the sign-off draw change internal state that no port can
+show (*gypsum-pnt test plan*, section Mutants that no port can show). A
+proof in ``formal/`` then shows that the mutant is equivalent to the RTL at
+the ports of the smallest unit whose outputs it cannot change, and
+``scripts/run_proofs.sh`` runs it with the other proofs.
+
+Each ``mutant_*.sby`` holds the mutation as a change file: the RTL file,
+then each line to replace and its replacement. ``formal/mutate.py`` applies
+it to the copy of the RTL in the proof's folder and stops the proof unless
+every replaced line occurs exactly once, so an edit of the RTL cannot leave
+a proof on an outdated mutant. Yosys reads the RTL and the mutated copy
+separately, flattens each into its own module (``gold`` and ``gate``) and
+the harness drives both with the same free inputs and asserts that every
+output is equal in every cycle. Both copies start from all zeros, and the
+reset input is free after the first cycle. ABC first merges the registers
+that it proves equal by induction (``scorr``, over 3 or 6 frames where the
+mutant's effect takes that long to die out) and then runs ``pdr`` on the
+rest. A ``reach`` task covers an output that moves, to show that the inputs
+reach both copies.
+
+=========================  ====================  =====================================================
+proof                      ports compared        notes
+=========================  ====================  =====================================================
+``mutant_cmac_last``       ``solver``            the solver clock is free running, because the top's
+                                                 gate opens for busy, start and reset and a cycle
+                                                 without an edge changes no state
+``mutant_normalize_step``  ``solver``            as above
+``mutant_kind_reset``      ``estimator_array``   every core reset lasts at least 8 cycles, the
+                                                 specification's minimum
+``mutant_solver_take``     see below
+=========================  ====================  =====================================================
+
+``mutant_solver_take`` is a proof on the RTL alone. It holds ``tracker_seq``,
+``solver`` and the sequencer of ``mbist`` together, as at the top, with
+ingress, the pass engine, the registers and the TAP request free, and
+proves that ``solve_start`` never meets a busy solver that is not done.
+The mutated condition then equals the original one in every reachable
+state. The solver runs on ``clk`` there, as in the proofs above, and the
+collar lanes of ``mbist`` are removed, because nothing in that proof reads
+them.
+
+Each harness was seen to fail on a change that is not equivalent, made in a
+copy outside the repository. With ``first_step`` taken in step 1 instead of
+step 0, ``solver_equivalence`` fails at step 4 on ``held`` (ABC ``bmc3``).
+With unit 2's second ``kind`` stage forced to no product,
+``estimator_equivalence`` fails (ABC ``bmc3``). With the tracker leaving
+SOLVE_WAIT without waiting for ``solve_done``, ``mutant_solver_take``
+fails in 7 s (ABC ``pdr``). In the last two the counterexample could not
+be replayed into a trace, which leaves the verdict unchanged.
+
 Targets measured by the project
 -------------------------------
 
