@@ -1,10 +1,44 @@
 gypsum-pnt integration notes
 ============================
 
-``gypsum_pnt`` is delivered as one hard block. The chip instantiates eight
-copies, one per carrier. This document lists what the chip must provide and
-what it can rely on at the block's boundary. Ports and registers are
-specified in *gypsum-pnt interface*.
+``gypsum_pnt`` is delivered as one hard block of 522.72 x 133.92 um. The
+chip instantiates eight copies, one per carrier. This document lists what
+the chip must provide and what it can rely on at the block's boundary.
+Ports and registers are specified in *gypsum-pnt interface*. Figures are
+from run 10, the latest run taken through routing and sign-off, unless
+stated otherwise, and the release run's sign-off will replace them.
+
+Pins
+----
+
+Every signal pin is on the die edge, 0.024 um wide and 0.48 um deep, on the
+layer's track grid. The table lists the pins of run 10's routed DEF, from
+west to east along the long edges and from north to south along the west
+edge. The east edge has no pins.
+
+=====  ================================================  =====  =====  =====================
+edge   pins                                              layer  count  position (um)
+=====  ================================================  =====  =====  =====================
+north  ``rx_tdata[68:0]``                                M5     69     x 182.412 to 258.828
+north  ``clk``, at the middle of the edge                M5     1      x 261.372
+north  ``rx_tdata[127:69]``, ``rx_tlast``,               M5     70     x 264.060 to 359.532
+       ``rx_tready``, ``rx_tuser``, ``rx_tvalid``
+south  ``eq_*``                                          M5     74     x 183.036 to 359.052
+south  ``soft_*``                                        M5     74     x 451.596 to 520.092
+west   ``rst_axil_n``, ``rst_n``, ``scan_en``,           M4     4      y 131.340 to 128.700
+       ``test_mode``
+west   ``scan_in[0:15]``, ``scan_out[0:15]``             M4     32     y 127.836 to 100.860
+west   ``axil_*``, then ``clk_axil``                     M4     108    y 99.996 to 6.924
+west   ``tck``, ``tdi``, ``tdo``, ``tms``, ``trst_n``    M4     5      y 6.060 to 2.604
+=====  ================================================  =====  =====  =====================
+
+The ``rx`` pins enter over the ingress logic between the grid and
+channel-estimate memories, with 2 um clear on each side of ``clk``. The
+``eq`` pins leave in the same span of the south edge, under the
+re-equalizer, and the ``soft`` pins enter east of the channel-estimate
+memory, beside their own memories. The control and test pins face the
+chip's test and configuration spine. ``VDD`` and ``VSS`` are the block's M9
+straps (section Power).
 
 Clocks
 ------
@@ -12,45 +46,243 @@ Clocks
 =========  =========  ===================================================================
 pin        period     requirement
 =========  =========  ===================================================================
-clk        1.0 ns     core clock; also the scan shift clock (10 ns) and the launch and
+clk        1.0 ns     core clock, also the scan shift clock (10 ns) and the launch and
                       capture clock in test modes
-clk_axil   2.0 ns     must come from the chip's divide-by-two of the same core clock, so
-                      that its rising edges coincide with every other rising edge of
-                      ``clk`` at the pins; the block times the crossings as synchronous
-tck        20 ns      asynchronous to both; every crossing is synchronized inside
+clk_axil   2.0 ns     the chip's divide-by-two of the same core clock, with its rising
+                      edges on every other rising edge of ``clk`` at the pins
+tck        20 ns      asynchronous to both, and every crossing is synchronized inside
 =========  =========  ===================================================================
 
-The block's constraints create ``clk_axil`` as a clock synchronous with
-``clk``. A chip that skews the two pins apart by more than the block's hold
-margin breaks that assumption. The skew budget between the two pins is
-recorded with the sign-off results.
+The block's constraints create ``clk`` and ``clk_axil`` at their own ports
+with coincident rising edges, so every crossing between them is timed as a
+synchronous path of one core period. Nothing inside the block relates the
+two pins, and the chip must therefore balance its own paths to them,
+matching the divider's clock-to-output delay on the ``clk`` path. A skew
+between the pins shifts every crossing by the same amount. When
+``clk_axil`` arrives late, the hold margin of ``clk`` to ``clk_axil`` and
+the setup margin of ``clk_axil`` to ``clk`` shrink, and when it arrives
+early, the other two do. The allowed skew is the smallest of those margins,
+beyond the 30 ps setup and 8 ps hold uncertainty that the constraints
+already hold back.
+
+Worst slack of the crossings on run 10, in ps, in func mode with the
+sign-off's parasitics and 5% OCV:
+
+======  ===============  ===============  ===============  ===============
+corner  clk to clk_axil  clk to clk_axil  clk_axil to clk  clk_axil to clk
+        setup            hold             setup            hold
+======  ===============  ===============  ===============  ===============
+SS      117.2            0.0              256.8            61.8
+TT      266.2            13.2             500.7            31.6
+FF      294.6            24.4             637.4            1.6
+======  ===============  ===============  ===============  ===============
+
+The ``clk`` to ``clk_axil`` figures are the worst ``clk_axil`` paths of the
+sign-off's own reports. The sign-off reports the ``clk_axil`` to ``clk``
+paths only within the ``clk`` group, behind the core's own paths, so they
+were timed apart in OpenSTA on the same database, parasitics and func
+constraints. The worst hold paths are the statistics read data
+(``stats_memory.stats_rd_data[30]`` to ``axil_regs.axil_rdata[30]``) at
+0.0 ps at SS and a threshold setting (``axil_regs.cfg_thresh[31]`` to
+``tracker_seq.solve_thresh[31]``) at 1.6 ps at FF. On run 10 the block
+therefore allows practically no skew between the pins, none with
+``clk_axil`` late and 1.6 ps with it early. The release run's figures
+are read the same way, from ``timing/func/CORNER/setup.rpt`` and
+``hold.rpt`` of its sign-off for ``clk`` to ``clk_axil``, and with
+``report_checks -from [get_clocks clk_axil] -to [get_clocks clk]`` on its
+routed database for the other direction.
 
 Resets
 ------
 
-Each reset pin is asynchronous and active low, with the minimum lengths of
-*gypsum-pnt specification*, section Resets. A reset of one domain alone
-leaves the others running, so the chip may reset the AXI4-Lite interconnect
-without disturbing traffic. After ``rst_n`` both input streams are out of
-sync, and the first packet that the block takes on each is a slot start.
+Each reset pin is asynchronous and active low. The minimum lengths are
+those of *gypsum-pnt specification*, section Resets.
 
-Test
-----
+==============  ==========  ==================  ===============================================
+reset           domain      minimum length      clears
+==============  ==========  ==================  ===============================================
+``rst_n``       clk         8 cycles (8 ns)     ingress, tracker, coefficients, counters and
+                                                memory test
+``rst_axil_n``  clk_axil    4 cycles (8 ns)     AXI4-Lite slave, registers and interrupt
+``trst_n``      tck         2 cycles (40 ns)    TAP controller and instruction register
+==============  ==========  ==================  ===============================================
 
-``test_mode`` is static: high for scan shift and capture, low for function
-and memory test. ``scan_en`` selects shift. The 16 chains run from
-``scan_in[i]`` to ``scan_out[i]`` and invert, because the kit's scan flop has
-only an inverted output. The chain definition is a hand-off file of the
-routed implementation. The memory test is run through the TAP with the
-MBIST_CTRL and MBIST_RESULT instructions.
+``rst_n`` and ``rst_axil_n`` each clear a two-flop synchronizer, and the
+release is synchronous to the domain's clock, so the clock must run through
+the reset. ``trst_n`` clears the TAP registers directly. A reset of one
+domain alone leaves the others running, and the chip may reset the
+AXI4-Lite interconnect without disturbing traffic. After ``rst_n`` both
+input streams are out of sync, and the first packet that the block takes on
+each is a slot start. In shift and capture the synchronizers are bypassed
+and the pins reach the registers directly.
 
 Power
 -----
 
-The block's supplies are ``VDD`` and ``VSS``. It has its own M8 and M9 mesh
-and takes the chip's bumps on a 48 um pitch as its only feed points, so the
-static drop inside the block is within its own limit of 2.4% at the
-workload's power. The drop in the chip's grid above the bumps adds to it.
+The block's supplies are ``VDD`` and ``VSS``. It carries its own grid up to
+M9 and takes the chip's bumps as its only feed points. M8 (horizontal) and
+M9 (vertical) carry straps 1.6 um wide at an 8 um pitch a net, with each
+``VSS`` strap half a pitch from its ``VDD`` strap, and no signal is routed
+on either layer. The M9 straps run
+the height of the core and are the block's supply pins (section Abstract).
+
+The bumps stand on a 48 um grid centred on the die, 10 columns at x = 45.36
++ 48k um and 3 rows at y = 18.96, 66.96 and 114.96 um, with ``VDD`` and
+``VSS`` in a checkerboard. ``VDD`` is at the south-west bump (45.36, 18.96)
+and wherever the column and row numbers add up to an even number, which
+gives 15 bumps of each net. Each 16 um bump pad covers two M9 straps of its
+net, and the sign-off feeds each of them at three points, 6 um apart,
+which are the 90 feed points of each net in ``signoff/bumps.toml``. ``make
+signoff`` checks that file against the grid of the routed database.
+
+The currents below are those of the three-iteration full-load workload
+(section Workload power) at each corner's supply.
+
+======  ======  ==========  ==========  =================
+corner  supply  power (mW)  current     current per bump
+======  ======  ==========  ==========  =================
+SS      0.63 V  72.42       115.0 mA    7.7 mA
+TT      0.70 V  81.96       117.1 mA    7.8 mA
+FF      0.77 V  102.07      132.6 mA    8.8 mA
+======  ======  ==========  ==========  =================
+
+The sign-off's static analysis at the TT workload power,
+with ideal supplies at the feed points, gave a worst drop of 8.5 mV on
+``VDD`` (1.22%) and 7.48 mV on ``VSS`` (1.07%) on run 10, against the
+block's limit of 2.4% a rail at that power, which is the specification's
+3% at 1.25 times the power. The block's limit is thus the whole of the
+specification's, and the drop of the chip's grid above the bumps adds to
+these figures.
+
+Test
+----
+
+``test_mode`` and ``scan_en`` are static within each mode. The tester or
+the chip's test controller sets them, and the constraints hold them by case
+analysis.
+
+=========  =============  ===========  ================  ========================
+mode       ``test_mode``  ``scan_en``  ``clk``           ``clk_axil``, ``tck``
+=========  =============  ===========  ================  ========================
+func       0              0            1.0 GHz           2.0 ns, 20 ns
+shift      1              1            100 MHz           held low
+capture    1              0            two pulses 1 ns   held low
+                                       apart
+mbist      0              0            1.0 GHz           2.0 ns, 20 ns
+=========  =============  ===========  ================  ========================
+
+With ``test_mode`` high, clock muxes put ``clk`` on the ``clk_axil`` and
+``tck`` trees, and every register takes ``clk``.
+
+Scan
+~~~~
+
+The 16 chains run from ``scan_in[i]`` to ``scan_out[i]``. They hold 13,208
+scan flops and 96 lockup latches, one wherever a chain passes between the
+``clk``, ``clk_axil`` and ``tck`` trees. The kit's scan flop has only an
+inverted output, so a chain with an odd number of flops inverts.
+
+=============================  =====  ============  ===============
+chains                         flops  shift cycles  ``scan_out``
+=============================  =====  ============  ===============
+0, 2, 4, 6, 8, 10, 12          826    826           true
+1, 3, 5, 7, 9, 11, 13, 15      825    825           inverted
+14                             826    825           true
+=============================  =====  ============  ===============
+
+Chain 14 has one flop on the falling edge of ``clk``, so its bits leave one
+cycle early. At the shift rate of 100 MHz a full load takes 826 cycles, or
+8.26 us. The scan shift simulation of run 10's routed netlist shifted every
+chain with the delay and inversion above.
+
+The chain definition is ``handoff/scan_chains.txt``, written by the scan
+step of ``make signoff`` from the final chain list and from the result of
+the shift simulation, ``handoff/scan_shift_results.txt``. The step refuses
+a failed or missing shift result. For each chain the file gives its ports,
+its flop and lockup counts, its shift cycles and inversion, and in chain
+order each segment of flops with its clock tree and each lockup latch
+between segments. Run 10 came before this step, so its chain list and shift
+log are the figures above, and the release run writes both hand-off files.
+
+In shift the chip may move every functional and reset input at any time,
+because no chain element takes them while ``scan_en`` is high. Only
+``scan_out`` may be compared, since the functional outputs toggle with the
+chain contents. ``scan_in`` and ``scan_out`` are budgeted at 40% of the
+10 ns shift period, so the chip must drive ``scan_in`` within 4 ns after the
+rising ``clk`` edge and may strobe ``scan_out`` in the last 4 ns before the
+next one, both counted from the clock at the reference register (section
+Port budgets). The scan shift simulation drives ``scan_in`` 2 ns after each
+rising edge and strobes ``scan_out`` 8 ns after it.
+
+In capture the stream ports keep their functional budgets at 1.0 GHz. The
+AXI4-Lite, JTAG, scan and reset inputs carry no at-speed timing, so the
+tester must hold them from at least one shift period (10 ns) before the
+launch pulse until ``scan_en`` rises again, and may strobe the outputs no
+earlier than 10 ns after the capture pulse. The scan shift simulation
+lowers ``scan_en`` 5 ns before the launch pulse and raises it 5.5 ns after
+the capture pulse. ``scan_en`` is held by case analysis in every mode, so
+its own edges are timed in none, and the simulation's spacing is the only
+one shown to work. The simulation's tester model, which fails on any
+breach of these rules, was added after run 10, so it did not run on run 10's
+netlist.
+
+Memory test
+~~~~~~~~~~~
+
+The memory test runs March C- at 1.0 GHz in two groups, started and read
+through the TAP. Group A holds the eight 256x128 macros (0 to 7) and group
+B the two 256x64 and the 64x256 macro (8 to 10), and A runs first. The test
+needs ``test_mode`` and ``scan_en`` low, ``clk`` running and ``rst_n`` and
+``trst_n`` high. A start while the core is in reset is ignored. While the
+test runs both streams refuse transfers, and the memory contents are lost.
+
+The sequence ``handoff/mbist_tap_sequence.txt`` gives one line per ``tck``
+cycle (``tms``, ``tdi`` and the expected ``tdo``). It applies ``tms`` and
+``tdi`` at the falling edge of ``tck`` and compares ``tdo`` at the next
+rising edge. It takes 737 ``tck`` cycles, 14.7 us at 20 ns, in these steps:
+
+====  ==============================  ======  ======  =======================================
+step  instruction                     code    DR      data in, and the capture expected
+====  ==============================  ======  ======  =======================================
+1     reset (``tms`` high 5 cycles)   \-      \-      Test-Logic-Reset, then Run-Test/Idle
+2     IDCODE                          0001    32      zeros in, ``0x1A570001`` out
+3     MBIST_RESULT                    1010    117     all zero before a test
+4     MBIST_CTRL                      1000    3       ``111`` (start, group A, group B),
+                                                      and Update-DR starts the test
+5     Run-Test/Idle                   \-      \-      16 cycles
+6     MBIST_RESULT                    1010    117     busy (bit 1) set
+7     Run-Test/Idle                   \-      \-      231 cycles
+8     MBIST_CTRL                      1000    3       ``000`` in, groups A and B captured
+9     MBIST_RESULT                    1010    117     done (bit 0) set, every fail flag clear
+10    reset (``tms`` high 5 cycles)   \-      \-      Test-Logic-Reset
+====  ==============================  ======  ======  =======================================
+
+Every Capture-IR gives ``0001``. The final Capture-DR comes 410 ``tck``
+cycles after the Update-DR that starts the test. That is the specification's
+limit of 8,000 core cycles (400 ``tck`` cycles) plus 10 for the start and
+done synchronizers and the core's wait for idle, so a test that overran the
+limit would read done low. MBIST_RESULT holds done, busy, the test's length
+in core cycles and each macro's fail flag and first failing address, as
+*gypsum-pnt interface*, section JTAG, specifies. The sequence does not
+compare the length, so the tester must read it.
+
+The sequence was replayed on run 10's routed netlist in Verilator 5.046,
+with ``tck`` 0.05% slow so that its edges drift across the core period, and
+with the flops started from random values. The result is
+``handoff/mbist_results.txt``.
+
+======================================  ========================================
+run                                     result
+======================================  ========================================
+clean                                   737 ``tck`` cycles, 0 ``tdo`` mismatches,
+                                        all 11 macros pass, test length 5,124
+                                        core cycles, stream readies low for
+                                        5,128 core cycles
+bit 93 of macro 5 stuck at 0 at         737 ``tck`` cycles, 0 ``tdo``
+address 0xa7                            mismatches, macro 5 reads FAIL at
+                                        0xa7, the other 10 pass, 5,124 core
+                                        cycles
+======================================  ========================================
 
 Views
 -----
@@ -284,3 +516,48 @@ VSS     1.068%                        1.335%         3%
 The FF workload current (102.07 mW at 0.77 V) is 1.13 times the TT current
 (81.96 mW at 0.70 V), so it lies within the 1.25 times that the table
 covers.
+
+Open items
+----------
+
+The block is not signed off. Run 10's ``make signoff`` ended with SIGNOFF
+FAIL, and each miss that stands is a row of ``signoff/pending``:
+
+==============  ======================================================  ======
+item            what is open                                            run
+==============  ======================================================  ======
+slack           Setup misses by 119.7 ps at SS in func and mbist        10
+                (668 endpoints, in the re-equalizer, about 124 ps of
+                it OCV on a clock path of over 900 ps) and by 122.8 ps
+                in capture (``soft_tvalid`` to its skid buffer). Hold
+                misses by 20.2, 15.8 and 18.2 ps at SS, TT and FF in
+                func (the estimator's accumulators and scan inputs),
+                and by 114.5, 93.9 and 86.6 ps in shift and capture on
+                paths between the ``clk`` and ``tck`` trees, which the
+                flow repairs in func mode only.
+rtl             The sign-off's comparison of the routed netlist with    10
+                the RTL finds 323 of 13,341 register next states and
+                22 inputs of the statistics memory (write data bits
+                233 to 255) that differ in its random runs. Synthesis
+                merged 34 RTL registers into others, which start apart
+                in the comparison, and the differing registers lie
+                behind them. Equivalence with the synthesized netlist
+                and the gate-level simulations pass.
+clocks          246 of 13,328 register clock pins exceed the 60 ps      10
+                clock slew limit at TT, worst 191.9 ps. The last
+                buffer of a leaf delay chain drives 9 to 17 registers,
+                and some clock-gate leaves are one row high and up to
+                224 um long. The port skew passes.
+clock_skew      The skew over the ``clk`` flops and latches is          10
+                126.3 ps at SS and 98.1 ps at FF, against the
+                specification's 80 ps.
+views_model     The timing models read optimistic against flat timing   10
+                by up to 86.0 ps in setup and 250.5 ps in hold at SS,
+                so the chip must time the block flat (section Views).
+==============  ======================================================  ======
+
+Two further points have no row but are open for the chip. On run 10 the
+block allows no skew between ``clk`` and ``clk_axil`` (section Clocks), so
+the crossings need hold margin before a chip clock tree can meet them. Run 10
+wrote no scan hand-off files and did not run the capture tester model
+(section Scan).
