@@ -60,6 +60,18 @@ original's nets, and this probe went no further.
 Run 13's tree
 -------------
 
+.. figure:: 09_h_tree.png
+
+   Run 13's clock distribution after the tree stage, drawn by
+   ``flow/clock_tree_image.py`` and ``flow/clock_tree_draw.py``: the core
+   H-tree by level, its 29 taps, the local trees, the 808 clock gates and
+   the two test-mux trees. The leaf delay chains are not drawn.
+
+The tree stage's own count: 62 H-tree buffers (one node of the 32 had no
+tap below it, and two more taps fell on macros and held no clock pin), 464
+local tree buffers, 737 gate copies, 5,272 leaf delay buffers and 13,326
+clock sinks.
+
 On run 13's netlist, with every register at most one gate deep, the leaf
 means before the balance spread from 406.9 to 618.9 ps, against 542.9 to
 810.7 ps on run 12. The latest 26 pins were under the original gate of
