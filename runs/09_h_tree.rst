@@ -67,9 +67,9 @@ Run 13's tree
    H-tree by level, its 29 taps, the local trees, the 808 clock gates and
    the two test-mux trees. The leaf delay chains are not drawn.
 
-The tree stage's own count: 62 H-tree buffers (one node of the 32 had no
-tap below it, and two more taps fell on macros and held no clock pin), 464
-local tree buffers, 737 gate copies, 5,272 leaf delay buffers and 13,326
+The tree stage's own count: 62 H-tree buffers (29 of the 32 boxes held
+clock pins and got a tap, the other three lie under macros), 464 local
+tree buffers, 737 gate copies, 5,272 leaf delay buffers and 13,326
 clock sinks.
 
 On run 13's netlist, with every register at most one gate deep, the leaf
