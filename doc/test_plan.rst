@@ -282,20 +282,21 @@ sign-off figure                             measured  bar
 lines reached                               99.1%     90%
 branches reached                            95.2%     90%
 mutants caught, all modules (default seed)  28 of 30  26 of 30
-mutants caught, control logic               14 of 20  14 of 20
+mutants caught, control logic               16 of 20  14 of 20
 ==========================================  ========  ===========
 
-The control mutants stand exactly at their bar. None of the six control
-survivors of the default draw can be shown at the ports, so the bench has no
-test for them. Four of them are proven equivalent to the RTL by the proofs
-listed under the next heading, and the other two rest on the arguments given
-there. The sign-off check does not read these proofs, so its figure stays at
-14 of 20. The draw of ``--seed 2`` catches 27 of 30 and 18 of 20. Two of its
-earlier survivors could be reached and are now caught: bit 3 of the grid
-discard count, by the eight discards of ``reset_axil``, and ``run_b`` held
-at 1, which ran group B after a request for group A alone, by the length
-check of ``tap_mbist``. Its other five survivors are explained under the
-next heading.
+The figures are those of commit 894396a, after the register and reset
+changes of the RTL, whose draw differs from run 10's. None of the four
+control survivors of the default draw can be shown at the ports, so the
+bench has no test for them. Three of them are proven equivalent to the RTL
+by the proofs listed under the next heading, and the fourth rests on the
+argument given there. The sign-off check does not read these proofs, so its
+figure stays at 16 of 20. The draw of ``--seed 2`` caught 27 of 30 and 18
+of 20 on the RTL of run 10. Two of its earlier survivors could be reached
+and are now caught: bit 3 of the grid discard count, by the eight discards
+of ``reset_axil``, and ``run_b`` held at 1, which ran group B after a
+request for group A alone, by the length check of ``tap_mbist``. Its other
+five survivors are explained under the next heading.
 
 Icarus Verilog 13 does not read three constructs of the present RTL: the
 assignment patterns with member names in ``rtl/solver.sv``, the conditional
@@ -317,7 +318,7 @@ can make them visible, and a check for them would have to reach inside
 mutant from the RTL itself (*gypsum-pnt verification*, section Mutant
 proofs), and ``scripts/run_proofs.sh`` runs it with the other proofs.
 
-The six control survivors of the default draw:
+The four control survivors of the default draw:
 
 .. list-table::
    :header-rows: 1
@@ -335,23 +336,17 @@ The six control survivors of the default draw:
      - proof ``mutant_normalize_step``, mutant against the RTL at the
        ports of ``solver``
      - PASS
-   * - ``rtl/estimator_array.sv``, reset of the second and third stages
-       of unit 2's ``kind`` pipeline removed
-     - proof ``mutant_kind_reset``, mutant against the RTL at the ports
-       of ``estimator_array``, with every core reset at least 8 cycles
-       long
-     - PASS
    * - ``rtl/solver.sv``, ``!busy`` stuck at 1 in ``take``
      - proof ``mutant_solver_take``: no ``solve_start`` reaches a busy
        solver that is not done, so ``take`` equals ``start``
      - PASS
-   * - ``rtl/estimator_array.sv``, upper bound of ``reference_valid``
-       stuck at 1
-     - argument below, no proof
-     - open
    * - ``rtl/mbist.sv``, ``state == SETUP`` stuck at 0 in ``lane_mode``
      - argument below, no proof
      - open
+
+The proofs passed on the RTL of run 10, before the register and reset
+changes of commits 7a39286 and 1f73a1b, and were not run again after them.
+
 
 ``rtl/solver_cmac.sv``, ``last`` stuck at 1
     Every issue then ends a result. In the microcode every issue that is not
@@ -365,13 +360,6 @@ The six control survivors of the default draw:
     3, and the registers are read only in steps 1 and 2, so every value read
     is the same.
 
-``rtl/estimator_array.sv``, reset of two stages of unit 2's kind pipeline removed
-    The first stage is reset to no product, and a core reset of the
-    specification's minimum length holds the domain reset for at least
-    eight edges, which flush the stages just as the reset would. The proof
-    assumes a core reset of at least eight cycles, so a shorter one is not
-    covered. Every pass also clears the accumulators at its start.
-
 ``rtl/solver.sv``, ``!busy`` stuck at 1 in ``take``
     A start during a solve would restart it. The tracker raises
     ``solve_start`` only when a pass ends and then waits for the solve to
@@ -379,18 +367,6 @@ The six control survivors of the default draw:
     holds ``tracker_seq``, ``solver`` and the sequencer of ``mbist``
     together, with ingress, the pass engine, the registers and the TAP
     request free.
-
-``rtl/estimator_array.sv``, upper bound of ``reference_valid`` stuck at 1
-    One extra reference step follows the wrap-around subcarrier at the end
-    of every pass. It forms a reference that no product reads and advances
-    the pass reader's subcarrier count and held words. The start of the next
-    pass clears the count, and its first step reloads the held words and the
-    reference before any product uses them. A proof at the ports of
-    ``pass_engine``, with two copies behind their own clock gates, was
-    tried. ABC's induction step (``scorr``) had not finished after 8
-    minutes, when it was stopped, and that proof is not kept. At
-    the ports of ``estimator_array`` or of the pass reader the extra step is
-    visible, so no smaller proof applies.
 
 ``rtl/mbist.sv``, ``state == SETUP`` stuck at 0 in ``lane_mode``
     The collars enter test mode one cycle later, before the first request.

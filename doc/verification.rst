@@ -251,8 +251,6 @@ proof                      ports compared        notes
                                                  gate opens for busy, start and reset and a cycle
                                                  without an edge changes no state
 ``mutant_normalize_step``  ``solver``            as above
-``mutant_kind_reset``      ``estimator_array``   every core reset lasts at least 8 cycles, the
-                                                 specification's minimum
 ``mutant_solver_take``     see below
 =========================  ====================  =====================================================
 
@@ -268,11 +266,11 @@ them.
 Each harness was seen to fail on a change that is not equivalent, made in a
 copy outside the repository. With ``first_step`` taken in step 1 instead of
 step 0, ``solver_equivalence`` fails at step 4 on ``held`` (ABC ``bmc3``).
-With unit 2's second ``kind`` stage forced to no product,
-``estimator_equivalence`` fails (ABC ``bmc3``). With the tracker leaving
-SOLVE_WAIT without waiting for ``solve_done``, ``mutant_solver_take``
-fails in 7 s (ABC ``pdr``). In the last two the counterexample could not
-be replayed into a trace, which leaves the verdict unchanged.
+With the tracker leaving SOLVE_WAIT without waiting for ``solve_done``,
+``mutant_solver_take`` fails in 7 s (ABC ``pdr``), though the
+counterexample could not be replayed into a trace, which leaves the
+verdict unchanged. A fourth proof, of the estimator's kind pipeline, was
+dropped with that pipeline (commit 7a39286).
 
 Targets measured by the project
 -------------------------------
