@@ -50,4 +50,18 @@ run  RTL and flow                        stage         WNS (ps)       TNS (ns)  
                                                        (global        -12.9
                                                        route)         (global
                                                                       route)
+12   RTL 18ed134, flow a7c93cc (tree     detailed      -42.3          -0.13       -0.5    0         0         not kept     09_h_tree
+     of 35478cf, test-mode hold          route, GDS    (after tree    (after      (GR)              (router)
+     repair), make signoff from a        (sign-off     repair);       tree
+     clean clone                         not run)      -57.0          repair);
+                                                       (global        -12.4
+                                                       route)         (global
+                                                                      route)
+13   RTL 956524f (one gating level),     detailed      -23.7          -0.22       +1.9    0         0         see          09_h_tree
+     H-tree of 261fd24 pulled at the     route, GDS,   (after tree    (after      (GR)              (router)  sign-off
+     tree stage (flow 586ae65), make     sign-off      repair);       tree
+     signoff from a clean clone                        -53.6          repair);
+                                                       (global        -11.8
+                                                       route)         (global
+                                                                      route)
 ===  ==================================  ============  =============  ==========  ======  ========  ========  ===========  ====================
