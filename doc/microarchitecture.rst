@@ -142,6 +142,13 @@ eq_tlast, eq_tvalid
 eq_tready           in     1
 ==================  =====  =====  ==============================================================
 
+The re-equalizer rounds its symbol and gain in the cycle after the variable
+shift. Each shifted value is registered with the AND of every nibble of its
+low 24 bits and the AND and NOR of every nibble of its top 16 bits. From
+these flags the rounding stage forms the increment's carries and tests the
+range of the top bits for both values of the carry into bit 23 (bit 16 for
+the gain), so it holds no adder or wide AND.
+
 Solver
 ------
 
@@ -162,6 +169,10 @@ busy                out    1      high from start through the done cycle
 coef_out            out    96     C(i), stable from done until the next start
 held                out    1      the solve was held by the threshold, stable like coef_out
 ==================  =====  =====  ==============================================================
+
+Normalization rounds each shifted word to 24 bits in the step after its
+shift, from nibble flags registered with the shifted value in the same way
+as in the re-equalizer. The 28 flag registers change no step of the solve.
 
 Ingress and buffer memories
 ---------------------------

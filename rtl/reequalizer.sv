@@ -224,14 +224,40 @@ module reequalizer #(
     end
 
     // rnd(v, s) is taken as ((v >> (s - 1)) + 1) >> 1, which puts the
-    // variable shift and the increment in separate stages
+    // variable shift and the increment in separate stages. The nibble flags
+    // of each shifted value are registered with it, so that the increment
+    // and the saturation test see no wide AND.
+    logic [35:0] next_re;
+    logic [35:0] next_im;
+    logic [13:0] next_flags_re;
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [13:0] next_flags_im;
+    /* verilator lint_on UNUSEDSIGNAL */
     logic [35:0] shifted_re;
     logic [35:0] shifted_im;
-    logic [34:0] rounded_re;
-    logic [34:0] rounded_im;
+    logic [13:0] flags_re;
+    logic [11:0] flags_im;
 
-    assign rounded_re = 35'((shifted_re + 36'd1) >> 1);
-    assign rounded_im = 35'((shifted_im + 36'd1) >> 1);
+    assign next_re = 36'($signed(scaled_re) >>> shift[2]);
+    assign next_im = 36'($signed(scaled_im) >>> shift[2]);
+    assign next_flags_re = round_flags(next_re);
+    assign next_flags_im = round_flags(next_im);
+
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [23:0] carries_re;
+    /* verilator lint_on UNUSEDSIGNAL */
+    logic        gain_high;
+
+    assign carries_re = round_carries(shifted_re, flags_re[5:0]);
+
+    // the rounded gain needs more than 16 bits
+    always_comb begin
+        if (&flags_re[3:0] & shifted_re[16]) begin
+            gain_high = !(&flags_re[8:6] & flags_re[12] & &shifted_re[19:17]);
+        end else begin
+            gain_high = !(&flags_re[11:9] & flags_re[13] & ~|shifted_re[19:17]);
+        end
+    end
 
     logic [23:0] symbol_re;
     logic [23:0] symbol_im;
@@ -240,16 +266,18 @@ module reequalizer #(
 
     always_ff @(posedge clk) begin
         if (scaling[2]) begin
-            shifted_re <= 36'($signed(scaled_re) >>> shift[2]);
-            shifted_im <= 36'($signed(scaled_im) >>> shift[2]);
+            shifted_re <= next_re;
+            shifted_im <= next_im;
+            flags_re <= next_flags_re;
+            flags_im <= next_flags_im[11:0];
         end
 
         if (scaling[3] && !gain[3]) begin
-            symbol_re <= saturate(rounded_re);
-            symbol_im <= saturate(rounded_im);
+            symbol_re <= round_saturate(shifted_re, flags_re[11:0]);
+            symbol_im <= round_saturate(shifted_im, flags_im);
         end
         if (scaling[3] && gain[3]) begin
-            gain_out <= |rounded_re[34:16] ? 16'hffff : rounded_re[15:0];
+            gain_out <= gain_high ? 16'hffff : shifted_re[16:1] ^ carries_re[15:0];
         end
     end
 
@@ -285,14 +313,66 @@ module reequalizer #(
         end
     endfunction
 
-    function automatic logic [23:0] saturate(input logic [34:0] value);
-        if (value[34] && !(&value[33:23])) begin
-            return 24'h800000;
+    // Bit j of 5:0 is the AND of nibble j of bits 23:0. Bits 8:6 and 11:9
+    // are the AND and the NOR of each nibble of bits 35:24, and bits 12 and
+    // 13 those of bits 23:20, which only the gain reads.
+    function automatic logic [13:0] round_flags(input logic [35:0] value);
+        logic [13:0] flags;
+
+        for (int j = 0; j < 6; j++) begin
+            flags[j] = &value[4 * j +: 4];
         end
-        if (!value[34] && (|value[33:23])) begin
-            return 24'h7fffff;
+        for (int k = 0; k < 3; k++) begin
+            flags[6 + k] = &value[24 + 4 * k +: 4];
+            flags[9 + k] = ~|value[24 + 4 * k +: 4];
         end
-        return value[23:0];
+        flags[12] = &value[23:20];
+        flags[13] = ~|value[23:20];
+        return flags;
+    endfunction
+
+    // carries[i] is the carry into bit i + 1 of value + 1, the AND of
+    // value[i:0]
+    function automatic logic [23:0] round_carries(input logic [35:0] value, input logic [5:0] low_ones);
+        logic [23:0] carries;
+        logic        prefix;
+        logic        run;
+
+        prefix = 1'b1;
+        for (int j = 0; j < 6; j++) begin
+            run = prefix;
+            for (int r = 0; r < 4; r++) begin
+                run = run & value[4 * j + r];
+                carries[4 * j + r] = run;
+            end
+            prefix = prefix & low_ones[j];
+        end
+        return carries;
+    endfunction
+
+    // The rounded value (value + 1) >> 1 wraps at 35 bits and saturates to
+    // 24. Its bits 34:23 are value[35:24] plus the carry out of value[23:0],
+    // so the range test and the sign are taken for each value of that carry.
+    function automatic logic [23:0] round_saturate(input logic [35:0] value, input logic [11:0] flags);
+        logic [2:0] top_ones;
+        logic [2:0] top_zeros;
+        logic       in_range;
+        logic       negative;
+
+        top_ones = flags[8:6];
+        top_zeros = flags[11:9];
+        if (&flags[5:0]) begin
+            in_range = &top_ones[2:1] & &value[27:25];
+            negative = value[35] ^ (&top_ones[1:0] & &value[34:32]);
+        end else begin
+            in_range = &top_ones | &top_zeros;
+            negative = value[35];
+        end
+
+        if (!in_range) begin
+            return {negative, {23{!negative}}};
+        end
+        return value[24:1] ^ round_carries(value, flags[5:0]);
     endfunction
 
 endmodule

@@ -97,31 +97,79 @@ module solver_normalize (
         end
     end
 
+    // The flags of each shifted value are registered with it, so that the
+    // rounding below sees no wide AND. Bit j of 5:0 is the AND of nibble j
+    // of bits 23:0, and bits 9:6 and 13:10 are the AND and the NOR of each
+    // nibble of bits 40:25.
+    function automatic logic [13:0] round_flags(input logic [40:0] value);
+        logic [13:0] flags;
+
+        for (int j = 0; j < 6; j++) begin
+            flags[j] = &value[4 * j +: 4];
+        end
+        for (int k = 0; k < 4; k++) begin
+            flags[6 + k] = &value[25 + 4 * k +: 4];
+            flags[10 + k] = ~|value[25 + 4 * k +: 4];
+        end
+        return flags;
+    endfunction
+
+    logic signed [40:0] next_re;
+    logic signed [38:0] next_im;
+    logic [13:0]        flags_re;
+    logic [13:0]        flags_im;
+
     // lane_im has two sign bits above its 32, so the top three bits of its
     // shifted value are equal and the register keeps one of them
+    assign next_re = $signed({lane_re, 7'd0}) >>> shift;
+    assign next_im = 39'($signed({lane_im, 7'd0}) >>> shift);
+
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             shifted_re <= '0;
             shifted_im <= '0;
+            flags_re <= round_flags('0);
+            flags_im <= round_flags('0);
         end else begin
-            shifted_re <= $signed({lane_re, 7'd0}) >>> shift;
-            shifted_im <= 39'($signed({lane_im, 7'd0}) >>> shift);
+            shifted_re <= next_re;
+            shifted_im <= next_im;
+            flags_re <= round_flags(next_re);
+            flags_im <= round_flags(41'(next_im));
         end
     end
 
     // steps 3 to 8: round and saturate
-    function automatic logic [23:0] round_word(input logic signed [40:0] value, input logic up);
-        logic signed [40:0] half;
-        half = 41'((42'(value) + $signed(42'(up))) >>> 1);
-        if (half > 41'sd8388607) begin
-            return 24'h7fffff;
+    // Halving with the round bit adds at most one at bit 0 of value >>> 1,
+    // so carries[i] is up AND value[i:0]. The range test of the top bits is
+    // made for both values of the carry into bit 23.
+    function automatic logic [23:0] round_word(input logic [40:0] value, input logic [13:0] flags, input logic up);
+        logic [23:0] carries;
+        logic        prefix;
+        logic        run;
+        logic        in_range;
+
+        prefix = up;
+        for (int j = 0; j < 6; j++) begin
+            run = prefix;
+            for (int r = 0; r < 4; r++) begin
+                run = run & value[4 * j + r];
+                carries[4 * j + r] = run;
+            end
+            prefix = prefix & flags[j];
         end
-        if (half < -41'sd8388608) begin
-            return 24'h800000;
+
+        if (prefix) begin
+            in_range = &flags[9:6];
+        end else begin
+            in_range = (&flags[9:6] & value[24]) | (&flags[13:10] & !value[24]);
         end
-        return half[23:0];
+
+        if (!in_range) begin
+            return {value[40], {23{!value[40]}}};
+        end
+        return value[24:1] ^ carries;
     endfunction
 
-    assign word = {round_word(41'(shifted_im), round_up), round_word(shifted_re, round_up)};
+    assign word = {round_word(41'(shifted_im), flags_im, round_up), round_word(shifted_re, flags_re, round_up)};
 
 endmodule
