@@ -358,6 +358,18 @@ since a threshold swap on a chained tree buffer moves its registers'
 latency. The clock gates and muxes stay free, because their enable and
 select pins sit on data nets that the electrical repair must buffer.
 
+Hold is then repaired once more in test mode, from ``flow/test_hold.sdc``:
+``test_mode`` high, so that ``clk`` reaches every tree through the test
+muxes, and ``scan_en`` free, so that shift and capture paths are both held.
+The functional repair leaves the paths between the ``clk`` and ``tck``
+trees alone, since they are crossings there, and they missed hold by up to
+114.5 ps in shift and capture at sign-off on run 10. The repair keeps the
+functional margin of 10 ps and at most 5% of added buffers. On run 12 it
+found 163 endpoints and met the margin with 646 buffers, and on run 13,
+whose ``tck`` tree stood 232 ps below the core's leaves, 461 endpoints, of
+which it left a worst of -11.3 ps with 186 buffers. Functional setup is
+checked again after it by the global-route stage.
+
 Routing
 -------
 
@@ -408,11 +420,16 @@ scan chains     ``flow/scan_stitch.tcl``    ``7_scan.odb``            an illegal
 clock tree      ``flow/clock_tree.tcl``     ``8_cts.odb``             a delay buffer that adds no latency, an illegal
                                                                       placement
 repair          ``flow/post_cts.tcl``       ``9_repair.odb``          a check_setup finding, an illegal placement
+test hold       ``flow/test_hold.tcl``      ``9_test_hold.odb``       an illegal placement, an unconnected supply pin
 global route    ``flow/global_route.tcl``   ``10_grt.odb``            a routing or placement error
 detailed route  ``flow/detail_route.tcl``   ``11_drt.odb``            a routing error
 finish          ``flow/finish.tcl``         ``final.odb``, ``.v``     an illegal placement, a chain element missing
 stream          ``flow/flow.mk``            ``final.gds``             a KLayout error
-views           ``flow/views.tcl``          ``views/``                an extraction or model error
+views           ``flow/views.tcl``          ``views/``                an extraction or model error, a warning while
+                                                                      reading a mode's constraints
+views check     ``scripts/check_views.py``                            an abstract pin that differs from the routed
+                                                                      DEF, a model port slack more than 10 ps from
+                                                                      the flat netlist's
 ==============  ==========================  ========================  ===============================================
 
 Synthesis runs OpenROAD-flow-scripts at the slow corner with LVT first,
