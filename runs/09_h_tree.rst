@@ -105,3 +105,33 @@ and takes its own clock from the pin over repeaters, so its tree needs no
 feed (commit d737bef). On run 13's placement that put the ``tck`` mean at
 673.9 ps against 574.0 ps for ``clk``, 100 ps below it in place of 232.
 That change is not in run 13.
+
+CI time
+-------
+
+CI took 65 minutes on a clean clone of commit 99f0253, 51 of them in the
+flow through global placement. Global placement alone took 2,322 s on run
+12 and 2,221 s on run 13. Its log carries no times, so the stage was run
+once more on run 13's scan database with every line stamped as it was
+written::
+
+    01:32:23 [INFO GPL-0001] ---- Initialize GPL Main Data Structures
+    01:32:38 [InitialPlace]  Iter: 20 conjugate gradient residual: 0.00003482
+    01:33:22       260 |   0.6317 |  9.001799e+05 |  +15.52% |  2.75e-08 |
+    01:33:22 [INFO GPL-0100] Timing-driven iteration 1/2, virtual: false.
+    01:33:49         0 |     +0.0% |       0 |       0 |             0 |    133468
+
+The initial placement took 15 s and the first 260 Nesterov iterations 44
+s. The first timing-driven iteration's ``repair_design`` then ran from
+01:33:49 and had not printed its first progress line 28 minutes later, on
+a machine loaded 18 to 26 deep on 15 cores, when it was stopped. Run 12's
+log shows that this repair buffers 17,823 nets at an overflow of 0.63 and
+the second one removes most of them again, and that the two Nesterov
+phases together take 484 iterations. So nearly all of the stage is the two
+timing-driven repairs, and the thread count does not reach them.
+
+CI now runs the bench (10 to 11 minutes) beside the flow instead of before
+it. The repairs themselves are set by ``global_placement``'s
+``-timing_driven_net_reweight_overflow`` and
+``-keep_resize_below_overflow``. Either changes the placement of every run
+after it, so neither was changed without a full run to judge it.
