@@ -128,7 +128,8 @@ a machine loaded 18 to 26 deep on 15 cores, when it was stopped. Run 12's
 log shows that this repair buffers 17,823 nets at an overflow of 0.63 and
 the second one removes most of them again, and that the two Nesterov
 phases together take 484 iterations. So nearly all of the stage is the two
-timing-driven repairs, and the thread count does not reach them.
+timing-driven repairs, during which the process used about one core of the
+four it was given.
 
 CI now runs the bench (10 to 11 minutes) beside the flow instead of before
 it. The repairs themselves are set by ``global_placement``'s
