@@ -285,8 +285,9 @@ mutants caught, all modules (default seed)  28 of 30  26 of 30
 mutants caught, control logic               16 of 20  14 of 20
 ==========================================  ========  ===========
 
-The figures are those of commit 894396a, after the register and reset
-changes of the RTL, whose draw differs from run 10's. None of the four
+The figures are those of commits 894396a and be8958a, which gave the same
+draw, after the register and reset changes of the RTL, whose draw differs
+from run 10's. None of the four
 control survivors of the default draw can be shown at the ports, so the
 bench has no test for them. Three of them are proven equivalent to the RTL
 by the proofs listed under the next heading, and the fourth rests on the
