@@ -20,7 +20,7 @@ record() {
             echo "# chains $chains, sha256 $(sha256sum "$chains" 2>/dev/null | cut -d' ' -f1)"
             echo "# simulated with $(verilator --version | head -1), flops from random values (seed 1)"
             echo
-            grep -E '^(chain|SCAN)|%Fatal' "$out/shift.log" 2>/dev/null || true
+            grep -E '^(chain|capture|SCAN)|%Fatal' "$out/shift.log" 2>/dev/null || true
             echo "$1"
         } > "$result"
     fi
@@ -103,7 +103,7 @@ echo "built in $(( $(date +%s) - start )) s"
 start=$(date +%s)
 status=0
 "$out/obj/netlist_scan" +chains="$chains" +verilator+seed+1 +verilator+rand+reset+2 > "$out/shift.log" 2>&1 || status=$?
-grep -E '^(chain|SCAN)|%Fatal' "$out/shift.log" || true
+grep -E '^(chain|capture|SCAN)|%Fatal' "$out/shift.log" || true
 echo "shifted in $(( $(date +%s) - start )) s"
 if [ "$status" -ne 0 ] || ! grep -q '^SCAN PASS' "$out/shift.log"; then
     fail "$netlist against $chains, see $out/shift.log"
