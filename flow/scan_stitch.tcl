@@ -122,6 +122,7 @@ proc place_near {inst x y} {
 
 # stitching
 set lockup_count 0
+set stages_moved 0
 set tie_cells {}
 set chain_file [open $flow_dir/scan_chains.txt w]
 puts $chain_file "# written by flow/scan_stitch.tcl"
@@ -147,6 +148,43 @@ for {set chain 0} {$chain < $chains} {incr chain} {
         error "chain $chain has no rising clk or clk_axil flop to end on"
     }
     set members [concat [lreplace $members $position $position] [list [lindex $members $position]]]
+
+    # A lockup latch after a synchronizer's first stage is a second load on
+    # that stage in every mode, which the crossing check refuses (run 13,
+    # tap.busy_sync.stage). Such a stage therefore moves in front of the
+    # nearest flop of its own tree and edge, so that it needs no lockup.
+    set last [expr {[llength $members] - 1}]
+    for {set position 0} {$position < $last} {incr position} {
+        set member [lindex $members $position]
+        lassign $member inst x y root edge
+        if {![string match *sync.stage* [$inst getName]] || [lindex $members [expr {$position + 1}] 3] eq $root} {
+            continue
+        }
+        set target -1
+        for {set offset 1} {$offset <= $last && $target < 0} {incr offset} {
+            foreach candidate [list [expr {$position + $offset}] [expr {$position - $offset}]] {
+                if {$candidate < 0 || $candidate > $last} {
+                    continue
+                }
+                set other [lindex $members $candidate]
+                if {[lindex $other 3] eq $root && [lindex $other 4] == $edge
+                    && ![string match *sync.stage* [[lindex $other 0] getName]]} {
+                    set target $candidate
+                    break
+                }
+            }
+        }
+        if {$target < 0} {
+            error "chain $chain: no flop of the $root tree to follow [$inst getName]"
+        }
+        set members [lreplace $members $position $position]
+        if {$target > $position} {
+            incr target -1
+        }
+        set members [linsert $members $target $member]
+        incr stages_moved
+        incr position -1
+    }
 
     set in_port [lindex $inputs $chain]
     set out_port [lindex $outputs $chain]
@@ -239,7 +277,7 @@ foreach tie $tie_cells {
     }
 }
 
-puts "lockup latches: $lockup_count"
+puts "lockup latches: $lockup_count, synchronizer stages moved: $stages_moved"
 global_connect
 detailed_placement
 check_placement -verbose -report_file_name $flow_dir/reports/7_scan_placement.txt
