@@ -432,6 +432,14 @@ The model is therefore fit for budgeting only, and the chip must time the
 block flat, with the netlist, the SPEF and the mode's constraints, for
 sign-off.
 
+Run 13's views, with the clock H-tree, fail the same check by less. With
+OCV the largest difference at SS is 71.1 ps at setup (``eq_tvalid``) and
+179.9 ps at hold (``rx_tready``), and without OCV 25.5 and 144.8 ps. Every
+port slack of run 13's flat netlist is positive, the worst being 8.5 ps at
+setup (``eq_tready``) and 31.8 ps at hold (``soft_tvalid``) at SS, and 6.9
+ps at hold (``rx_tuser[3]``) at FF. The full table of each run is written
+by ``make views-check`` to ``build/views_check/port_slacks.txt``.
+
 A copy of the views with ``rx_tvalid`` moved by 0.144 um along its edge,
 ``tdo`` removed from the abstract and the setup arc of ``rx_tdata[3]``
 raised by 20 ps failed on all three. The abstract check reported both
