@@ -136,3 +136,64 @@ it. The repairs themselves are set by ``global_placement``'s
 ``-timing_driven_net_reweight_overflow`` and
 ``-keep_resize_below_overflow``. Either changes the placement of every run
 after it, so neither was changed without a full run to judge it.
+
+Run 13 through sign-off
+-----------------------
+
+Run 13 routed with no router violation (1,535,924 vias) and no overflow at
+global routing. Global routing reported setup -53.6 ps (TNS -11.8 ns),
+hold +1.9 ps, against -57.0 ps, -12.4 ns and -0.5 ps on run 12 with the
+tree of commit 35478cf. Its worst path there was no longer a clock path
+but a data path, ``solver.normalize.round_up`` to ``solver.wide_slot``,
+with about 950 ps of logic after the launch register and 77 ps between
+the launch and capture clocks, of which 26.5 ps came back as clock
+reconvergence pessimism. On run 10 the same kind of path had 124 ps of
+OCV between its clocks.
+
+The views and their read-back, the feed points, the scan and memory test
+simulations and the project's targets ran beside the sign-off command:
+
+=======================  ===============================================  =============================
+target                   run 13                                           run 10
+=======================  ===============================================  =============================
+core skew, flops and     61.5 ps at SS, 44.4 ps at FF (each corner on     126.3 ps at SS, 98.1 ps at FF
+latches                  its own SPEF)                                    (SS SPEF at both)
+hold buffers             4.22% of cell area (12,189 buffers)              7.18% (21,233)
+SLVT share               0.44% of cells                                   1.08%
+chains                   16 of 825 or 826 flops (0.12%), 83 lockups       0.12%, 96 lockups
+scan wire                3.64% of routed signal wire                      4.02%
+memory test              5,124 cycles, fault read back at 0xa7            the same
+utilization              52.8%                                            53.5%
+scan shift               16 chains pass, capture protocol pass            16 chains pass
+=======================  ===============================================  =============================
+
+The kit has one set of extraction rules, so the SS and FF SPEF files hold
+the same parasitics, and the skew at each corner differs only by the cell
+views. Over every clock pin, the clock gates' included, the skew is 190.9
+ps at SS, because each gate's clock pin sits a gate's delay above its
+registers by design.
+
+The read-back of the views failed as on run 10, by less: the timing
+models read optimistic against the flat netlist by up to 71.1 ps at setup
+and 179.9 ps at hold at SS (86.0 and 250.5 ps on run 10).
+
+Hold ECO on run 13
+------------------
+
+``flow/eco_hold.tcl`` was run on run 13's routed database beside the
+sign-off command. Its own extraction reproduced the sign-off's functional
+figures::
+
+    before       SS  hold   -16.8 ps  setup   -53.2 ps
+    before       FF  hold    -4.8 ps  setup   208.0 ps
+    after hold   SS  hold   -28.7 ps  setup   -53.2 ps
+    after setup  SS  hold   -28.7 ps  setup   -28.9 ps
+
+The hold repair found 60 endpoints but inserted two buffers and stopped
+(RSZ-0064), with a new worst endpoint at a collar's write data, and the
+sizing that followed took setup to -28.9 ps. The incremental detailed
+route then reported 13,661 connectivity breaks on nets that the ECO had
+not touched (``checkConnectivity break, net axil_araddr[7]``) and was
+stopped. The script reads no routing guides before
+``global_route -start_incremental``, which is the first thing to look at.
+The ECO is therefore still no stage of the flow.
