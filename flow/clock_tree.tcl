@@ -44,6 +44,31 @@ dict for {clock copies} [test_muxes] {
 # long and one row high (run 9), whose leaves missed the 60 ps clock slew.
 set split_limit 16
 set gate_copies 0
+
+# A group wider than 30 um from end to end is halved along its longer side
+# until it fits, so that no gate drives a long net. On run 13 all 193
+# register clock pins over the 60 ps slew limit at TT hung on a gate that
+# drove its group directly over 45 to 108 um.
+set compact_span [expr {30 * [$block getDbUnitsPerMicron]}]
+proc compact_pieces {pieces span} {
+    set done {}
+    while {[llength $pieces]} {
+        set pieces [lassign $pieces piece]
+        set xs [lmap load $piece {lindex $load 1}]
+        set ys [lmap load $piece {lindex $load 2}]
+        set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+        set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+        if {$dx + $dy <= $span || [llength $piece] < 2} {
+            lappend done $piece
+            continue
+        }
+        set piece [lsort -integer -index [expr {$dx >= $dy ? 1 : 2}] $piece]
+        set half [expr {[llength $piece] / 2}]
+        lappend pieces [lrange $piece 0 [expr {$half - 1}]] [lrange $piece $half end]
+    }
+    return $done
+}
+
 set gates {}
 foreach inst [$block getInsts] {
     if {[string match ICG* [[$inst getMaster] getName]]} {
@@ -60,25 +85,33 @@ foreach gate $gates {
         }
     }
     set count [llength $loads]
-    if {$count <= $split_limit} {
+    if {$count == 0} {
         continue
     }
-    set groups [expr {($count + $split_limit - 1) / $split_limit}]
-    set load_xs [lmap load $loads {lindex $load 1}]
-    set load_ys [lmap load $loads {lindex $load 2}]
-    set span_x [expr {max(1, [tcl::mathfunc::max {*}$load_xs] - [tcl::mathfunc::min {*}$load_xs])}]
-    set span_y [expr {max(1, [tcl::mathfunc::max {*}$load_ys] - [tcl::mathfunc::min {*}$load_ys])}]
-    set strips [expr {max(1, min($groups, round(sqrt($groups * double($span_x) / $span_y))))}]
-    set per_strip [expr {($count + $strips - 1) / $strips}]
-    set loads [lsort -integer -index 1 $loads]
-    set pieces {}
-    for {set strip 0} {$strip < $strips} {incr strip} {
-        set column [lrange $loads [expr {$strip * $per_strip}] [expr {($strip + 1) * $per_strip - 1}]]
-        set column [lsort -integer -index 2 $column]
-        set size [expr {([llength $column] + (([llength $column] + $split_limit - 1) / $split_limit) - 1) / (([llength $column] + $split_limit - 1) / $split_limit)}]
-        for {set first 0} {$first < [llength $column]} {incr first $size} {
-            lappend pieces [lrange $column $first [expr {$first + $size - 1}]]
+    if {$count <= $split_limit} {
+        set pieces [compact_pieces [list $loads] $compact_span]
+        if {[llength $pieces] == 1} {
+            continue
         }
+    } else {
+        set groups [expr {($count + $split_limit - 1) / $split_limit}]
+        set load_xs [lmap load $loads {lindex $load 1}]
+        set load_ys [lmap load $loads {lindex $load 2}]
+        set span_x [expr {max(1, [tcl::mathfunc::max {*}$load_xs] - [tcl::mathfunc::min {*}$load_xs])}]
+        set span_y [expr {max(1, [tcl::mathfunc::max {*}$load_ys] - [tcl::mathfunc::min {*}$load_ys])}]
+        set strips [expr {max(1, min($groups, round(sqrt($groups * double($span_x) / $span_y))))}]
+        set per_strip [expr {($count + $strips - 1) / $strips}]
+        set loads [lsort -integer -index 1 $loads]
+        set pieces {}
+        for {set strip 0} {$strip < $strips} {incr strip} {
+            set column [lrange $loads [expr {$strip * $per_strip}] [expr {($strip + 1) * $per_strip - 1}]]
+            set column [lsort -integer -index 2 $column]
+            set size [expr {([llength $column] + (([llength $column] + $split_limit - 1) / $split_limit) - 1) / (([llength $column] + $split_limit - 1) / $split_limit)}]
+            for {set first 0} {$first < [llength $column]} {incr first $size} {
+                lappend pieces [lrange $column $first [expr {$first + $size - 1}]]
+            }
+        }
+        set pieces [compact_pieces $pieces $compact_span]
     }
     # The gate itself keeps the first group and moves amid it. Left where
     # synthesis placed it, its wire to the group took repair buffers and put
