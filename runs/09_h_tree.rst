@@ -197,3 +197,20 @@ not touched (``checkConnectivity break, net axil_araddr[7]``) and was
 stopped. The script reads no routing guides before
 ``global_route -start_incremental``, which is the first thing to look at.
 The ECO is therefore still no stage of the flow.
+
+Clock slew on run 13
+--------------------
+
+Sign-off's ``clocks`` check found 193 of 13,315 register clock pins over
+the 60 ps slew limit at TT, worst 164.9 ps at
+``pass_engine.reequalizer.gain_out[6]`` (246 pins and 191.9 ps on run 10).
+Timed again on run 13's routed database with the sign-off's TT SPEF, all
+193 pins lie on 13 nets, each driven directly by an original clock gate
+(12 of them) or by a repair buffer behind one, across 45 to 108 um: the
+gate kept its first group of loads but stayed where synthesis had put it.
+No pin behind a gate copy was over the limit. At the placement estimate the
+same tree showed no pin over 60 ps (worst 54.8 ps), so the estimate does
+not predict this. Commit 9504e82 moves the original gate amid its group,
+and commit cd58e78 halves any group wider than 30 um end to end. With
+both, on run 13's placement, the tree stage made 869 gate copies, and the
+balance target fell from 576.9 to 552.5 ps with 3,452 delay buffers.
