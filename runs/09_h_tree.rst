@@ -104,7 +104,10 @@ with 186 buffers. The mux now moves to the centre of its registers' box
 and takes its own clock from the pin over repeaters, so its tree needs no
 feed (commit d737bef). On run 13's placement that put the ``tck`` mean at
 673.9 ps against 574.0 ps for ``clk``, 100 ps below it in place of 232.
-That change is not in run 13.
+Through the repair and the test-mode hold stage on that placement, the
+test-mode hold before its repair was -77.1 ps in place of -220.4 ps, and
+the stage met its 10 ps margin (+7.5 ps after) on 297 endpoints with 962
+buffers, where run 13 left -6.7 ps. That change is not in run 13.
 
 CI time
 -------
