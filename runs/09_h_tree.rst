@@ -99,7 +99,8 @@ over two repeaters and 234 um, and the tree stood 232 ps below the core's
 leaves. In functional mode that costs nothing, since ``tck`` is
 asynchronous, but in test mode every path from a ``clk`` register into a
 ``tck`` register then needs that much hold delay: the test-mode repair
-found 461 endpoints, worst -220.4 ps, and left -11.3 ps (TNS -113.2 ps)
+found 461 endpoints, worst -220.4 ps, and left -11.3 ps in its own count
+(-6.7 ps after legalization)
 with 186 buffers. The mux now moves to the centre of its registers' box
 and takes its own clock from the pin over repeaters, so its tree needs no
 feed (commit d737bef). On run 13's placement that put the ``tck`` mean at
