@@ -4,9 +4,11 @@ gypsum-pnt integration notes
 ``gypsum_pnt`` is delivered as one hard block of 522.72 x 133.92 um. The
 chip instantiates eight copies, one per carrier. This document lists what
 the chip must provide and what it can rely on at the block's boundary.
-Ports and registers are specified in *gypsum-pnt interface*. Figures are
-from run 10, the latest run taken through routing and sign-off, unless
-stated otherwise, and the release run's sign-off will replace them.
+Ports and registers are specified in *gypsum-pnt interface*. The pins,
+the clock crossings and the reset figures are from run 10. The views, the
+scan and memory test results and the workload power are from run 13, the
+latest run taken through routing and sign-off, whose clock tree is an
+H-tree. The release run's sign-off will replace both.
 
 Pins
 ----
@@ -177,23 +179,24 @@ With ``test_mode`` high, clock muxes put ``clk`` on the ``clk_axil`` and
 Scan
 ~~~~
 
-The 16 chains run from ``scan_in[i]`` to ``scan_out[i]``. They hold 13,208
-scan flops and 96 lockup latches, one wherever a chain passes between the
-``clk``, ``clk_axil`` and ``tck`` trees. The kit's scan flop has only an
-inverted output, so a chain with an odd number of flops inverts.
+The 16 chains run from ``scan_in[i]`` to ``scan_out[i]``. On run 13 they
+hold 13,208 scan flops and 83 lockup latches, one wherever a chain passes
+between the ``clk``, ``clk_axil`` and ``tck`` trees. The kit's scan flop has
+only an inverted output, so a chain with an odd number of flops inverts.
 
 =============================  =====  ============  ===============
 chains                         flops  shift cycles  ``scan_out``
 =============================  =====  ============  ===============
-0, 2, 4, 6, 8, 10, 12          826    826           true
-1, 3, 5, 7, 9, 11, 13, 15      825    825           inverted
-14                             826    825           true
+0, 2, 4, 6, 8, 10, 12, 14      826    826           true
+3, 5, 7, 9, 11, 13, 15         825    825           inverted
+1                              825    824           inverted
 =============================  =====  ============  ===============
 
-Chain 14 has one flop on the falling edge of ``clk``, so its bits leave one
+Chain 1 has one flop on the falling edge of ``clk``, so its bits leave one
 cycle early. At the shift rate of 100 MHz a full load takes 826 cycles, or
-8.26 us. The scan shift simulation of run 10's routed netlist shifted every
-chain with the delay and inversion above.
+8.26 us. The scan shift simulation of run 13's routed netlist shifted every
+chain with the delay and inversion above, and its tester model passed the
+capture pulses.
 
 The chain definition is ``handoff/scan_chains.txt``, written by the scan
 step of ``make signoff`` from the final chain list and from the result of
@@ -201,8 +204,7 @@ the shift simulation, ``handoff/scan_shift_results.txt``. The step refuses
 a failed or missing shift result. For each chain the file gives its ports,
 its flop and lockup counts, its shift cycles and inversion, and in chain
 order each segment of flops with its clock tree and each lockup latch
-between segments. Run 10 came before this step, so its chain list and shift
-log are the figures above, and the release run writes both hand-off files.
+between segments. Both files in the repository are run 13's.
 
 In shift the chip may move every functional and reset input at any time,
 because no chain element takes them while ``scan_en`` is high. Only
@@ -222,9 +224,8 @@ earlier than 10 ns after the capture pulse. The scan shift simulation
 lowers ``scan_en`` 5 ns before the launch pulse and raises it 5.5 ns after
 the capture pulse. ``scan_en`` is held by case analysis in every mode, so
 its own edges are timed in none, and the simulation's spacing is the only
-one shown to work. The simulation's tester model, which fails on any
-breach of these rules, was added after run 10, so it did not run on run 10's
-netlist.
+one shown to work. The simulation's tester model fails on any breach of
+these rules, and it passed on run 13's netlist.
 
 Memory test
 ~~~~~~~~~~~
@@ -266,7 +267,7 @@ in core cycles and each macro's fail flag and first failing address, as
 *gypsum-pnt interface*, section JTAG, specifies. The sequence does not
 compare the length, so the tester must read it.
 
-The sequence was replayed on run 10's routed netlist in Verilator 5.046,
+The sequence was replayed on run 13's routed netlist in Verilator 5.046,
 with ``tck`` 0.05% slow so that its edges drift across the core period, and
 with the flops started from random values. The result is
 ``handoff/mbist_results.txt``.
@@ -454,8 +455,9 @@ the sign-off run's routed database, its SPEF, the port loads and drivers of
 its power session, its activity annotation of the workload and its SRAM
 power models, with the kit's LVT, RVT and SLVT Liberty of the corner. Each
 corner is computed in an OpenROAD session of its own. The activity is the
-workload's at 1.0 GHz at every corner, and every one of the 563,144 pins is
-annotated. The figures below are from run 10.
+workload's at 1.0 GHz at every corner, and every pin is annotated (551,344
+on run 13). The figures below are from run 13, with run 10 in brackets
+where it differs.
 
 All figures are estimates, because the SRAM power is the specification's
 fixed figure and the macros have a typical view only. The SRAM figure (2 mW
@@ -467,32 +469,36 @@ specification's rule of power while enabled would give 4 mW less. The
 sign-off writes one extraction as the SPEF of all three corners, so the
 wire capacitance is the same at every corner and only the cells differ.
 
-Power by corner on run 10, in mW:
+Power by corner on run 13, in mW:
 
 ======  ======  ========  =========  =======  ============  ======  ===========
 corner  total   internal  switching  leakage  SRAM figure   macros  macro share
 ======  ======  ========  =========  =======  ============  ======  ===========
-SS      72.42   31.29     18.81      3.32     19.00         21.84   30.2%
-TT      81.96   36.98     24.36      1.62     19.00         21.84   26.6%
-FF      102.07  49.83     31.71      1.53     19.00         21.84   21.4%
+SS      76.68   35.31     19.20      3.17     19.00         21.84   28.5%
+TT      87.34   41.85     24.89      1.60     19.00         21.84   25.0%
+FF      109.62  56.65     32.45      1.52     19.00         21.84   19.9%
 ======  ======  ========  =========  =======  ============  ======  ===========
+
+Run 10 gave 72.42, 81.96 and 102.07 mW. The difference is the clock
+network, which grew with the H-tree's gate copies and leaf delay chains.
 
 Internal, switching and leakage power are the Liberty figures of all cells
 and macros. The total adds the SRAM figure to them. Leakage is highest at
 SS, which the kit characterizes at 100 C, and lowest at FF (0 C). The same
-totals by group on run 10, in mW:
+totals by group on run 13, in mW:
 
 =========================  ========  ========  ========
 group                      SS        TT        FF
 =========================  ========  ========  ========
 macros                     21.84     21.84     21.84
-clock network              14.16     17.19     23.25
-register clock pins        6.08      7.43      9.62
-registers                  4.07      4.63      5.97
-combinational              26.27     30.88     41.39
+clock network              18.82     23.03     31.42
+register clock pins        6.08      7.41      9.58
+registers                  4.02      4.56      5.91
+combinational              25.93     30.51     40.88
 =========================  ========  ========  ========
 
-The clock network holds the 4,540 cells that are reached from ``clk``,
+The clock network holds the cells that are reached (6,867 on run 13,
+4,540 on run 10) from ``clk``,
 ``clk_axil`` and ``tck`` through combinational cells and clock gates
 (buffers, inverters, clock gates and clock muxes), with the switching
 power of the nets that they drive, so the load of the register clock pins
@@ -501,28 +507,30 @@ the register clock pins is found by computing the flops and latches again
 with every other pin held at zero transitions. The registers row holds the
 rest of their power, and the combinational row holds every other cell.
 
-At TT the total is 81.96 mW, which equals the sign-off's own figure. The
-Liberty power alone is 62.96 mW, and the difference is the 19.0 mW of SRAM
-figures. The clock network, combinational and macro groups equal the
+At TT the total is 87.34 mW on run 13 and 81.96 mW on run 10, each equal
+to that run's sign-off figure, of which 19.0 mW are the SRAM figures. On
+run 10 the clock network, combinational and macro groups equalled the
 sign-off's clock, combinational and macro figures, and the two register
-rows together equal its sequential figure (12.05 mW).
+rows together its sequential figure (12.05 mW). On run 13 the sign-off
+gives 23.03 mW of clock and 30.51 mW of combinational power, as the table
+does.
 
 The specification limits the static drop to 3% per rail at 1.25 times the
 workload power. The drop was not simulated again at that power. The
 sign-off's static drop at the TT workload power was multiplied by 1.25,
 because static drop scales linearly with current.
 
-Static drop per rail on run 10:
+Static drop per rail on run 13 (run 10: 1.215% and 1.068%):
 
 ======  ============================  =============  =====
 rail    sign-off, TT workload power   at 1.25 times  limit
 ======  ============================  =============  =====
-VDD     1.215%                        1.519%         3%
-VSS     1.068%                        1.335%         3%
+VDD     1.267%                        1.583%         3%
+VSS     1.172%                        1.465%         3%
 ======  ============================  =============  =====
 
-The FF workload current (102.07 mW at 0.77 V) is 1.13 times the TT current
-(81.96 mW at 0.70 V), so it lies within the 1.25 times that the table
+The FF workload current (109.62 mW at 0.77 V) is 1.14 times the TT current
+(87.34 mW at 0.70 V), so it lies within the 1.25 times that the table
 covers.
 
 Open items

@@ -218,3 +218,58 @@ not predict this. Commit 9504e82 moves the original gate amid its group,
 and commit cd58e78 halves any group wider than 30 um end to end. With
 both, on run 13's placement, the tree stage made 869 gate copies, and the
 balance target fell from 576.9 to 552.5 ps with 3,452 delay buffers.
+
+Sign-off of run 13
+------------------
+
+The command ran with ``--record`` in 6,671 s::
+
+    SIGNOFF FAIL gypsum_pnt (not signed off): 24 passed; failed: crossings;
+    open: rtl, slack, clocks; not applicable: frozen, antenna, rebuilt,
+    levels, faults, record
+
+Worst slack in ns, setup and hold, against run 10:
+
+=======  ======  ==================  ==================
+mode     corner  run 13              run 10
+=======  ======  ==================  ==================
+func     SS      -0.0532 / -0.0168   -0.1197 / -0.0202
+func     TT      +0.1419 / -0.0088   +0.0613 / -0.0158
+func     FF      +0.2117 / -0.0048   +0.1569 / -0.0182
+capture  SS      -0.0887 / -0.0063   -0.1228 / -0.1145
+capture  TT      +0.1402 / -0.0019   +0.0606 / -0.0939
+capture  FF      +0.2104 / -0.0042   +0.1574 / -0.0866
+shift    SS      +0.9277 / -0.0270   +0.7830 / -0.1145
+shift    TT      +0.9519 / -0.0220   +0.8076 / -0.0939
+shift    FF      +0.9642 / -0.0213   +0.8263 / -0.0866
+=======  ======  ==================  ==================
+
+The mbist mode equals func in both runs. The func setup miss (129
+endpoints) is an estimator multiplier stage, and the capture miss is
+``tap.mbist_start_groups`` launching into ``mbist.cycles`` from the ``tck``
+tree that stood 232 ps below the core's leaves. The func hold misses are
+the statistics read data into ``axil_regs``, a crossing from ``clk`` to
+``clk_axil``, and the shift hold misses the path from ``scan_in[2]`` into a
+collar flop. The other figures:
+
+======================  ===================================  ===================
+figure                  run 13                               run 10
+======================  ===================================  ===================
+mean clock arrival      527 ps at SS, 315 ps at FF           946 ps at SS at the
+(``clk``, func)                                              tree stage
+clock slew at TT        193 pins over 60 ps, worst 164.9 ps  246, 191.9 ps
+power at TT             87.34 mW (clock network 23.03 mW)    81.96 mW (17.19 mW)
+static drop             1.27% VDD, 1.17% VSS                 1.22%, 1.07%
+routed wire             879,787 um, 1,535,924 vias           905,267 um
+cells                   131,357 synthesized, 164,747 placed  131,880, 171,467
+cell area               21,070 um2, 52.8% utilization        53.5%
+``rtl``                 323 registers, 22 macro inputs       the same
+``crossings``           one synchronizer with a lockup       pass
+======================  ===================================  ===================
+
+The clock network's power rose by 5.8 mW with the gate copies and the leaf
+delay chains, and the figures above it are explained in the sections on
+the tree, the slew and the ECO. Not run on run 13: ``signoff run
+--release``, the hold ECO as a stage, and a second routed run with the
+fixes that run 13's reports called for (commits be8958a, ca9f9a7, 9504e82,
+d737bef and cd58e78).

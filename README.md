@@ -12,48 +12,51 @@ IEEE 1149.1 TAP.
 
 ![routed layout](runs/layout.png)
 
-*Run 10 after routing, standard cells coloured by unit (drawn from `build/flow/final.odb` by `flow/layout_units.py` and `flow/layout_image.py`).*
+*Run 13 after routing, standard cells coloured by unit (drawn from `build/flow/final.odb` by `flow/layout_units.py` and `flow/layout_image.py`).*
 
-**Status: not signed off, RTL frozen at commit 18ed134.** `make signoff`
-ran from a clean checkout of commit 9073c3b through every stage to GDS, the
-views and the feed points, the sign-off command in every mode at both
-corners, and the project's own checks (run 10). It was stopped once during
-global routing, whose hold margin was then set back (commit f055850), and
-the same clone resumed from that stage (`runs/08_third_route.rst`). The
-sign-off verdict is SIGNOFF FAIL. Its failures were three open rows
-written for run 9 (crossings, IR, electrical) that had nothing left under
-them, since removed, and setup, hold, clock slew and the RTL comparison
-stay open, with the core skew of the project's own check. Its figures are
-in `runs/signoff.csv`. The
-table gives every target of the specification against the latest measured
-figure and the run that produced it. The clock tree change of commit
-35478cf, which took setup at global routing from -142.8 to -56.4 ps on the
-same placement, has not yet been through a full run.
+**Status: not signed off.** The latest full run, run 13, is `make signoff`
+from a clean clone of commit 956524f, pulled to commit 586ae65 before the
+clock tree stage, so that it carries the clock H-tree (`runs/09_h_tree.rst`).
+It routed with no router violation and ran the sign-off command in every
+mode at SS, TT and FF with `--record`, the views with their read-back, the
+netlist scan and memory test simulations and the project's targets. Every
+target of the project's own scripts passes on it, the core skew among them
+(61.5 ps at SS against 80). The sign-off command's verdict is
+SIGNOFF FAIL: 24 checks pass, `crossings` fails on one synchronizer that the scan chain loads through a lockup latch (fixed since in commit ca9f9a7), and `rtl`, `slack` and `clocks` are open. The table gives every target against run 13's figure, and
+`runs/signoff.csv` holds its recorded figures.
 
-The RTL is frozen at commit 18ed134, the RTL that run 9 was made from. A
-later RTL change names in its commit the report, review or failing test
-that calls for it.
+The RTL was frozen at commit 18ed134 and has changed since only where a
+sign-off report called for it, each named in its commit: the pass engine
+gated in one level (956524f, from run 10's clock slew and skew), each
+register value written once (7a39286, from run 10's `rtl` check), the
+memory test result kept through a core reset (1f73a1b, from the written
+reason of the `tck` crossing) and the rounding after the variable shifts
+split between stages (be8958a, from the worst setup paths of runs 10 and
+13). Run 13 carries the first of these only, so the last three, the scan
+stitching fix of ca9f9a7 and the tree fixes of 9504e82 and d737bef have not
+been through a routed run.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock at SS, setup | 1.0 ns, WNS >= 0 | sign-off: -119.7 ps in func and mbist (668 endpoints, re-equalizer rounding, about 124 ps of OCV on the clock paths), -122.8 ps in capture (`soft_tvalid` at 1 GHz); TT and FF pass; -56.4 ps at global routing with the tree of commit 35478cf (run 11, experiment) | run 10, `runs/08_third_route.rst` |
-| hold, every mode | WNS >= 0 | sign-off: func -20.2 ps SS, -15.8 ps TT, -18.2 ps FF; shift and capture -114.5 ps SS, -93.9 ps TT, -86.6 ps FF on paths between the `clk` and `tck` trees | run 10, `runs/08_third_route.rst` |
-| slot throughput (`bench_slot_cycles`) | at most 125,000 cycles | 106,239 | run 10 sign-off, workload run |
-| cells | about 50,000 (estimate); sign-off ceiling 150,000 logic cells | 131,880 synthesized at `CMUL_UNITS` 5; 171,467 standard cells (fill and decap aside) routed | run 10 |
+| core clock at SS, setup | 1.0 ns, WNS >= 0 | sign-off: -53.2 ps in func and mbist (129 endpoints, TNS -1.35 ns, an estimator multiplier stage), -88.7 ps in capture (`tap.mbist_start_groups` to `mbist.cycles`, on the `tck` tree that stood 232 ps below the core's leaves); TT +141.9 ps, FF +211.7 ps; shift +927.7 ps at SS | run 13, `runs/09_h_tree.rst` |
+| hold, every mode | WNS >= 0 | sign-off: func -16.8 ps SS, -8.8 ps TT, -4.8 ps FF (25, 20 and 22 endpoints, statistics read data into `axil_regs`); shift -27.0, -22.0, -21.3 ps (`scan_in[2]` into a collar flop); capture -6.3, -1.9, -4.2 ps (2 to 6 endpoints) | run 13 |
+| clock slew | 60 ps at TT on register clock pins | 193 of 13,315 register clock pins over at TT, worst 164.9 ps, all on 13 nets that an original clock gate drove directly across 45 to 108 um (246 pins and 191.9 ps on run 10); port skew passes | run 13 |
+| slot throughput (`bench_slot_cycles`) | at most 125,000 cycles | 106,239 | run 13 sign-off, workload run |
+| cells | about 50,000 (estimate); sign-off ceiling 150,000 logic cells | 131,357 synthesized at `CMUL_UNITS` 5; 164,747 standard cells (fill, decap and taps aside) routed | run 13 |
 | complex multiply units | 4 to 8, planned 6 | 5 (the smallest count that keeps 3 cycles a subcarrier and three iterations) | specification, Cycle budget |
-| outline | 4:1 rectangle at 52% | core 518.40 x 129.60 um (die 522.72 x 133.92 um, 70,003 um2), planned 52.7%, 53.5% routed | run 10, `scripts/check_targets.py` |
-| Vt mix | SLVT at most 32% of cells | 1.08% routed (1,847 of 171,467 cells); 99% of the cells are LVT, since the mapping by operator takes the first Vt named | run 10, `scripts/check_targets.py` |
-| scan | 16 chains within 1%, lockup latches, scan nets under 8% | 16 chains of 825 or 826 flops (0.12%), 96 lockup latches, each chain ending on a `clk` or `clk_axil` flop, scan nets 4.02% of routed signal wire; shift simulation passes on the routed netlist | run 10, `scripts/check_targets.py`, `scripts/scan_shift_sim.sh` |
-| clock skew | 80 ps in the core domain | 126.3 ps at SS and 98.1 ps at FF over the flops and latches of `clk`, routed and extracted (133.3 and 106.6 ps on run 9); leaf means 782 to 831 ps at the placement estimate with the tree of commit 35478cf, against 927 to 1,004 ps | run 10, `scripts/check_targets.py`; run 11 |
-| hold buffers | under 10% of cell area | 21,233 hold buffers, 7.18% of standard-cell area, routed | run 10, `scripts/check_targets.py` |
-| memory test | March C- on 11 macros in at most two groups, under 8,000 cycles | 5,124 cycles for both groups on the routed netlist, through the TAP, with an injected fault read back at its address (0xa7) | run 10, `scripts/mbist_netlist_sim.sh`, `handoff/mbist_results.txt` |
-| coverage | 90% of lines and branches | pass (3 of 3 items) | run 10 sign-off |
-| mutants | 85% of 30, 70% of 20 in control | pass (2 of 2 items); six control survivors at the default seed | run 10 sign-off |
+| outline | 4:1 rectangle at 52% | core 518.40 x 129.60 um (die 522.72 x 133.92 um, 70,003 um2), 52.8% routed | run 13, `scripts/check_targets.py` |
+| Vt mix | SLVT at most 32% of cells | 0.44% routed (733 of 164,747 cells) | run 13, `scripts/check_targets.py` |
+| scan | 16 chains within 1%, lockup latches, scan nets under 8% | 16 chains of 825 or 826 flops (0.12%), 83 lockup latches, scan nets 3.64% of routed signal wire; shift and capture simulation pass on the routed netlist | run 13, `scripts/check_targets.py`, `handoff/scan_shift_results.txt` |
+| clock skew | 80 ps in the core domain | 61.5 ps at SS and 44.4 ps at FF over the flops and latches of `clk`, routed and extracted, each corner on its own SPEF; mean clock arrival at the registers 527 ps at SS and 315 ps at FF (sign-off's figure; 946 ps at SS at the tree stage of run 10) | run 13, `scripts/check_targets.py` |
+| hold buffers | under 10% of cell area | 12,189 hold buffers, 4.22% of standard-cell area, routed | run 13, `scripts/check_targets.py` |
+| memory test | March C- on 11 macros in at most two groups, under 8,000 cycles | 5,124 cycles for both groups on the routed netlist, through the TAP, with an injected fault read back at its address (0xa7) | run 13, `handoff/mbist_results.txt` |
+| coverage | 90% of lines and branches | 99.1% of lines, 95.1% of branches | commit be8958a, CI |
+| mutants | 85% of 30, 70% of 20 in control | 28 of 30, 16 of 20 in control; three control survivors proven equivalent, one argued | commit be8958a, CI |
 | constraints and taps (`--early`) | every check it makes passes | PARTIAL with lock, placement, sdc, constrained and exceptions passing | CI on the global placement |
 | four-state simulation | no control output unknown after reset | pass | `scripts/fourstate.sh` |
-| routing, DRC, LVS, antennas | clean | router: 0 violations (905,267 um, 1,570,612 vias); sign-off routing 6 of 6, DRC 3 of 3 and LVS 7 of 7 pass; the kit has no antenna rules | run 10 |
-| IR drop, power | 2.4% at the workload's power | power passes (82.0 mW on the workload); static drop 1.22% on VDD and 1.07% on VSS with two M9 straps under each bump pad (2.62% on VDD on run 9) | run 10 |
-| every mode at both corners | SIGNOFF PASS | SIGNOFF FAIL on run 10: lock, size, structure, design, bench, coverage, equiv, gatesim, placement, macros, grid, routing, power, DRC, LVS, corners, parasitics, sdc, constrained, exceptions and goals pass (22); crossings, IR and electrical pass but for open rows left from run 9, since removed; rtl, slack and clocks are open | run 10, `runs/08_third_route.rst` |
+| routing, DRC, LVS, antennas | clean | router: 0 violations (1,535,924 vias); sign-off DRC 3 of 3 and LVS 7 of 7 pass; the kit has no antenna rules | run 13 |
+| IR drop, power | 2.4% at the workload's power | power passes (87.3 mW on the workload at TT, 76.7 mW at SS and 109.6 mW at FF); static drop 1.27% on VDD and 1.17% on VSS, so 1.58% and 1.47% at 1.25 times the power | run 13 |
+| every mode at both corners | SIGNOFF PASS | SIGNOFF FAIL on run 13: lock, size, structure, design, bench, coverage, mutants, equiv, gatesim, placement, macros, grid, routing, power, IR, DRC, LVS, corners, parasitics, electrical, sdc, constrained, exceptions and goals pass (24); crossings fails; rtl, slack and clocks are open | run 13 |
 
 ## Contents
 
@@ -102,47 +105,51 @@ The project needs these installed tools and builds from its own checkout:
 
 ## Open items
 
-Every open item has a row in `signoff/pending`. In short:
+Every open item of the sign-off command has a row in `signoff/pending`. In
+short:
 
-- Setup misses by 119.7 ps at SS in func and mbist (668 endpoints) and by
-  122.8 ps in capture. On the worst path, the re-equalizer's rounding after
-  its variable shift, the launch clock arrives 124 ps later than the capture
-  clock only because of the 5% OCV on clock paths of over 900 ps that share
-  nothing but the root, and its data path is a 16-level OR chain. The tree
-  of commit 35478cf groups the clock gate copies by the shape of their
-  loads and drives each leaf from a `BUFx12f`, which lowered the balance
-  target from 951 to 811 ps and took setup at global routing from -142.8
-  to -56.4 ps on the same placement. It has not been through a full run.
-- Hold misses by 114.5 ps in shift and capture on paths between the `clk`
-  and `tck` trees (memory test results into the TAP's data register, the
-  TAP's start toggle into its synchronizer), which the flow repairs in func
-  mode only, where they are crossings, and by 16 to 20 ps in func. A hold
-  ECO on the routed database is written (`flow/eco_hold.tcl`) but its route
-  has not finished once, so it is not a stage of the flow.
-- The core skew is 126.3 ps at SS and 98.1 ps at FF over the registers,
-  against 80 ps.
-- Sign-off's `clocks` check finds 246 of 13,328 register clock pins over the
-  60 ps slew limit at TT (worst 191.9 ps), most on the last `BUFx4` of a
-  leaf delay chain, which drives the whole leaf. Commit 35478cf makes
-  that buffer a `BUFx12f`; at the placement estimate the pins over the limit
-  fell from 306 to 87.
-- Sign-off's `rtl` check finds 323 registers whose next states differ from
-  the RTL in its random runs, and 22 statistics macro inputs. Synthesis
-  merged 34 RTL registers into others with the same next state (the
-  statistics write data bits 233 to 255 all come from bit 254), so they have
-  no partner and start apart in the random runs, and the differing
-  registers lie behind them. The merged registers are listed under
-  `[[retimed]]`.
+- Setup misses by 53.2 ps at SS in func and mbist (129 endpoints) and by
+  88.7 ps in capture. The clock OCV between two leaves fell from about 124
+  ps to 50 ps with the H-tree, so the func misses are now data paths. The
+  worst of them at global routing, the solver's rounding after its variable
+  shift, and the re-equalizer's, are restructured in commit be8958a (22 to
+  11 cells on the synthesized netlist), not yet routed. The capture miss is
+  a `tck` register launching into the core with its tree 232 ps below the
+  core's leaves; commit d737bef moves the test muxes to the centre of their
+  registers, which on run 13's placement left 100 ps.
+- Hold misses by 16.8 ps in func (the statistics read data into the
+  AXI4-Lite registers, a `clk` to `clk_axil` crossing), by 27.0 ps in shift
+  on the scan input ports, and by 6.3 ps in capture. The hold ECO on the
+  routed database (`flow/eco_hold.tcl`) reproduced sign-off's func figures
+  on run 13 (-16.8 ps at SS, -4.8 ps at FF) but its repair stopped after
+  two buffers with the worst at -28.7 ps, so it is still not a stage.
+- Sign-off's `clocks` check finds 193 of 13,315 register clock pins over
+  the 60 ps slew limit at TT (worst 164.9 ps). All of them hang on 13 nets
+  that an original clock gate drove directly across 45 to 108 um, because
+  the gate kept its first group but stayed where synthesis had put it.
+  Commits 9504e82 and cd58e78 move each original gate amid its group and
+  halve any group wider than 30 um; neither has been routed yet, and the
+  placement estimate did not show the problem.
+- Sign-off's `rtl` check finds the 323 registers and 22 statistics macro
+  inputs of run 10 again, because run 13's RTL predates commit 7a39286,
+  which writes each merged register once.
+- Sign-off's `crossings` check refuses a scan lockup latch after the
+  synchronizer stage `tap.busy_sync.stage`. Commit ca9f9a7 stitches every
+  first stage ahead of a flop of its own tree, not yet routed.
+- The views read back clean, but the Liberty models read optimistic
+  against flat timing by up to 71.1 ps at setup and 179.9 ps at hold at SS,
+  because `write_timing_model` leaves out the OCV derates and the early
+  clock-to-output arcs. The chip must time the block flat.
+- The `clk` and `clk_axil` crossings leave almost no skew between the two
+  pins (integration notes, section Clocks).
 - The cell count is 2.6 times the specification's estimate of 50,000. At 4
   units it would be about 10,000 cells lower, but 4 units allow only two
   iterations and cannot run the three-iteration workload in a slot. The
   corrected estimate is in the specification.
-- Six control mutants survive at the default seed; the test plan argues
-  each unreachable from the ports.
-- The exceptions for ports paced by the tester in shift and capture mode
-  have no proof yet, and the written reason of the `tck` crossing misses
-  a capture of the memory test result in the two `tck` edges after a core
-  reset (verification document, Timing exceptions).
-- CI runs the flow through global placement, which takes 51 minutes of a
-  65-minute run on a clean clone (synthesis by operator adds 5 minutes),
-  above the 20-minute aim.
+- One control mutant survives without a proof (the memory test's SETUP
+  state dropped from the lane mode); the test plan argues it unreachable.
+- CI takes 51 minutes against an aim of 20. The bench now runs beside the
+  flow, and nearly all of the 37-minute global placement is its two
+  timing-driven `repair_design` calls (`runs/09_h_tree.rst`, CI time).
+- Release 1.0 is not made: no `signoff run --release` has run on a clean
+  checkout of the present commit.
