@@ -255,8 +255,8 @@ collar flop. The other figures:
 ======================  ===================================  ===================
 figure                  run 13                               run 10
 ======================  ===================================  ===================
-mean clock arrival      527 ps at SS, 315 ps at FF           946 ps at SS at the
-(``clk``, func)                                              tree stage
+mean clock arrival      527 ps at SS, 315 ps at FF           862 ps, 515 ps
+(``clk``, func)
 clock slew at TT        193 pins over 60 ps, worst 164.9 ps  246, 191.9 ps
 power at TT             87.34 mW (clock network 23.03 mW)    81.96 mW (17.19 mW)
 static drop             1.27% VDD, 1.17% VSS                 1.22%, 1.07%

@@ -18,12 +18,15 @@ IEEE 1149.1 TAP.
 from a clean clone of commit 956524f, pulled to commit 586ae65 before the
 clock tree stage, so that it carries the clock H-tree (`runs/09_h_tree.rst`).
 It routed with no router violation and ran the sign-off command in every
-mode at SS, TT and FF with `--record`, the views with their read-back, the
+mode at SS, TT and FF with `--record`, the views and their read-back, the
 netlist scan and memory test simulations and the project's targets. Every
-target of the project's own scripts passes on it, the core skew among them
-(61.5 ps at SS against 80). The sign-off command's verdict is
-SIGNOFF FAIL: 24 checks pass, `crossings` fails on one synchronizer that the scan chain loads through a lockup latch (fixed since in commit ca9f9a7), and `rtl`, `slack` and `clocks` are open. The table gives every target against run 13's figure, and
-`runs/signoff.csv` holds its recorded figures.
+target that the project's own scripts measure passes on it, the core skew
+among them (61.5 ps at SS against 80), while the read-back of the views
+fails on the timing models, which carry no OCV. The sign-off command's
+verdict is SIGNOFF FAIL: 24 checks pass, `crossings` fails on one
+synchronizer that the scan chain loads through a lockup latch, and `rtl`,
+`slack` and `clocks` are open. The table gives every target against run
+13's figure, and `runs/signoff.csv` holds its recorded figures.
 
 The RTL was frozen at commit 18ed134 and has changed since only where a
 sign-off report called for it, each named in its commit: the pass engine
@@ -32,9 +35,10 @@ register value written once (7a39286, from run 10's `rtl` check), the
 memory test result kept through a core reset (1f73a1b, from the written
 reason of the `tck` crossing) and the rounding after the variable shifts
 split between stages (be8958a, from the worst setup paths of runs 10 and
-13). Run 13 carries the first of these only, so the last three, the scan
-stitching fix of ca9f9a7 and the tree fixes of 9504e82 and d737bef have not
-been through a routed run.
+13). Run 13 carries the first of these only. The last three, the scan
+stitching of commit ca9f9a7 and the tree changes of commits 9504e82,
+d737bef and cd58e78, all made for run 13's misses, have not been through a
+routed run.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -47,7 +51,7 @@ been through a routed run.
 | outline | 4:1 rectangle at 52% | core 518.40 x 129.60 um (die 522.72 x 133.92 um, 70,003 um2), 52.8% routed | run 13, `scripts/check_targets.py` |
 | Vt mix | SLVT at most 32% of cells | 0.44% routed (733 of 164,747 cells) | run 13, `scripts/check_targets.py` |
 | scan | 16 chains within 1%, lockup latches, scan nets under 8% | 16 chains of 825 or 826 flops (0.12%), 83 lockup latches, scan nets 3.64% of routed signal wire; shift and capture simulation pass on the routed netlist | run 13, `scripts/check_targets.py`, `handoff/scan_shift_results.txt` |
-| clock skew | 80 ps in the core domain | 61.5 ps at SS and 44.4 ps at FF over the flops and latches of `clk`, routed and extracted, each corner on its own SPEF; mean clock arrival at the registers 527 ps at SS and 315 ps at FF (sign-off's figure; 946 ps at SS at the tree stage of run 10) | run 13, `scripts/check_targets.py` |
+| clock skew | 80 ps in the core domain | 61.5 ps at SS and 44.4 ps at FF over the flops and latches of `clk`, routed and extracted, each corner on its own SPEF; mean clock arrival at the registers 527 ps at SS and 315 ps at FF (sign-off's figure; 862 and 515 ps on run 10) | run 13, `scripts/check_targets.py` |
 | hold buffers | under 10% of cell area | 12,189 hold buffers, 4.22% of standard-cell area, routed | run 13, `scripts/check_targets.py` |
 | memory test | March C- on 11 macros in at most two groups, under 8,000 cycles | 5,124 cycles for both groups on the routed netlist, through the TAP, with an injected fault read back at its address (0xa7) | run 13, `handoff/mbist_results.txt` |
 | coverage | 90% of lines and branches | 99.1% of lines, 95.1% of branches | commit be8958a, CI |
@@ -109,8 +113,9 @@ Every open item of the sign-off command has a row in `signoff/pending`. In
 short:
 
 - Setup misses by 53.2 ps at SS in func and mbist (129 endpoints) and by
-  88.7 ps in capture. The clock OCV between two leaves fell from about 124
-  ps to 50 ps with the H-tree, so the func misses are now data paths. The
+  88.7 ps in capture. On the worst path at global routing the clock OCV
+  between its two leaves fell from about 124 ps to 50 ps with the H-tree,
+  so the func misses are now data paths. The
   worst of them at global routing, the solver's rounding after its variable
   shift, and the re-equalizer's, are restructured in commit be8958a (22 to
   11 cells on the synthesized netlist), not yet routed. The capture miss is
@@ -121,8 +126,10 @@ short:
   AXI4-Lite registers, a `clk` to `clk_axil` crossing), by 27.0 ps in shift
   on the scan input ports, and by 6.3 ps in capture. The hold ECO on the
   routed database (`flow/eco_hold.tcl`) reproduced sign-off's func figures
-  on run 13 (-16.8 ps at SS, -4.8 ps at FF) but its repair stopped after
-  two buffers with the worst at -28.7 ps, so it is still not a stage.
+  on run 13 (-16.8 ps at SS, -4.8 ps at FF), but its repair stopped after
+  two buffers with the worst at -28.7 ps and its incremental route broke
+  the connectivity of nets that it had not touched, so it is still not a
+  stage.
 - Sign-off's `clocks` check finds 193 of 13,315 register clock pins over
   the 60 ps slew limit at TT (worst 164.9 ps). All of them hang on 13 nets
   that an original clock gate drove directly across 45 to 108 um, because
@@ -136,7 +143,8 @@ short:
 - Sign-off's `crossings` check refuses a scan lockup latch after the
   synchronizer stage `tap.busy_sync.stage`. Commit ca9f9a7 stitches every
   first stage ahead of a flop of its own tree, not yet routed.
-- The views read back clean, but the Liberty models read optimistic
+- The abstract, netlist, SPEF and mode constraints read back clean, but
+  `make views-check` fails because the Liberty models read optimistic
   against flat timing by up to 71.1 ps at setup and 179.9 ps at hold at SS,
   because `write_timing_model` leaves out the OCV derates and the early
   clock-to-output arcs. The chip must time the block flat.
