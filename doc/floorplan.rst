@@ -300,7 +300,10 @@ gate with more than 16 loads is copied before the tree is built, one copy
 for each group of up to 16 loads taken in strips, and the copy is placed
 amid its group. The copies share the gate's clock, enable and test enable,
 so the logic is unchanged. The count of strips follows the shape of the
-loads' box, so that each group stays about square. The gate itself keeps
+loads' box, so that each group stays about square, and a group wider than
+30 um from end to end is halved along its longer side until it fits. On
+run 13 every register clock pin over the slew limit hung on a gate that
+drove its group directly across 45 to 108 um. The gate itself keeps
 the first group and moves amid it as well. Left where synthesis put it, its
 wire took repair buffers and put its registers 40 ps after every other leaf
 (run 13). Every gate is an
