@@ -16,9 +16,11 @@ runs:
   engine gated in one level), pulled to commit 586ae65 before the tree
   stage: the H-tree of commit 261fd24 and the test-mode hold repair.
 
-Both clones took the views, power and scan hand-off scripts of later
-commits before their views step, and neither has the register changes of
-commit 7a39286.
+Run 12 was stopped after its layout (no router violation, 888,621 um of
+wire), before its views and sign-off, to leave the machine to run 13. Run
+13 took the views, power and scan hand-off scripts of later commits before
+its views step, and ran the sign-off command beside the views. Neither run
+has the register changes of commit 7a39286.
 
 The tree on run 10's placement
 ------------------------------
