@@ -182,3 +182,109 @@ Second review
        arrives during the test, or is outstanding when it starts, returns
        SLVERR with data 0.
      - run ``tap_mbist``
+
+Clock tree review
+-----------------
+
+The H-tree of the core clock, the one-level gating of the pass engine and
+the centred test muxes changed the clock architecture, and were reviewed
+in the same way. R3-6 is fixed in the tree stage's comments. The other
+fixes are open, and the next routed run is the first to carry the fixes of
+run 13's own misses.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - R3-1
+     - In test mode the ``tck`` registers cannot be brought to the core's
+       latency. Fed from the tap nearest the centred mux, the ``tck`` tree
+       over 430 um had a mean of 673.9 ps against 574.0 ps for ``clk`` (run
+       13's placement). The balance after a mux only adds ``BUFx4`` delay,
+       and it adds none and raises no error when the smaller tree is
+       already the later one, so 100 ps stays between the trees. Every
+       capture path from a ``tck`` register into a ``clk`` register loses
+       that much setup (``tap.mbist_start_groups`` into ``mbist.cycles``
+       missed by 88.7 ps with 232 ps), and the test-mode hold stage needed
+       962 buffers on 297 endpoints for it.
+     - serious
+     - In test mode the ``tck`` mux takes ``clk`` from the H-tree node
+       above the taps whose arrival is at least the excess earlier, and the
+       chain after the mux then trims the rest. The tree stage fails when a
+       smaller tree's mean lies more than half a buffer (15 ps) above
+       ``clk``'s.
+     - ``8_cts_balance.txt`` of the next run, capture setup and test-mode
+       hold at sign-off
+   * - R3-2
+     - The ``clk`` and ``clk_axil`` trees share no clock path, so a
+       crossing carries the 5% derate on both whole insertions (about 53 ps
+       at SS on the routed ``clk`` mean of 527 ps, 32 ps at FF on 315 ps)
+       with no reconvergence credit. The means are matched at the placement
+       estimate, which put ``clk`` at 615.3 ps against 527 ps routed, and a
+       tree made mostly of a ``BUFx4`` chain does not shrink by the same
+       amount. Sign-off's only functional hold misses on run 13 are this
+       crossing (statistics read data into ``axil_regs``, -16.8 ps at SS,
+       -4.8 ps at FF). The claim that the crossings need no more hold
+       repair than paths in one tree does not hold.
+     - serious
+     - The repair constraints (``constraints/flow.sdc`` and the
+       global-route repair) give hold between ``clk`` and ``clk_axil`` an
+       extra margin of the unshared derate (55 ps), and the ``clk_axil``
+       chain is sized again on the global-route estimate. The sign-off
+       constraints stay as they are.
+     - func and mbist hold at SS and FF at sign-off, with both trees' mean
+       latency read on the sign-off parasitics
+   * - R3-3
+     - Skew with 5% OCV exceeds 80 ps. Two leaves in opposite halves of the
+       core share only the pin wire and the root buffer (about 40 ps), so
+       the derate adds about 0.1 x (527 - 40) = 49 ps to the routed spread
+       of 61.5 ps at SS, giving about 110 ps. The project's check judges the
+       late arrivals alone (61.5 ps) and reports the early-to-late figure
+       beside it unjudged. With that insertion the limit could hold under
+       derate only with a spread below about 30 ps.
+     - serious
+     - The specification states that the skew limit applies to the
+       late-arrival spread and that derate is covered by setup and hold
+       sign-off with 5% OCV. If the limit is to include derate, the
+       unshared insertion must come below (80 - spread) / 0.1, which this
+       tree and its leaf chains cannot reach.
+     - ``clock_skew`` of the project's targets, both figures at SS and FF
+   * - R3-4
+     - A back-to-back pair with its halos blocks 39.4 um of width down to
+       43.6 um above the south edge. The root and the nodes of levels 1 to
+       3 lie at mid-height (64.8 um) and the north taps at 97.2 um, so any
+       of them whose x falls on a pair is moved by up to 19.7 um sideways or
+       21 um down, not a few micrometres. A north tap moved to the near side
+       of a pair can leave registers of its box on the far side, and its
+       local tree then crosses the pair.
+     - minor
+     - A node on a macro is moved along its parent branch to the first free
+       site, the legalizer's displacement of every tree buffer is reported,
+       and the floorplan text gives the real bound. The leaf balance
+       absorbs the few picoseconds of wire.
+     - tree stage report of node displacement, ``8_cts_skew.txt``
+   * - R3-5
+     - Clock slew is shown only at TT. Run 13 had no gate copy over 60 ps at
+       TT, but the placement estimate passed every pin (worst 54.8 ps) while
+       the routed original gates reached 164.9 ps, and the tree must meet
+       the limit at SS. A gate copy driving 16 registers over 30 um has not
+       been measured at SS in any mode.
+     - minor
+     - Slew is read at every pin of the clock tree (buffers, gates, muxes
+       and clock pins) at SS and FF in each mode on the routed database.
+       Groups over the limit at SS are cut to 12 loads or 20 um.
+     - the project's clock slew measurement on the next routed run
+   * - R3-6
+     - The comment ahead of ``test_muxes`` in ``flow/clock_tree.tcl`` says
+       that the muxes' ``clk`` inputs are fed from the pin by their own
+       repeaters, while the stage later joins them to the nearest core
+       tap.
+     - minor
+     - The comment is rewritten to match the tap feed (or the feed of
+       R3-1).
+     - reading the stage

@@ -10,10 +10,9 @@ open_held_clock_gates
 set block [ord::get_db_block]
 
 # test muxes
-# In test mode clk must reach the muxes straight from its pin, not from a
-# leaf of its own tree, or the clk_axil and tck registers would be clocked
-# a whole tree late. Their clk inputs are therefore left out of the tree
-# and fed from the pin by their own repeaters afterwards.
+# The muxes' clk inputs stay out of the trees while they are built, and are
+# joined afterwards to the core tap nearest each mux, so that in test mode
+# the clk_axil and tck trees hang from the core tree at its taps' depth.
 proc test_muxes {} {
     set muxes [dict create clk_axil {} tck {}]
     foreach inst [[ord::get_db_block] getInsts] {
