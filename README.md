@@ -159,5 +159,12 @@ short:
 - CI takes 51 minutes against an aim of 20. The bench now runs beside the
   flow, and nearly all of the 37-minute global placement is its two
   timing-driven `repair_design` calls (`runs/09_h_tree.rst`, CI time).
+- The review of the clock architecture change (design review document,
+  section Clock tree review) found six faults, five of them open: the
+  `tck` tree still 100 ps late in test mode, the `clk` to `clk_axil`
+  crossing paying OCV on two whole trees, a skew of about 110 ps once the
+  OCV derate is counted (the project's check measures the late-arrival
+  spread), tree nodes moved by up to 20 um where they fall on a macro pair,
+  and clock slew measured at TT only.
 - Release 1.0 is not made: no `signoff run --release` has run on a clean
   checkout of the present commit.
