@@ -696,6 +696,57 @@ proc delay_mux_input {mux pin count} {
     $sink connect $net
 }
 
+# test clock feed point
+# A smaller tree that stands below the core's leaves when fed from a tap
+# cannot be lifted by the delay after its mux, which only adds. Its mux
+# therefore takes clk from the core tree node within 80 um whose arrival
+# puts the mux's registers at the core's mean or just before it, and the
+# delay after the mux trims the rest. Fed from a tap, the tck registers
+# stood 100 ps below the core's leaves on run 13's placement.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set core_mean [mean_latency clk]
+set feed_points {}
+foreach inst [$block getInsts] {
+    if {[string match clock_trunk* [$inst getName]]} {
+        lappend feed_points $inst
+    }
+}
+dict for {clock copies} $muxes {
+    foreach mux $copies {
+        set own [expr {[mean_latency $clock] - [pin_arrival [$mux findITerm B1]]}]
+        lassign [$mux getLocation] x y
+        set chosen ""
+        set earliest ""
+        foreach node $feed_points {
+            lassign [$node getLocation] node_x node_y
+            if {abs($node_x - $x) + abs($node_y - $y) > 80 * $dbu} {
+                continue
+            }
+            set arrival [pin_arrival [$node findITerm Y]]
+            if {$earliest eq "" || $arrival < $earliest_arrival} {
+                set earliest $node
+                set earliest_arrival $arrival
+            }
+            if {$arrival + $own <= $core_mean + 5.0 && ($chosen eq "" || $arrival > $chosen_arrival)} {
+                set chosen $node
+                set chosen_arrival $arrival
+            }
+        }
+        if {$chosen eq ""} {
+            set chosen $earliest
+            set chosen_arrival $earliest_arrival
+        }
+        if {$chosen eq ""} {
+            error "$clock: no core tree node within 80 um of its mux"
+        }
+        [$mux findITerm A1] disconnect
+        [$mux findITerm A1] connect [[$chosen findITerm Y] getNet]
+        puts [format "test clock feed point: %s mux from %s at %.1f ps, own tree %.1f ps, clk mean %.1f ps" \
+            $clock [$chosen getName] $chosen_arrival $own $core_mean]
+    }
+}
+
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set balance [open $flow_dir/reports/8_cts_balance.txt w]
