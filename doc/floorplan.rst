@@ -334,9 +334,13 @@ clock comes from its pin over a line of repeaters, one every 80 um at most.
 The ``tck`` registers reach from the TAP at the west end to the memory
 collars 430 um away, so their tree is deeper than the core's. Fed from a
 mux at the west end, it stood 232 ps below the core's leaves (run 13), and
-from the centre of its box, 100 ps. In test mode the muxes take ``clk`` from the core
-tap nearest to them, so that the two smaller trees hang from the core tree
-at the depth of its own leaves.
+from the centre of its box, 100 ps. The delay after a mux can only add, so
+in test mode each mux takes ``clk`` from the core tree node within 80 um
+whose arrival puts the mux's registers at the core's mean or just before
+it, and the delay after the mux trims the rest. On run 13's placement the
+``tck`` mux then took ``clk`` from a first-level repeater at 151.6 ps, and
+the ``tck`` and ``clk_axil`` means came to 559.8 and 543.2 ps against
+552.0 ps for ``clk``.
 
 ``clk_axil`` and ``clk`` have coincident edges at the pins, and in test mode
 ``clk`` drives every tree through the muxes. The tree after a mux serves

@@ -11,8 +11,8 @@ set block [ord::get_db_block]
 
 # test muxes
 # The muxes' clk inputs stay out of the trees while they are built, and are
-# joined afterwards to the core tap nearest each mux, so that in test mode
-# the clk_axil and tck trees hang from the core tree at its taps' depth.
+# joined afterwards to the core tree, so that in test mode the clk_axil and
+# tck trees hang from it.
 proc test_muxes {} {
     set muxes [dict create clk_axil {} tck {}]
     foreach inst [[ord::get_db_block] getInsts] {
@@ -399,9 +399,8 @@ foreach inst [$block getInsts] {
 puts "gate clone pins reconnected: $reconnected"
 
 # test clock feed
-# In test mode clk reaches the clk_axil and tck trees through the trunk
-# tap nearest their muxes, so that those registers stand at the same depth
-# as the core's own.
+# Each mux first takes clk from the core tap nearest to it. The feed point
+# is chosen again once the leaves are balanced.
 set muxes [test_muxes]
 set dbu [$block getDbUnitsPerMicron]
 dict for {clock copies} $muxes {

@@ -121,7 +121,9 @@ short:
   11 cells on the synthesized netlist), not yet routed. The capture miss is
   a `tck` register launching into the core with its tree 232 ps below the
   core's leaves; commit d737bef moves the test muxes to the centre of their
-  registers, which on run 13's placement left 100 ps.
+  registers and 237ebdf feeds each mux from the core tree node that puts
+  its registers at the core's mean, which on run 13's placement left the
+  `tck` registers 7.8 ps from it.
 - Hold misses by 16.8 ps in func (the statistics read data into the
   AXI4-Lite registers, a `clk` to `clk_axil` crossing), by 27.0 ps in shift
   on the scan input ports, and by 6.3 ps in capture. The hold ECO on the
@@ -160,8 +162,9 @@ short:
   flow, and nearly all of the 37-minute global placement is its two
   timing-driven `repair_design` calls (`runs/09_h_tree.rst`, CI time).
 - The review of the clock architecture change (design review document,
-  section Clock tree review) found six faults, five of them open: the
-  `tck` tree still 100 ps late in test mode, the `clk` to `clk_axil`
+  section Clock tree review) found six faults. Commit 237ebdf answers the
+  first, the `tck` tree 100 ps late in test mode (559.8 against 552.0 ps on
+  run 13's placement, not yet routed). Open are the `clk` to `clk_axil`
   crossing paying OCV on two whole trees, a skew of about 110 ps once the
   OCV derate is counted (the project's check measures the late-arrival
   spread), tree nodes moved by up to 20 um where they fall on a macro pair,
