@@ -110,7 +110,17 @@ feed (commit d737bef). On run 13's placement that put the ``tck`` mean at
 Through the repair and the test-mode hold stage on that placement, the
 test-mode hold before its repair was -77.1 ps in place of -220.4 ps, and
 the stage met its 10 ps margin (+7.5 ps after) on 297 endpoints with 962
-buffers, where run 13 left -6.7 ps. That change is not in run 13.
+buffers, where run 13 left -6.7 ps. That change is not in run 13. The
+review of the clock change (design review document, section Clock tree
+review) then pointed out that the delay after a mux can only add, so a
+tree fed late stays late. Commit 237ebdf feeds each mux from the core tree
+node within 80 um whose arrival puts its registers at the core's mean or
+just before it. On run 13's placement the ``tck`` mux took ``clk`` from a
+first-level repeater at 151.6 ps, and the ``tck`` and ``clk_axil`` means
+came to 559.8 and 543.2 ps against 552.0 ps for ``clk``::
+
+    test clock feed point: tck mux from clock_trunk_0_repeater at 151.6 ps, own tree 328.8 ps, clk mean 549.9 ps
+    tck      mean latency 544.7 ps before, 559.8 ps after 1 delay buffers after each of 1 muxes
 
 CI time
 -------

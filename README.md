@@ -37,8 +37,8 @@ reason of the `tck` crossing) and the rounding after the variable shifts
 split between stages (be8958a, from the worst setup paths of runs 10 and
 13). Run 13 carries the first of these only. The last three, the scan
 stitching of commit ca9f9a7 and the tree changes of commits 9504e82,
-d737bef and cd58e78, all made for run 13's misses, have not been through a
-routed run.
+d737bef, cd58e78 and 237ebdf, all made for run 13's misses, have not been
+through a routed run.
 
 | target | limit | measured | run |
 |---|---|---|---|
