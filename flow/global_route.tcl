@@ -8,6 +8,10 @@ set ::clock_tree_built 1
 read_mode_sdc flow
 open_held_clock_gates
 
+# the clk to clk_axil crossing keeps its extra hold margin, as after the tree
+set_clock_uncertainty -hold 33 -from [get_clocks clk] -to [get_clocks clk_axil]
+set_clock_uncertainty -hold 33 -from [get_clocks clk_axil] -to [get_clocks clk]
+
 # Signals on M2 to M7 and the tree on M4 to M7, as at the floorplan. M2 and
 # M3 carry the cells' pins and the dense local wiring, so they keep more
 # room for the detailed router.

@@ -10,6 +10,15 @@ set_flow_dont_use
 set ::clock_tree_built 1
 read_mode_sdc flow
 open_held_clock_gates
+
+# The clk_axil registers hang on their own tree behind the mux delay chain,
+# so the clk to clk_axil crossing shares nothing but the pin. On run 13 the
+# extracted clk leaves came 27 ps earlier than the placement estimate and
+# the clk_axil leaves 12 ps earlier, and the statistics read data missed
+# hold by 16.8 ps at SS after a repair to 10 ps. The crossing is repaired
+# with 25 ps more uncertainty.
+set_clock_uncertainty -hold 33 -from [get_clocks clk] -to [get_clocks clk_axil]
+set_clock_uncertainty -hold 33 -from [get_clocks clk_axil] -to [get_clocks clk]
 estimate_parasitics -placement
 
 # clock tree buffers

@@ -14,7 +14,8 @@ estimate_parasitics -placement
 # alone, since they are crossings there. In shift and capture the tck and
 # clk_axil registers take clk through the test muxes, and those paths
 # missed hold by up to 114.5 ps at SS on run 10. They are repaired here
-# with the tree in place, with the functional margin of 10 ps.
+# with the tree in place, with the functional margin of 10 ps, under the
+# shift budgets, which also time the scan inputs.
 set report $flow_dir/reports/9_test_hold.txt
 tee -file $report {report_worst_slack -min -digits 1}
 tee -file $report -append {report_checks -path_delay min -group_path_count 5}
