@@ -234,11 +234,12 @@ carry the fixes of run 13's own misses.
        -4.8 ps at FF). The claim that the crossings need no more hold
        repair than paths in one tree does not hold.
      - serious
-     - The repair constraints (``constraints/flow.sdc`` and the
-       global-route repair) give hold between ``clk`` and ``clk_axil`` an
-       extra margin of the unshared derate (55 ps), and the ``clk_axil``
-       chain is sized again on the global-route estimate. The sign-off
-       constraints stay as they are.
+     - The repair after the tree and the global-route repair time hold
+       between ``clk`` and ``clk_axil`` with 25 ps more uncertainty (33 ps
+       in place of 8 ps), the gap between the placement estimate and
+       sign-off on run 13 for that path (commit 2d5daae). The ``clk_axil``
+       chain is not sized again. The sign-off constraints stay as they
+       are.
      - func and mbist hold at SS and FF at sign-off, with both trees' mean
        latency read on the sign-off parasitics
    * - R3-3
