@@ -359,7 +359,13 @@ count from the tree's mean arrival, and setup and then hold are repaired at
 the slow and fast corners together. The repair reads ``constraints/flow.sdc``,
 the functional constraints with ``scan_en`` left free, so that the path
 from each flop to the next scan input is repaired for hold too. Hold is
-repaired with 10 ps of margin beyond the 8 ps uncertainty. Every buffer and
+repaired with 10 ps of margin beyond the 8 ps uncertainty. The crossings
+between ``clk`` and ``clk_axil`` are repaired with 33 ps of uncertainty in
+place of 8 ps, because the two trees share nothing but the pin and the
+placement estimate misjudges them differently: on run 13 the extracted
+``clk`` leaves came 27 ps earlier than the estimate and the ``clk_axil``
+leaves 12 ps earlier, and the statistics read data into ``axil_regs``
+missed hold by 16.8 ps at SS after a repair to 10 ps. Every buffer and
 inverter on a clock path is held (``dont_touch``) through these repairs,
 since a threshold swap on a chained tree buffer moves its registers'
 latency. The clock gates and muxes stay free, because their enable and
@@ -368,6 +374,11 @@ select pins sit on data nets that the electrical repair must buffer.
 Hold is then repaired once more in test mode, from ``flow/test_hold.sdc``:
 ``test_mode`` high, so that ``clk`` reaches every tree through the test
 muxes, and ``scan_en`` free, so that shift and capture paths are both held.
+It reads the shift budgets, since only they time the scan inputs for hold
+(no stage repaired them up to run 13, which missed by 27 ps at
+``scan_in[2]``), and it sees the scan inputs arrive 20 ps early, because
+the routed tree reached their flops up to 13 ps away from the placement
+estimate.
 The functional repair leaves the paths between the ``clk`` and ``tck``
 trees alone, since they are crossings there, and they missed hold by up to
 114.5 ps in shift and capture at sign-off on run 10. The repair keeps the
@@ -382,7 +393,8 @@ Routing
 
 Global routing keeps half of M2, 40% of M3 and 20% of M4 to M7 free for
 the detailed router, repairs slew, capacitance and hold once more on the
-routed estimate, and writes the guides. Hold keeps 10 ps of margin there.
+routed estimate, and writes the guides. Hold keeps 10 ps of margin there,
+and the ``clk`` to ``clk_axil`` crossings their 33 ps of uncertainty.
 Paths that this estimate passed with 0.4 ps missed by up to 24 ps at
 sign-off on run 9, but a margin of 25 ps put 13,820 endpoints under repair
 in place of 1,419, and that repair had not ended after an hour. Setup is repaired only after the
