@@ -360,18 +360,39 @@ Timing model
 
 The model is written in func mode from a copy of the constraints without the
 port drivers, the port loads and the clock uncertainty, which belong to the
-parent. ``write_timing_model`` would otherwise count the clock pin's driver
-into every arc and the port load into each pin's capacitance. The model
-leaves out the following:
+parent. ``write_timing_model`` would otherwise count each driver's delay
+into every arc and the port load into each pin's capacitance. Each input
+is given instead the edge that its driver gives in the block's own
+constraints, as an input transition (82.0 ps rising at ``clk`` at SS). The
+edges are read on the corner's SPEF in the session that extracts it, and
+the model is written in a session of its own. With an ideal edge at every
+input, as up to run 13, the first stage of the clock tree was faster and
+the outputs read up to 19 ps early at SS.
 
-* OCV. ``write_timing_model`` ignores ``set_timing_derate``, and two SS
-  models written with derates of 5% and of 50% were identical. Every arc is
-  therefore at nominal delay, and every port reads optimistic.
-* The early clock-to-output paths. Each output arc holds the late path
-  only, so hold at the outputs reads optimistic wherever the shortest path
-  to a port is much shorter than the longest (``eq_tvalid``, ``rx_tready``
-  and ``soft_tready``).
-* The edge rate at the pins. The arcs hold for an ideal edge at every pin.
+``write_timing_model`` has no options beyond ``-scene``, ``-library_name``
+and ``-cell_name``, and the model leaves out the following:
+
+* OCV. ``write_timing_model`` ignores ``set_timing_derate``. Models of a
+  small test netlist written without derates, with 5% and with 50% were
+  identical, and so were three SS models of the block. A parent's own
+  derates reach the model's clock-to-output arcs as they reach any cell, so
+  with the block's 5% those read as in flat timing. They do not reach the
+  setup and hold constraints at the inputs, because each constraint joins a
+  data delay and a clock delay into one value. The inputs therefore read
+  optimistic by about 5% of both delays together (30 to 61 ps at SS).
+* The early clock-to-output paths. Each output holds one arc, the latest
+  path from the clock pin, and a parent uses it for hold as well. Hold at
+  the outputs therefore reads optimistic by the spread between the shortest
+  and the longest path to each port, including the skew between the
+  registers that launch them (160 ps at ``rx_tready`` at SS). On the test
+  netlist the arc stayed the same with a false path on the late paths, with
+  a ``-min`` output delay alone and with each analysis type. Since the
+  derates are ignored as well, an early analysis writes the same model, and
+  no separate hold model can be written.
+* The resistance of the port nets. A parent's driver sees each pin as one
+  capacitance (9.38 fF at ``clk``), and at SS it is 5 to 7 ps faster there
+  than on the routed net. The clock therefore reaches the model that much
+  earlier.
 * The ports bounded by ``set_max_delay`` (resets, scan ports, ``scan_en``)
   and every mode other than func.
 
@@ -389,57 +410,54 @@ carries the func constraints' clocks, uncertainty, case analysis, drivers
 and loads, and every port budget moved to the clock pin as above. The worst
 setup and hold slack of each of the 397 budgeted ports is compared, once
 with the OCV derates and once without, and the check fails where any port
-differs by more than 10 ps. The outputs ``axil_bresp[0]`` and
-``axil_rresp[0]`` are tied low and have no path on either side. The check
-writes its table to ``build/views_check/port_slacks.txt``.
+differs by more than 10 ps. With OCV the parent also carries the block's
+5% derates, which a chip in the same kit applies to every cell. The outputs
+``axil_bresp[0]`` and ``axil_rresp[0]`` are tied low and have no path on
+either side. The check writes its table to
+``build/views_check/port_slacks.txt``.
 
-The tolerance follows from the pin edge. The model's arcs hold for an ideal
-edge, while the parent and the flat netlist drive each data pin through
-the constraints' ``BUFx4`` at about 50 ps at SS. The kit's ``BUFx2`` at SS
-takes 19.1 ps with a 5 ps input edge and 27.9 ps with a 40 ps one, at
-1.44 fF, so the first cell behind a pin can move by about 10 ps with the
-edge alone.
+The tolerance covers the port drivers. The model holds for the edge that
+the constraints' ``BUFx4`` gives at each input, but the parent computes
+the driver's delay on the pin capacitance and the flat netlist on the
+routed net. At ``clk`` the two differ by 6.6 ps at SS.
 
 The table gives the worst port slack of the flat netlist and of the model in
-each corner, and the largest difference of one port, from run 10's routed
-database.
+each corner, and the largest difference of one port, from run 13's routed
+database with the views of the present flow.
 
 ======  =======  ======  ==========  ==========  ==========  ==========  ==========
 corner  ports    check   flat, OCV   model, OCV  largest     flat, no    largest
                                                  difference  OCV         difference
                                                  with OCV                without OCV
 ======  =======  ======  ==========  ==========  ==========  ==========  ==========
-SS      inputs   setup   -114.1      -48.5       +72.1       -3.3        +13.1
-SS      inputs   hold    -8.7        27.4        +65.2       80.8        -11.4
-SS      outputs  setup   81.4        164.7       +86.0       102.3       +21.5
-SS      outputs  hold    77.4        150.3       +250.5      81.9        +197.9
-TT      inputs   setup   53.1        102.7       +52.5       136.2       +7.2
-TT      inputs   hold    -8.3        21.1        +45.4       59.7        -6.4
-TT      outputs  setup   191.5       254.0       +62.5       207.2       +15.1
-TT      outputs  hold    37.8        93.3        +204.2      40.2        +165.5
-FF      inputs   setup   141.1       182.1       +42.5       208.6       +4.4
-FF      inputs   hold    -6.4        18.5        +35.2       49.0        -4.1
-FF      outputs  setup   252.0       301.4       +49.4       264.8       +13.6
-FF      outputs  hold    14.3        59.6        +178.7      15.4        +147.9
+SS      inputs   setup   8.5         51.9        +60.6       79.9        +1.7
+SS      inputs   hold    31.8        64.4        +45.3       91.3        +2.3
+SS      outputs  setup   108.4       108.1       +11.0       128.0       +10.5
+SS      outputs  hold    95.9        115.5       +151.8      101.3       +159.8
+TT      inputs   setup   143.0       176.0       +44.5       196.3       +1.8
+TT      inputs   hold    17.0        41.8        +33.5       61.3        +1.8
+TT      outputs  setup   204.9       204.5       +11.5       219.9       +11.0
+TT      outputs  hold    62.2        75.9        +120.7      65.9        +127.1
+FF      inputs   setup   213.5       240.6       +34.9       257.0       +1.1
+FF      inputs   hold    6.9         26.7        +27.3       42.7        +1.9
+FF      outputs  setup   258.2       258.2       +12.8       270.6       +12.2
+FF      outputs  hold    42.2        51.6        +107.4      44.8        +113.0
 ======  =======  ======  ==========  ==========  ==========  ==========  ==========
 
 Slacks and differences are in ps, and a positive difference means that the
-model is optimistic. The check fails on run 10's views at every corner.
-Without OCV the inputs agree within 6.1 ps, except ``tms`` on the ``tck``
-tree (13.1 ps at SS), and the outputs read 3 to 22 ps optimistic in setup
-and up to 198 ps in hold. With OCV, all 395 ports with a path differ by
-more than 10 ps, by 31 to 86 ps in setup and 25 to 251 ps in hold.
-The model is therefore fit for budgeting only, and the chip must time the
-block flat, with the netlist, the SPEF and the mode's constraints, for
-sign-off.
+model is optimistic. The check fails at every corner. Without OCV the inputs
+agree within 2.3 ps and the outputs within 12.2 ps in setup, while hold at
+the outputs reads up to 160 ps optimistic. With OCV, setup at the outputs
+stays within 12.8 ps, and the inputs read 17 to 61 ps optimistic. The model
+is therefore fit for budgeting only, and the chip must time the block flat,
+with the netlist, the SPEF and the mode's constraints, for sign-off.
 
-Run 13's views, with the clock H-tree, fail the same check by less. With
-OCV the largest difference at SS is 71.1 ps at setup (``eq_tvalid``) and
-179.9 ps at hold (``rx_tready``), and without OCV 25.5 and 144.8 ps. Every
-port slack of run 13's flat netlist is positive, the worst being 8.5 ps at
-setup (``eq_tready``) and 31.8 ps at hold (``soft_tvalid``) at SS, and 6.9
-ps at hold (``rx_tuser[3]``) at FF. The full table of each run is written
-by ``make views-check`` to ``build/views_check/port_slacks.txt``.
+The views that run 13 wrote, with an ideal edge at every input and checked
+without derates in the parent, read up to 71.1 ps optimistic at setup
+(``eq_tvalid``) and 179.9 ps at hold (``rx_tready``) at SS, and run 10's up
+to 86.0 and 250.5 ps. Every port slack of run 13's flat netlist is
+positive, the worst being 8.5 ps at setup (``eq_tready``) and 31.8 ps at
+hold (``soft_tvalid``) at SS, and 6.9 ps at hold (``rx_tuser[3]``) at FF.
 
 A copy of the views with ``rx_tvalid`` moved by 0.144 um along its edge,
 ``tdo`` removed from the abstract and the setup arc of ``rx_tdata[3]``

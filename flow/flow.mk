@@ -85,9 +85,11 @@ $(FLOW_OUT)/final.gds: $(FLOW_OUT)/final.odb
 	    >> $(FLOW_OUT)/logs/12_gds.log 2>&1 || (tail -20 $(FLOW_OUT)/logs/12_gds.log; exit 1)
 
 # hand-off views
-# One session a corner, because with several corners loaded the fast model
-# takes the slow corner's clock-to-output. The mode constraints read the SS
-# parasitics, so they come after the corners.
+# One corner at a time, because with several corners loaded the fast model
+# takes the slow corner's clock-to-output. Each model has a session of its
+# own after its corner's parasitics, since it reads the constraints without
+# the port drivers that the first session needs for the port edges. The mode
+# constraints read the SS parasitics, so they come after the corners.
 VIEW_CORNERS := SS TT FF
 $(eval $(call flow_hash,13_views,$(FLOW_OUT)/final.odb $(FLOW_OUT)/final.gds flow/views.tcl $(FLOW_SETUP) $(FLOW_CONSTRAINTS)))
 $(FLOW_OUT)/views/views.done: $(FLOW_OUT)/hash/13_views.sha
@@ -97,6 +99,8 @@ $(FLOW_OUT)/views/views.done: $(FLOW_OUT)/hash/13_views.sha
 	    echo "flow: views $$corner"; \
 	    VIEW_CORNER=$$corner $(FLOW_OPENROAD) flow/views.tcl > $(FLOW_OUT)/logs/13_views_$$corner.log 2>&1 \
 	        || { tail -20 $(FLOW_OUT)/logs/13_views_$$corner.log; exit 1; }; \
+	    VIEW_CORNER=$$corner VIEW_MODEL=1 $(FLOW_OPENROAD) flow/views.tcl > $(FLOW_OUT)/logs/13_views_$${corner}_model.log 2>&1 \
+	        || { tail -20 $(FLOW_OUT)/logs/13_views_$${corner}_model.log; exit 1; }; \
 	done
 	@for mode in $(FLOW_MODES); do \
 	    echo "flow: views $$mode"; \

@@ -17,7 +17,10 @@ CLOCK = re.compile(r"-clock \[get_clocks \{(\w+)\}\]")
 REFERENCE = re.compile(r"-reference_pin \[get_pins \{([^}]*)\}\]")
 
 # Lines that a parent takes as written, since they name only ports and
-# clocks, and lines that hold inside the block alone.
+# clocks, and lines that hold inside the block alone. A parent applies its
+# own OCV to every cell, the model included, so the block's derates without
+# an object go to the parent that is timed with OCV. They reach the model's
+# clock-to-output arcs, but not its setup and hold constraints.
 PARENT_COMMANDS = ("set_units", "create_clock", "set_propagated_clock", "set_clock_uncertainty",
                    "set_driving_cell", "set_load")
 BLOCK_COMMANDS = ("set_timing_derate", "set_max_delay", "set_false_path", "set_disable_timing")
@@ -88,6 +91,7 @@ def port_bits(ports):
 def read_budgets(sdc):
     budgets = {}
     parent_lines = []
+    derate_lines = []
     with open(sdc) as stream:
         text = stream.read().replace("\\\n", " ")
     for line in text.splitlines():
@@ -114,6 +118,8 @@ def read_budgets(sdc):
             continue
         if command in PARENT_COMMANDS:
             parent_lines.append(line)
+        elif command == "set_timing_derate" and "[get_" not in line:
+            derate_lines.append(line)
         elif command == "set_case_analysis" and "[get_ports" in line and "[get_pins" not in line:
             parent_lines.append(line)
         elif command in BLOCK_COMMANDS or command == "set_case_analysis":
@@ -126,7 +132,7 @@ def read_budgets(sdc):
     for name, entry in budgeted.items():
         if "min" not in entry or entry["reference"] is None:
             raise SystemExit(f"{sdc}: {name} lacks a -min delay or a reference register")
-    return budgeted, parent_lines
+    return budgeted, parent_lines, derate_lines
 
 
 def tcl_list(items):
@@ -190,7 +196,9 @@ def main():
     ports = netlist_ports(os.path.join(options.views, "gypsum_pnt.v"))
     directions = port_bits(ports)
     write_parent(ports, os.path.join(options.out, "parent.v"))
-    budgets, parent_lines = read_budgets(os.path.join(options.views, "gypsum_pnt_func.sdc"))
+    budgets, parent_lines, derate_lines = read_budgets(os.path.join(options.views, "gypsum_pnt_func.sdc"))
+    if not derate_lines:
+        raise SystemExit("gypsum_pnt_func.sdc: no global derates found")
     for name, entry in budgets.items():
         if directions.get(name) != entry["direction"]:
             raise SystemExit(f"{name}: budgeted as {entry['direction']}, netlist has {directions.get(name)}")
@@ -208,7 +216,8 @@ def main():
         for side in ("flat", "parent", "parent_nominal"):
             if side != "flat":
                 prefix = "port" if side == "parent" else "nominal"
-                write_parent_sdc(os.path.join(options.out, f"{side}_{corner}.sdc"), parent_lines, budgets,
+                lines = parent_lines + derate_lines if side == "parent" else parent_lines
+                write_parent_sdc(os.path.join(options.out, f"{side}_{corner}.sdc"), lines, budgets,
                                  results["flat"][f"{prefix}_reference"])
             error = run(["sta", "-no_init", "-no_splash", "-threads", "4", "-exit", "scripts/check_model.tcl"],
                         os.path.join(options.out, f"{side}_{corner}.log"),
