@@ -799,6 +799,21 @@ dict for {clock copies} $muxes {
                 incr added $rest
             }
         }
+
+        # A gap under 43 ps after the first buffer gives no step above, and
+        # run 14's placement left clk_axil 42.5 ps early that way. The rest
+        # is closed one buffer at a time.
+        set stage 30.0
+        while {$core_latency - [mean_latency $clock] > 0.5 * $stage} {
+            set latency [mean_latency $clock]
+            add_delay_buffers $copies 1
+            estimate_parasitics -placement
+            incr added
+            set stage [expr {[mean_latency $clock] - $latency}]
+            if {$stage < 5} {
+                error "$clock: a delay buffer added only [format %.1f $stage] ps"
+            }
+        }
     }
     puts $balance [format "%-8s mean latency %.1f ps before, %.1f ps after %d delay buffers after each of %d muxes" \
         $clock $before [mean_latency $clock] $added [llength $copies]]
