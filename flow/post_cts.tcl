@@ -60,6 +60,55 @@ while {[llength $nets]} {
 }
 puts "clock tree buffers held: $tree_cells"
 
+# clock gate enables
+# A gate split into copies drives every copy's enable from one net, 333
+# pins across 420 um for the pass engine's datapath gate (run 14), and the
+# electrical repair strung 14 repeaters along it, 500 ps to the farthest
+# copy. The copies within each 40 um along the core first get a buffer of
+# their own at their centre, so that the repair buffers a few far loads.
+set enable_buffers 0
+set bin_width [expr {40 * [$block getDbUnitsPerMicron]}]
+set enable_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+foreach net [$block getNets] {
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getName] eq "ENA" && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+            lappend sinks $iterm
+        }
+    }
+    if {[llength $sinks] < 32} {
+        continue
+    }
+    set bins {}
+    foreach iterm $sinks {
+        lassign [[$iterm getInst] getLocation] x y
+        dict lappend bins [expr {$x / $bin_width}] $iterm
+    }
+    dict for {bin members} $bins {
+        set sum_x 0
+        set sum_y 0
+        foreach iterm $members {
+            lassign [[$iterm getInst] getLocation] x y
+            incr sum_x $x
+            incr sum_y $y
+        }
+        set name enable_buffer_$enable_buffers
+        incr enable_buffers
+        set buffer [odb::dbInst_create $block $enable_master $name]
+        set local [odb::dbNet_create $block ${name}_out]
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $local
+        foreach iterm $members {
+            $iterm disconnect
+            $iterm connect $local
+        }
+        $buffer setLocation [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
+        $buffer setPlacementStatus PLACED
+    }
+}
+puts "clock gate enable buffers: $enable_buffers"
+estimate_parasitics -placement
+
 # The scan enable is live from here on, and its net to every scan flop
 # was held constant before, so it gets its buffer tree now.
 repair_design
