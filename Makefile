@@ -33,11 +33,12 @@ fourstate:
 early: $(FLOW_OUT)/5_gpl.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_OUT)/5_gpl.odb --out build/signoff/early
 
-# full sign-off from a clean checkout: the layout and its views, the
-# command in every mode at both corners, then the project's own targets
+# full sign-off from a clean checkout: the layout, then the command in every
+# mode at both corners beside the views and the netlist simulations, then
+# the project's own targets
 signoff:
-	@scripts/run_checks.sh flow-final views views-check signoff-bumps signoff-run power-corners signoff-scan \
-	    signoff-mbist signoff-targets
+	@scripts/run_checks.sh flow-final signoff-run+views+signoff-scan+signoff-mbist views-check signoff-bumps \
+	    power-corners signoff-targets
 
 # the committed feed points must match the grid that was built
 signoff-bumps: $(FLOW_OUT)/final.odb

@@ -20,11 +20,13 @@ flow-detail-place: $(FLOW_OUT)/6_report.done $(FLOW_OUT)/6_dpl.png
 # content stamps
 # A stage reruns only when the hash of its inputs changes. The stamp is
 # rewritten only then, so make sees a new date on it exactly in that case.
+# Each make names its own scratch copy, since targets that run side by side
+# stamp the same stages.
 define flow_hash
 $(FLOW_OUT)/hash/$(1).sha: $(2) FORCE
 	@mkdir -p $$(@D)
-	@sha256sum $(2) > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+	@sha256sum $(2) > $$@.new.$$$$PPID
+	@if cmp -s $$@.new.$$$$PPID $$@; then rm $$@.new.$$$$PPID; else mv $$@.new.$$$$PPID $$@; fi
 endef
 
 define flow_stage
