@@ -354,6 +354,15 @@ ones. The crossings between ``clk`` and ``clk_axil`` then need no more hold
 repair than paths within one tree, and in capture mode the ``tck``
 registers are clocked with the rest.
 
+After the tree each clock gate enable that reaches 32 or more gate copies
+is split by location. The copies within each 40 um band along the core get
+a ``BUFx12f`` of their own at their centre, and the enable net then drives
+those buffers. Without them the electrical repair buffered the pass
+engine's datapath enable, 333 copies over 420 um on run 14, as one chain of
+14 repeaters, 500 ps to the farthest gate, and its gating check missed by
+37.4 ps after repair and 60.3 ps at global routing. With them the setup
+repair on the same tree database ended with no failing endpoint.
+
 After the tree the constraints are read again, so that the port budgets
 count from the tree's mean arrival, and setup and then hold are repaired at
 the slow and fast corners together. The repair reads ``constraints/flow.sdc``,
@@ -400,7 +409,18 @@ sign-off on run 9, but a margin of 25 ps put 13,820 endpoints under repair
 in place of 1,419, and that repair had not ended after an hour. Setup is repaired only after the
 tree, since a full setup repair takes about an hour at this size. Detailed routing runs on twelve threads, which fixes its
 result for that count. The kit's LEF carries no antenna rules, so the
-antenna check runs but can find nothing. Fillers then close the rows, and
+antenna check runs but can find nothing.
+
+The finish stage closes the last setup misses on the routed database. It
+extracts the wires, times func at SS and FF, and moves every cell of each
+path with less than 5 ps of setup slack at SS to SLVT, round after round.
+The three flavors of a cell share footprint and pins, so the routing
+stays as it is. Buffers and inverters of the clock trees, clock gates and
+the test muxes keep their flavor, since a swap there moves the clock. On
+run 13's routed database this timing read sign-off's figures exactly
+(setup -53.2 ps at SS, hold -16.8 ps at SS and -4.8 ps at FF), and 722
+cells to SLVT took setup to +1.6 ps with hold unchanged. The stage writes
+what it did to ``12_vt_swap.txt``. Fillers then close the rows, and
 the stream is written by KLayout from the DEF with the kit's cell layouts.
 The kit has no layout for the fakeram macros, which stay empty cells in
 the stream.
