@@ -78,6 +78,7 @@
   "bench": {
     "top": "gypsum_pnt_tb",
     "files": [
+      "tb/memory_faults.sv",
       "tb/bench_pkg.sv",
       "tb/stream_source.sv",
       "tb/stream_sink.sv",
@@ -102,6 +103,7 @@
       "+test=reset_length",
       "+test=reset_axil",
       "+test=tap_mbist",
+      "+test=mbist_fault",
       "+test=registers"
     ]
   },

@@ -214,10 +214,18 @@ edges from the first March operation to the edge that registers the last
 compare, both included. Macros of a group that was not selected read as
 passing. MBIST_CTRL captures the held group bits with start 0.
 
+Every test starts from clean results. An accepted start clears the length
+and the fail flag and first failing address of all 11 macros before the
+first March operation, whichever groups it selects and whatever an earlier
+test found. A macro therefore reads as failing only when it failed in the
+latest test, and a macro that passed reads 0 in all nine of its bits.
+
 ==================================================  ==========================================
 request                                             outcome
 ==================================================  ==========================================
 start with neither group selected                   ignored
+start after a test that found a failing macro       the earlier results are cleared, and the
+                                                    new test reports only its own failures
 start while a test runs, or while the core is in    ignored
 reset
 trst_n or a TMS reset alone                         never starts a test

@@ -238,5 +238,10 @@ sync, all buffers free) and returns the coefficients to the identity, and
 then drops ``mbist_hold``. ``mbist`` drives each wrapper's collar and
 collects the fail flags, first failing addresses and the test's length.
 
+The collars clear their results in the SETUP cycle before the first March
+operation, in both groups. The clear is taken on the collar's check clock,
+which runs only while ``bist_mode`` is high, so the lanes raise
+``bist_mode`` from SETUP onwards and not only for RUN and DRAIN.
+
 ``tap`` runs on the ``tck`` tree. Its result register captures the ``mbist``
 outputs only when a synchronized done is high.

@@ -431,7 +431,9 @@ groups: group A holds the eight 256x128 macros, group B the two 256x64 and
 the 64x256 macro. Each group tests its macros in parallel, so a group takes
 about 2,560 cycles and both about 5,200, under the specification's limit of
 8,000 core cycles. Each collar keeps its macro's pass or fail and first
-failing address. The test is started and read through the TAP. While it
+failing address until the next start, which clears the results of all 11
+macros, so no result carries over from one test to the next. The test is
+started and read through the TAP. While it
 runs, every stream port refuses transfers, the tracker is idle and
 statistics reads return SLVERR. Memory contents are lost, and traffic
 resumes at the next slot start on each stream.

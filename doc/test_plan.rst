@@ -18,7 +18,10 @@ reads ``CMUL_UNITS`` from the ID register, which must hold 4 to 8, and takes
 the default iteration count from it. The case vectors assume three
 iterations wherever CTRL.ITER is 0, so they hold for 5 to 8 units. The bench
 reaches the design only through its ports, reads the case folders of
-``tests/cases/`` with ``$readmemh`` and writes no file.
+``tests/cases/`` with ``$readmemh`` and writes no file. A memory fault is
+set in the macro models of ``sim/`` through the bench's package
+``memory_faults``, which every model reads with its own macro number, so no
+path into ``dut`` is named.
 
 =========================  =====================================================================
 file                       contents
@@ -32,7 +35,8 @@ file                       contents
 ``tb/jtag_master.sv``      IEEE 1149.1 driver for state moves and IR and DR scans
 ``tb/tests_streams.svh``   runs ``workload``, ``levels``, ``zeros``, ``sigma0``, ``restart``
 ``tb/tests_resets.svh``    runs ``reset_length``, ``reset_axil``
-``tb/tests_control.svh``   runs ``tap_mbist``, ``registers``
+``tb/tests_control.svh``   runs ``tap_mbist``, ``mbist_fault``, ``registers``
+``tb/memory_faults.sv``    a stuck read bit for each macro model, by macro number
 ``tb/tests_tones.svh``     tone slots of ``sigma0`` with the estimator, solver and
                            re-equalizer arithmetic of the specification
 =========================  =====================================================================
@@ -208,6 +212,20 @@ number 2) of three symbols each.
        run by mistake is seen.
      - DR-9, DR-10, R2-6, the specification's MBIST limit, each group
        alone
+   * - ``mbist_fault``
+     - One read bit of every macro model is held at 0 or 1, at word
+       ``16m + 5`` of macro m (0 to 9) and word ``0x2B`` of macro 10, and a
+       test of both groups must report every macro failing at exactly that
+       word. With the faults removed, a test of group A alone must read all
+       11 macros as passing, group B included. With the faults back, a test
+       of group B alone must report macros 8 to 10 failing and read group A
+       as passing. With the faults removed again, a test of both groups must
+       pass on all 11 macros. At the first capture after each request,
+       MBIST_RESULT must read 0 but for busy. The lengths are checked as in
+       ``tap_mbist``.
+     - a new start clears the results of an earlier failing test, in a
+       selected and in an unselected group, the fail flag and first
+       failing address of every macro
    * - ``registers``
      - Reset values of every register, field widths, byte strobes, the
        COEF_RESET rules and writes to read-only registers. Misaligned reads
@@ -256,8 +274,9 @@ Results
 -------
 
 The last run of ``signoff run signoff/gypsum_pnt.toml --only
-lock,design,bench,coverage,mutants`` passed every check. The processor times
-are Verilator's own, and all nine runs take 4.7 s together.
+lock,design,bench,mutants`` passed every check, and so did a run of
+``--only coverage``. The processor times are Verilator's own, and all ten
+runs take 5.3 s together.
 
 =======================  ==========  =========  ====================================================
 run                      eq beats    cpu (s)    figures printed by the run
@@ -268,36 +287,45 @@ run                      eq beats    cpu (s)    figures printed by the run
 ``zeros +seed=2``        4,752       0.4
 ``sigma0 +seed=3``       4,752       0.2        1,584 beats of the case and 3,168 of the tone slots
 ``restart``              11,389      1.0
-``reset_length``         4,752       0.7        requests cut by ``rst_n`` up to 10 cycles after
+``reset_length``         4,752       1.0        requests cut by ``rst_n`` up to 10 cycles after
                                                 Update-DR still ran their test
-``reset_axil``           3,168       0.1        5 reads outstanding at ``rst_n`` answered SLVERR
+``reset_axil``           3,168       0.2        5 reads outstanding at ``rst_n`` answered SLVERR
 ``tap_mbist``            5,544       0.6        memory test of both groups 5,124 cycles, of group A
                                                 alone 2,564
-``registers``            0           0.4        the race sweep steps from cleared to set at -1 cycle
+``mbist_fault``          0           0.2        5,124 cycles with a fault in every macro, 2,564 for
+                                                each group alone
+``registers``            0           0.5        the race sweep steps from cleared to set at -1 cycle
 =======================  ==========  =========  ====================================================
 
 ==========================================  ========  ===========
 sign-off figure                             measured  bar
 ==========================================  ========  ===========
-lines reached                               99.1%     90%
-branches reached                            95.2%     90%
-mutants caught, all modules (default seed)  28 of 30  26 of 30
-mutants caught, control logic               16 of 20  14 of 20
+lines reached                               99.2%     90%
+branches reached                            95.3%     90%
+mutants caught, all modules (default seed)  29 of 30  26 of 30
+mutants caught, control logic               17 of 20  14 of 20
 ==========================================  ========  ===========
 
-The figures are those of commits 894396a and be8958a, which gave the same
-draw, after the register and reset changes of the RTL, whose draw differs
-from run 10's. None of the four
-control survivors of the default draw can be shown at the ports, so the
-bench has no test for them. Three of them are proven equivalent to the RTL
-by the proofs listed under the next heading, and the fourth rests on the
-argument given there. The sign-off check does not read these proofs, so its
-figure stays at 16 of 20. The draw of ``--seed 2`` caught 27 of 30 and 18
-of 20 on the RTL of run 10. Two of its earlier survivors could be reached
-and are now caught: bit 3 of the grid discard count, by the eight discards
-of ``reset_axil``, and ``run_b`` held at 1, which ran group B after a
-request for group A alone, by the length check of ``tap_mbist``. Its other
-five survivors are explained under the next heading.
+The figures are those of the present RTL, with coverage from a separate
+run of the ``coverage`` check. The draw of mutants is that of commits
+894396a and be8958a. The ``mbist_fault`` run catches two mutants that had
+survived: ``state == SETUP`` dropped from ``lane_mode`` in ``rtl/mbist.sv``
+(control), and the write enable of lane 7 stuck at 1 in
+``rtl/mbist_lane.sv``. Without that run the draw gave 28 of 30 and 16 of
+20. The three control survivors left cannot be shown at the ports and are
+proven equivalent to the RTL by the proofs listed under the next heading.
+The sign-off check does not read these proofs, so its figure stays at 17
+of 20. One more control mutant, a constant bit of an accumulator's reset
+value, was proven equivalent by the sign-off check itself and replaced in
+the draw.
+
+The draw of ``--seed 2`` caught 27 of 30 and 18 of 20 on the RTL of run 10
+and was not repeated with the ``mbist_fault`` run. Two of its earlier
+survivors could be reached and are now caught: bit 3 of the grid discard
+count, by the eight discards of ``reset_axil``, and ``run_b`` held at 1,
+which ran group B after a request for group A alone, by the length check
+of ``tap_mbist``. Its other five survivors are explained under the next
+heading.
 
 Icarus Verilog 13 does not read three constructs of the present RTL: the
 assignment patterns with member names in ``rtl/solver.sv``, the conditional
@@ -313,13 +341,15 @@ Mutants that no port can show
 -----------------------------
 
 The mutants below change internal state that the design either rewrites
-before use or reads only when a memory is faulty. No stimulus at the ports
-can make them visible, and a check for them would have to reach inside
-``dut``. Where a proof in ``formal/`` covers one, the proof derives the
-mutant from the RTL itself (*gypsum-pnt verification*, section Mutant
-proofs), and ``scripts/run_proofs.sh`` runs it with the other proofs.
+before use or never shows at a port. No stimulus at the ports can make
+them visible, and a check for them would have to reach inside ``dut``.
+Mutants that show only when a memory is faulty are not among them, because
+the ``mbist_fault`` run makes every macro fail through its model. Where a
+proof in ``formal/`` covers one, the proof derives the mutant from the RTL
+itself (*gypsum-pnt verification*, section Mutant proofs), and
+``scripts/run_proofs.sh`` runs it with the other proofs.
 
-The four control survivors of the default draw:
+The three control survivors of the default draw:
 
 .. list-table::
    :header-rows: 1
@@ -341,12 +371,30 @@ The four control survivors of the default draw:
      - proof ``mutant_solver_take``: no ``solve_start`` reaches a busy
        solver that is not done, so ``take`` equals ``start``
      - PASS
-   * - ``rtl/mbist.sv``, ``state == SETUP`` stuck at 0 in ``lane_mode``
-     - argument below, no proof
-     - open
 
-The proofs passed on the RTL of run 10, before the register and reset
-changes of commits 7a39286 and 1f73a1b, and were not run again after them.
+Every proof of ``formal/`` was run by ``scripts/run_proofs.sh`` on the RTL
+of commit 2d5daae, which carries the register and reset changes of commits
+7a39286 and 1f73a1b. Each task ended in PASS within the script's time
+limit. The times are wall-clock seconds of each task as SymbiYosys reports
+them.
+
+=========================  ================  ==================  =========
+proof                      task              engine              time (s)
+=========================  ================  ==================  =========
+``clock_mux_select``       prove             smtbmc z3           0
+``mbist_lane_mode``        prove             abc pdr             1
+                           reach             smtbmc z3           1
+``mbist_result_capture``   prove             abc pdr             803
+``mbist_result_hold``      prove             abc pdr             5
+``mutant_cmac_last``       prove             abc scorr, pdr      772
+                           reach             smtbmc z3           6
+``mutant_normalize_step``  prove             abc scorr, pdr      286
+                           reach             smtbmc z3           7
+``mutant_solver_take``     prove             abc pdr             81
+                           reach             smtbmc z3           3
+``tap_request_hold``       prove             abc pdr             0
+                           reach             smtbmc z3           55
+=========================  ================  ==================  =========
 
 
 ``rtl/solver_cmac.sv``, ``last`` stuck at 1
@@ -369,23 +417,7 @@ changes of commits 7a39286 and 1f73a1b, and were not run again after them.
     together, with ingress, the pass engine, the registers and the TAP
     request free.
 
-``rtl/mbist.sv``, ``state == SETUP`` stuck at 0 in ``lane_mode``
-    The collars enter test mode one cycle later, before the first request.
-    The functional requests are already held off then, so the macro pins
-    do not change. The clear of the pass/fail results in the SETUP cycle
-    meets a stopped check clock, so a result of an earlier test is kept.
-    Those results can only be set by a failing compare, which a fault-free
-    memory never gives. A proof would need a model of every macro's
-    contents through a whole test, which no engine here finishes, so this
-    mutant stays an open survivor.
-
-The two survivors of the default draw outside control logic:
-
-``rtl/mbist_lane.sv``, write enable of a lane stuck at 1
-    Every read of March C- becomes a write of the value that the read
-    expects. In a fault-free memory that value is already in the word, so
-    the contents, the length of the test and the result are unchanged. Only
-    the compares are lost, which matters for a faulty macro alone.
+The survivor of the default draw outside control logic:
 
 ``rtl/mbist_collar.sv``, reset of ``access_we`` and ``access_addr`` removed
     The address register is clocked during reset and loads the idle

@@ -178,7 +178,7 @@ with each level held for two steps or more, the core reset follows any
 pattern, and ``trst_n`` and the JTAG pins are free. At every ``tck`` edge
 that loads MBIST_RESULT with the synchronized done high, the result must
 hold for a step on either side of the edge and equal the result that done
-last stood for. The proof takes 15 to 32 minutes on ``abc pdr``. Where
+last stood for. The proof takes 13 to 32 minutes on ``abc pdr``. Where
 the core reset also clears the collars and the
 length, the proof fails, in a copy whose March elements are cut to two
 addresses so that done is reached within the search. The

@@ -22,7 +22,7 @@ mapfile -t models < <(printf '%s\n' "${models[@]}" | sort -u)
 
 # the kit models draw warnings on their timing checks, which are not needed here
 if ! iverilog -g2012 -o "$out/fourstate.vvp" -s fourstate_tb \
-        tb/fourstate_tb.sv sim/*.sv "$rtl"/*.sv "${models[@]}" > "$out/build.log" 2>&1; then
+        tb/fourstate_tb.sv tb/memory_faults.sv sim/*.sv "$rtl"/*.sv "${models[@]}" > "$out/build.log" 2>&1; then
     grep -v 'Timing checks are not supported' "$out/build.log" >&2
     exit 1
 fi

@@ -82,7 +82,7 @@ start=$(date +%s)
 if ! verilator --binary --timing -j 4 --top-module netlist_mbist_tb -Mdir "$out/obj" -o netlist_mbist \
         --timescale 1ps/1ps --x-assign unique --x-initial unique -Wno-fatal -Wno-lint -Wno-style \
         -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \
-        -I"$out" tb/netlist_mbist_tb.sv "$netlist" build/netsim/cells/asap7_cells.v sim/*.sv \
+        -I"$out" tb/netlist_mbist_tb.sv "$netlist" build/netsim/cells/asap7_cells.v tb/memory_faults.sv sim/*.sv \
         > "$out/build.log" 2>&1; then
     tail -20 "$out/build.log"
     fail "build of $netlist"

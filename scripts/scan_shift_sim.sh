@@ -92,7 +92,7 @@ start=$(date +%s)
 if ! verilator --binary --timing -j 4 --top-module netlist_scan_tb -Mdir "$out/obj" -o netlist_scan \
         --timescale 1ps/1ps --x-assign unique --x-initial unique -Wno-fatal -Wno-lint -Wno-style \
         -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \
-        tb/netlist_scan_tb.sv "$netlist" build/netsim/cells/asap7_cells.v sim/*.sv \
+        tb/netlist_scan_tb.sv "$netlist" build/netsim/cells/asap7_cells.v tb/memory_faults.sv sim/*.sv \
         > "$out/build.log" 2>&1; then
     tail -20 "$out/build.log"
     fail "build of $netlist"

@@ -9,10 +9,19 @@ module fakeram_256x64 (
 
     logic [63:0] memory [256];
 
-    // fault injection, set by a testbench through the hierarchy
+    // fault injection, set through the hierarchy by the netlist memory test
     int         stuck_address = -1;
     logic [5:0] stuck_bit = 6'd0;
     logic       stuck_value = 1'b0;
+
+    // The top-level testbench may not name anything inside dut, so it sets
+    // its faults in the memory_faults package, and each model finds its own
+    // macro number from its instance path.
+    int macro_number = -1;
+
+    initial begin
+        macro_number = memory_faults::macro_number($sformatf("%m"));
+    end
 
     logic [63:0] word;
 
@@ -20,6 +29,10 @@ module fakeram_256x64 (
         word = memory[addr_in];
         if (int'(addr_in) == stuck_address) begin
             word[stuck_bit] = stuck_value;
+        end
+        if (macro_number >= 0 && memory_faults::stuck[macro_number]
+                && int'(addr_in) == memory_faults::stuck_address[macro_number]) begin
+            word[memory_faults::stuck_bit[macro_number]] = memory_faults::stuck_value[macro_number];
         end
     end
 

@@ -604,6 +604,7 @@ module gypsum_pnt_tb;
             "reset_length": test_reset_length();
             "reset_axil":   test_reset_axil();
             "tap_mbist":    test_tap_mbist();
+            "mbist_fault":  test_mbist_fault();
             "registers":    test_registers();
             default:        fail($sformatf("unknown test %s", test_name));
         endcase

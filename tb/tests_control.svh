@@ -33,9 +33,11 @@
         jtag.scan_dr(RESULT_BITS, '0, result);
     endtask
 
+    // a macro fails when it holds a stuck bit and its group was tested
     task automatic check_result(input logic [127:0] result, input int least_cycles, input int most_cycles,
-                                input string what);
+                                input string what, input logic [1:0] groups = 2'b11);
         int length = int'(result[17:2]);
+        bit tested;
         if (!result[0] || result[1]) begin
             fail($sformatf("%s: result done %b busy %b", what, result[0], result[1]));
         end
@@ -44,8 +46,17 @@
                            most_cycles));
         end
         for (int macro = 0; macro < MACROS; macro++) begin
-            if (result[18 + 9 * macro]) begin
-                fail($sformatf("%s: macro %0d failed at address %0d", what, macro, result[19 + 9 * macro +: 8]));
+            tested = macro < 8 ? groups[0] : groups[1];
+            if (tested && memory_faults::stuck[macro]) begin
+                if (result[18 + 9 * macro] !== 1'b1
+                        || result[19 + 9 * macro +: 8] !== 8'(memory_faults::stuck_address[macro])) begin
+                    fail($sformatf("%s: macro %0d reads fail %b at address %h, expected fail at %h", what, macro,
+                                   result[18 + 9 * macro], result[19 + 9 * macro +: 8],
+                                   8'(memory_faults::stuck_address[macro])));
+                end
+            end else if (result[18 + 9 * macro +: 9] !== '0) begin
+                fail($sformatf("%s: macro %0d reads fail %b at address %h, expected a pass", what, macro,
+                               result[18 + 9 * macro], result[19 + 9 * macro +: 8]));
             end
         end
         if (result[127:RESULT_BITS] !== '0) begin
@@ -229,6 +240,72 @@
         read_result(result);
         check_result(result, 10 * 256, 2 * 10 * 256 - 1, "group A test");
         note($sformatf("group A test length %0d cycles", result[17:2]));
+    endtask
+
+    task automatic poll_result(output logic [127:0] result, input string what);
+        tap_scan_ir(MBIST_RESULT, what);
+        for (int poll = 0; poll < 10; poll++) begin
+            jtag.scan_dr(RESULT_BITS, '0, result);
+            if (result[0]) begin
+                return;
+            end
+        end
+        fail($sformatf("%s: done not seen in 10 reads of MBIST_RESULT", what));
+    endtask
+
+    task automatic run_memory_test(input logic [1:0] groups, output logic [127:0] result, input string what);
+        logic [127:0] early;
+        request_memory_test(groups);
+        tap_scan_ir(MBIST_RESULT, what);
+        jtag.scan_dr(RESULT_BITS, '0, early);
+        if ((early[RESULT_BITS-1:0] & ~RESULT_BITS'(2)) !== '0) begin
+            fail($sformatf("%s: MBIST_RESULT reads %h while the test runs, expected 0 but for busy", what,
+                           early[RESULT_BITS-1:0]));
+        end
+        poll_result(result, what);
+        note($sformatf("%s: length %0d cycles", what, result[17:2]));
+    endtask
+
+    task automatic stick_every_macro();
+        for (int macro = 0; macro < MACROS; macro++) begin
+            if (macro < 8) begin
+                memory_faults::stick(macro, 16 * macro + 5, 11 * macro + 3, 1'(macro));
+            end else if (macro < 10) begin
+                memory_faults::stick(macro, 16 * macro + 5, 7 * macro - 7, 1'(macro));
+            end else begin
+                memory_faults::stick(macro, 'h2B, 200, 1'b0);
+            end
+        end
+    endtask
+
+    task automatic test_mbist_fault();
+        logic [127:0] result;
+
+        jtag.to_idle();
+        read_result(result);
+        if (result !== '0) begin
+            fail($sformatf("result %h before any memory test", result[RESULT_BITS-1:0]));
+        end
+
+        // every macro fails at its own address
+        stick_every_macro();
+        run_memory_test(2'b11, result, "a fault in every macro");
+        check_result(result, 2 * 10 * 256, 7999, "a fault in every macro");
+
+        // group A alone, fault-free, clears group B too
+        memory_faults::clear();
+        run_memory_test(2'b01, result, "group A without faults");
+        check_result(result, 10 * 256, 2 * 10 * 256 - 1, "group A without faults", 2'b01);
+
+        // group B alone, with the faults back in both groups
+        stick_every_macro();
+        run_memory_test(2'b10, result, "group B with faults");
+        check_result(result, 10 * 256, 2 * 10 * 256 - 1, "group B with faults", 2'b10);
+
+        // both groups again, fault-free
+        memory_faults::clear();
+        run_memory_test(2'b11, result, "both groups without faults");
+        check_result(result, 2 * 10 * 256, 7999, "both groups without faults");
     endtask
 
     // event timing for the IRQ_STATUS race

@@ -54,8 +54,8 @@ through a routed run.
 | clock skew | 80 ps in the core domain | 61.5 ps at SS and 44.4 ps at FF over the flops and latches of `clk`, routed and extracted, each corner on its own SPEF; mean clock arrival at the registers 527 ps at SS and 315 ps at FF (sign-off's figure; 862 and 515 ps on run 10) | run 13, `scripts/check_targets.py` |
 | hold buffers | under 10% of cell area | 12,189 hold buffers, 4.22% of standard-cell area, routed | run 13, `scripts/check_targets.py` |
 | memory test | March C- on 11 macros in at most two groups, under 8,000 cycles | 5,124 cycles for both groups on the routed netlist, through the TAP, with an injected fault read back at its address (0xa7) | run 13, `handoff/mbist_results.txt` |
-| coverage | 90% of lines and branches | 99.1% of lines, 95.1% of branches | commit be8958a, CI |
-| mutants | 85% of 30, 70% of 20 in control | 28 of 30, 16 of 20 in control; three control survivors proven equivalent, one argued | commit be8958a, CI |
+| coverage | 90% of lines and branches | 99.2% of lines, 95.3% of branches | RTL of commit 2d5daae with the `mbist_fault` run |
+| mutants | 85% of 30, 70% of 20 in control | 29 of 30, 17 of 20 in control; the three control survivors proven equivalent by the project's proofs | RTL of commit 2d5daae with the `mbist_fault` run |
 | constraints and taps (`--early`) | every check it makes passes | PARTIAL with lock, placement, sdc, constrained and exceptions passing | CI on the global placement |
 | four-state simulation | no control output unknown after reset | pass | `scripts/fourstate.sh` |
 | routing, DRC, LVS, antennas | clean | router: 0 violations (1,535,924 vias); sign-off DRC 3 of 3 and LVS 7 of 7 pass; the kit has no antenna rules | run 13 |
@@ -68,7 +68,7 @@ through a routed run.
 |---|---|
 | `doc/` | specification (`spec.rst`), interface with ports and registers (`interface.rst`), microarchitecture, control handshakes, floorplan, verification and test plan, residual error study, design review table, integration notes |
 | `rtl/` | SystemVerilog, one module per file; top `gypsum_pnt`, sizing parameter `CMUL_UNITS` (4 to 8, default 5) |
-| `sim/` | own simulation models of the three fakeram macros (a write replaces the word) |
+| `sim/` | own simulation models of the three fakeram macros (a write replaces the word, and one read bit can be held stuck for the memory test) |
 | `model/` | bit-exact Python reference model, vector generator, residual error study, model self-test |
 | `tests/cases/` | testbench vectors written by `model/gen_vectors.py` (generated, do not edit) |
 | `tb/` | self-checking top-level testbench and the four-state bench |
@@ -156,8 +156,6 @@ short:
   units it would be about 10,000 cells lower, but 4 units allow only two
   iterations and cannot run the three-iteration workload in a slot. The
   corrected estimate is in the specification.
-- One control mutant survives without a proof (the memory test's SETUP
-  state dropped from the lane mode); the test plan argues it unreachable.
 - CI takes 51 minutes against an aim of 20. The bench now runs beside the
   flow, and nearly all of the 37-minute global placement is its two
   timing-driven `repair_design` calls (`runs/09_h_tree.rst`, CI time).
