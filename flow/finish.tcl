@@ -8,10 +8,11 @@ set block [ord::get_db_block]
 # extraction, by moving the cells of each path under 5 ps of slack at SS to
 # SLVT. The three flavors share footprint and pins, so the routing stays as
 # it is. Clock tree cells, gates and muxes keep their flavor, since a swap
-# there moves the clock. On run 13's routed database this timing read the
-# sign-off figures exactly (setup -53.2 ps at SS, hold -16.8 ps at SS and
-# -4.8 ps at FF), and 722 cells to SLVT took setup to +1.6 ps with hold
-# unchanged.
+# there moves the clock. The half adder and the XOR and XNOR gates keep
+# theirs as well, since their RVT views have arcs at FF that the SS views
+# lack. On run 13's routed database this timing read the sign-off figures
+# exactly (setup -53.2 ps at SS, hold -16.8 ps at SS and -4.8 ps at FF), and
+# 722 cells to SLVT took setup to +1.6 ps with hold unchanged.
 read_libraries {SS FF}
 set ::clock_tree_built 1
 read_mode_sdc func
@@ -45,6 +46,7 @@ for {set round 0} {$round < 20} {incr round} {
             set master [get_property $cell ref_name]
             set inst [sta::sta_to_db_inst $cell]
             if {[regexp {^(.+)_ASAP7_75t_[LR]$} $master -> base] && ![string match ICG* $master]
+                    && ![regexp {^(HAxp5|XOR2|XNOR2)} $master]
                     && ![string match *clock_mux* $name] && ![dict exists $candidates $name]
                     && ![$inst isDoNotTouch]} {
                 dict set candidates $name ${base}_ASAP7_75t_SL
@@ -62,6 +64,62 @@ for {set round 0} {$round < 20} {incr round} {
 }
 puts $report [format "after   setup SS %7.1f ps  hold SS %7.1f ps  hold FF %7.1f ps  %d cells to SLVT" \
     [worst SS max] [worst SS min] [worst FF min] [dict size $swapped]]
+
+# hold by threshold voltage
+# The few hold misses left are closed the same way, by moving cells of each
+# path under 2 ps of hold slack at either corner to a slower flavor (SLVT to
+# LVT, LVT to RVT). Only cells whose every setup path at SS keeps 25 ps are
+# taken, and never a register, whose clock-to-output serves all its paths.
+# The paths are read out before any other query, since a query in between
+# frees them. On run 14's routed database 62 such cells took hold at FF from
+# -5.1 to -2.5 ps, with the rest on registers or paths without the setup
+# margin.
+set hold_limit [sta::time_sta_ui 2e-12]
+set setup_floor [sta::time_sta_ui 25e-12]
+set slowed {}
+for {set round 0} {$round < 10} {incr round} {
+    set pins {}
+    foreach corner {FF SS} {
+        foreach path [find_timing_paths -path_delay min -scenes $corner -group_path_count 1000 -endpoint_path_count 1 -slack_max $hold_limit] {
+            foreach point [lrange [get_property $path points] 1 end-1] {
+                lappend pins [get_property $point pin]
+            }
+        }
+    }
+    set candidates {}
+    foreach pin $pins {
+        if {[get_property $pin direction] ne "output"} {
+            continue
+        }
+        set cell [get_cells -quiet -of_objects $pin]
+        if {$cell eq ""} {
+            continue
+        }
+        set name [get_full_name $cell]
+        set master [get_property $cell ref_name]
+        set inst [sta::sta_to_db_inst $cell]
+        if {![regexp {^(.+)_ASAP7_75t_(SL|L)$} $master -> base flavor] || [regexp {^(ICG|SDF|DFF|DHL|DLL|HAxp5|XOR2|XNOR2)} $master]
+                || [string match *clock_mux* $name] || [dict exists $candidates $name] || [$inst isDoNotTouch]} {
+            continue
+        }
+        set setup [get_property $pin slack_max]
+        if {$setup eq "INF" || $setup < $setup_floor} {
+            continue
+        }
+        dict set candidates $name ${base}_ASAP7_75t_[expr {$flavor eq "SL" ? "L" : "R"}]
+    }
+    if {![dict size $candidates]} {
+        break
+    }
+    dict for {name master} $candidates {
+        replace_cell $name $master
+        dict set slowed $name $master
+    }
+    puts $report [format "round %2d  %4d cells slower  hold SS %7.1f ps  FF %7.1f ps  setup SS %7.1f ps" \
+        $round [dict size $candidates] [worst SS min] [worst FF min] [worst SS max]]
+}
+puts $report [format "after   setup SS %7.1f ps  hold SS %7.1f ps  hold FF %7.1f ps  %d cells slower" \
+    [worst SS max] [worst SS min] [worst FF min] [dict size $slowed]]
 close $report
 
 # fill
