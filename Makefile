@@ -45,9 +45,11 @@ signoff-bumps: $(FLOW_OUT)/final.odb
 	openroad -python -no_splash -exit scripts/bump_sources.py $(FLOW_OUT)/final.odb $(FLOW_OUT)/bumps.toml
 	diff signoff/bumps.toml $(FLOW_OUT)/bumps.toml
 
-# RELEASE=1 holds the run to the release bars, under which nothing may be open
+# A development run writes its figures to runs/signoff.csv. RELEASE=1 holds
+# the run to the release bars instead, under which nothing may be open and
+# the figures must match that record, so it follows a committed record.
 signoff-run: $(FLOW_OUT)/final.gds
-	signoff run $(SIGNOFF_CONFIG) -j 8 --record $(if $(RELEASE),--release) --out build/signoff/gypsum_pnt
+	signoff run $(SIGNOFF_CONFIG) -j 8 $(if $(RELEASE),--release,--record) --out build/signoff/gypsum_pnt
 
 # workload power at every corner from the sign-off run's activity and
 # macro models, and its static drop at 1.25 times
