@@ -14,15 +14,18 @@ set block [ord::get_db_block]
 # exactly (setup -53.2 ps at SS, hold -16.8 ps at SS and -4.8 ps at FF), and
 # 722 cells to SLVT took setup to +1.6 ps with hold unchanged.
 read_libraries {SS FF}
-set ::clock_tree_built 1
-read_mode_sdc func
-open_held_clock_gates
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $flow_dir/final_vt.spef
 foreach corner {SS FF} {
     read_spef -corner $corner $flow_dir/final_vt.spef
 }
+
+# The port budgets count from the register at the tree's mean arrival, which
+# the constraints find when they are read, so they come after the wires.
+set ::clock_tree_built 1
+read_mode_sdc func
+open_held_clock_gates
 
 set report [open $flow_dir/reports/12_vt_swap.txt w]
 proc worst {corner side} {
