@@ -4,10 +4,15 @@ cd "$(dirname "$0")/.."
 
 out=${1:-build/netsim/cells}
 models="$out/asap7_cells.v"
+mkdir -p "$out"
+
+# The scan and memory test simulations run side by side and share these
+# models, so the second waits for the first to write them.
+exec 9> "$out/.lock"
+flock 9
 if [ -s "$models" ] && [ "$models" -nt "$0" ]; then
     exit 0
 fi
-mkdir -p "$out"
 
 # liberty of every threshold voltage, typical corner
 kit="$FLOW_HOME/platforms/asap7/lib/NLDM"
