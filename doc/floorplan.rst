@@ -426,11 +426,23 @@ The kit has no layout for the fakeram macros, which stay empty cells in
 the stream.
 
 A hold ECO on the routed database is written (``flow/eco_hold.tcl``) but is
-not yet a stage of the flow. On run 8's routed database it extracted the
-wires, matched sign-off's hold figures (-13.2 ps at FF, -3.3 ps at SS) and
-repaired them to +1.5 and +6.0 ps in its own timing with 225 buffers, but
-its detailed route needed more than the 20 GB that was free beside the
-other runs and was stopped, so the stage has never finished.
+not a stage of the flow, because its detailed route has never finished.
+The script runs in two sessions. With ``ECO_EXTRACT=1`` it extracts the
+routed wires and times every mode at SS and FF. It then loads one mode at a
+time on that SPEF, puts an ``HB2xp67`` delay cell in front of each failing
+pin with ``insert_buffer -load_pins`` where the pin keeps 50 ps of setup,
+legalizes the new cells alone, destroys the wires of every changed net,
+reads the guides and routes incrementally. On run 13's routed database it
+took hold from -16.8 to +5.1 ps at SS and from -9.7 to +5.0 ps at FF in
+every mode with 68 cells, in its own timing, and setup did not move.
+``repair_timing -hold`` is not used, since the nets that it touched lost
+their extracted load (9.8 to 1.4 fF) and it undid its work after two
+buffers. The detailed route, however, rerouted the whole die at 28.5 GB on
+four threads, and each of three attempts stopped after about five minutes
+with DRT-1231 on the scan enable pin of one flop that the ECO had not
+touched. Destroying that net's wires and routing again in the same session
+ran out of memory. A retry would have to write the database and route it
+in a new session.
 
 Flow
 ----
