@@ -4,19 +4,17 @@ read_db $flow_dir/11_drt.odb
 set block [ord::get_db_block]
 
 # setup by threshold voltage
-# The last setup misses are closed on the routed database, timed on its own
-# extraction, by moving the cells of each path under 5 ps of slack at SS to
-# SLVT. The three flavors share footprint and pins, so the routing stays as
-# it is. Clock tree cells, gates and muxes keep their flavor, since a swap
-# there moves the clock. The half adder and the XOR and XNOR gates keep
-# theirs as well, since their RVT views have arcs at FF that the SS views
-# lack. On run 13's routed database this timing read the sign-off figures
-# exactly (setup -53.2 ps at SS, hold -16.8 ps at SS and -4.8 ps at FF), and
-# 722 cells to SLVT took setup to +1.6 ps with hold unchanged.
+# The last setup misses are closed on the routed database, timed on the
+# extraction of the session before, by moving the cells of each path under
+# 5 ps of slack at SS to SLVT. The three flavors share footprint and pins,
+# so the routing stays as it is. Clock tree cells, gates and muxes keep
+# their flavor, since a swap there moves the clock. The half adder and the
+# XOR and XNOR gates keep theirs as well, since their RVT views have arcs at
+# FF that the SS views lack. On run 13's routed database this timing read
+# the sign-off figures exactly (setup -53.2 ps at SS, hold -16.8 ps at SS
+# and -4.8 ps at FF), and 722 cells to SLVT took setup to +1.6 ps with hold
+# unchanged.
 read_libraries {SS FF}
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $flow_dir/final_vt.spef
 foreach corner {SS FF} {
     read_spef -corner $corner $flow_dir/final_vt.spef
 }
