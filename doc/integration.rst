@@ -179,22 +179,22 @@ With ``test_mode`` high, clock muxes put ``clk`` on the ``clk_axil`` and
 Scan
 ~~~~
 
-The 16 chains run from ``scan_in[i]`` to ``scan_out[i]``. On run 13 they
-hold 13,208 scan flops and 83 lockup latches, one wherever a chain passes
+The 16 chains run from ``scan_in[i]`` to ``scan_out[i]``. On run 17 they
+hold 13,165 scan flops and 79 lockup latches, one wherever a chain passes
 between the ``clk``, ``clk_axil`` and ``tck`` trees. The kit's scan flop has
 only an inverted output, so a chain with an odd number of flops inverts.
 
-=============================  =====  ============  ===============
-chains                         flops  shift cycles  ``scan_out``
-=============================  =====  ============  ===============
-0, 2, 4, 6, 8, 10, 12, 14      826    826           true
-3, 5, 7, 9, 11, 13, 15         825    825           inverted
-1                              825    824           inverted
-=============================  =====  ============  ===============
+=====================================  =====  ============  ===============
+chains                                 flops  shift cycles  ``scan_out``
+=====================================  =====  ============  ===============
+0 to 4, 6 to 9, 11 to 13               823    823           inverted
+5, 10, 15                              822    822           true
+14                                     823    822           inverted
+=====================================  =====  ============  ===============
 
-Chain 1 has one flop on the falling edge of ``clk``, so its bits leave one
-cycle early. At the shift rate of 100 MHz a full load takes 826 cycles, or
-8.26 us. The scan shift simulation of run 13's routed netlist shifted every
+Chain 14 has one flop on the falling edge of ``clk``, so its bits leave one
+cycle early. At the shift rate of 100 MHz a full load takes 823 cycles, or
+8.23 us. The scan shift simulation of run 17's routed netlist shifted every
 chain with the delay and inversion above, and its tester model passed the
 capture pulses.
 
@@ -204,7 +204,7 @@ the shift simulation, ``handoff/scan_shift_results.txt``. The step refuses
 a failed or missing shift result. For each chain the file gives its ports,
 its flop and lockup counts, its shift cycles and inversion, and in chain
 order each segment of flops with its clock tree and each lockup latch
-between segments. Both files in the repository are run 13's.
+between segments. Both files in the repository are run 17's.
 
 In shift the chip may move every functional and reset input at any time,
 because no chain element takes them while ``scan_en`` is high. Only
@@ -267,7 +267,7 @@ in core cycles and each macro's fail flag and first failing address, as
 *gypsum-pnt interface*, section JTAG, specifies. The sequence does not
 compare the length, so the tester must read it.
 
-The sequence was replayed on run 13's routed netlist in Verilator 5.046,
+The sequence was replayed on run 17's routed netlist in Verilator 5.046,
 with ``tck`` 0.05% slow so that its edges drift across the core period, and
 with the flops started from random values. The result is
 ``handoff/mbist_results.txt``.
@@ -422,42 +422,44 @@ the driver's delay on the pin capacitance and the flat netlist on the
 routed net. At ``clk`` the two differ by 6.6 ps at SS.
 
 The table gives the worst port slack of the flat netlist and of the model in
-each corner, and the largest difference of one port, from run 13's routed
-database with the views of the present flow.
+each corner, and the largest difference of one port, from run 17's routed
+database and views.
 
 ======  =======  ======  ==========  ==========  ==========  ==========  ==========
 corner  ports    check   flat, OCV   model, OCV  largest     flat, no    largest
                                                  difference  OCV         difference
                                                  with OCV                without OCV
 ======  =======  ======  ==========  ==========  ==========  ==========  ==========
-SS      inputs   setup   8.5         51.9        +60.6       79.9        +1.7
-SS      inputs   hold    31.8        64.4        +45.3       91.3        +2.3
-SS      outputs  setup   108.4       108.1       +11.0       128.0       +10.5
-SS      outputs  hold    95.9        115.5       +151.8      101.3       +159.8
-TT      inputs   setup   143.0       176.0       +44.5       196.3       +1.8
-TT      inputs   hold    17.0        41.8        +33.5       61.3        +1.8
-TT      outputs  setup   204.9       204.5       +11.5       219.9       +11.0
-TT      outputs  hold    62.2        75.9        +120.7      65.9        +127.1
-FF      inputs   setup   213.5       240.6       +34.9       257.0       +1.1
-FF      inputs   hold    6.9         26.7        +27.3       42.7        +1.9
-FF      outputs  setup   258.2       258.2       +12.8       270.6       +12.2
-FF      outputs  hold    42.2        51.6        +107.4      44.8        +113.0
+SS      inputs   setup   9.7         49.0        +52.2       75.0        +1.7
+SS      inputs   hold    24.5        52.2        +32.9       80.1        +4.9
+SS      outputs  setup   77.6        78.8        +10.6       98.6        +10.1
+SS      outputs  hold    82.8        108.2       +213.2      87.6        +224.4
+TT      inputs   setup   164.7       193.1       +37.0       212.0       +1.5
+TT      inputs   hold    15.7        36.1        +23.7       56.0        +2.6
+TT      outputs  setup   188.7       189.9       +11.1       204.5       +10.6
+TT      outputs  hold    53.7        71.5        +173.0      56.9        +182.2
+FF      inputs   setup   229.1       257.6       +29.1       272.8       +0.9
+FF      inputs   hold    6.6         22.4        +20.0       38.1        +2.3
+FF      outputs  setup   254.2       256.1       +11.8       266.9       +11.3
+FF      outputs  hold    37.0        49.9        +147.8      39.4        +155.5
 ======  =======  ======  ==========  ==========  ==========  ==========  ==========
 
 Slacks and differences are in ps, and a positive difference means that the
 model is optimistic. The check fails at every corner. Without OCV the inputs
-agree within 2.3 ps and the outputs within 12.2 ps in setup, while hold at
-the outputs reads up to 160 ps optimistic. With OCV, setup at the outputs
-stays within 12.8 ps, and the inputs read 17 to 61 ps optimistic. The model
-is therefore fit for budgeting only, and the chip must time the block flat,
-with the netlist, the SPEF and the mode's constraints, for sign-off.
+agree within 4.9 ps and the outputs within 11.3 ps in setup, while hold at
+the outputs reads up to 224 ps optimistic (``rx_tready``, whose shortest
+path is far shorter than its longest). With OCV, setup at the outputs stays
+within 11.8 ps, and the inputs read 20 to 52 ps optimistic. The model is
+therefore fit for budgeting only, and the chip must time the block flat,
+with the netlist, the SPEF and the mode's constraints, for sign-off. Every
+port slack of run 17's flat netlist is positive, the worst being 9.7 ps at
+setup (``eq_tready``) and 24.5 ps at hold (``axil_wdata[8]``) at SS, and
+6.6 ps at hold at FF.
 
-The views that run 13 wrote, with an ideal edge at every input and checked
-without derates in the parent, read up to 71.1 ps optimistic at setup
-(``eq_tvalid``) and 179.9 ps at hold (``rx_tready``) at SS, and run 10's up
-to 86.0 and 250.5 ps. Every port slack of run 13's flat netlist is
-positive, the worst being 8.5 ps at setup (``eq_tready``) and 31.8 ps at
-hold (``soft_tvalid``) at SS, and 6.9 ps at hold (``rx_tuser[3]``) at FF.
+On run 13's database the same check read up to 60.6 ps optimistic at
+setup and 151.8 ps at hold at SS, and the views that run 13 wrote, with an
+ideal edge at every input and checked without derates in the parent, up
+to 71.1 and 179.9 ps.
 
 A copy of the views with ``rx_tvalid`` moved by 0.144 um along its edge,
 ``tdo`` removed from the abstract and the setup arc of ``rx_tdata[3]``

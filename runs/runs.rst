@@ -64,4 +64,22 @@ run  RTL and flow                        stage         WNS (ps)       TNS (ns)  
                                                        (global        -11.8
                                                        route)         (global
                                                                       route)
+14   RTL 23a8f50 (7a39286, 1f73a1b,      detailed      -37.4          -0.23       +1.1    0         0         not kept     10_gate_enables
+     be8958a), hold margins of 2d5daae,  route, GDS    (after tree    (after      (GR)              (router)
+     tree stage of 651c696, make         (stopped)     repair);       tree
+     signoff from a clean clone                        -60.3          repair);
+                                                       (global        -1.99
+                                                       route)         (global
+                                                                      route)
+15   run 14 through the tree, clock      detailed      +0.1           0.0         +1.6    0         0         20,460 um2   10_gate_enables
+     gate enable buffers (086c739),      route, GDS    (after tree    (after      (GR)              (router)  (routed)
+     routed-database swap (b8e12f8)      (sign-off     repair);       tree
+                                         stopped)      -42.1          repair);
+                                                       (global        -1.43
+                                                       route)         (global
+                                                                      route)
+16   run 15 through routing, swap        GDS,          +5.6           not         -3.2    0         0         20,460 um2   10_gate_enables
+     reading the constraints after the   sign-off      (own timing,   kept        (FF,              (router),
+     wires (5ae1c10)                     (stopped)     extracted)                 own)              sign-off
+                                                                                                    fails
 ===  ==================================  ============  =============  ==========  ======  ========  ========  ===========  ====================
