@@ -188,11 +188,11 @@ Clock tree review
 
 The H-tree of the core clock, the one-level gating of the pass engine and
 the centred test muxes changed the clock architecture, and were reviewed
-in the same way. R3-6 is fixed in the tree stage's comments, and R3-1 in
-the tree stage (commit 237ebdf), which on run 13's placement put the
-``tck`` registers' mean at 559.8 ps against 552.0 ps for ``clk``, not yet
-routed. The other fixes are open, and the next routed run is the first to
-carry the fixes of run 13's own misses.
+in the same way. R3-6 is fixed in the tree stage's comments, R3-1 in the
+tree stage (commit 237ebdf) and R3-2 in the repair stages (commit 2d5daae).
+On run 17 capture setup at SS passed with +5.6 ps, no hold path between
+``clk`` and ``clk_axil`` missed at any corner, and the only hold misses
+left were scan paths inside the ``clk`` tree at FF. R3-3 to R3-5 are open.
 
 .. list-table::
    :header-rows: 1

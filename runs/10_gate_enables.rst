@@ -149,3 +149,77 @@ patch rectangles to 3. Commit 7a1ca36 extracts in a session of its own
 that writes only the SPEF, and the finish stage reads that SPEF. Run 16's
 sign-off was stopped, since every layout check after it would have read
 the damaged stream. Runs 14 and 13 never extracted in the finish stage.
+
+Run 17 through sign-off
+-----------------------
+
+Run 17 is release 1.0. The sign-off command ran on it twice side by side,
+once with ``--record``, which wrote ``runs/signoff.csv``, and once with
+``--release``, whose comparison with that record passed (16 of 16). The
+release run's verdict::
+
+    SIGNOFF FAIL gypsum_pnt (not signed off): 24 passed; failed: rtl, crossings, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults
+
+``rtl``, ``crossings`` and ``clocks`` passed every item of their own and
+failed only on their rows in the release checkout's ``signoff/pending``
+(``nothing fails under the pending row gypsum_pnt:rtl: remove the row``),
+which run 13's misses had left there. The rows were removed after the
+run. The register merges of run 13 (commit 7a39286), the scan lockup after
+a synchronizer's first stage (commit ca9f9a7) and the 193 slow register
+clock pins (commits 9504e82 and cd58e78, worst pin now 45.2 ps) are
+closed.
+
+=============  =============  ============  ==========  ==========
+check          mode           SS            TT          FF
+=============  =============  ============  ==========  ==========
+setup (ps)     func, mbist    +5.6          +163.8      +228.3
+setup (ps)     capture        +5.6          +163.6      +228.0
+setup (ps)     shift          +733.7        +786.4      +818.2
+hold (ps)      every mode     +10.6         +3.8        -3.2
+=============  =============  ============  ==========  ==========
+
+Hold misses at FF on 13 endpoints in func and mbist and 27 in shift and
+capture, each a scan path from one flop's output straight into the next
+flop's scan input::
+
+    fail hold/func/FF: -0.003211 ns (at least 0), pass_engine.estimator.unit[1].schedule.b[23]$_DFF_P_/QN
+         to pass_engine.estimator.unit[4].multiplier.ir_high[20]$_DFF_P_/SI; 13 of 28814 endpoints miss, by 0.01764 ns in all
+
+``electrical`` fails on slew::
+
+    fail slew/func/SS: 23 pins over; worst tck_clock_mux.and_or/B2 0.6128 ns (at most 0.32), axil_clock_mux.and_or/B2 0.5647 ns (at most 0.32)
+
+The worst pins hang on the net of ``_184926_``, the ``INVx1`` that inverts
+``test_mode``. Since commit d737bef the two test clock muxes stand at the
+centres of their registers, far from each other and from the inverter, and
+no repair stage buffered the net. Every repair reads ``test_mode`` under
+case analysis, which is the likely reason, and that is not yet confirmed.
+The other 16 pins sit on the net of the placement buffer ``place28019``
+at 0.320 to 0.329 ns. Run 13 passed this check.
+
+Before and after
+----------------
+
+===============================  ==========================  ==========================
+figure                           run 13                      run 17
+===============================  ==========================  ==========================
+worst setup, SS                  -53.2 ps func,              +5.6 ps
+                                 -88.7 ps capture
+worst hold, SS / TT / FF         -27.0 / -22.0 / -21.3 ps    +10.6 / +3.8 / -3.2 ps
+register clock pins over 60 ps   193                         0
+core skew, SS / FF               61.5 / 44.4 ps              74.0 / 49.2 ps
+mean ``clk`` arrival, SS / FF    527 / 315 ps                479 / 289 ps
+hold buffers                     12,189 (4.22%)              6,877 (2.45%)
+SLVT share                       0.44%                       0.28%
+synthesized cells                131,357                     131,164
+placed standard cells            164,747                     157,244
+routed wire                      879,787 um                  867,648 um
+workload power at TT             87.34 mW                    82.98 mW
+static drop VDD / VSS            1.27 / 1.17%                1.20 / 1.10%
+sign-off checks passing          24                          24, and every item of rtl,
+                                                             crossings and clocks
+===============================  ==========================  ==========================
+
+What was not run: the hold delay-cell ECO on run 17's database, since its
+detailed route had never finished on run 13's, and any run with the
+``test_mode`` inverter's net buffered.

@@ -79,7 +79,13 @@ run  RTL and flow                        stage         WNS (ps)       TNS (ns)  
                                                        route)         (global
                                                                       route)
 16   run 15 through routing, swap        GDS,          +5.6           not         -3.2    0         0         20,460 um2   10_gate_enables
-     reading the constraints after the   sign-off      (own timing,   kept        (FF,              (router),
+     reading the constraints after the   sign-off      (own timing,   kept        (FF,              (router)
      wires (5ae1c10)                     (stopped)     extracted)                 own)              sign-off
+                                                                                                    DRC
                                                                                                     fails
+17   RTL 7a1ca36 (release 1.0), run      GDS,          +5.6           0.0         -3.2    0         0         20,460 um2   10_gate_enables
+     16 through routing, finish stage    sign-off      (sign-off,     (sign-off,  (FF,              (router)
+     in two sessions, make signoff       --record and  every mode)    every       sign-             sign-off
+     with --record and --release         --release                    mode)       off)              DRC and
+                                                                                                    LVS pass
 ===  ==================================  ============  =============  ==========  ======  ========  ========  ===========  ====================

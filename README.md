@@ -12,21 +12,28 @@ IEEE 1149.1 TAP.
 
 ![routed layout](runs/layout.png)
 
-*Run 13 after routing, standard cells coloured by unit (drawn from `build/flow/final.odb` by `flow/layout_units.py` and `flow/layout_image.py`).*
+*Run 17 after routing, standard cells coloured by unit (drawn from `build/flow/final.odb` by `flow/layout_units.py` and `flow/layout_image.py`).*
 
-**Status: not signed off.** The latest full run, run 13, is `make signoff`
-from a clean clone of commit 956524f, pulled to commit 586ae65 before the
-clock tree stage, so that it carries the clock H-tree (`runs/09_h_tree.rst`).
-It routed with no router violation and ran the sign-off command in every
-mode at SS, TT and FF with `--record`, the views and their read-back, the
-netlist scan and memory test simulations and the project's targets. Every
-target that the project's own scripts measure passes on it, the core skew
-among them (61.5 ps at SS against 80), while the read-back of the views
-fails on the timing models, which carry no OCV. The sign-off command's
-verdict is SIGNOFF FAIL: 24 checks pass, `crossings` fails on one
-synchronizer that the scan chain loads through a lockup latch, and `rtl`,
-`slack` and `clocks` are open. The table gives every target against run
-13's figure, and `runs/signoff.csv` holds its recorded figures.
+**Status: not signed off.** Release 1.0 is commit 7a1ca36. Run 17 is `make
+signoff` on a clean clone of it, whose build took the stages through
+detailed routing from runs 15 and 16 with the same input hashes
+(`runs/10_gate_enables.rst`). It routed with no router violation, and the
+sign-off command ran on it twice side by side, once with `--record` and
+once with `--release`. Both end SIGNOFF FAIL. The release run passes 24
+checks, the comparison with the record among them, and fails `slack` (hold
+at FF) and `electrical` (slew on one static net) on the design. It also
+fails `rtl`, `crossings` and `clocks`, but only because the release
+checkout still listed them in `signoff/pending`: each passes every item of
+its own, and their rows are removed in the commits after the release.
+
+Setup passes in every mode at SS, TT and FF, the worst being +5.6 ps at
+SS in func, mbist and capture. Hold passes at SS (+10.6 ps) and TT (+3.8
+ps) and misses by 3.2 ps at FF in every mode, on a few scan paths where a
+flop's output drives the next flop's scan input directly. Every target
+that the project's own scripts measure passes. The read-back of the views
+fails on the timing models, which carry no OCV and no early output arcs.
+The table gives every target against run 17's figure, and
+`runs/signoff.csv` holds its recorded figures.
 
 The RTL was frozen at commit 18ed134 and has changed since only where a
 sign-off report called for it, each named in its commit: the pass engine
@@ -35,32 +42,30 @@ register value written once (7a39286, from run 10's `rtl` check), the
 memory test result kept through a core reset (1f73a1b, from the written
 reason of the `tck` crossing) and the rounding after the variable shifts
 split between stages (be8958a, from the worst setup paths of runs 10 and
-13). Run 13 carries the first of these only. The last three, the scan
-stitching of commit ca9f9a7 and the tree changes of commits 9504e82,
-d737bef, cd58e78 and 237ebdf, all made for run 13's misses, have not been
-through a routed run.
+13). Run 17 carries all four.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock at SS, setup | 1.0 ns, WNS >= 0 | sign-off: -53.2 ps in func and mbist (129 endpoints, TNS -1.35 ns, an estimator multiplier stage), -88.7 ps in capture (`tap.mbist_start_groups` to `mbist.cycles`, on the `tck` tree that stood 232 ps below the core's leaves); TT +141.9 ps, FF +211.7 ps; shift +927.7 ps at SS | run 13, `runs/09_h_tree.rst` |
-| hold, every mode | WNS >= 0 | sign-off: func -16.8 ps SS, -8.8 ps TT, -4.8 ps FF (25, 20 and 22 endpoints, statistics read data into `axil_regs`); shift -27.0, -22.0, -21.3 ps (`scan_in[2]` into a collar flop); capture -6.3, -1.9, -4.2 ps (2 to 6 endpoints) | run 13 |
-| clock slew | 60 ps at TT on register clock pins | 193 of 13,315 register clock pins over at TT, worst 164.9 ps, all on 13 nets that an original clock gate drove directly across 45 to 108 um (246 pins and 191.9 ps on run 10); port skew passes | run 13 |
-| slot throughput (`bench_slot_cycles`) | at most 125,000 cycles | 106,239 | run 13 sign-off, workload run |
-| cells | about 50,000 (estimate); sign-off ceiling 150,000 logic cells | 131,357 synthesized at `CMUL_UNITS` 5; 164,747 standard cells (fill, decap and taps aside) routed | run 13 |
+| core clock, setup | 1.0 ns at SS, WNS >= 0 | sign-off: +5.6 ps at SS in func, mbist and capture; +163.8 ps at TT, +228.3 ps at FF; shift +733.7 ps at SS (run 13: -53.2 ps func, -88.7 ps capture) | run 17, `runs/10_gate_enables.rst` |
+| hold, every mode | WNS >= 0 | sign-off: +10.6 ps at SS and +3.8 ps at TT in every mode; -3.2 ps at FF in every mode (13 endpoints in func and mbist, 27 in shift and capture, each a flop's output straight into the next flop's scan input) | run 17 |
+| clock slew | 60 ps at TT on register clock pins | sign-off `clocks` passes in every mode: worst register clock pin 45.2 ps, port skew passes (run 13: 193 pins over, worst 164.9 ps) | run 17 |
+| electrical | slew 0.32 ns, capacitance | 23 pins over 0.32 ns at SS: the `test_mode` inverter's net to both test clock muxes (0.56 to 0.61 ns) and one placement buffer's net (up to 0.329 ns) | run 17 |
+| slot throughput (`bench_slot_cycles`) | at most 125,000 cycles | 106,239 | run 17 sign-off, workload run |
+| cells | about 50,000 (estimate); sign-off ceiling 150,000 logic cells | 131,164 synthesized at `CMUL_UNITS` 5; 157,244 standard cells (fill, decap and taps aside) routed | run 17 |
 | complex multiply units | 4 to 8, planned 6 | 5 (the smallest count that keeps 3 cycles a subcarrier and three iterations) | specification, Cycle budget |
-| outline | 4:1 rectangle at 52% | core 518.40 x 129.60 um (die 522.72 x 133.92 um, 70,003 um2), 52.8% routed | run 13, `scripts/check_targets.py` |
-| Vt mix | SLVT at most 32% of cells | 0.44% routed (733 of 164,747 cells) | run 13, `scripts/check_targets.py` |
-| scan | 16 chains within 1%, lockup latches, scan nets under 8% | 16 chains of 825 or 826 flops (0.12%), 83 lockup latches, scan nets 3.64% of routed signal wire; shift and capture simulation pass on the routed netlist | run 13, `scripts/check_targets.py`, `handoff/scan_shift_results.txt` |
-| clock skew | 80 ps in the core domain | 61.5 ps at SS and 44.4 ps at FF over the flops and latches of `clk`, routed and extracted, each corner on its own SPEF; mean clock arrival at the registers 527 ps at SS and 315 ps at FF (sign-off's figure; 862 and 515 ps on run 10) | run 13, `scripts/check_targets.py` |
-| hold buffers | under 10% of cell area | 12,189 hold buffers, 4.22% of standard-cell area, routed | run 13, `scripts/check_targets.py` |
-| memory test | March C- on 11 macros in at most two groups, under 8,000 cycles | 5,124 cycles for both groups on the routed netlist, through the TAP, with an injected fault read back at its address (0xa7) | run 13, `handoff/mbist_results.txt` |
-| coverage | 90% of lines and branches | 99.2% of lines, 95.3% of branches | RTL of commit 2d5daae with the `mbist_fault` run |
-| mutants | 85% of 30, 70% of 20 in control | 29 of 30, 17 of 20 in control; the three control survivors proven equivalent by the project's proofs | RTL of commit 2d5daae with the `mbist_fault` run |
+| outline | 4:1 rectangle at 52% | core 518.40 x 129.60 um (die 522.72 x 133.92 um, 70,003 um2), 51.9% routed | run 17, `scripts/check_targets.py` |
+| Vt mix | SLVT at most 32% of cells | 0.28% routed (445 of 157,244 cells) | run 17, `scripts/check_targets.py` |
+| scan | 16 chains within 1%, lockup latches, scan nets under 8% | 16 chains of 822 or 823 flops (0.12%), 79 lockup latches, scan nets 3.54% of routed signal wire; shift and capture simulation pass on the routed netlist | run 17, `scripts/check_targets.py`, `handoff/scan_shift_results.txt` |
+| clock skew | 80 ps in the core domain | 74.0 ps at SS and 49.2 ps at FF over the flops and latches of `clk`, routed and extracted, each corner on its own SPEF; mean clock arrival at the `clk` registers 479 ps at SS and 289 ps at FF (sign-off's figure; 527 and 315 ps on run 13) | run 17, `scripts/check_targets.py` |
+| hold buffers | under 10% of cell area | 6,877 hold buffers, 2.45% of standard-cell area, routed | run 17, `scripts/check_targets.py` |
+| memory test | March C- on 11 macros in at most two groups, under 8,000 cycles | 5,124 cycles for both groups on the routed netlist, through the TAP, with an injected fault read back at its address (0xa7) | run 17, `handoff/mbist_results.txt` |
+| coverage | 90% of lines and branches | 99.2% of lines, 95.3% of branches | run 17 sign-off |
+| mutants | 85% of 30, 70% of 20 in control | 29 of 30, 17 of 20 in control; the three control survivors proven equivalent by the project's proofs | run 17 sign-off |
 | constraints and taps (`--early`) | every check it makes passes | PARTIAL with lock, placement, sdc, constrained and exceptions passing | CI on the global placement |
-| four-state simulation | no control output unknown after reset | pass | `scripts/fourstate.sh` |
-| routing, DRC, LVS, antennas | clean | router: 0 violations (1,535,924 vias); sign-off DRC 3 of 3 and LVS 7 of 7 pass; the kit has no antenna rules | run 13 |
-| IR drop, power | 2.4% at the workload's power | power passes (87.3 mW on the workload at TT, 76.7 mW at SS and 109.6 mW at FF); static drop 1.27% on VDD and 1.17% on VSS, so 1.58% and 1.47% at 1.25 times the power | run 13 |
-| every mode at both corners | SIGNOFF PASS | SIGNOFF FAIL on run 13: lock, size, structure, design, bench, coverage, mutants, equiv, gatesim, placement, macros, grid, routing, power, IR, DRC, LVS, corners, parasitics, electrical, sdc, constrained, exceptions and goals pass (24); crossings fails; rtl, slack and clocks are open | run 13 |
+| four-state simulation | no control output unknown after reset | pass | `scripts/fourstate.sh`, CI |
+| routing, DRC, LVS, antennas | clean | router: 0 violations (1,495,939 vias); sign-off DRC 3 of 3 and LVS 7 of 7 pass; the kit has no antenna rules | run 17 |
+| IR drop, power | 2.4% at the workload's power | power passes (82.98 mW on the workload at TT, of which 21.84 mW in the macros); static drop 1.20% on VDD and 1.10% on VSS, so 1.49% and 1.38% at 1.25 times the power | run 17 |
+| every mode at both corners | SIGNOFF PASS | SIGNOFF FAIL on the release run: lock, size, structure, design, bench, coverage, mutants, equiv, gatesim, placement, macros, grid, routing, power, IR, DRC, LVS, corners, parasitics, constrained, exceptions, sdc, goals and record pass (24); slack and electrical fail; rtl, crossings and clocks pass every item and fail only on their stale pending rows | run 17 |
 
 ## Contents
 
@@ -113,60 +118,36 @@ The project needs these installed tools and builds from its own checkout:
 Every open item of the sign-off command has a row in `signoff/pending`. In
 short:
 
-- Setup misses by 53.2 ps at SS in func and mbist (129 endpoints) and by
-  88.7 ps in capture. On the worst path at global routing the clock OCV
-  between its two leaves fell from about 124 ps to 50 ps with the H-tree,
-  so the func misses are now data paths. The
-  worst of them at global routing, the solver's rounding after its variable
-  shift, and the re-equalizer's, are restructured in commit be8958a (22 to
-  11 cells on the synthesized netlist), not yet routed. The capture miss is
-  a `tck` register launching into the core with its tree 232 ps below the
-  core's leaves; commit d737bef moves the test muxes to the centre of their
-  registers and 237ebdf feeds each mux from the core tree node that puts
-  its registers at the core's mean, which on run 13's placement left the
-  `tck` registers 7.8 ps from it.
-- Hold misses by 16.8 ps in func (the statistics read data into the
-  AXI4-Lite registers, a `clk` to `clk_axil` crossing), by 27.0 ps in shift
-  on the scan input ports, and by 6.3 ps in capture. The hold ECO on the
-  routed database (`flow/eco_hold.tcl`) reproduced sign-off's func figures
-  on run 13 (-16.8 ps at SS, -4.8 ps at FF), but its repair stopped after
-  two buffers with the worst at -28.7 ps and its incremental route broke
-  the connectivity of nets that it had not touched, so it is still not a
-  stage.
-- Sign-off's `clocks` check finds 193 of 13,315 register clock pins over
-  the 60 ps slew limit at TT (worst 164.9 ps). All of them hang on 13 nets
-  that an original clock gate drove directly across 45 to 108 um, because
-  the gate kept its first group but stayed where synthesis had put it.
-  Commits 9504e82 and cd58e78 move each original gate amid its group and
-  halve any group wider than 30 um; neither has been routed yet, and the
-  placement estimate did not show the problem.
-- Sign-off's `rtl` check finds the 323 registers and 22 statistics macro
-  inputs of run 10 again, because run 13's RTL predates commit 7a39286,
-  which writes each merged register once.
-- Sign-off's `crossings` check refuses a scan lockup latch after the
-  synchronizer stage `tap.busy_sync.stage`. Commit ca9f9a7 stitches every
-  first stage ahead of a flop of its own tree, not yet routed.
+- Hold misses by 3.2 ps at FF in every mode, on 13 to 27 scan paths where
+  a flop's output drives the next flop's scan input with no cell between.
+  The repairs after the tree and at global routing held them to 10 ps on
+  their estimates, and the finish stage's threshold-voltage swap, which
+  closed setup, leaves registers alone. The delay-cell ECO on the routed
+  database (`flow/eco_hold.tcl`) repairs every mode before routing, but
+  its detailed route reroutes the whole die at 28.5 GB and has stopped
+  each time with DRT-1231 on an untouched pin or run out of memory, so it
+  is not a stage (fourth attempt, floorplan document, section Routing).
+- Sign-off's `electrical` check finds 23 pins over the 0.32 ns slew limit
+  at SS. Most are on the net of the INVx1 that inverts `test_mode`, which
+  reaches the select pins of both test clock muxes since commit d737bef
+  moved the muxes to the centre of their registers; no repair stage has
+  buffered it. The rest are on one placement buffer's net, at up to 0.329
+  ns.
 - The abstract, netlist, SPEF and mode constraints read back clean, but
   `make views-check` fails because the Liberty models read optimistic
-  against flat timing by up to 71.1 ps at setup and 179.9 ps at hold at SS,
-  because `write_timing_model` leaves out the OCV derates and the early
+  against flat timing by up to 52.2 ps at setup and 213.2 ps at hold at
+  SS, because `write_timing_model` leaves out the OCV derates and the early
   clock-to-output arcs. The chip must time the block flat.
-- The `clk` and `clk_axil` crossings leave almost no skew between the two
-  pins (integration notes, section Clocks).
 - The cell count is 2.6 times the specification's estimate of 50,000. At 4
   units it would be about 10,000 cells lower, but 4 units allow only two
   iterations and cannot run the three-iteration workload in a slot. The
   corrected estimate is in the specification.
-- CI takes 51 minutes against an aim of 20. The bench now runs beside the
-  flow, and nearly all of the 37-minute global placement is its two
-  timing-driven `repair_design` calls (`runs/09_h_tree.rst`, CI time).
+- CI takes 48 minutes against an aim of 20 (a clean clone of commit
+  b8e12f8). The bench runs beside the flow, and nearly all of the global
+  placement is its two timing-driven `repair_design` calls
+  (`runs/09_h_tree.rst`, CI time).
 - The review of the clock architecture change (design review document,
-  section Clock tree review) found six faults. Commit 237ebdf answers the
-  first, the `tck` tree 100 ps late in test mode (559.8 against 552.0 ps on
-  run 13's placement, not yet routed). Open are the `clk` to `clk_axil`
-  crossing paying OCV on two whole trees, a skew of about 110 ps once the
-  OCV derate is counted (the project's check measures the late-arrival
-  spread), tree nodes moved by up to 20 um where they fall on a macro pair,
-  and clock slew measured at TT only.
-- Release 1.0 is not made: no `signoff run --release` has run on a clean
-  checkout of the present commit.
+  section Clock tree review) left three faults open: a skew of about 110
+  ps once the OCV derate is counted (the project's check measures the
+  late-arrival spread), tree nodes moved by up to 20 um where they fall on
+  a macro pair, and clock slew measured at TT only.
