@@ -6,9 +6,8 @@ chip instantiates eight copies, one per carrier. This document lists what
 the chip must provide and what it can rely on at the block's boundary.
 Ports and registers are specified in *gypsum-pnt interface*. The pins,
 the clock crossings and the reset figures are from run 10. The views, the
-scan and memory test results and the workload power are from run 13, the
-latest run taken through routing and sign-off, whose clock tree is an
-H-tree. The release run's sign-off will replace both.
+scan and memory test results, the workload power and the static drop are
+from run 17, release 1.0.
 
 Pins
 ----
@@ -143,14 +142,14 @@ The currents below are those of the three-iteration full-load workload
 ======  ======  ==========  ==========  =================
 corner  supply  power (mW)  current     current per bump
 ======  ======  ==========  ==========  =================
-SS      0.63 V  72.42       115.0 mA    7.7 mA
-TT      0.70 V  81.96       117.1 mA    7.8 mA
-FF      0.77 V  102.07      132.6 mA    8.8 mA
+SS      0.63 V  72.99       115.9 mA    7.7 mA
+TT      0.70 V  82.98       118.5 mA    7.9 mA
+FF      0.77 V  103.57      134.5 mA    9.0 mA
 ======  ======  ==========  ==========  =================
 
 The sign-off's static analysis at the TT workload power,
-with ideal supplies at the feed points, gave a worst drop of 8.5 mV on
-``VDD`` (1.22%) and 7.48 mV on ``VSS`` (1.07%) on run 10, against the
+with ideal supplies at the feed points, gave a worst drop of 8.37 mV on
+``VDD`` (1.20%) and 7.71 mV on ``VSS`` (1.10%) on run 17, against the
 block's limit of 2.4% a rail at that power, which is the specification's
 3% at 1.25 times the power. The block's limit is thus the whole of the
 specification's, and the drop of the chip's grid above the bumps adds to
@@ -475,9 +474,8 @@ the sign-off run's routed database, its SPEF, the port loads and drivers of
 its power session, its activity annotation of the workload and its SRAM
 power models, with the kit's LVT, RVT and SLVT Liberty of the corner. Each
 corner is computed in an OpenROAD session of its own. The activity is the
-workload's at 1.0 GHz at every corner, and every pin is annotated (551,344
-on run 13). The figures below are from run 13, with run 10 in brackets
-where it differs.
+workload's at 1.0 GHz at every corner, and every pin is annotated. The
+figures below are from run 17.
 
 All figures are estimates, because the SRAM power is the specification's
 fixed figure and the macros have a typical view only. The SRAM figure (2 mW
@@ -489,36 +487,37 @@ specification's rule of power while enabled would give 4 mW less. The
 sign-off writes one extraction as the SPEF of all three corners, so the
 wire capacitance is the same at every corner and only the cells differ.
 
-Power by corner on run 13, in mW:
+Power by corner on run 17, in mW:
 
 ======  ======  ========  =========  =======  ============  ======  ===========
 corner  total   internal  switching  leakage  SRAM figure   macros  macro share
 ======  ======  ========  =========  =======  ============  ======  ===========
-SS      76.68   35.31     19.20      3.17     19.00         21.84   28.5%
-TT      87.34   41.85     24.89      1.60     19.00         21.84   25.0%
-FF      109.62  56.65     32.45      1.52     19.00         21.84   19.9%
+SS      72.99   32.19     18.71      3.09     19.00         21.84   29.9%
+TT      82.98   38.13     24.27      1.59     19.00         21.84   26.3%
+FF      103.57  51.39     31.67      1.51     19.00         21.84   21.1%
 ======  ======  ========  =========  =======  ============  ======  ===========
 
-Run 10 gave 72.42, 81.96 and 102.07 mW. The difference is the clock
-network, which grew with the H-tree's gate copies and leaf delay chains.
+Run 13 gave 76.68, 87.34 and 109.62 mW, and run 10 72.42, 81.96 and
+102.07 mW. The clock network grew with the H-tree's gate copies and leaf
+delay chains from run 10 to run 13, and shrank again on run 17 (18.66
+against 23.03 mW at TT), which was not traced further.
 
 Internal, switching and leakage power are the Liberty figures of all cells
 and macros. The total adds the SRAM figure to them. Leakage is highest at
 SS, which the kit characterizes at 100 C, and lowest at FF (0 C). The same
-totals by group on run 13, in mW:
+totals by group on run 17, in mW:
 
 =========================  ========  ========  ========
 group                      SS        TT        FF
 =========================  ========  ========  ========
 macros                     21.84     21.84     21.84
-clock network              18.82     23.03     31.42
-register clock pins        6.08      7.41      9.58
-registers                  4.02      4.56      5.91
-combinational              25.93     30.51     40.88
+clock network              15.17     18.66     25.33
+register clock pins        6.04      7.36      9.51
+registers                  3.96      4.50      5.82
+combinational              25.99     30.63     41.07
 =========================  ========  ========  ========
 
-The clock network holds the cells that are reached (6,867 on run 13,
-4,540 on run 10) from ``clk``,
+The clock network holds the cells that are reached from ``clk``,
 ``clk_axil`` and ``tck`` through combinational cells and clock gates
 (buffers, inverters, clock gates and clock muxes), with the switching
 power of the nets that they drive, so the load of the register clock pins
@@ -527,73 +526,57 @@ the register clock pins is found by computing the flops and latches again
 with every other pin held at zero transitions. The registers row holds the
 rest of their power, and the combinational row holds every other cell.
 
-At TT the total is 87.34 mW on run 13 and 81.96 mW on run 10, each equal
-to that run's sign-off figure, of which 19.0 mW are the SRAM figures. On
-run 10 the clock network, combinational and macro groups equalled the
-sign-off's clock, combinational and macro figures, and the two register
-rows together its sequential figure (12.05 mW). On run 13 the sign-off
-gives 23.03 mW of clock and 30.51 mW of combinational power, as the table
-does.
+At TT the total is 82.98 mW on run 17, equal to its sign-off figure, of
+which 19.0 mW are the SRAM figures. The sign-off gives 18.66 mW of clock,
+30.63 mW of combinational and 21.84 mW of macro power, as the table does,
+and 11.85 mW of sequential power, the two register rows together.
 
 The specification limits the static drop to 3% per rail at 1.25 times the
 workload power. The drop was not simulated again at that power. The
 sign-off's static drop at the TT workload power was multiplied by 1.25,
 because static drop scales linearly with current.
 
-Static drop per rail on run 13 (run 10: 1.215% and 1.068%):
+Static drop per rail on run 17 (run 13: 1.267% and 1.172%):
 
 ======  ============================  =============  =====
 rail    sign-off, TT workload power   at 1.25 times  limit
 ======  ============================  =============  =====
-VDD     1.267%                        1.583%         3%
-VSS     1.172%                        1.465%         3%
+VDD     1.196%                        1.495%         3%
+VSS     1.102%                        1.378%         3%
 ======  ============================  =============  =====
 
-The FF workload current (109.62 mW at 0.77 V) is 1.14 times the TT current
-(87.34 mW at 0.70 V), so it lies within the 1.25 times that the table
+The FF workload current (103.57 mW at 0.77 V) is 1.13 times the TT current
+(82.98 mW at 0.70 V), so it lies within the 1.25 times that the table
 covers.
 
 Open items
 ----------
 
-The block is not signed off. Run 10's ``make signoff`` ended with SIGNOFF
-FAIL, and each miss that stands is a row of ``signoff/pending``:
+The block is not signed off. Run 17, release 1.0, ended with SIGNOFF FAIL
+in both its record and its release run, and each miss that stands is a
+row of ``signoff/pending``:
 
 ==============  ======================================================  ======
 item            what is open                                            run
 ==============  ======================================================  ======
-slack           Setup misses by 119.7 ps at SS in func and mbist        10
-                (668 endpoints, in the re-equalizer, about 124 ps of
-                it OCV on a clock path of over 900 ps) and by 122.8 ps
-                in capture (``soft_tvalid`` to its skid buffer). Hold
-                misses by 20.2, 15.8 and 18.2 ps at SS, TT and FF in
-                func (the estimator's accumulators and scan inputs),
-                and by 114.5, 93.9 and 86.6 ps in shift and capture on
-                paths between the ``clk`` and ``tck`` trees, which the
-                flow repairs in func mode only.
-rtl             The sign-off's comparison of the routed netlist with    10
-                the RTL finds 323 of 13,341 register next states and
-                22 inputs of the statistics memory (write data bits
-                233 to 255) that differ in its random runs. Synthesis
-                merged 34 RTL registers into others, which start apart
-                in the comparison, and the differing registers lie
-                behind them. Equivalence with the synthesized netlist
-                and the gate-level simulations pass.
-clocks          246 of 13,328 register clock pins exceed the 60 ps      10
-                clock slew limit at TT, worst 191.9 ps. The last
-                buffer of a leaf delay chain drives 9 to 17 registers,
-                and some clock-gate leaves are one row high and up to
-                224 um long. The port skew passes.
-clock_skew      The skew over the ``clk`` flops and latches is          10
-                126.3 ps at SS and 98.1 ps at FF, against the
-                specification's 80 ps.
-views_model     The timing models read optimistic against flat timing   10
-                by up to 86.0 ps in setup and 250.5 ps in hold at SS,
+slack           Hold misses by 3.2 ps at FF in every mode, on 13        17
+                endpoints in func and mbist and 27 in shift and
+                capture, each a scan path from one flop's output
+                straight into the next flop's scan input. Setup
+                passes in every mode (+5.6 ps at SS), and hold passes
+                at SS and TT.
+electrical      23 pins exceed the 0.32 ns slew limit at SS, most on    17
+                the net of the inverter of ``test_mode`` that reaches
+                the select pins of both test clock muxes (up to 0.61
+                ns), the rest on one placement buffer's net (up to
+                0.329 ns). The select pins are static in every mode.
+views_model     The timing models read optimistic against flat timing   17
+                by up to 52.2 ps in setup and 213.2 ps in hold at SS,
                 so the chip must time the block flat (section Views).
 ==============  ======================================================  ======
 
-Two further points have no row but are open for the chip. On run 10 the
-block allows no skew between ``clk`` and ``clk_axil`` (section Clocks), so
-the crossings need hold margin before a chip clock tree can meet them. Run 10
-wrote no scan hand-off files and did not run the capture tester model
-(section Scan).
+The release run also failed ``rtl``, ``crossings`` and ``clocks``, but only
+on rows of ``signoff/pending`` that run 13's misses had left there. Each
+of the three passed every item of its own on run 17, and the rows are gone.
+The clock skew of the ``clk`` flops and latches is 74.0 ps at SS and 49.2
+ps at FF, within the specification's 80 ps.
