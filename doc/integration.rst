@@ -580,3 +580,9 @@ on rows of ``signoff/pending`` that run 13's misses had left there. Each
 of the three passed every item of its own on run 17, and the rows are gone.
 The clock skew of the ``clk`` flops and latches is 74.0 ps at SS and 49.2
 ps at FF, within the specification's 80 ps.
+
+The section Clocks gives run 10's figures for the skew that the block
+allows between ``clk`` and ``clk_axil`` at the pins. On run 17 the mean
+``clk_axil`` register clock arrives 26.6 ps after the mean ``clk`` one at
+SS and 2.4 ps before it at FF (sign-off's figures), and the allowed skew
+was not computed again.
