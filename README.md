@@ -21,15 +21,15 @@ detailed routing from runs 15 and 16 with the same input hashes
 sign-off command ran on it twice side by side, once with `--record` and
 once with `--release`. Both end SIGNOFF FAIL. The release run passes 24
 checks, the comparison with the record among them, and fails `slack` (hold
-at FF) and `electrical` (slew on one static net) on the design. It also
+at FF) and `electrical` (slew, mostly on one static net) on the design. It also
 fails `rtl`, `crossings` and `clocks`, but only because the release
 checkout still listed them in `signoff/pending`: each passes every item of
 its own, and their rows are removed in the commits after the release.
 
 Setup passes in every mode at SS, TT and FF, the worst being +5.6 ps at
 SS in func, mbist and capture. Hold passes at SS (+10.6 ps) and TT (+3.8
-ps) and misses by 3.2 ps at FF in every mode, on a few scan paths where a
-flop's output drives the next flop's scan input directly. Every target
+ps) and misses by 3.2 ps at FF in every mode, on 13 to 27 scan paths
+where a flop's output drives the next flop's scan input directly. Every target
 that the project's own scripts measure passes. The read-back of the views
 fails on the timing models, which carry no OCV and no early output arcs.
 The table gives every target against run 17's figure, and
