@@ -223,3 +223,16 @@ sign-off checks passing          24                          24, and every item 
 What was not run: the hold delay-cell ECO on run 17's database, since its
 detailed route had never finished on run 13's, and any run with the
 ``test_mode`` inverter's net buffered.
+
+``make signoff`` on run 17 ended with 7 of its 9 targets passing. The
+sign-off run failed as above, and ``make views-check`` failed on the
+timing models' optimism (integration notes, section Views). The views,
+the feed-point check, the netlist scan and memory test simulations, the
+workload power at every corner and all seven of the project's targets
+passed.
+
+CI on a clean clone of commit b8e12f8, with an empty home folder, passed
+6 of 6 in 48 minutes 20 seconds. The later commits change the finish
+stage, the sign-off target, the netlist cell models' lock, documents and
+records, none of which CI runs, and a clean clone of the final commit was
+checked to parse its make targets, not run through CI again.
