@@ -13,7 +13,7 @@ set modes {func shift capture mbist}
 
 # One mode is loaded at a time, since OpenSTA crashed on this SDC with
 # several modes in one session. clear_sta keeps the libraries, but the
-# sign-off helper's record of referenced input delays survives it and must
+# sign-off SDC procedures' record of referenced input delays survives it and must
 # be emptied by hand, or the next read stops on the first port budget. The
 # nets that the repair has changed keep their placement estimate over the
 # SPEF, which still holds them as they were. The estimate comes after the
@@ -145,7 +145,7 @@ proc repair_hold {margin {from {}}} {
 }
 
 # In shift the scan inputs' budget counts from the register nearest the
-# mean clock arrival. With both corners loaded the helper picks another
+# mean clock arrival. With both corners loaded the procedure picks another
 # register than sign-off does with one corner a session, and on run 13 the
 # scan inputs read 11 ps better here (-15.7 against -27.0 ps at SS). Their
 # paths are repaired to 20 ps.
