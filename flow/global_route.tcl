@@ -31,10 +31,14 @@ global_route -congestion_iterations 50 \
 # of run 8 came out up to 15% above this estimate, so slew and capacitance
 # keep a 20% margin. Hold keeps 10 ps. A margin of 25 ps put 13,820
 # endpoints under repair in place of 1,419, and the repair had not ended
-# after an hour (run 10).
+# after an hour (run 10). The fanout limit and the free test_mode follow
+# the repair after the tree.
 estimate_parasitics -global_routing
 global_route -start_incremental
+set_max_fanout 64 [current_design]
+unset_case_analysis [get_ports test_mode]
 repair_design -slew_margin 20 -cap_margin 20
+set_case_analysis 0 [get_ports test_mode]
 repair_timing -hold -hold_margin 10 -max_buffer_percent 25
 detailed_placement
 global_route -end_incremental -congestion_report_file $flow_dir/reports/10_grt_congestion_final.rpt

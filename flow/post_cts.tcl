@@ -110,8 +110,19 @@ puts "clock gate enable buffers: $enable_buffers"
 estimate_parasitics -placement
 
 # The scan enable is live from here on, and its net to every scan flop
-# was held constant before, so it gets its buffer tree now.
+# was held constant before, so it gets its buffer tree now. Repair also
+# leaves alone every net that case analysis holds, and the inverted
+# test_mode select of both test clock muxes kept a slew of 0.61 ns at SS
+# from an INVx1 across 225 um in run 17, so test_mode is free for it.
+#
+# The nets of more than 64 loads are split as well. On run 17's extraction
+# the far loads of such nets read up to 3.1 times the slew of this estimate
+# (0.329 ns at SS against 0.107 ns on a BUFx10 net of 106 loads), since the
+# estimate misses the resistance of their dense local wiring.
+set_max_fanout 64 [current_design]
+unset_case_analysis [get_ports test_mode]
 repair_design
+set_case_analysis 0 [get_ports test_mode]
 detailed_placement
 estimate_parasitics -placement
 
