@@ -1,6 +1,7 @@
 source flow/setup.tcl
+source flow/vt_hold.tcl
 
-read_db $flow_dir/11_drt.odb
+read_db $flow_dir/12_test_vt.odb
 set block [ord::get_db_block]
 
 # setup by threshold voltage
@@ -26,9 +27,6 @@ read_mode_sdc func
 open_held_clock_gates
 
 set report [open $flow_dir/reports/12_vt_swap.txt w]
-proc worst {corner side} {
-    expr {[sta::worst_slack_scene [sta::find_scene $corner] $side] * 1e12}
-}
 puts $report [format "before  setup SS %7.1f ps  hold SS %7.1f ps  hold FF %7.1f ps" \
     [worst SS max] [worst SS min] [worst FF min]]
 
@@ -67,61 +65,9 @@ puts $report [format "after   setup SS %7.1f ps  hold SS %7.1f ps  hold FF %7.1f
     [worst SS max] [worst SS min] [worst FF min] [dict size $swapped]]
 
 # hold by threshold voltage
-# The few hold misses left are closed the same way, by moving cells of each
-# path under 2 ps of hold slack at either corner to a slower flavor (SLVT to
-# LVT, LVT to RVT). Only cells whose every setup path at SS keeps 25 ps are
-# taken, and never a register, whose clock-to-output serves all its paths.
-# The paths are read out before any other query, since a query in between
-# frees them. On run 14's routed database 62 such cells took hold at FF from
-# -5.1 to -2.5 ps, with the rest on registers or paths without the setup
-# margin.
-set hold_limit [sta::time_sta_ui 2e-12]
-set setup_floor [sta::time_sta_ui 25e-12]
-set slowed {}
-for {set round 0} {$round < 10} {incr round} {
-    set pins {}
-    foreach corner {FF SS} {
-        foreach path [find_timing_paths -path_delay min -scenes $corner -group_path_count 1000 -endpoint_path_count 1 -slack_max $hold_limit] {
-            foreach point [lrange [get_property $path points] 1 end-1] {
-                lappend pins [get_property $point pin]
-            }
-        }
-    }
-    set candidates {}
-    foreach pin $pins {
-        if {[get_property $pin direction] ne "output"} {
-            continue
-        }
-        set cell [get_cells -quiet -of_objects $pin]
-        if {$cell eq ""} {
-            continue
-        }
-        set name [get_full_name $cell]
-        set master [get_property $cell ref_name]
-        set inst [sta::sta_to_db_inst $cell]
-        if {![regexp {^(.+)_ASAP7_75t_(SL|L)$} $master -> base flavor] || [regexp {^(ICG|SDF|DFF|DHL|DLL|HAxp5|XOR2|XNOR2)} $master]
-                || [string match *clock_mux* $name] || [dict exists $candidates $name] || [$inst isDoNotTouch]} {
-            continue
-        }
-        set setup [get_property $pin slack_max]
-        if {$setup eq "INF" || $setup < $setup_floor} {
-            continue
-        }
-        dict set candidates $name ${base}_ASAP7_75t_[expr {$flavor eq "SL" ? "L" : "R"}]
-    }
-    if {![dict size $candidates]} {
-        break
-    }
-    dict for {name master} $candidates {
-        replace_cell $name $master
-        dict set slowed $name $master
-    }
-    puts $report [format "round %2d  %4d cells slower  hold SS %7.1f ps  FF %7.1f ps  setup SS %7.1f ps" \
-        $round [dict size $candidates] [worst SS min] [worst FF min] [worst SS max]]
-}
-puts $report [format "after   setup SS %7.1f ps  hold SS %7.1f ps  hold FF %7.1f ps  %d cells slower" \
-    [worst SS max] [worst SS min] [worst FF min] [dict size $slowed]]
+slow_hold_paths $report
 close $report
+report_checks -path_delay min -corner FF -group_path_count 5 -digits 1 >> $flow_dir/reports/12_vt_swap.txt
 
 # fill
 # Fillers close every gap in the rows after routing, since they carry only

@@ -63,11 +63,12 @@ $(eval $(call flow_stage,9_repair,post_cts,$(FLOW_OUT)/8_cts.odb $(FLOW_CONSTRAI
 $(eval $(call flow_stage,9_test_hold,test_hold,$(FLOW_OUT)/9_repair.odb $(FLOW_CONSTRAINTS) flow/test_hold.sdc))
 $(eval $(call flow_stage,10_grt,global_route,$(FLOW_OUT)/9_test_hold.odb $(FLOW_CONSTRAINTS)))
 $(eval $(call flow_stage,11_drt,detail_route,$(FLOW_OUT)/10_grt.odb))
-$(eval $(call flow_hash,final,$(FLOW_OUT)/11_drt.odb $(FLOW_CONSTRAINTS) flow/extract.tcl flow/finish.tcl $(FLOW_SETUP)))
+$(eval $(call flow_hash,final,$(FLOW_OUT)/11_drt.odb $(FLOW_CONSTRAINTS) flow/extract.tcl flow/test_vt.tcl flow/vt_hold.tcl flow/finish.tcl $(FLOW_SETUP)))
 $(FLOW_OUT)/final.odb: $(FLOW_OUT)/hash/final.sha
 	@mkdir -p $(FLOW_OUT)/logs
 	@echo "flow: final"
 	@$(FLOW_OPENROAD) flow/extract.tcl > $(FLOW_OUT)/logs/final_extract.log 2>&1 || (tail -20 $(FLOW_OUT)/logs/final_extract.log; exit 1)
+	@$(FLOW_OPENROAD) flow/test_vt.tcl > $(FLOW_OUT)/logs/final_test_vt.log 2>&1 || (tail -20 $(FLOW_OUT)/logs/final_test_vt.log; exit 1)
 	@$(FLOW_OPENROAD) flow/finish.tcl > $(FLOW_OUT)/logs/final.log 2>&1 || (tail -20 $(FLOW_OUT)/logs/final.log; exit 1)
 $(FLOW_OUT)/7_scan.v $(FLOW_OUT)/scan_chains.txt: $(FLOW_OUT)/7_scan.odb
 $(FLOW_OUT)/final.def $(FLOW_OUT)/final.v: $(FLOW_OUT)/final.odb
