@@ -380,6 +380,17 @@ since a threshold swap on a chained tree buffer moves its registers'
 latency. The clock gates and muxes stay free, because their enable and
 select pins sit on data nets that the electrical repair must buffer.
 
+The electrical repair after the tree runs with ``test_mode`` free and a
+fanout limit of 64. Repair leaves alone every net that case analysis
+holds constant, and the flow holds ``test_mode`` low, so on run 17 the
+inverted select of both test muxes stayed on one ``INVx1`` across 225 um
+and reached 0.61 ns at SS. With ``test_mode`` free the same repair on that
+placement buffered it. The fanout limit answers the other slew miss of
+run 17, the far loads of a ``BUFx10`` net of 106 loads at 0.329 ns, where
+the placement estimate gave 0.107 ns. On that run's extraction the worst
+load of the nets above 64 loads read up to 3.1 times its estimated slew,
+because the estimate misses the resistance of their dense local wiring.
+
 Hold is then repaired once more in test mode, from ``flow/test_hold.sdc``:
 ``test_mode`` high, so that ``clk`` reaches every tree through the test
 muxes, and ``scan_en`` free, so that shift and capture paths are both held.
@@ -394,7 +405,11 @@ trees alone, since they are crossings there, and they missed hold by up to
 functional margin of 10 ps and at most 5% of added buffers. On run 12 it
 found 163 endpoints and met the margin with 646 buffers, and on run 13,
 whose ``tck`` tree stood 232 ps below the core's leaves, 461 endpoints, of
-which it left a worst of -11.3 ps with 186 buffers. Functional setup is
+which it left a worst of -11.3 ps with 186 buffers. The clock pins of the
+registers behind the two muxes get 18 ps of hold uncertainty in this
+repair, since the paths into them from ``clk`` registers lost up to
+13.2 ps between the estimate and sign-off on run 17 (a collar's fail
+address into the TAP data register, -3.2 ps at FF). Functional setup is
 checked again after it by the global-route stage.
 
 Routing
@@ -402,7 +417,8 @@ Routing
 
 Global routing keeps half of M2, 40% of M3 and 20% of M4 to M7 free for
 the detailed router, repairs slew, capacitance and hold once more on the
-routed estimate, and writes the guides. Hold keeps 10 ps of margin there,
+routed estimate, with ``test_mode`` free and the fanout limit as after the
+tree, and writes the guides. Hold keeps 10 ps of margin there,
 and the ``clk`` to ``clk_axil`` crossings their 33 ps of uncertainty.
 Paths that this estimate passed with 0.4 ps missed by up to 24 ps at
 sign-off on run 9, but a margin of 25 ps put 13,820 endpoints under repair
@@ -420,7 +436,21 @@ the test muxes keep their flavor, since a swap there moves the clock. On
 run 13's routed database this timing read sign-off's figures exactly
 (setup -53.2 ps at SS, hold -16.8 ps at SS and -4.8 ps at FF), and 722
 cells to SLVT took setup to +1.6 ps with hold unchanged. The stage writes
-what it did to ``12_vt_swap.txt``. Fillers then close the rows, and
+what it did to ``12_vt_swap.txt``.
+
+Hold misses left on the routed database are closed the same way, by
+moving each cell of a path under 2 ps of hold slack at SS or FF to the
+next slower flavor (SLVT to LVT, LVT to RVT) where the cell keeps 25 ps of
+setup at SS. The launching flop of such a path is slowed as well where its
+own data and scan inputs keep 25 ps of setup and 3 ps of hold, since on
+run 17 every hold miss at FF was a flop output straight into the next
+flop's scan input, with the capture clock up to 55 ps later. A flop moved
+from LVT to RVT gained 8 to 14 ps there. This runs first under the capture
+constraints (``flow/test_vt.tcl``, ``12_test_vt.txt``), because the paths
+into the ``tck`` registers are timed only in the test modes, and then under
+func after the setup swap. On run 17's routed database the two passes
+slowed 148 cells and took hold at FF from -4.1 to +2.1 ps in every mode
+with setup at SS unchanged (+5.6 ps). Fillers then close the rows, and
 the stream is written by KLayout from the DEF with the kit's cell layouts.
 The kit has no layout for the fakeram macros, which stay empty cells in
 the stream.
@@ -474,6 +504,7 @@ repair          ``flow/post_cts.tcl``       ``9_repair.odb``          a check_se
 test hold       ``flow/test_hold.tcl``      ``9_test_hold.odb``       an illegal placement, an unconnected supply pin
 global route    ``flow/global_route.tcl``   ``10_grt.odb``            a routing or placement error
 detailed route  ``flow/detail_route.tcl``   ``11_drt.odb``            a routing error
+capture hold    ``flow/test_vt.tcl``        ``12_test_vt.odb``        a warning while reading the constraints
 finish          ``flow/finish.tcl``         ``final.odb``, ``.v``     an illegal placement, a chain element missing
 stream          ``flow/flow.mk``            ``final.gds``             a KLayout error
 views           ``flow/views.tcl``          ``views/``                an extraction or model error, a warning while

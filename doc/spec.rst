@@ -367,6 +367,11 @@ In test mode (``test_mode`` high) a clock mux in front of the ``clk_axil``
 and ``tck`` trees selects ``clk``, and the reset synchronizers are bypassed
 from the pins.
 
+Core clock skew is the spread of the late ``clk`` arrivals over the flops
+and latches of the core, read at SS and at FF on the extracted routed
+wires. It must not exceed 80 ps. The 5% OCV derate is not part of
+this figure, because setup and hold sign-off apply it to every path.
+
 Resets
 ------
 
