@@ -192,7 +192,10 @@ in the same way. R3-6 is fixed in the tree stage's comments, R3-1 in the
 tree stage (commit 237ebdf) and R3-2 in the repair stages (commit 2d5daae).
 On run 17 capture setup at SS passed with +5.6 ps, no hold path between
 ``clk`` and ``clk_axil`` missed at any corner, and the only hold misses
-left were scan paths inside the ``clk`` tree at FF. R3-3 to R3-5 are open.
+left were scan paths inside the ``clk`` tree at FF. The specification now
+defines core skew as the late-arrival spread, with the derate left to
+setup and hold sign-off, as R3-3's fix proposes, and the project's check
+reports the early-to-late figure beside it. R3-4 and R3-5 are open.
 
 .. list-table::
    :header-rows: 1

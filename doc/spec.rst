@@ -210,18 +210,18 @@ needs three products a subcarrier on each stream, so it has two complex
 multipliers a stream where a subcarrier takes 2 cycles (7 and 8 units) and
 one where it takes 3 or 4.
 
-=============================================  ===========  ===========  ===========
-item                                           4 units      6 units      8 units
-=============================================  ===========  ===========  ===========
-cycles per subcarrier                          4            3            2
-iterations N                                   2            3            3
-one pass, 792 subcarriers plus fill            about 3,200  about 2,400  about 1,610
-one solve, at most                             150          150          150
-one symbol                                     about 6,650  about 7,650  about 5,280
-slot: channel estimate and first symbol in,    about 94,000 about 108,000 about 75,000
+=============================================  =============  =============  =============
+item                                           4 units        6 units        8 units
+=============================================  =============  =============  =============
+cycles per subcarrier                          4              3              2
+iterations N                                   2              3              3
+one pass, 792 subcarriers plus fill            about 3,200    about 2,400    about 1,610
+one solve, at most                             150            150            150
+one symbol                                     about 6,650    about 7,650    about 5,280
+slot: channel estimate and first symbol in,    about 94,000   about 108,000  about 75,000
 14 symbols, output drain
-slot period at 1.0 GHz                         125,000      125,000      125,000
-=============================================  ===========  ===========  ===========
+slot period at 1.0 GHz                         125,000        125,000        125,000
+=============================================  =============  =============  =============
 
 The testbench's workload run streams one full slot at three iterations and
 prints ``FIGURE slot_cycles N``, counted from the first ``rx`` beat to the
