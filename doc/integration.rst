@@ -7,7 +7,7 @@ the chip must provide and what it can rely on at the block's boundary.
 Ports and registers are specified in *gypsum-pnt interface*. The pins,
 the clock crossings and the reset figures are from run 10. The views, the
 scan and memory test results, the workload power and the static drop are
-from run 17, release 1.0.
+from run 18, the first run that the sign-off command passes.
 
 Pins
 ----
@@ -142,14 +142,14 @@ The currents below are those of the three-iteration full-load workload
 ======  ======  ==========  ==========  =================
 corner  supply  power (mW)  current     current per bump
 ======  ======  ==========  ==========  =================
-SS      0.63 V  72.99       115.9 mA    7.7 mA
-TT      0.70 V  82.98       118.5 mA    7.9 mA
-FF      0.77 V  103.57      134.5 mA    9.0 mA
+SS      0.63 V  73.15       116.1 mA    7.7 mA
+TT      0.70 V  83.12       118.7 mA    7.9 mA
+FF      0.77 V  103.68      134.6 mA    9.0 mA
 ======  ======  ==========  ==========  =================
 
 The sign-off's static analysis at the TT workload power,
-with ideal supplies at the feed points, gave a worst drop of 8.37 mV on
-``VDD`` (1.20%) and 7.71 mV on ``VSS`` (1.10%) on run 17, against the
+with ideal supplies at the feed points, gave a worst drop of 8.38 mV on
+``VDD`` (1.20%) and 7.73 mV on ``VSS`` (1.10%) on run 18, against the
 block's limit of 2.4% a rail at that power, which is the specification's
 3% at 1.25 times the power. The block's limit is thus the whole of the
 specification's, and the drop of the chip's grid above the bumps adds to
@@ -178,7 +178,7 @@ With ``test_mode`` high, clock muxes put ``clk`` on the ``clk_axil`` and
 Scan
 ~~~~
 
-The 16 chains run from ``scan_in[i]`` to ``scan_out[i]``. On run 17 they
+The 16 chains run from ``scan_in[i]`` to ``scan_out[i]``. On run 18 they
 hold 13,165 scan flops and 79 lockup latches, one wherever a chain passes
 between the ``clk``, ``clk_axil`` and ``tck`` trees. The kit's scan flop has
 only an inverted output, so a chain with an odd number of flops inverts.
@@ -193,7 +193,7 @@ chains                                 flops  shift cycles  ``scan_out``
 
 Chain 14 has one flop on the falling edge of ``clk``, so its bits leave one
 cycle early. At the shift rate of 100 MHz a full load takes 823 cycles, or
-8.23 us. The scan shift simulation of run 17's routed netlist shifted every
+8.23 us. The scan shift simulation of run 18's routed netlist shifted every
 chain with the delay and inversion above, and its tester model passed the
 capture pulses.
 
@@ -203,7 +203,7 @@ the shift simulation, ``handoff/scan_shift_results.txt``. The step refuses
 a failed or missing shift result. For each chain the file gives its ports,
 its flop and lockup counts, its shift cycles and inversion, and in chain
 order each segment of flops with its clock tree and each lockup latch
-between segments. Both files in the repository are run 17's.
+between segments. Both files in the repository are run 18's.
 
 In shift the chip may move every functional and reset input at any time,
 because no chain element takes them while ``scan_en`` is high. Only
@@ -266,7 +266,7 @@ in core cycles and each macro's fail flag and first failing address, as
 *gypsum-pnt interface*, section JTAG, specifies. The sequence does not
 compare the length, so the tester must read it.
 
-The sequence was replayed on run 17's routed netlist in Verilator 5.046,
+The sequence was replayed on run 18's routed netlist in Verilator 5.046,
 with ``tck`` 0.05% slow so that its edges drift across the core period, and
 with the flops started from random values. The result is
 ``handoff/mbist_results.txt``.
@@ -421,7 +421,7 @@ the driver's delay on the pin capacitance and the flat netlist on the
 routed net. At ``clk`` the two differ by 6.6 ps at SS.
 
 The table gives the worst port slack of the flat netlist and of the model in
-each corner, and the largest difference of one port, from run 17's routed
+each corner, and the largest difference of one port, from run 18's routed
 database and views.
 
 ======  =======  ======  ==========  ==========  ==========  ==========  ==========
@@ -429,31 +429,34 @@ corner  ports    check   flat, OCV   model, OCV  largest     flat, no    largest
                                                  difference  OCV         difference
                                                  with OCV                without OCV
 ======  =======  ======  ==========  ==========  ==========  ==========  ==========
-SS      inputs   setup   9.7         49.0        +52.2       75.0        +1.7
-SS      inputs   hold    24.5        52.2        +32.9       80.1        +4.9
-SS      outputs  setup   77.6        78.8        +10.6       98.6        +10.1
-SS      outputs  hold    82.8        108.2       +213.2      87.6        +224.4
-TT      inputs   setup   164.7       193.1       +37.0       212.0       +1.5
-TT      inputs   hold    15.7        36.1        +23.7       56.0        +2.6
-TT      outputs  setup   188.7       189.9       +11.1       204.5       +10.6
-TT      outputs  hold    53.7        71.5        +173.0      56.9        +182.2
-FF      inputs   setup   229.1       257.6       +29.1       272.8       +0.9
-FF      inputs   hold    6.6         22.4        +20.0       38.1        +2.3
-FF      outputs  setup   254.2       256.1       +11.8       266.9       +11.3
-FF      outputs  hold    37.0        49.9        +147.8      39.4        +155.5
+SS      inputs   setup   8.6         51.0        +51.2       77.1        +1.7
+SS      inputs   hold    30.0        59.4        +31.4       84.4        +3.4
+SS      outputs  setup   83.0        84.2        +4.9        103.8       +4.6
+SS      outputs  hold    95.0        120.3       +243.9      100.4       +256.7
+TT      inputs   setup   148.8       182.8       +36.3       201.6       +1.4
+TT      inputs   hold    12.7        36.1        +23.3       53.9        +2.3
+TT      outputs  setup   196.3       197.5       +5.1        211.7       +4.9
+TT      outputs  hold    62.7        80.6        +189.0      66.5        +198.9
+FF      inputs   setup   219.9       248.1       +28.6       263.5       +0.8
+FF      inputs   hold    3.4         22.9        +20.5       37.1        +2.0
+FF      outputs  setup   262.4       264.3       +5.8        274.7       +5.5
+FF      outputs  hold    44.0        57.0        +153.9      46.7        +162.0
 ======  =======  ======  ==========  ==========  ==========  ==========  ==========
 
 Slacks and differences are in ps, and a positive difference means that the
-model is optimistic. The check fails at every corner. Without OCV the inputs
-agree within 4.9 ps and the outputs within 11.3 ps in setup, while hold at
-the outputs reads up to 224 ps optimistic (``rx_tready``, whose shortest
-path is far shorter than its longest). With OCV, setup at the outputs stays
-within 11.8 ps, and the inputs read 20 to 52 ps optimistic. The model is
-therefore fit for budgeting only, and the chip must time the block flat,
-with the netlist, the SPEF and the mode's constraints, for sign-off. Every
-port slack of run 17's flat netlist is positive, the worst being 9.7 ps at
-setup (``eq_tready``) and 24.5 ps at hold (``axil_wdata[8]``) at SS, and
-6.6 ps at hold at FF.
+model is optimistic. The largest differences are taken over the port groups
+of the check's table (``axil``, ``eq``, ``rx``, ``soft`` and the JTAG pins).
+The check fails at every corner. Without OCV the inputs agree within 3.4
+ps, while hold at the outputs reads up to 256.7 ps optimistic
+(``rx_tready``, whose shortest path is far shorter than its longest), and
+the one largest setup difference of a single port is 11.5 ps at FF
+(``eq_tdata[3]``). With OCV, setup at the outputs stays within 5.8 ps, and
+the inputs read 20 to 51 ps optimistic. The model is therefore fit for
+budgeting only, and the chip must time the block flat, with the netlist,
+the SPEF and the mode's constraints, for sign-off. Every port slack of run
+18's flat netlist is positive, the worst being 8.6 ps at setup
+(``rx_tvalid``) and 30.0 ps at hold (``tms``) at SS, and 3.4 ps at hold at
+FF (``tms``).
 
 On run 13's database the same check read up to 60.6 ps optimistic at
 setup and 151.8 ps at hold at SS, and the views that run 13 wrote, with an
@@ -475,7 +478,7 @@ its power session, its activity annotation of the workload and its SRAM
 power models, with the kit's LVT, RVT and SLVT Liberty of the corner. Each
 corner is computed in an OpenROAD session of its own. The activity is the
 workload's at 1.0 GHz at every corner, and every pin is annotated. The
-figures below are from run 17.
+figures below are from run 18.
 
 All figures are estimates, because the SRAM power is the specification's
 fixed figure and the macros have a typical view only. The SRAM figure (2 mW
@@ -487,34 +490,35 @@ specification's rule of power while enabled would give 4 mW less. The
 sign-off writes one extraction as the SPEF of all three corners, so the
 wire capacitance is the same at every corner and only the cells differ.
 
-Power by corner on run 17, in mW:
+Power by corner on run 18, in mW:
 
 ======  ======  ========  =========  =======  ============  ======  ===========
 corner  total   internal  switching  leakage  SRAM figure   macros  macro share
 ======  ======  ========  =========  =======  ============  ======  ===========
-SS      72.99   32.19     18.71      3.09     19.00         21.84   29.9%
-TT      82.98   38.13     24.27      1.59     19.00         21.84   26.3%
-FF      103.57  51.39     31.67      1.51     19.00         21.84   21.1%
+SS      73.15   32.28     18.75      3.12     19.00         21.84   29.9%
+TT      83.12   38.20     24.32      1.60     19.00         21.84   26.3%
+FF      103.68  51.43     31.73      1.52     19.00         21.84   21.1%
 ======  ======  ========  =========  =======  ============  ======  ===========
 
-Run 13 gave 76.68, 87.34 and 109.62 mW, and run 10 72.42, 81.96 and
-102.07 mW. The clock network grew with the H-tree's gate copies and leaf
-delay chains from run 10 to run 13, and shrank again on run 17 (18.66
-against 23.03 mW at TT), which was not traced further.
+Run 17 gave 72.99, 82.98 and 103.57 mW, run 13 76.68, 87.34 and 109.62
+mW, and run 10 72.42, 81.96 and 102.07 mW. The clock network grew with the
+H-tree's gate copies and leaf delay chains from run 10 to run 13, and
+shrank again on run 17 (18.66 against 23.03 mW at TT), which was not
+traced further.
 
 Internal, switching and leakage power are the Liberty figures of all cells
 and macros. The total adds the SRAM figure to them. Leakage is highest at
 SS, which the kit characterizes at 100 C, and lowest at FF (0 C). The same
-totals by group on run 17, in mW:
+totals by group on run 18, in mW:
 
 =========================  ========  ========  ========
 group                      SS        TT        FF
 =========================  ========  ========  ========
 macros                     21.84     21.84     21.84
-clock network              15.17     18.66     25.33
-register clock pins        6.04      7.36      9.51
-registers                  3.96      4.50      5.82
-combinational              25.99     30.63     41.07
+clock network              15.18     18.67     25.34
+register clock pins        6.05      7.36      9.51
+registers                  3.97      4.51      5.83
+combinational              26.12     30.75     41.15
 =========================  ========  ========  ========
 
 The clock network holds the cells that are reached from ``clk``,
@@ -526,63 +530,50 @@ the register clock pins is found by computing the flops and latches again
 with every other pin held at zero transitions. The registers row holds the
 rest of their power, and the combinational row holds every other cell.
 
-At TT the total is 82.98 mW on run 17, equal to its sign-off figure, of
-which 19.0 mW are the SRAM figures. The sign-off gives 18.66 mW of clock,
-30.63 mW of combinational and 21.84 mW of macro power, as the table does,
-and 11.85 mW of sequential power, the two register rows together.
+At TT the total is 83.12 mW on run 18, equal to its sign-off figure, of
+which 19.0 mW are the SRAM figures. The sign-off gives 18.67 mW of clock,
+30.75 mW of combinational and 21.84 mW of macro power, as the table does,
+and 11.86 mW of sequential power, the two register rows together.
 
 The specification limits the static drop to 3% per rail at 1.25 times the
 workload power. The drop was not simulated again at that power. The
 sign-off's static drop at the TT workload power was multiplied by 1.25,
 because static drop scales linearly with current.
 
-Static drop per rail on run 17 (run 13: 1.267% and 1.172%):
+Static drop per rail on run 18 (run 17: 1.196% and 1.102%):
 
 ======  ============================  =============  =====
 rail    sign-off, TT workload power   at 1.25 times  limit
 ======  ============================  =============  =====
-VDD     1.196%                        1.495%         3%
-VSS     1.102%                        1.378%         3%
+VDD     1.197%                        1.496%         3%
+VSS     1.104%                        1.379%         3%
 ======  ============================  =============  =====
 
-The FF workload current (103.57 mW at 0.77 V) is 1.13 times the TT current
-(82.98 mW at 0.70 V), so it lies within the 1.25 times that the table
+The FF workload current (103.68 mW at 0.77 V) is 1.13 times the TT current
+(83.12 mW at 0.70 V), so it lies within the 1.25 times that the table
 covers.
 
 Open items
 ----------
 
-The block is not signed off. Run 17, release 1.0, ended with SIGNOFF FAIL
-in both its record and its release run, and each miss that stands is a
-row of ``signoff/pending``:
+Run 18 is signed off by the sign-off command (SIGNOFF PASS with
+``--record``, every mode at SS, TT and FF). The release run on the same
+design files, with the record in place, also ends with SIGNOFF PASS. One item
+stands in ``signoff/pending``:
 
 ==============  ======================================================  ======
 item            what is open                                            run
 ==============  ======================================================  ======
-slack           Hold misses by 3.2 ps at FF in every mode, on 13        17
-                endpoints in func and mbist and 27 in shift and
-                capture, each a scan path from one flop's output
-                straight into the next flop's scan input. Setup
-                passes in every mode (+5.6 ps at SS), and hold passes
-                at SS and TT.
-electrical      23 pins exceed the 0.32 ns slew limit at SS, most on    17
-                the net of the inverter of ``test_mode`` that reaches
-                the select pins of both test clock muxes (up to 0.61
-                ns), the rest on one placement buffer's net (up to
-                0.329 ns). The select pins are static in every mode.
-views_model     The timing models read optimistic against flat timing   17
-                by up to 52.2 ps in setup and 213.2 ps in hold at SS,
+views_model     The timing models read optimistic against flat timing   18
+                by up to 51.5 ps in setup and 243.9 ps in hold at SS,
                 so the chip must time the block flat (section Views).
 ==============  ======================================================  ======
 
-The release run also failed ``rtl``, ``crossings`` and ``clocks``, but only
-on rows of ``signoff/pending`` that run 13's misses had left there. Each
-of the three passed every item of its own on run 17, and the rows are gone.
-The clock skew of the ``clk`` flops and latches is 74.0 ps at SS and 49.2
+The clock skew of the ``clk`` flops and latches is 49.0 ps at SS and 28.5
 ps at FF, within the specification's 80 ps.
 
 The section Clocks gives run 10's figures for the skew that the block
-allows between ``clk`` and ``clk_axil`` at the pins. On run 17 the mean
-``clk_axil`` register clock arrives 26.6 ps after the mean ``clk`` one at
-SS and 2.4 ps before it at FF (sign-off's figures), and the allowed skew
+allows between ``clk`` and ``clk_axil`` at the pins. On run 18 the mean
+``clk_axil`` register clock arrives 23.3 ps after the mean ``clk`` one at
+SS and 3.5 ps before it at FF (sign-off's figures), and the allowed skew
 was not computed again.

@@ -88,4 +88,9 @@ run  RTL and flow                        stage         WNS (ps)       TNS (ns)  
      in two sessions, make signoff       --record and  every mode)    every       sign-             sign-off
      with --record and --release         --release                    mode)       off)              DRC and
                                                                                                     LVS pass
+18   RTL of 7a1ca36, repair stages of    GDS,          +7.5           0.0         +2.1    0         0         20,626 um2   11_hold_and_slew
+     32c7c6f, finish of 1396d97, run     sign-off      (sign-off,     (sign-off,  (FF,              (router)  (routed)
+     17 through the tree, make signoff   --record and  every mode)    every       sign-             sign-off
+     from a clean clone of 4fff34d       --release                    mode)       off)              DRC and
+                                                                                                    LVS pass
 ===  ==================================  ============  =============  ==========  ======  ========  ========  ===========  ====================
