@@ -284,7 +284,18 @@ reports the early-to-late figure beside it. R3-4 and R3-5 are open.
      - Slew is read at every pin of the clock tree (buffers, gates, muxes
        and clock pins) at SS and FF in each mode on the routed database.
        Groups over the limit at SS are cut to 12 loads or 20 um.
-     - the project's clock slew measurement on the next routed run
+     - the project's clock slew measurement on the next routed run. An
+       OpenSTA session on run 18's routed database, outside ``make
+       signoff``, read the 23,502 pins of the ``clk``, ``clk_axil`` and
+       ``tck`` trees in func and shift on each corner's SPEF: at FF the
+       worst is 48.3 ps, and at SS 96 pins exceed 60 ps, 67 of them
+       register clock pins (worst 68.1 ps, an accumulator copy of the pass
+       engine), 14 macro clock gate outputs (up to 108.6 ps) and 11 macro
+       clock pins (up to 83.1 ps). At TT every register clock pin passes
+       the ``clocks`` check's 60 ps (44.7 ps). The specification sets no
+       clock slew limit at SS, the session is not yet a script of the
+       project, and the groups over 60 ps were not cut, so R3-5 stays
+       open.
    * - R3-6
      - The comment ahead of ``test_muxes`` in ``flow/clock_tree.tcl`` says
        that the muxes' ``clk`` inputs are fed from the pin by their own

@@ -131,5 +131,7 @@ checks of the sign-off command or of the project's scripts.
   (`runs/09_h_tree.rst`, CI time).
 - The review of the clock architecture change (design review document,
   section Clock tree review) left two faults open: tree nodes moved by up
-  to 20 um where they fall on a macro pair, and clock slew measured at TT
-  only.
+  to 20 um where they fall on a macro pair, and clock slew judged at TT
+  only. A session outside `make signoff` read run 18's trees at SS and FF:
+  at SS 96 pins exceed 60 ps (register clock pins up to 68.1 ps, macro
+  clock gate outputs up to 108.6 ps), at FF none.
