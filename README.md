@@ -125,8 +125,8 @@ checks of the sign-off command or of the project's scripts.
   units it would be about 10,000 cells lower, but 4 units allow only two
   iterations and cannot run the three-iteration workload in a slot. The
   corrected estimate is in the specification.
-- CI takes 48 minutes against an aim of 20 (a clean clone of commit
-  b8e12f8). The bench runs beside the flow, and nearly all of the global
+- CI takes 54 minutes against an aim of 20 (a clean clone of commit
+  a7b59a8, 6 of 6 steps passing). The bench runs beside the flow, and nearly all of the global
   placement is its two timing-driven `repair_design` calls
   (`runs/09_h_tree.rst`, CI time).
 - The review of the clock architecture change (design review document,
