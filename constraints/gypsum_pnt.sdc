@@ -28,6 +28,20 @@ if {$mode in {func mbist}} {
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
+# The chip may deliver clk_axil up to 35 ps ahead of clk or 30 ps after it
+# at the pins. Each crossing holds that skew back on top of the uncertainty,
+# in the direction that hurts it, since an inter-clock value replaces the
+# clock's own.
+if {$mode in {func mbist}} {
+    set_clock_uncertainty -from clk -to clk_axil -setup 65
+    set_clock_uncertainty -from clk -to clk_axil -hold 38
+    set_clock_uncertainty -from clk_axil -to clk -setup 60
+    set_clock_uncertainty -from clk_axil -to clk -hold 43
+}
+
+# clock transition at every tree pin
+set_max_transition -clock_path 100 [all_clocks]
+
 # drive and load
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [get_ports *]

@@ -363,6 +363,47 @@ two core cycles, so exactly one ``clk_axil`` edge samples it. Every crossing
 to or from ``tck`` goes through a two-flop synchronizer or is data held
 stable and qualified by a synchronized signal.
 
+The chip makes ``clk_axil`` with a divide-by-two flop on its core clock and
+balances both branches to the block's pins, so the edges coincide only as
+closely as that balancing holds over the corners. The block accepts
+``clk_axil`` from 35 ps ahead of ``clk`` to 30 ps after it at the pins, in
+every mode and at SS, TT and FF. The window is made of three parts.
+
+- The divider. A DFFHQNx1 (RVT, 10 ps clock edge, 1.44 fF) switches in
+  78.3 ps at SS, 53.5 ps at TT and 38.6 ps at FF. The matching delay on the
+  ``clk`` branch, 1.9 BUFx4 stages at 5.76 fF when matched at SS, gives
+  78.3, 55.9 and 42.2 ps, so ``clk_axil`` comes up to 3.6 ps early at FF.
+- OCV on the unshared branches. The divider and its buffering stand next to
+  the block, so each branch after the split carries at most 200 ps of
+  insertion delay at SS. With 5% early on one branch and 5% late on the
+  other, the pins move apart by up to 20 ps in either direction.
+- The balance that the chip's tree builder holds at a pair of pins, taken
+  as 10 ps in either direction.
+
+This gives 33.6 ps early and 30 ps late, and 35 ps is used for the early
+side. The constraints hold the window back on every crossing, on top of the
+30 ps setup and 8 ps hold uncertainty.
+
+==================  =========  ========  ================================
+crossing            setup      hold      skew that binds
+==================  =========  ========  ================================
+clk to clk_axil     65 ps      38 ps     setup: clk_axil early, hold: late
+clk_axil to clk     60 ps      43 ps     setup: clk_axil late, hold: early
+==================  =========  ========  ================================
+
+Every pin of the ``clk``, ``clk_axil`` and ``tck`` trees, from the clock
+pins through the buffers, clock gates and test muxes to the register and
+macro clock pins, must have a transition of at most 100 ps at SS in every
+mode. The limit is a tenth of the core period. At SS the scan flop's
+clock-to-output and setup time (SDFHx1, LVT, 1.44 fF, 20 ps data edge) grow
+from 67.0 and 30.3 ps at a 40 ps clock edge, the leaves' design value, to
+about 75 and 36 ps at 100 ps. A path between two such flops so loses no
+more than 15 ps to a slow clock edge, and static timing counts that loss
+on every path. The SRAM views are characterized
+for clock edges from 9 to 227 ps and do not change over that range, so the
+macros do not bind. The same limit holds at TT and FF, where every pin is
+faster. The sign-off also holds every register clock pin to 60 ps at TT.
+
 In test mode (``test_mode`` high) a clock mux in front of the ``clk_axil``
 and ``tck`` trees selects ``clk``, and the reset synchronizers are bypassed
 from the pins.
