@@ -170,9 +170,73 @@ set tree_taps {}
 set tree_buffers 0
 set dbu [$block getDbUnitsPerMicron]
 
-proc tree_buffer {net x y name} {
-    global tree_master tree_buffers
+# A node whose centre falls on a macro or its halo, where no row lies, goes
+# to the nearest point off the macro straight across its edge, or back along
+# the branch from its parent where that is no more than 5 um further, so
+# that the branch keeps its line. The legalizer would move it to whichever
+# side of a macro pair has room.
+set macro_boxes {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        lappend macro_boxes [list [expr {[$box xMin] - 3 * $dbu}] [expr {[$box yMin] - 2 * $dbu}] \
+            [expr {[$box xMax] + 3 * $dbu}] [expr {[$box yMax] + 2 * $dbu}]]
+    }
+}
+set tree_targets {}
+
+proc on_macro {x y} {
+    global macro_boxes
+    foreach box $macro_boxes {
+        lassign $box x0 y0 x1 y1
+        if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# the first point off every macro from x y along a direction, in 0.5 um steps
+proc macro_exit {x y dx dy} {
+    global dbu
+    set length [expr {hypot($dx, $dy)}]
+    if {$length == 0} {
+        return {}
+    }
+    for {set step 1} {$step <= 200} {incr step} {
+        set to_x [expr {$x + $step * 0.5 * $dbu * $dx / $length}]
+        set to_y [expr {$y + $step * 0.5 * $dbu * $dy / $length}]
+        if {![on_macro $to_x $to_y]} {
+            return [list [expr {$step * 0.5}] $to_x $to_y]
+        }
+    }
+    return {}
+}
+
+proc tree_buffer {net x y name {from {}}} {
+    global tree_master tree_buffers tree_targets
     set block [ord::get_db_block]
+    set target [list $x $y]
+    if {[on_macro $x $y]} {
+        set best {}
+        foreach direction {{1 0} {-1 0} {0 1} {0 -1}} {
+            set exit [macro_exit $x $y {*}$direction]
+            if {[llength $exit] && (![llength $best] || [lindex $exit 0] < [lindex $best 0])} {
+                set best $exit
+            }
+        }
+        if {[llength $from]} {
+            lassign $from from_x from_y
+            set exit [macro_exit $x $y [expr {$from_x - $x}] [expr {$from_y - $y}]]
+            if {[llength $exit] && (![llength $best] || [lindex $exit 0] <= [lindex $best 0] + 5.0)} {
+                set best $exit
+            }
+        }
+        if {[llength $best]} {
+            lassign $best distance x y
+        }
+    }
+    dict set tree_targets $name [concat $target $x $y]
     set buffer [odb::dbInst_create $block $tree_master $name]
     set fed [odb::dbNet_create $block ${name}_out]
     [$buffer findITerm A] connect $net
@@ -183,12 +247,12 @@ proc tree_buffer {net x y name} {
     return $fed
 }
 
-proc tree_node {net box sinks tap_area name} {
+proc tree_node {net box sinks tap_area name {from {}}} {
     global tree_taps dbu
     lassign $box x0 y0 x1 y1
     set x [expr {($x0 + $x1) / 2.0}]
     set y [expr {($y0 + $y1) / 2.0}]
-    set fed [tree_buffer $net $x $y $name]
+    set fed [tree_buffer $net $x $y $name $from]
     if {($x1 - $x0) * ($y1 - $y0) <= $tap_area * $dbu * $dbu} {
         foreach sink $sinks {
             set iterm [lindex $sink 0]
@@ -223,9 +287,10 @@ proc tree_node {net box sinks tap_area name} {
         set child_y [expr {($hy0 + $hy1) / 2.0}]
         set branch_net $fed
         if {abs($child_x - $x) + abs($child_y - $y) > 80 * $dbu} {
-            set branch_net [tree_buffer $fed [expr {($x + $child_x) / 2}] [expr {($y + $child_y) / 2}] ${name}_${side}_repeater]
+            set branch_net [tree_buffer $fed [expr {($x + $child_x) / 2}] [expr {($y + $child_y) / 2}] \
+                ${name}_${side}_repeater [list $x $y]]
         }
-        tree_node $branch_net $half $inside $tap_area ${name}_$side
+        tree_node $branch_net $half $inside $tap_area ${name}_$side [list $x $y]
     }
 }
 
@@ -309,19 +374,56 @@ dict for {clock copies} [test_muxes] {
 puts "clock H-trees: $tree_buffers buffers, [dict size $tree_taps] taps"
 detailed_placement
 
+# node displacement
+# Each node's distance from the centre of its box, once slid off a macro
+# and once legalized, goes to the report. The floorplan's bound on tree
+# node displacement is read from it.
+set report [open $flow_dir/reports/8_cts_nodes.txt w]
+set slid_count 0
+set slid_most 0.0
+set placed_most 0.0
+dict for {name target} $tree_targets {
+    lassign $target target_x target_y slid_x slid_y
+    lassign [[$block findInst $name] getLocation] placed_x placed_y
+    set slid [expr {(abs($slid_x - $target_x) + abs($slid_y - $target_y)) / $dbu}]
+    set placed [expr {(abs($placed_x - $target_x) + abs($placed_y - $target_y)) / $dbu}]
+    if {$slid > 0} {
+        incr slid_count
+    }
+    set slid_most [expr {max($slid_most, $slid)}]
+    set placed_most [expr {max($placed_most, $placed)}]
+    puts $report [format "%-48s box centre %8.2f %7.2f  slid %6.2f um  placed %8.2f %7.2f  moved %6.2f um" \
+        $name [expr {$target_x / $dbu}] [expr {$target_y / $dbu}] $slid \
+        [expr {double($placed_x) / $dbu}] [expr {double($placed_y) / $dbu}] $placed]
+}
+puts $report [format "tree nodes %d, %d slid off a macro by up to %.2f um, placed up to %.2f um from their box centre" \
+    [dict size $tree_targets] $slid_count $slid_most $placed_most]
+close $report
+puts [format "tree nodes: %d slid off a macro by up to %.2f um, placed up to %.2f um from their box centre" \
+    $slid_count $slid_most $placed_most]
+
 # clock gates
 # Each gate drives its registers directly, without a tree, where they lie
 # within 40 um of one another, so it is an ICGx4. A gate with wider loads
-# gets a local tree like a tap.
+# gets a local tree like a tap. A macro's clock pin takes 25 fF, on which an
+# ICGx4 gave 105 ps of slew at SS (run 18), so a macro's gate is an ICGx8DC.
 set local_roots [dict keys $tree_taps]
 set gated_direct 0
+set macro_gates 0
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     if {![string match ICG* $master]} {
         continue
     }
-    $inst swapMaster [[ord::get_db] findMaster [regsub {^ICGx[0-9]+_} $master ICGx4_]]
     set gated [[$inst findITerm GCLK] getNet]
+    set size ICGx4_
+    foreach iterm [$gated getITerms] {
+        if {![$iterm isOutputSignal] && [[[$iterm getInst] getMaster] isBlock]} {
+            set size ICGx8DC_
+            incr macro_gates
+        }
+    }
+    $inst swapMaster [[ord::get_db] findMaster [regsub {^ICGx[0-9]+(DC)?_} $master $size]]
     set xs {}
     set ys {}
     foreach iterm [$gated getITerms] {
@@ -337,7 +439,7 @@ foreach inst [$block getInsts] {
         incr gated_direct
     }
 }
-puts "clock gates driving their registers directly: $gated_direct"
+puts "clock gates driving their registers directly: $gated_direct, of them $macro_gates macro gates"
 
 # local trees
 # LVT buffers keep the tree out of the SLVT share, and clusters of 16 sinks
