@@ -3,7 +3,7 @@ PYTHON ?= python3
 SIGNOFF_CONFIG := signoff/gypsum_pnt.toml
 
 .PHONY: test model-test vectors vectors-check bench fourstate early clean signoff signoff-bumps signoff-run \
-    signoff-scan signoff-mbist signoff-targets views-check power-corners
+    signoff-scan signoff-mbist signoff-targets views-check clock-slew power-corners integration-figures
 
 include flow/flow.mk
 
@@ -37,7 +37,7 @@ early: $(FLOW_OUT)/5_gpl.odb
 # mode at both corners beside the views and the netlist simulations, then
 # the project's own targets
 signoff:
-	@scripts/run_checks.sh flow-final signoff-run+views+signoff-scan+signoff-mbist views-check signoff-bumps \
+	@scripts/run_checks.sh flow-final signoff-run+views+signoff-scan+signoff-mbist views-check clock-slew signoff-bumps \
 	    power-corners signoff-targets
 
 # the committed feed points must match the grid that was built
@@ -58,6 +58,13 @@ power-corners:
 	POWER_SIGNOFF=$(POWER_SIGNOFF) POWER_LIMITS=signoff/gypsum_pnt.limits.toml POWER_OUT=build/power \
 	    openroad -no_init -no_splash -exit scripts/power_corners.tcl
 
+# the pins, clock crossings, resets and port budget references of the
+# integration notes, from one routed flow folder
+INTEGRATION_FLOW ?= $(FLOW_OUT)
+integration-figures: $(INTEGRATION_FLOW)/views/views.done
+	INTEGRATION_FLOW=$(INTEGRATION_FLOW) INTEGRATION_OUT=build/integration \
+	    openroad -no_init -no_splash -threads 1 -exit scripts/integration_figures.tcl
+
 # the chain definition and its shift result are hand-off files
 signoff-scan: $(FLOW_OUT)/final.odb
 	scripts/scan_shift_sim.sh $(FLOW_OUT)/final.v $(FLOW_OUT)/scan_chains.txt handoff/scan_shift_results.txt
@@ -74,6 +81,11 @@ signoff-targets: $(FLOW_OUT)/final.odb
 # hand-off views read back as a parent reads them
 views-check: views
 	$(PYTHON) scripts/check_views.py --views $(FLOW_OUT)/views --def $(FLOW_OUT)/final.def --out build/views_check
+
+# clock tree slew at every corner and mode, on each corner's parasitics
+clock-slew: views
+	$(PYTHON) scripts/check_clock_slew.py --flow $(FLOW_OUT) --spef '$(FLOW_OUT)/views/gypsum_pnt_{corner}.spef' \
+	    --out build/clock_slew
 
 clean:
 	rm -rf build/*
