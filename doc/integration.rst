@@ -4,39 +4,41 @@ gypsum-pnt integration notes
 ``gypsum_pnt`` is delivered as one hard block of 522.72 x 133.92 um. The
 chip instantiates eight copies, one per carrier. This document lists what
 the chip must provide and what it can rely on at the block's boundary.
-Ports and registers are specified in *gypsum-pnt interface*. The pins,
-the clock crossings and the reset figures are from run 10. The views, the
-scan and memory test results, the workload power and the static drop are
-from run 18, the first run that the sign-off command passes.
+Ports and registers are specified in *gypsum-pnt interface*. The pins, the
+clock crossings, the reset paths, the port budget references, the views,
+the scan and memory test results, the workload power and the static drop
+are from run 18, the first run that the sign-off command passes. ``make
+integration-figures`` writes the tables of the pins, the clock crossings,
+the reset paths and the port budget references from a routed run into
+``build/integration/``.
 
 Pins
 ----
 
 Every signal pin is on the die edge, 0.024 um wide and 0.48 um deep, on the
-layer's track grid. The table lists the pins of run 10's routed DEF, from
-west to east along the long edges and from north to south along the west
-edge. The east edge has no pins.
+layer's track grid. The table lists the pins of run 18's routed database,
+from west to east along the long edges and from north to south along the
+west edge. Bus ranges are given in the same order.
 
-=====  ================================================  =====  =====  =====================
-edge   pins                                              layer  count  position (um)
-=====  ================================================  =====  =====  =====================
-north  ``rx_tdata[68:0]``                                M5     69     x 182.412 to 258.828
-north  ``clk``, at the middle of the edge                M5     1      x 261.372
-north  ``rx_tdata[127:69]``, ``rx_tlast``,               M5     70     x 264.060 to 359.532
-       ``rx_tready``, ``rx_tuser``, ``rx_tvalid``
-south  ``eq_*``                                          M5     74     x 183.036 to 359.052
-south  ``soft_*``                                        M5     74     x 451.596 to 520.092
-west   ``rst_axil_n``, ``rst_n``, ``scan_en``,           M4     4      y 131.340 to 128.700
-       ``test_mode``
-west   ``scan_in[0:15]``, ``scan_out[0:15]``             M4     32     y 127.836 to 100.860
-west   ``axil_*``, then ``clk_axil``                     M4     108    y 99.996 to 6.924
-west   ``tck``, ``tdi``, ``tdo``, ``tms``, ``trst_n``    M4     5      y 6.060 to 2.604
-=====  ================================================  =====  =====  =====================
+=====  ===================================================================================  =====  =====  ====================
+edge   pins                                                                                 layer  count  position (um)
+=====  ===================================================================================  =====  =====  ====================
+north  ``rx_tdata[0:68]``                                                                   M5     69     x 182.412 to 258.828
+north  ``clk``                                                                              M5     1      x 261.372
+north  ``rx_tdata[69:127]``, ``rx_tlast``, ``rx_tready``, ``rx_tuser[0:7]``, ``rx_tvalid``  M5     70     x 264.060 to 359.532
+south  ``eq_*``                                                                             M5     74     x 183.036 to 359.052
+south  ``soft_*``                                                                           M5     74     x 451.596 to 520.092
+west   ``rst_axil_n``, ``rst_n``, ``scan_en``, ``test_mode``                                M4     4      y 131.340 to 128.700
+west   ``scan_in[0:15]``, ``scan_out[0:15]``                                                M4     32     y 127.836 to 100.860
+west   ``axil_*``                                                                           M4     107    y 99.996 to 7.836
+west   ``clk_axil``, ``tck``, ``tdi``, ``tdo``, ``tms``, ``trst_n``                         M4     6      y 6.924 to 2.604
+east   none                                                                                 \-     0      \-
+=====  ===================================================================================  =====  =====  ====================
 
 The ``rx`` pins enter over the ingress logic between the grid and
-channel-estimate memories, with 2 um clear on each side of ``clk``. The
-``eq`` pins leave in the same span of the south edge, under the
-re-equalizer, and the ``soft`` pins enter east of the channel-estimate
+channel-estimate memories, with at least 2.5 um clear on each side of
+``clk``. The ``eq`` pins leave in the same span of the south edge, under
+the re-equalizer, and the ``soft`` pins enter east of the channel-estimate
 memory, beside their own memories. The control and test pins face the
 chip's test and configuration spine. ``VDD`` and ``VSS`` are the block's M9
 straps (section Power).
@@ -62,36 +64,49 @@ matching the divider's clock-to-output delay on the ``clk`` path. A skew
 between the pins shifts every crossing by the same amount. When
 ``clk_axil`` arrives late, the hold margin of ``clk`` to ``clk_axil`` and
 the setup margin of ``clk_axil`` to ``clk`` shrink, and when it arrives
-early, the other two do. The allowed skew is the smallest of those margins,
-beyond the 30 ps setup and 8 ps hold uncertainty that the constraints
-already hold back.
+early, the other two do.
 
-Worst slack of the crossings on run 10, in ps, in func mode with the
-sign-off's parasitics and 5% OCV:
+At the pins, ``clk_axil`` may arrive up to 35 ps before and up to 30 ps
+after the ``clk`` edge that it coincides with (*gypsum-pnt specification*,
+section Clocks). The constraints hold this window back in func and mbist
+mode as inter-clock uncertainty, which takes the place of the 30 ps setup
+and 8 ps hold uncertainty of every clock:
 
-======  ===============  ===============  ===============  ===============
-corner  clk to clk_axil  clk to clk_axil  clk_axil to clk  clk_axil to clk
-        setup            hold             setup            hold
-======  ===============  ===============  ===============  ===============
-SS      117.2            0.0              256.8            61.8
-TT      266.2            13.2             500.7            31.6
-FF      294.6            24.4             637.4            1.6
-======  ===============  ===============  ===============  ===============
+===============  =====  ================  ========================
+crossing         check  uncertainty (ps)  window
+===============  =====  ================  ========================
+clk to clk_axil  setup  65                ``clk_axil`` 35 ps early
+clk to clk_axil  hold   38                ``clk_axil`` 30 ps late
+clk_axil to clk  setup  60                ``clk_axil`` 30 ps late
+clk_axil to clk  hold   43                ``clk_axil`` 35 ps early
+===============  =====  ================  ========================
 
-The ``clk`` to ``clk_axil`` figures are the worst ``clk_axil`` paths of the
-sign-off's own reports. The sign-off reports the ``clk_axil`` to ``clk``
-paths only within the ``clk`` group, behind the core's own paths, so they
-were timed apart in OpenSTA on the same database, parasitics and func
-constraints. The worst hold paths are the statistics read data
-(``stats_memory.stats_rd_data[30]`` to ``axil_regs.axil_rdata[30]``) at
-0.0 ps at SS and a threshold setting (``axil_regs.cfg_thresh[31]`` to
-``tracker_seq.solve_thresh[31]``) at 1.6 ps at FF. On run 10 the block
-therefore allows practically no skew between the pins, none with
-``clk_axil`` late and 1.6 ps with it early. The release run's figures
-are read the same way, from ``timing/func/CORNER/setup.rpt`` and
-``hold.rpt`` of its sign-off for ``clk`` to ``clk_axil``, and with
-``report_checks -from [get_clocks clk_axil] -to [get_clocks clk]`` on its
-routed database for the other direction.
+Run 18 was timed without the window, with 30 ps setup and 8 ps hold
+uncertainty on the crossings. Its worst slack of the crossings in func
+mode, with the parasitics and the 5% OCV that sign-off uses, is given below
+in ps. The margin for a late ``clk_axil`` is the smaller of the ``clk`` to
+``clk_axil`` hold and the ``clk_axil`` to ``clk`` setup slack, and the
+margin for an early one is the smaller of the other two. The next run, with
+the window in its constraints, will replace these figures.
+
+======  ===============  ===============  ===============  ===============  ========  ========
+corner  clk to clk_axil  clk to clk_axil  clk_axil to clk  clk_axil to clk  clk_axil  clk_axil
+        setup            hold             setup            hold             late      early
+======  ===============  ===============  ===============  ===============  ========  ========
+SS      152.6            41.2             305.4            143.4            41.2      143.4
+TT      350.0            33.4             508.1            82.9             33.4      82.9
+FF      366.9            29.8             630.0            41.6             29.8      41.6
+======  ===============  ===============  ===============  ===============  ========  ========
+
+Both margins are set by hold paths at every corner. The late margin is the
+statistics read data (``stats_memory.stats_rd_data[30]`` to
+``axil_regs.axil_rdata[30]``), and the early margin a threshold setting
+(``axil_regs.cfg_thresh[15]`` to ``tracker_seq.solve_thresh[15]``). At FF
+the late margin of run 18 is 0.2 ps short of the 30 ps window, and the
+early margin exceeds the 35 ps window by 6.6 ps. At TT and FF the worst
+``clk`` to ``clk_axil`` setup path runs from a lockup latch to a scan input
+(``scan_lockup_9_22`` to ``axil_regs.cfg_thresh[8]`` at TT), which func
+mode times although ``scan_en`` is low.
 
 Resets
 ------
@@ -116,6 +131,25 @@ AXI4-Lite interconnect without disturbing traffic. After ``rst_n`` both
 input streams are out of sync, and the first packet that the block takes on
 each is a slot start. In shift and capture the synchronizers are bypassed
 and the pins reach the registers directly.
+
+The constraints bound the path from ``rst_n`` and ``rst_axil_n`` to the
+clears of their synchronizers by one core period, and the path from
+``trst_n`` to the TAP registers by 40% of the ``tck`` period, counted from
+the clock edge without latency and with no hold check. The worst slack
+against these bounds on run 18, at the clear and set pins in func mode, is
+given below in ps.
+
+==============  ==========  ======  ======  ======
+reset           bound (ps)  SS      TT      FF
+==============  ==========  ======  ======  ======
+``rst_axil_n``  1000        948.0   966.4   975.7
+``rst_n``       1000        935.2   956.5   967.6
+``trst_n``      8000        7836.0  7883.8  7910.3
+==============  ==========  ======  ======  ======
+
+The paths from ``rst_n`` and ``rst_axil_n`` also reach the gate that passes
+each pin in test mode, where the func case analysis ends them with at least
+916.0 ps of slack at SS.
 
 Power
 -----
@@ -339,17 +373,18 @@ A port budget counts from the clock at the reference register, not from the
 clock pin. A parent that uses the timing model must therefore add the
 register's clock arrival to each input delay and subtract it from each
 output delay, taking the late arrival for ``-max`` and the early one for
-``-min``. The arrivals below are from run 10's routed database, with the
+``-min``. The arrivals below are from run 18's routed database, with the
 block's 5% OCV, and include the ``BUFx4`` driver that the constraints put on
 the clock pin.
 
-========  ==========================================  ============  ============  ============
-clock     reference register (clock pin ``CLK``)      SS            TT            FF
-========  ==========================================  ============  ============  ============
-clk       ``ingress.rx_wr_data[41]$_SDFFE_PN0P_``     919.7, 804.6  694.3, 608.0  567.2, 496.8
-clk_axil  ``axil_regs.cfg_thresh[16]$_SDFFE_PN0P_``   948.0, 835.1  696.2, 614.9  548.2, 484.9
-tck       ``tap.tdo$_DFF_N_``                         908.8, 800.0  693.2, 611.7  567.5, 501.5
-========  ==========================================  ============  ============  ============
+========  ===============================================================================  ============  ============  ============
+clock     reference register clock pin,                                                    SS            TT            FF
+          chosen at SS
+========  ===============================================================================  ============  ============  ============
+clk       ``buffer_memories.wide_macro[3].memory.collar.access_wdata[87]$_SDFF_PN0_/CLK``  512.2, 446.5  382.6, 334.1  310.3, 271.4
+clk_axil  ``axil_regs.axil_rdata[9]$_SDFFE_PP0P_/CLK``                                     533.0, 467.0  389.3, 342.0  305.9, 269.3
+tck       ``scan_lockup_1_56/CLK``                                                         505.6, 440.0  385.7, 335.7  317.4, 276.7
+========  ===============================================================================  ============  ============  ============
 
 Each entry gives the late and the early arrival of the rising clock edge,
 in ps.
@@ -572,8 +607,7 @@ views_model     The timing models read optimistic against flat timing   18
 The clock skew of the ``clk`` flops and latches is 49.0 ps at SS and 28.5
 ps at FF, within the specification's 80 ps.
 
-The section Clocks gives run 10's figures for the skew that the block
-allows between ``clk`` and ``clk_axil`` at the pins. On run 18 the mean
-``clk_axil`` register clock arrives 23.3 ps after the mean ``clk`` one at
-SS and 3.5 ps before it at FF (sign-off's figures), and the allowed skew
-was not computed again.
+On run 18 the mean ``clk_axil`` register clock arrives 23.3 ps after the
+mean ``clk`` one at SS and 3.5 ps before it at FF. Run 18's constraints do
+not yet hold back the window of pin skew of section Clocks, and at FF its
+late margin is 0.2 ps short of that window.
