@@ -21,6 +21,53 @@ foreach port {test_mode scan_en} {
     insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net $port -buffer_name ${port}_buffer -net_name ${port}_buffered
 }
 
+# scan enable tree
+# The scan enable reaches all 13,237 scan flops. The placer's repair builds
+# a net's Steiner tree again whenever a load on it is resized, by
+# Prim-Dijkstra for a net this large, so that this one net took most of the
+# placement stage's 29 minutes on run 18. The net is therefore split before
+# placement into groups of 24 loads in name order, which keeps the bits of
+# a register together, each group behind a buffer that the placer puts amid
+# its loads. The buffers are grouped the same way, level by level, until 24
+# or fewer remain on the port buffer's net.
+set block [ord::get_db_block]
+set port_loads [[[$block findBTerm scan_en] getNet] getITerms]
+if {[llength $port_loads] != 1} {
+    error "scan_en: [llength $port_loads] loads on the port, the port buffer alone expected"
+}
+set enable_net [[[[lindex $port_loads 0] getInst] findITerm Y] getNet]
+set enable_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
+set loads {}
+foreach iterm [$enable_net getITerms] {
+    if {![$iterm isOutputSignal]} {
+        lappend loads [list [[$iterm getInst] getName] $iterm]
+    }
+}
+set loads [lmap load [lsort -index 0 $loads] {lindex $load 1}]
+set level 0
+set tree_count 0
+while {[llength $loads] > 24} {
+    set next {}
+    for {set first 0} {$first < [llength $loads]} {incr first 24} {
+        set name scan_en_buffer_${level}_[expr {$first / 24}]
+        set buffer [odb::dbInst_create $block $enable_master $name]
+        set fed [odb::dbNet_create $block ${name}_out]
+        foreach iterm [lrange $loads $first [expr {$first + 23}]] {
+            $iterm disconnect
+            $iterm connect $fed
+        }
+        [$buffer findITerm Y] connect $fed
+        lappend next [$buffer findITerm A]
+        incr tree_count
+    }
+    set loads $next
+    incr level
+}
+foreach iterm $loads {
+    $iterm connect $enable_net
+}
+puts "scan enable tree: $tree_count buffers in $level levels, [llength $loads] on the port buffer"
+
 # The cells fill about a third of the free core, so a target density of 0.6
 # keeps each unit compact without crowding the channels at the pin faces.
 global_placement -timing_driven -density 0.60
