@@ -37,8 +37,8 @@ early: $(FLOW_OUT)/5_gpl.odb
 # mode at both corners beside the views and the netlist simulations, then
 # the project's own targets
 signoff:
-	@scripts/run_checks.sh flow-final signoff-run+views+signoff-scan+signoff-mbist views-check clock-slew signoff-bumps \
-	    power-corners signoff-targets
+	@scripts/run_checks.sh flow-final signoff-run+views+signoff-scan+signoff-mbist views-check clock-slew \
+	    integration-figures signoff-bumps power-corners signoff-targets
 
 # the committed feed points must match the grid that was built
 signoff-bumps: $(FLOW_OUT)/final.odb

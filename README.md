@@ -104,6 +104,7 @@ The project needs these installed tools and builds from its own checkout:
 | `make views-check` | reads the views back: the abstract's pins against the routed DEF, and a one-instance parent timed with the models beside the flat netlist |
 | `make signoff` | from a clean checkout: the layout, then `signoff run` in every mode at both corners with `--record` beside the views and the netlist scan and MBIST simulations with their hand-off files, then the read-back of the views, the feed-point check, the workload power at each corner and `scripts/check_targets.py` |
 | `make signoff RELEASE=1` | the same with `signoff run --release` in place of `--record`; its figures must match the committed `runs/signoff.csv`, so it follows a recorded run |
+| `make clock-slew` | the slew at every pin of the `clk`, `clk_axil` and `tck` trees in every mode at SS, TT and FF on each corner's SPEF, against the constraints' clock-path limit of 100 ps; part of `make signoff` |
 | `make integration-figures` | the tables of pins, clock crossings, reset paths and port budget references for the integration notes, from `build/flow` or the routed folder named by `INTEGRATION_FLOW`, into `build/integration/` (one OpenROAD session a corner, about 2 min) |
 | `make build/flow/8_cts_tree.png` | the picture of the clock tree after the tree stage |
 | `scripts/run_proofs.sh` | the proofs behind the timing exceptions and the equivalent control mutants |
