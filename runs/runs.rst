@@ -93,4 +93,7 @@ run  RTL and flow                        stage         WNS (ps)       TNS (ns)  
      17 through the tree, make signoff   --record and  every mode)    every       sign-             sign-off
      from a clean clone of 4fff34d       --release                    mode)       off)              DRC and
                                                                                                     LVS pass
+19a  run 18 through the scan netlist,    global        -34.2          -1.13       +4.8    0         not       19,014 um2   12_placement_repair
+     scan enable tree of c8584e6         route         (global        (global     (GR)              run       (placed)
+                                         (experiment)  route)         route)
 ===  ==================================  ============  =============  ==========  ======  ========  ========  ===========  ====================
