@@ -273,7 +273,11 @@ reports the early-to-late figure beside it. R3-4 and R3-5 are open.
        site, the legalizer's displacement of every tree buffer is reported,
        and the floorplan text gives the real bound. The leaf balance
        absorbs the few picoseconds of wire.
-     - tree stage report of node displacement, ``8_cts_skew.txt``
+     - tree stage report of node displacement, ``8_cts_nodes.txt``. On
+       run 19, 24 of the 86 H-tree nodes fell on a macro or its halo and
+       were moved off it by up to 21.0 um, and every node ended within
+       21.2 um of its box centre after legalization. The floorplan
+       document gives that bound, so R3-4 is closed.
    * - R3-5
      - Clock slew is shown only at TT. Run 13 had no gate copy over 60 ps at
        TT, but the placement estimate passed every pin (worst 54.8 ps) while

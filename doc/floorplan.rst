@@ -279,9 +279,14 @@ level are the taps. The branches of the first level are 129.6 um long and
 get a repeater halfway, and those below are 64.8, 32.4, 32.4 and 16.2 um
 long, so every tap lies seven buffers and the same length of wire from the
 pin. A box that holds no clock pin gets no tap, and a node with no tap
-below it gets no buffer. A node that falls on a macro is moved to the
-nearest free site by the legalizer, which changes its wire by a few
-micrometres at most.
+below it gets no buffer. A node whose box centre falls on a macro or its
+halo, where no row lies, is moved to the nearest point off it across the
+macro's edge, or back along its branch where that is at most 5 um
+further, so that the branch keeps its line. The tree stage lists every
+node's distance from its box centre after legalization in
+``reports/8_cts_nodes.txt``. On run 19, 24 of the 86 nodes were moved off
+a macro, by up to 21.0 um, and no node ended more than 21.2 um from its
+box centre. The leaf balance below absorbs the wire that this adds.
 
 Every clock pin on the ``clk`` net moves to the tap of its box, and the
 tree builder then grows a local tree below each tap alone. Register
@@ -306,9 +311,12 @@ run 13 every register clock pin over the slew limit hung on a gate that
 drove its group directly across 45 to 108 um. The gate itself keeps
 the first group and moves amid it as well. Left where synthesis put it, its
 wire took repair buffers and put its registers 40 ps after every other leaf
-(run 13). Every gate is an
+(run 13). Every register gate is an
 ``ICGx4``, which drives 16 registers within 40 um without a buffer. A gate
-whose loads lie further apart gets a local tree like a tap. The pass
+whose loads lie further apart gets a local tree like a tap. Each macro's
+gate drives the macro's 25 fF clock pin alone and is an ``ICGx8DC``,
+because the ``ICGx4`` gave 103.7 to 108.6 ps of slew there at SS (run 18),
+over the specification's 100 ps limit. The pass
 engine's units are gated in one level, each unit's gate taking the
 engine's enable, so no gate drives another. With two levels, as in run 10's
 netlist, half of the registers sat up to 300 ps below the rest. The tree
