@@ -330,7 +330,9 @@ view             file                                    corners or modes       
 ===============  ======================================  =============================  ===========================================
 layout           ``gypsum_pnt.gds``                                                     KLayout, from the final DEF
 abstract         ``gypsum_pnt.lef``                                                     ``write_abstract_lef -bloat_occupied_layers``
-timing model     ``gypsum_pnt_SS.lib`` and TT, FF        SS, TT, FF, func mode          ``write_timing_model``, one session a corner
+timing model     ``gypsum_pnt_SS_ocv_late.lib``,         SS, TT, FF, func mode          OpenSTA sweeps, one session a corner
+                 ``_ocv_early``, ``_late``, ``_early``
+                 and TT, FF
 netlist          ``gypsum_pnt.v``                                                       ``write_verilog``, taps and fillers left out
 parasitics       ``gypsum_pnt_SS.spef`` and TT, FF       SS, TT, FF                     OpenRCX with the kit's extraction rules
 constraints      ``gypsum_pnt_func.sdc`` and shift,      func, shift, capture, mbist    ``write_sdc``, one session a mode
@@ -392,43 +394,70 @@ in ps.
 Timing model
 ~~~~~~~~~~~~
 
-The model is written in func mode from a copy of the constraints without the
-port drivers, the port loads and the clock uncertainty, which belong to the
-parent. ``write_timing_model`` would otherwise count each driver's delay
-into every arc and the port load into each pin's capacitance. Each input
-is given instead the edge that its driver gives in the block's own
-constraints, as an input transition (82.0 ps rising at ``clk`` at SS). The
-edges are read on the corner's SPEF in the session that extracts it, and
-the model is written in a session of its own. With an ideal edge at every
-input, as up to run 13, the first stage of the clock tree was faster and
-the outputs read up to 19 ps early at SS.
+The timing model is a Liberty cell ``gypsum_pnt`` measured on the block's
+own flat timing in func mode, with the routed netlist, the corner's SPEF and
+the block's derates. Each corner has four libraries. Both libraries of a
+set hold the same setup and hold constraints, and they differ in the
+clock-to-output arcs and output transitions, which are the latest paths in
+the late library and the earliest in the early one.
 
-``write_timing_model`` has no options beyond ``-scene``, ``-library_name``
-and ``-cell_name``, and the model leaves out the following:
+===========================  ============================================  =========
+library                      derates inside the arcs                       read with
+===========================  ============================================  =========
+``gypsum_pnt_SS_ocv_late``   0.95 and 1.05, on the SRAM macros 0.90, 1.10  ``-max``
+``gypsum_pnt_SS_ocv_early``  0.95 and 1.05, on the SRAM macros 0.90, 1.10  ``-min``
+``gypsum_pnt_SS_late``       none                                          ``-max``
+``gypsum_pnt_SS_early``      none                                          ``-min``
+===========================  ============================================  =========
 
-* OCV. ``write_timing_model`` ignores ``set_timing_derate``. Models of a
-  small test netlist written without derates, with 5% and with 50% were
-  identical, and so were three SS models of the block. A parent's own
-  derates reach the model's clock-to-output arcs as they reach any cell, so
-  with the block's 5% those read as in flat timing. They do not reach the
-  setup and hold constraints at the inputs, because each constraint joins a
-  data delay and a clock delay into one value. The inputs therefore read
-  optimistic by about 5% of both delays together (30 to 61 ps at SS).
-* The early clock-to-output paths. Each output holds one arc, the latest
-  path from the clock pin, and a parent uses it for hold as well. Hold at
-  the outputs therefore reads optimistic by the spread between the shortest
-  and the longest path to each port, including the skew between the
-  registers that launch them (160 ps at ``rx_tready`` at SS). On the test
-  netlist the arc stayed the same with a false path on the late paths, with
-  a ``-min`` output delay alone and with each analysis type. Since the
-  derates are ignored as well, an early analysis writes the same model, and
-  no separate hold model can be written.
-* The resistance of the port nets. A parent's driver sees each pin as one
-  capacitance (9.38 fF at ``clk``), and at SS it is 5 to 7 ps faster there
-  than on the routed net. The clock therefore reaches the model that much
-  earlier.
-* The ports bounded by ``set_max_delay`` (resets, scan ports, ``scan_en``)
-  and every mode other than func.
+The OCV set carries the derates inside, because a setup or hold constraint
+joins the block's data path and its clock path into one value, which no
+derate of the parent can split again. A parent timed with OCV reads the OCV
+set and sets a derate of 1.0 on the block instance, so that its own derates
+act on its cells and nets alone. A parent timed without OCV reads the
+nominal set. ``write_timing_model`` is not used, because it leaves out
+``set_timing_derate`` and writes the latest clock-to-output arc alone, which
+a parent then uses for hold as well.
+
+The model is characterized in an OpenSTA session of its own at each corner
+(``flow/timing_model.tcl``). The constraints are read without the port
+drivers, the port loads and the clock uncertainty, which belong to the
+parent, and every budget counts from the clock port instead of the
+reference register, as the arcs count from the clock pin. Each input is measured at every pair of clock and data transition, from 5 to
+320 ps. Its setup and hold constraints are the distance from the port's
+arrival to the capture edge, less the port's worst slack. Each output is
+measured from the launching clock edge at the clock port to the port, over
+the clock transitions at 5.76 fF and over the loads from 1.44 to 92.16 fF
+at 20 ps, and a table row is the load line moved by the clock line's
+change. The rows of ``eq_tdata[25]`` and ``tdo`` measured point by point at
+SS were parallel within 1 fs. OpenSTA keeps the reduced parasitics of a
+net when the load on its port changes and then times the port as at its
+first load (21 ps off at ``eq_tdata[25]`` at SS), so the output nets are
+read again from a SPEF of their own after each load.
+
+An input pin's capacitance is the total capacitance of its extracted net
+(9.61 fF at ``clk``). Output pins have none, because the arcs already
+contain the block's own net and OpenSTA adds a driver pin's capacitance to
+its load. Every input must reach registers of its launching clock alone,
+and no path may run from an input to an output, otherwise the
+characterization stops. The ports bounded by ``set_max_delay`` (resets,
+scan ports, ``scan_en``), ``test_mode`` and every mode other than func have
+no arcs, and the inputs without arcs are held at a 20 ps edge while the
+model is measured. A chip times those ports and the test modes with the
+netlist, the SPEF and the mode's constraints.
+
+A parent reads one corner in a session, as below at SS with OCV, and moves
+each port budget to the clock pin as described under Port budgets.
+
+.. code-block:: tcl
+
+   read_liberty -max gypsum_pnt_SS_ocv_late.lib
+   read_liberty -min gypsum_pnt_SS_ocv_early.lib
+   set_timing_derate -early 1.0 [get_cells block]
+   set_timing_derate -late 1.0 [get_cells block]
+
+The four libraries of a corner are measured in one session of 7 to 9
+minutes, and on run 18 the views stage took 33 minutes in all.
 
 Read-back
 ~~~~~~~~~
@@ -444,64 +473,64 @@ carries the func constraints' clocks, uncertainty, case analysis, drivers
 and loads, and every port budget moved to the clock pin as above. The worst
 setup and hold slack of each of the 397 budgeted ports is compared, once
 with the OCV derates and once without, and the check fails where any port
-differs by more than 10 ps. With OCV the parent also carries the block's
-5% derates, which a chip in the same kit applies to every cell. The outputs
+differs by more than 10 ps. With OCV the parent reads the OCV libraries,
+carries the block's 5% derates, which a chip in the same kit applies to
+every cell, and sets 1.0 on the block instance. Without OCV it reads the
+nominal libraries. The outputs
 ``axil_bresp[0]`` and ``axil_rresp[0]`` are tied low and have no path on
 either side. The check writes its table to
 ``build/views_check/port_slacks.txt``.
 
-The tolerance covers the port drivers. The model holds for the edge that
-the constraints' ``BUFx4`` gives at each input, but the parent computes
-the driver's delay on the pin capacitance and the flat netlist on the
-routed net. At ``clk`` the two differ by 6.6 ps at SS.
+The tolerance covers the port drivers and the interpolation between table
+entries. The parent computes each ``BUFx4`` driver's delay on the pin
+capacitance, and the flat netlist on the routed net.
 
-The table gives the worst port slack of the flat netlist and of the model in
-each corner, and the largest difference of one port, from run 18's routed
-database and views.
+The table gives the largest difference of one port in each port group, from
+run 18's routed database and the views that the stage wrote from it.
 
-======  =======  ======  ==========  ==========  ==========  ==========  ==========
-corner  ports    check   flat, OCV   model, OCV  largest     flat, no    largest
-                                                 difference  OCV         difference
-                                                 with OCV                without OCV
-======  =======  ======  ==========  ==========  ==========  ==========  ==========
-SS      inputs   setup   8.6         51.0        +51.2       77.1        +1.7
-SS      inputs   hold    30.0        59.4        +31.4       84.4        +3.4
-SS      outputs  setup   83.0        84.2        +4.9        103.8       +4.6
-SS      outputs  hold    95.0        120.3       +243.9      100.4       +256.7
-TT      inputs   setup   148.8       182.8       +36.3       201.6       +1.4
-TT      inputs   hold    12.7        36.1        +23.3       53.9        +2.3
-TT      outputs  setup   196.3       197.5       +5.1        211.7       +4.9
-TT      outputs  hold    62.7        80.6        +189.0      66.5        +198.9
-FF      inputs   setup   219.9       248.1       +28.6       263.5       +0.8
-FF      inputs   hold    3.4         22.9        +20.5       37.1        +2.0
-FF      outputs  setup   262.4       264.3       +5.8        274.7       +5.5
-FF      outputs  hold    44.0        57.0        +153.9      46.7        +162.0
-======  =======  ======  ==========  ==========  ==========  ==========  ==========
+======  ======  ==========  ==========  ===========  ===========
+corner  ports   setup,      hold,       setup,       hold,
+                with OCV    with OCV    without OCV  without OCV
+======  ======  ==========  ==========  ===========  ===========
+SS      axil    +0.8        +0.9        +0.8         +0.9
+SS      eq      +1.4        +1.6        +1.5         +1.7
+SS      rx      +1.8        +1.4        +1.8         +1.5
+SS      soft    +1.7        +1.4        +1.8         +1.5
+SS      JTAG    -1.8        +2.8        -1.6         +3.0
+TT      axil    +0.7        +0.6        +0.7         +0.6
+TT      eq      +0.9        +1.1        +1.0         +1.1
+TT      rx      +1.3        +0.9        +1.3         +1.0
+TT      soft    +1.2        +1.0        +1.3         +1.0
+TT      JTAG    -2.1        +2.4        -1.9         +2.6
+FF      axil    -0.5        +0.6        +0.5         +0.6
+FF      eq      +0.6        +0.8        +0.6         +0.8
+FF      rx      +0.9        +0.7        +0.9         +0.7
+FF      soft    +0.8        +0.7        +0.9         +0.7
+FF      JTAG    -3.5        +2.1        -3.3         +2.2
+======  ======  ==========  ==========  ===========  ===========
 
-Slacks and differences are in ps, and a positive difference means that the
-model is optimistic. The largest differences are taken over the port groups
-of the check's table (``axil``, ``eq``, ``rx``, ``soft`` and the JTAG pins).
-The check fails at every corner. Without OCV the inputs agree within 3.4
-ps, while hold at the outputs reads up to 256.7 ps optimistic
-(``rx_tready``, whose shortest path is far shorter than its longest), and
-the one largest setup difference of a single port is 11.5 ps at FF
-(``eq_tdata[3]``). With OCV, setup at the outputs stays within 5.8 ps, and
-the inputs read 20 to 51 ps optimistic. The model is therefore fit for
-budgeting only, and the chip must time the block flat, with the netlist,
-the SPEF and the mode's constraints, for sign-off. Every port slack of run
-18's flat netlist is positive, the worst being 8.6 ps at setup
+Differences are in ps, and a positive difference means that the model is
+optimistic. JTAG covers ``tms``, ``tdi`` and ``tdo``, and every group holds
+its inputs and outputs. The check passes at every corner, and ``tms`` has
+the largest difference at each of them, 3.5 ps at setup at FF. Every port
+slack of run 18's flat netlist is positive, the worst being 8.6 ps at setup
 (``rx_tvalid``) and 30.0 ps at hold (``tms``) at SS, and 3.4 ps at hold at
 FF (``tms``).
 
-On run 13's database the same check read up to 60.6 ps optimistic at
-setup and 151.8 ps at hold at SS, and the views that run 13 wrote, with an
-ideal edge at every input and checked without derates in the parent, up
-to 71.1 and 179.9 ps.
+With the ``write_timing_model`` views, the check read run 18 up to 51.5 ps
+optimistic at setup (``axil_araddr[9]``) and 243.9 ps at hold
+(``rx_tready``) at SS. On run 13's database it read up to 60.6 ps
+optimistic at setup and 151.8 ps at hold at SS, and the views that run 13
+wrote, with an ideal edge at every input and checked without derates in the
+parent, up to 71.1 and 179.9 ps.
 
-A copy of the views with ``rx_tvalid`` moved by 0.144 um along its edge,
-``tdo`` removed from the abstract and the setup arc of ``rx_tdata[3]``
-raised by 20 ps failed on all three. The abstract check reported both
-pins, and ``rx_tdata[3]`` was 20.5 ps off without OCV at SS.
+A copy of the views with ``rx_tvalid`` moved by 0.144 um along its edge and
+``tdo`` removed from the abstract failed, and the abstract check reported
+both pins. A copy of the views whose nominal late library at SS had the
+rising setup constraint of ``rx_tdata[3]`` raised by 20 ps failed with
+``rx_tdata[3]`` 18.3 ps off without OCV, since its rising edge had 1.7 ps
+more slack than its falling one. A copy without the OCV early library at SS
+failed because the parent could not be timed.
 
 Workload power
 --------------

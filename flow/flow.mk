@@ -94,12 +94,12 @@ $(FLOW_OUT)/final.gds: $(FLOW_OUT)/final.odb
 
 # hand-off views
 # One corner at a time, because with several corners loaded the fast model
-# takes the slow corner's clock-to-output. Each model has a session of its
-# own after its corner's parasitics, since it reads the constraints without
-# the port drivers that the first session needs for the port edges. The mode
-# constraints read the SS parasitics, so they come after the corners.
+# takes the slow corner's clock-to-output. Each model is characterized in a
+# session of its own on the SPEF that its corner's first session wrote. The
+# mode constraints read the SS parasitics, so they come after the corners.
 VIEW_CORNERS := SS TT FF
-$(eval $(call flow_hash,13_views,$(FLOW_OUT)/final.odb $(FLOW_OUT)/final.gds flow/views.tcl $(FLOW_SETUP) $(FLOW_CONSTRAINTS)))
+$(eval $(call flow_hash,13_views,$(FLOW_OUT)/final.odb $(FLOW_OUT)/final.gds flow/views.tcl flow/timing_model.tcl \
+    $(FLOW_SETUP) $(FLOW_CONSTRAINTS)))
 $(FLOW_OUT)/views/views.done: $(FLOW_OUT)/hash/13_views.sha
 	@mkdir -p $(FLOW_OUT)/logs
 	@rm -rf $(FLOW_OUT)/views

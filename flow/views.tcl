@@ -46,7 +46,6 @@ if {[info exists ::env(VIEW_MODE)]} {
 
 set corner $::env(VIEW_CORNER)
 read_libraries $corner
-set edges $flow_dir/model/gypsum_pnt_${corner}_edges.sdc
 
 if {![info exists ::env(VIEW_MODEL)]} {
     # parasitics
@@ -55,24 +54,6 @@ if {![info exists ::env(VIEW_MODEL)]} {
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules
     write_spef ${view}_$corner.spef
-
-    # port edges
-    # The model session reads the edge that each port driver of the func
-    # constraints gives as an input transition, without the driver's delay,
-    # which a parent adds itself. With an ideal edge at clk the outputs came
-    # 19 ps early at SS.
-    read_spef ${view}_$corner.spef
-    read_mode_sdc func
-    set channel [open $edges w]
-    foreach port [get_ports -filter "direction == input"] {
-        foreach edge {rise fall} {
-            foreach side {max min} {
-                puts $channel [format "set_input_transition -%s -%s %.3f \[get_ports {%s}\]" $edge $side \
-                    [get_property $port slew_${side}_$edge] [get_full_name $port]]
-            }
-        }
-    }
-    close $channel
 
     if {$corner eq "SS"} {
         # abstract
@@ -90,20 +71,5 @@ if {![info exists ::env(VIEW_MODEL)]} {
 }
 
 # timing model
-# The model is written from the SPEF read back, since the extraction left in
-# its session carries too little capacitance. The func constraints are read
-# from a copy without the port drivers, loads and clock uncertainty, which
-# belong to the parent. write_timing_model would count a driver's delay into
-# every arc and a port's load into its pin capacitance.
-read_spef ${view}_$corner.spef
-copy_replacing constraints/gypsum_pnt.sdc $flow_dir/model/gypsum_pnt.sdc \
-    {(?n)^(set_driving_cell|set_load|set_clock_uncertainty) .*$} "" 4
-copy_replacing constraints/func.sdc $flow_dir/model/func.sdc {(?n)^source constraints/gypsum_pnt.sdc$} \
-    "source $flow_dir/model/gypsum_pnt.sdc"
-read_checked_sdc $flow_dir/model/func.sdc
-read_checked_sdc $edges
-
-# write_timing_model leaves out set_timing_derate and writes only the late
-# clock-to-output arcs (gypsum-pnt integration notes, section Views).
-write_timing_model -library_name gypsum_pnt_$corner ${view}_$corner.lib
+source flow/timing_model.tcl
 puts "views $corner model: [expr {[clock seconds] - $stage_start}] s"

@@ -48,7 +48,10 @@ if {$side eq "flat"} {
     read_spef $views/gypsum_pnt_$corner.spef
     read_checked_sdc $views/gypsum_pnt_func.sdc
 } else {
-    read_liberty $views/gypsum_pnt_$corner.lib
+    # the late library for setup, the early one for hold
+    set model [expr {$side eq "parent" ? "gypsum_pnt_${corner}_ocv" : "gypsum_pnt_$corner"}]
+    read_liberty -max $views/${model}_late.lib
+    read_liberty -min $views/${model}_early.lib
     read_verilog $check/parent.v
     link_design gypsum_pnt_parent
     read_checked_sdc $check/${side}_$corner.sdc
@@ -79,8 +82,8 @@ proc write_slacks {result prefix} {
 set result [open $check/${side}_$corner.txt w]
 write_slacks $result port
 
-# The timing model carries no OCV, so the flat netlist is timed once more
-# without the derates, to tell a fault of the model from that omission.
+# The nominal model is compared with the flat netlist timed without the
+# derates.
 if {$side eq "flat"} {
     unset_timing_derate
     write_slacks $result nominal

@@ -17,13 +17,15 @@ CLOCK = re.compile(r"-clock \[get_clocks \{(\w+)\}\]")
 REFERENCE = re.compile(r"-reference_pin \[get_pins \{([^}]*)\}\]")
 
 # Lines that a parent takes as written, since they name only ports and
-# clocks, and lines that hold inside the block alone. A parent applies its
-# own OCV to every cell, the model included, so the block's derates without
-# an object go to the parent that is timed with OCV. They reach the model's
-# clock-to-output arcs, but not its setup and hold constraints.
+# clocks, and lines that hold inside the block alone. The block's derates
+# without an object go to the parent that is timed with OCV, where they
+# reach the drivers and nets around the block. The OCV model holds the
+# block's own derates, so that parent sets 1.0 on the instance.
 PARENT_COMMANDS = ("set_units", "create_clock", "set_propagated_clock", "set_clock_uncertainty",
                    "set_driving_cell", "set_load")
-BLOCK_COMMANDS = ("set_timing_derate", "set_max_delay", "set_false_path", "set_disable_timing")
+INSTANCE_DERATES = ["set_timing_derate -early 1.0 [get_cells {block}]",
+                    "set_timing_derate -late 1.0 [get_cells {block}]"]
+BLOCK_COMMANDS = ("set_timing_derate", "set_max_delay", "set_false_path", "set_disable_timing", "set_max_transition")
 
 
 def arguments():
@@ -216,7 +218,7 @@ def main():
         for side in ("flat", "parent", "parent_nominal"):
             if side != "flat":
                 prefix = "port" if side == "parent" else "nominal"
-                lines = parent_lines + derate_lines if side == "parent" else parent_lines
+                lines = parent_lines + derate_lines + INSTANCE_DERATES if side == "parent" else parent_lines
                 write_parent_sdc(os.path.join(options.out, f"{side}_{corner}.sdc"), lines, budgets,
                                  results["flat"][f"{prefix}_reference"])
             error = run(["sta", "-no_init", "-no_splash", "-threads", "4", "-exit", "scripts/check_model.tcl"],
