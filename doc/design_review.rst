@@ -195,7 +195,9 @@ On run 17 capture setup at SS passed with +5.6 ps, no hold path between
 left were scan paths inside the ``clk`` tree at FF. The specification now
 defines core skew as the late-arrival spread, with the derate left to
 setup and hold sign-off, as R3-3's fix proposes, and the project's check
-reports the early-to-late figure beside it. R3-4 and R3-5 are open.
+reports the early-to-late figure beside it. R3-4 and R3-5 were closed on
+run 19, by the tree stage's node report and by the clock slew limit and
+its check.
 
 .. list-table::
    :header-rows: 1
@@ -298,8 +300,13 @@ reports the early-to-late figure beside it. R3-4 and R3-5 are open.
        clock pins (up to 83.1 ps). At TT every register clock pin passes
        the ``clocks`` check's 60 ps (44.7 ps). The specification sets no
        clock slew limit at SS, the session is not yet a script of the
-       project, and the groups over 60 ps were not cut, so R3-5 stays
-       open.
+       project, and the groups over 60 ps were not cut. The specification
+       now sets 100 ps on every clock tree pin at SS, derived from the
+       period and the flops' and macros' timing, the macro gates are
+       ``ICGx8DC``, and ``make clock-slew`` in ``make signoff`` reads every
+       tree pin in each mode at SS, TT and FF. On run 19 it passes: the
+       worst pin is 84.7 ps at SS (the ``tck`` feed's first buffer, driven
+       from the pin), 59.9 ps at TT and 58.7 ps at FF. R3-5 is closed.
    * - R3-6
      - The comment ahead of ``test_muxes`` in ``flow/clock_tree.tcl`` says
        that the muxes' ``clk`` inputs are fed from the pin by their own

@@ -5,9 +5,10 @@ gypsum-pnt integration notes
 chip instantiates eight copies, one per carrier. This document lists what
 the chip must provide and what it can rely on at the block's boundary.
 Ports and registers are specified in *gypsum-pnt interface*. The pins, the
-clock crossings, the reset paths, the port budget references, the views,
-the scan and memory test results, the workload power and the static drop
-are from run 18, the first run that the sign-off command passes. ``make
+clock crossings, the reset paths, the port budget references and the views
+are from run 19, the candidate for release 1.1. The scan and memory test
+results, the workload power and the static drop are from run 18, the last
+run that the sign-off command passed in full, until run 19's are read. ``make
 integration-figures`` writes the tables of the pins, the clock crossings,
 the reset paths and the port budget references from a routed run into
 ``build/integration/``.
@@ -16,7 +17,7 @@ Pins
 ----
 
 Every signal pin is on the die edge, 0.024 um wide and 0.48 um deep, on the
-layer's track grid. The table lists the pins of run 18's routed database,
+layer's track grid. The table lists the pins of run 19's routed database,
 from west to east along the long edges and from north to south along the
 west edge. Bus ranges are given in the same order.
 
@@ -81,32 +82,33 @@ clk_axil to clk  setup  60                ``clk_axil`` 30 ps late
 clk_axil to clk  hold   43                ``clk_axil`` 35 ps early
 ===============  =====  ================  ========================
 
-Run 18 was timed without the window, with 30 ps setup and 8 ps hold
-uncertainty on the crossings. Its worst slack of the crossings in func
-mode, with the parasitics and the 5% OCV that sign-off uses, is given below
-in ps. The margin for a late ``clk_axil`` is the smaller of the ``clk`` to
-``clk_axil`` hold and the ``clk_axil`` to ``clk`` setup slack, and the
-margin for an early one is the smaller of the other two. The next run, with
-the window in its constraints, will replace these figures.
+The worst slack of the crossings on run 19 in func mode, with these
+uncertainties, the sign-off's parasitics and 5% OCV, is given below in ps.
+Each slack is margin beyond the window. The margin for a later
+``clk_axil`` is the smaller of the ``clk`` to ``clk_axil`` hold and the
+``clk_axil`` to ``clk`` setup slack, and the margin for an earlier one is
+the smaller of the other two.
 
 ======  ===============  ===============  ===============  ===============  ========  ========
 corner  clk to clk_axil  clk to clk_axil  clk_axil to clk  clk_axil to clk  clk_axil  clk_axil
         setup            hold             setup            hold             late      early
 ======  ===============  ===============  ===============  ===============  ========  ========
-SS      152.6            41.2             305.4            143.4            41.2      143.4
-TT      350.0            33.4             508.1            82.9             33.4      82.9
-FF      366.9            29.8             630.0            41.6             29.8      41.6
+SS      102.3            22.4             360.2            130.5            22.4      102.3
+TT      308.3            11.7             542.4            64.5             11.7      64.5
+FF      329.8            6.0              643.1            19.9             6.0       19.9
 ======  ===============  ===============  ===============  ===============  ========  ========
 
-Both margins are set by hold paths at every corner. The late margin is the
-statistics read data (``stats_memory.stats_rd_data[30]`` to
-``axil_regs.axil_rdata[30]``), and the early margin a threshold setting
-(``axil_regs.cfg_thresh[15]`` to ``tracker_seq.solve_thresh[15]``). At FF
-the late margin of run 18 is 0.2 ps short of the 30 ps window, and the
-early margin exceeds the 35 ps window by 6.6 ps. At TT and FF the worst
-``clk`` to ``clk_axil`` setup path runs from a lockup latch to a scan input
-(``scan_lockup_9_22`` to ``axil_regs.cfg_thresh[8]`` at TT), which func
-mode times although ``scan_en`` is low.
+The chip may therefore deliver ``clk_axil`` up to 54.9 ps early and 36.0
+ps late at the pins before any crossing fails, the window plus the
+smallest margin over the three corners. The late margin is set at every
+corner by the statistics read handshake (``stats_memory.stats_rd_ack`` to
+``axil_regs.stats_rd_req`` at SS and TT, ``stats_memory.stats_rd_data[18]``
+to ``axil_regs.axil_rdata[18]`` at FF). The early margin is set at FF by
+a statistics word select (``axil_regs.stats_rd_word[4]`` to
+``stats_memory.read_word[4]``). At FF the worst ``clk`` to ``clk_axil``
+setup path runs from a lockup latch to a scan input
+(``scan_lockup_7_23`` to ``axil_regs.irq_enable[1]``), which func mode
+times although ``scan_en`` is low.
 
 Resets
 ------
@@ -136,20 +138,20 @@ The constraints bound the path from ``rst_n`` and ``rst_axil_n`` to the
 clears of their synchronizers by one core period, and the path from
 ``trst_n`` to the TAP registers by 40% of the ``tck`` period, counted from
 the clock edge without latency and with no hold check. The worst slack
-against these bounds on run 18, at the clear and set pins in func mode, is
+against these bounds on run 19, at the clear and set pins in func mode, is
 given below in ps.
 
 ==============  ==========  ======  ======  ======
 reset           bound (ps)  SS      TT      FF
 ==============  ==========  ======  ======  ======
-``rst_axil_n``  1000        948.0   966.4   975.7
-``rst_n``       1000        935.2   956.5   967.6
-``trst_n``      8000        7836.0  7883.8  7910.3
+``rst_axil_n``  1000        951.5   968.2   976.8
+``rst_n``       1000        816.9   873.3   900.9
+``trst_n``      8000        7748.9  7817.2  7855.7
 ==============  ==========  ======  ======  ======
 
 The paths from ``rst_n`` and ``rst_axil_n`` also reach the gate that passes
 each pin in test mode, where the func case analysis ends them with at least
-916.0 ps of slack at SS.
+794.6 ps of slack at SS.
 
 Power
 -----
@@ -375,18 +377,17 @@ A port budget counts from the clock at the reference register, not from the
 clock pin. A parent that uses the timing model must therefore add the
 register's clock arrival to each input delay and subtract it from each
 output delay, taking the late arrival for ``-max`` and the early one for
-``-min``. The arrivals below are from run 18's routed database, with the
+``-min``. The arrivals below are from run 19's routed database, with the
 block's 5% OCV, and include the ``BUFx4`` driver that the constraints put on
 the clock pin.
 
-========  ===============================================================================  ============  ============  ============
-clock     reference register clock pin,                                                    SS            TT            FF
-          chosen at SS
-========  ===============================================================================  ============  ============  ============
-clk       ``buffer_memories.wide_macro[3].memory.collar.access_wdata[87]$_SDFF_PN0_/CLK``  512.2, 446.5  382.6, 334.1  310.3, 271.4
-clk_axil  ``axil_regs.axil_rdata[9]$_SDFFE_PP0P_/CLK``                                     533.0, 467.0  389.3, 342.0  305.9, 269.3
-tck       ``scan_lockup_1_56/CLK``                                                         505.6, 440.0  385.7, 335.7  317.4, 276.7
-========  ===============================================================================  ============  ============  ============
+========  ====================================================  ============  ============  ============
+clock     reference register clock pin, chosen at SS            SS            TT            FF
+========  ====================================================  ============  ============  ============
+clk       ``pass_engine.compensator.sample_a[10]$_DFF_P_/CLK``  488.5, 424.6  363.7, 316.3  293.9, 256.1
+clk_axil  ``axil_regs.axil_rdata[30]$_SDFFE_PP0P_/CLK``         511.5, 445.0  375.8, 327.7  297.6, 260.1
+tck       ``tap.state[10]$_DFF_PN0_/CLK``                       491.1, 426.3  377.4, 327.8  312.8, 272.0
+========  ====================================================  ============  ============  ============
 
 Each entry gives the late and the early arrival of the rising clock edge,
 in ps.
@@ -457,7 +458,7 @@ each port budget to the clock pin as described under Port budgets.
    set_timing_derate -late 1.0 [get_cells block]
 
 The four libraries of a corner are measured in one session of 7 to 9
-minutes, and on run 18 the views stage took 33 minutes in all.
+minutes, and on run 19 the views stage took 30 minutes in all.
 
 Read-back
 ~~~~~~~~~
@@ -486,36 +487,37 @@ entries. The parent computes each ``BUFx4`` driver's delay on the pin
 capacitance, and the flat netlist on the routed net.
 
 The table gives the largest difference of one port in each port group, from
-run 18's routed database and the views that the stage wrote from it.
+run 19's routed database and the views that the stage wrote from it.
 
 ======  ======  ==========  ==========  ===========  ===========
 corner  ports   setup,      hold,       setup,       hold,
                 with OCV    with OCV    without OCV  without OCV
 ======  ======  ==========  ==========  ===========  ===========
-SS      axil    +0.8        +0.9        +0.8         +0.9
-SS      eq      +1.4        +1.6        +1.5         +1.7
-SS      rx      +1.8        +1.4        +1.8         +1.5
-SS      soft    +1.7        +1.4        +1.8         +1.5
-SS      JTAG    -1.8        +2.8        -1.6         +3.0
-TT      axil    +0.7        +0.6        +0.7         +0.6
-TT      eq      +0.9        +1.1        +1.0         +1.1
-TT      rx      +1.3        +0.9        +1.3         +1.0
-TT      soft    +1.2        +1.0        +1.3         +1.0
-TT      JTAG    -2.1        +2.4        -1.9         +2.6
-FF      axil    -0.5        +0.6        +0.5         +0.6
-FF      eq      +0.6        +0.8        +0.6         +0.8
-FF      rx      +0.9        +0.7        +0.9         +0.7
-FF      soft    +0.8        +0.7        +0.9         +0.7
-FF      JTAG    -3.5        +2.1        -3.3         +2.2
+SS      axil    +1.6        +1.4        +1.6         +1.5
+SS      eq      +1.3        +1.5        +1.3         +1.6
+SS      rx      +1.7        +1.6        +1.7         +1.7
+SS      soft    +1.6        +1.9        +1.6         +2.0
+SS      JTAG    +1.3        +1.9        +1.4         +2.0
+TT      axil    +1.1        +1.4        +1.1         +1.5
+TT      eq      +0.9        +1.1        +0.9         +1.1
+TT      rx      +1.2        +2.1        +1.2         +2.2
+TT      soft    -1.6        +2.5        -1.3         +2.7
+TT      JTAG    -1.5        +1.8        -1.4         +1.9
+FF      axil    -0.8        +1.2        +0.7         +1.3
+FF      eq      +0.6        +0.7        +0.6         +0.7
+FF      rx      +0.8        +1.8        +0.8         +1.9
+FF      soft    -2.1        +2.2        -2.0         +2.4
+FF      JTAG    -1.3        +1.6        -1.2         +1.7
 ======  ======  ==========  ==========  ===========  ===========
 
 Differences are in ps, and a positive difference means that the model is
 optimistic. JTAG covers ``tms``, ``tdi`` and ``tdo``, and every group holds
-its inputs and outputs. The check passes at every corner, and ``tms`` has
-the largest difference at each of them, 3.5 ps at setup at FF. Every port
-slack of run 18's flat netlist is positive, the worst being 8.6 ps at setup
-(``rx_tvalid``) and 30.0 ps at hold (``tms``) at SS, and 3.4 ps at hold at
-FF (``tms``).
+its inputs and outputs. The check passes at every corner. The largest
+difference is 2.7 ps at hold at TT without OCV (``soft_tuser[5]``). Every
+port slack of run 19's flat netlist is positive, the worst being 23.5 ps
+at setup (``soft_tvalid``) and 31.3 ps at hold (``axil_araddr[5]``) at
+SS, and 9.2 ps at hold at FF (``axil_wdata[27]``). On run 18's database
+the same model read within 3.5 ps (``tms`` at setup at FF).
 
 With the ``write_timing_model`` views, the check read run 18 up to 51.5 ps
 optimistic at setup (``axil_araddr[9]``) and 243.9 ps at hold
