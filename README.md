@@ -100,7 +100,7 @@ The project needs these installed tools and builds from its own checkout:
 | `make test` | the CI checks: model self-test, vectors equal to the generator's, four-state simulation, then `signoff --only lock,design,bench,coverage,mutants` beside the flow through global placement with the floorplan check, and `signoff --early` on the placed database; ends with `N passed, N failed` |
 | `make flow-detail-place` | the flow through detailed placement with timing reports of every mode and the layout picture |
 | `make flow-final` | the flow through scan stitching, clock trees, repair, test-mode hold repair, routing and fill to `build/flow/final.gds` and its picture |
-| `make views` | the hand-off views from the routed database: GDS, LEF abstract, Liberty models at SS, TT and FF, netlist, SPEF of each corner and the SDC of each mode |
+| `make views` | the hand-off views from the routed database: GDS, LEF abstract, an early and a late Liberty model at SS, TT and FF with and without the block's OCV (characterized by `flow/timing_model.tcl`), netlist, SPEF of each corner and the SDC of each mode |
 | `make views-check` | reads the views back: the abstract's pins against the routed DEF, and a one-instance parent timed with the models beside the flat netlist |
 | `make signoff` | from a clean checkout: the layout, then `signoff run` in every mode at both corners with `--record` beside the views and the netlist scan and MBIST simulations with their hand-off files, then the read-back of the views, the feed-point check, the workload power at each corner and `scripts/check_targets.py` |
 | `make signoff RELEASE=1` | the same with `signoff run --release` in place of `--record`; its figures must match the committed `runs/signoff.csv`, so it follows a recorded run |
@@ -115,25 +115,24 @@ The project needs these installed tools and builds from its own checkout:
 
 ## Open items
 
-The first item below has a row in `signoff/pending`; the others are not
-checks of the sign-off command or of the project's scripts.
+`signoff/pending` is empty. The items below are not checks of the
+sign-off command or of the project's scripts.
 
-- The abstract, netlist, SPEF and mode constraints read back clean, but
-  `make views-check` fails because the Liberty models read optimistic
-  against flat timing by up to 51.5 ps at setup and 243.9 ps at hold at
-  SS (run 18), because `write_timing_model` leaves out the OCV derates and
-  the early clock-to-output arcs. The chip must time the block flat.
+- Release 1.1 is not yet made. Its record run must be `make signoff` on a
+  clean checkout with an empty build folder, followed by `make signoff
+  RELEASE=1` on the same design files once that record is committed.
 - The cell count is 2.6 times the specification's estimate of 50,000. At 4
   units it would be about 10,000 cells lower, but 4 units allow only two
   iterations and cannot run the three-iteration workload in a slot. The
   corrected estimate is in the specification.
-- CI takes 54 minutes against an aim of 20 (a clean clone of commit
-  a7b59a8, 6 of 6 steps passing). The bench runs beside the flow, and nearly all of the global
-  placement is its two timing-driven `repair_design` calls
-  (`runs/09_h_tree.rst`, CI time).
-- The review of the clock architecture change (design review document,
-  section Clock tree review) left two faults open: tree nodes moved by up
-  to 20 um where they fall on a macro pair, and clock slew judged at TT
-  only. A session outside `make signoff` read run 18's trees at SS and FF:
-  at SS 96 pins exceed 60 ps (register clock pins up to 68.1 ps, macro
-  clock gate outputs up to 108.6 ps), at FF none.
+- CI took 30 minutes on a clean clone of commit 51963c0 (6 of 6 steps
+  passing), against an aim of 20, on a machine that was routing and
+  signing off run 19 at the same time. The flow through placement took 22
+  minutes of it (synthesis about 9, placement 8), with the bench beside it,
+  and the early check 8 minutes. Run 18's CI took 54
+  minutes, nearly all of its global placement in the repair of the scan
+  enable's 13,237-pin net (`runs/12_placement_repair.rst`).
+- The timing model covers func mode and the budgeted ports. Resets, scan
+  ports, `scan_en`, `test_mode` and the test modes are timed by a chip
+  with the netlist, the SPEF and the mode constraints (integration notes,
+  section Views).
