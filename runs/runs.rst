@@ -96,4 +96,9 @@ run  RTL and flow                        stage         WNS (ps)       TNS (ns)  
 19a  run 18 through the scan netlist,    global        -34.2          -1.13       +4.8    0         not       19,014 um2   12_placement_repair
      scan enable tree of c8584e6         route         (global        (global     (GR)              run       (placed)
                                          (experiment)  route)         route)
+19   RTL of 7a1ca36, flow c8584e6        GDS,          +5.6           0.0         +3.5    0         0         20,573 um2   13_pin_skew_and_clock_slew
+     (pin skew window, clock slew        sign-off      (sign-off,     (sign-off,  (FF,              (router)  (routed)
+     limit, macro gates, scan            --record      every mode)    every       sign-             sign-off
+     enable tree), make signoff                                       mode)       off)              DRC and
+     from an empty build folder                                                                     LVS pass
 ===  ==================================  ============  =============  ==========  ======  ========  ========  ===========  ====================

@@ -1,15 +1,15 @@
 name,figure,value
 gypsum_pnt,bench_slot_cycles,106239
-gypsum_pnt,cell_area_um2,20626.2
+gypsum_pnt,cell_area_um2,20573.1
 gypsum_pnt,core_area_um2,67184.6
 gypsum_pnt,die_area_um2,70002.7
-gypsum_pnt,excepted_endpoints,3244
+gypsum_pnt,excepted_endpoints,3188
 gypsum_pnt,exceptions,19
-gypsum_pnt,hold_slack_ns,0.002121
+gypsum_pnt,hold_slack_ns,0.003539
 gypsum_pnt,max_delays_ns,19
 gypsum_pnt,period_ns,1
-gypsum_pnt,power_mw,83.1168
-gypsum_pnt,setup_slack_ns,0.007457
+gypsum_pnt,power_mw,81.9576
+gypsum_pnt,setup_slack_ns,0.005607
 gypsum_pnt,synth_cells,131164
-gypsum_pnt,timed_endpoints,116126
-gypsum_pnt,wire_length_um,875368
+gypsum_pnt,timed_endpoints,116107
+gypsum_pnt,wire_length_um,909344
