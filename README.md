@@ -12,26 +12,29 @@ IEEE 1149.1 TAP.
 
 ![routed layout](runs/layout.png)
 
-*Run 18 after routing, standard cells coloured by unit (drawn from `build/flow/final.odb` by `flow/layout_units.py` and `flow/layout_image.py`).*
+*Run 19 after routing, standard cells coloured by unit (drawn from `build/flow/final.odb` by `flow/layout_units.py` and `flow/layout_image.py`).*
 
-**Status: SIGNOFF PASS from the sign-off command; the views read-back
-fails on the timing models.** Run 18 is `make signoff` on a clean clone
-of commit 4fff34d, whose build took run 17's stages through the clock tree
-with the same input hashes (`runs/11_hold_and_slew.rst`). Its `signoff run
---record` ends `SIGNOFF PASS gypsum_pnt: 28 passed`, with frozen, antenna,
-rebuilt, levels, faults and record not applicable. Every mode passes setup
-and hold at SS, TT and FF, and slew, capacitance and fanout pass. Eight of
-the nine steps of `make signoff` pass, every target that the project's own
-scripts measure among them. `make views-check` fails, because the Liberty
-timing models read optimistic against flat timing (open items below), so
-the chip must time the block flat.
-The `--release` run beside it, on the same commit and design files with
-the record copied in before its comparison, ends `SIGNOFF PASS
-gypsum_pnt: 29 passed`, its record comparison 16 of 16.
+**Status: SIGNOFF PASS from the sign-off command on run 19; release 1.1
+is not yet made.** Run 19 is `make signoff` on a clean clone of commit
+c8584e6 with an empty build folder (`runs/13_pin_skew_and_clock_slew.rst`).
+Its `signoff run --record` ends `SIGNOFF PASS gypsum_pnt: 28 passed`, with
+frozen, antenna, rebuilt, levels, faults and record not applicable. Every
+mode passes setup and hold at SS, TT and FF, with the window of pin skew
+between `clk` and `clk_axil` held back on every crossing. Nine of the ten
+steps of `make signoff` pass, every target that the project's own scripts
+measure and the clock slew at every tree pin among them. `make
+views-check` failed in that run on the constraints' new clock-path limit,
+which its read-back did not know. With commit e509bc9 the views of run
+19's routed files were written again with the characterized timing models
+and read back, and passed at SS, TT and FF with and without OCV within
+2.7 ps. `signoff/pending` is empty. Release 1.1 needs `make signoff` on one
+commit that carries both, and then `make signoff RELEASE=1` on the same
+design files once that record is committed.
 
-Release 1.0 (commit 7a1ca36, run 17) was not signed off: it missed hold by
-3.2 ps at FF and slew on two nets. The table gives every target against
-run 18's figure, and `runs/signoff.csv` holds its recorded figures.
+Run 18 (commit 4fff34d) is the last run whose record and `--release` runs
+both ended SIGNOFF PASS. Release 1.0 (commit 7a1ca36, run 17) was not
+signed off. The table gives every target against run 19's figure, and
+`runs/signoff.csv` holds its recorded figures.
 
 The RTL was frozen at commit 18ed134 and has changed since only where a
 sign-off report called for it, each named in its commit: the pass engine
@@ -40,30 +43,32 @@ register value written once (7a39286, from run 10's `rtl` check), the
 memory test result kept through a core reset (1f73a1b, from the written
 reason of the `tck` crossing) and the rounding after the variable shifts
 split between stages (be8958a, from the worst setup paths of runs 10 and
-13). Runs 17 and 18 carry all four.
+13). Runs 17 to 19 carry all four.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, setup | 1.0 ns at SS, WNS >= 0 | sign-off: +7.5 ps at SS in func, mbist and capture; +150.3 ps at TT, +221.9 ps at FF; shift +733.5 ps at SS (run 17: +5.6 ps) | run 18, `runs/11_hold_and_slew.rst` |
-| hold, every mode | WNS >= 0 | sign-off: +10.1 ps at SS, +8.2 ps at TT and +2.1 ps at FF in every mode (run 17: -3.2 ps at FF) | run 18 |
-| clock slew | 60 ps at TT on register clock pins | sign-off `clocks` passes in every mode: worst register clock pin 44.7 ps, port skew passes | run 18 |
-| electrical | slew 0.32 ns, capacitance | sign-off `electrical` passes in every mode at SS, TT and FF: worst slew 0.319 ns at FF, worst capacitance 16.4 of 23.0 fF (run 17: 23 pins over at SS) | run 18 |
-| slot throughput (`bench_slot_cycles`) | at most 125,000 cycles | 106,239 | run 18 sign-off, workload run |
-| cells | about 50,000 (estimate); sign-off ceiling 150,000 logic cells | 131,164 synthesized at `CMUL_UNITS` 5; 158,208 standard cells (fill, decap and taps aside) routed | run 18 |
+| core clock, setup | 1.0 ns at SS, WNS >= 0 | sign-off: +5.6 ps at SS in func, mbist and capture; +166.4 ps at TT, +233.2 ps at FF; shift +752.0 ps at SS (run 18: +7.5 ps) | run 19 |
+| hold, every mode | WNS >= 0 | sign-off: +10.0 ps at SS, +8.2 ps at TT and +3.5 ps at FF in func, shift and capture, mbist +15.6, +10.7 and +3.5 ps | run 19 |
+| `clk`/`clk_axil` crossings | the specification's pin skew window, 35 ps early to 30 ps late | held back as inter-clock uncertainty in func and mbist; margins beyond the window 22.4 / 11.7 / 6.0 ps late and 102.3 / 64.5 / 19.9 ps early at SS / TT / FF | run 19, `make integration-figures` |
+| clock slew | 100 ps on every clock tree pin (specification); 60 ps at TT on register clock pins (sign-off) | `make clock-slew` passes in every mode: worst 84.7 ps at SS, 59.9 ps at TT, 58.7 ps at FF over 22,378 pins; sign-off `clocks` passes | run 19 |
+| electrical | slew 0.32 ns, capacitance | sign-off `electrical` passes in every mode at SS, TT and FF | run 19 |
+| slot throughput (`bench_slot_cycles`) | at most 125,000 cycles | 106,239 | run 19 sign-off, workload run |
+| cells | about 50,000 (estimate); sign-off ceiling 150,000 cells, buffers and ties aside | 131,143 logic cells at `CMUL_UNITS` 5 (sign-off `size` passes), 158,524 standard cells (fill, decap and taps aside) routed | run 19 |
 | complex multiply units | 4 to 8, planned 6 | 5 (the smallest count that keeps 3 cycles a subcarrier and three iterations) | specification, Cycle budget |
-| outline | 4:1 rectangle at 52% | core 518.40 x 129.60 um (die 522.72 x 133.92 um, 70,003 um2), 52.1% routed | run 18, `scripts/check_targets.py` |
-| Vt mix | SLVT at most 32% of cells | 0.41% routed (654 of 158,208 cells) | run 18, `scripts/check_targets.py` |
-| scan | 16 chains within 1%, lockup latches, scan nets under 8% | 16 chains of 822 or 823 flops (0.12%), 79 lockup latches, scan nets 3.51% of routed signal wire; shift and capture simulation pass on the routed netlist | run 18, `scripts/check_targets.py`, `handoff/scan_shift_results.txt` |
-| clock skew | 80 ps in the core domain | 49.0 ps at SS and 28.5 ps at FF over the flops and latches of `clk`, routed and extracted, as the specification defines it; mean clock arrival at the `clk` registers 479 ps at SS and 289 ps at FF (sign-off's figure) | run 18, `scripts/check_targets.py` |
-| hold buffers | under 10% of cell area | 7,039 hold buffers, 2.49% of standard-cell area, routed | run 18, `scripts/check_targets.py` |
-| memory test | March C- on 11 macros in at most two groups, under 8,000 cycles | 5,124 cycles for both groups on the routed netlist, through the TAP, with an injected fault read back at its address (0xa7) | run 18, `handoff/mbist_results.txt` |
-| coverage | 90% of lines and branches | 99.2% of lines, 95.3% of branches | run 18 sign-off |
-| mutants | 85% of 30, 70% of 20 in control | 29 of 30, 17 of 20 in control; the three control survivors proven equivalent by the project's proofs | run 18 sign-off |
+| outline | 4:1 rectangle at 52% | core 518.40 x 129.60 um (die 522.72 x 133.92 um, 70,003 um2), 52.1% routed | run 19, `scripts/check_targets.py` |
+| Vt mix | SLVT at most 32% of cells | 0.27% routed (430 of 158,524 cells) | run 19, `scripts/check_targets.py` |
+| scan | 16 chains within 1%, lockup latches, scan nets under 8% | 16 chains of 822 or 823 flops (0.12%), 71 lockup latches, scan nets 3.40% of routed signal wire; shift and capture simulation pass on the routed netlist | run 19, `scripts/check_targets.py`, `handoff/scan_shift_results.txt` |
+| clock skew | 80 ps in the core domain | 67.7 ps at SS and 46.2 ps at FF over the flops and latches of `clk`, routed and extracted, as the specification defines it; mean clock arrival at the `clk` registers 457 ps at SS and 275 ps at FF (sign-off's figure) | run 19, `scripts/check_targets.py` |
+| hold buffers | under 10% of cell area | 8,514 hold buffers, 3.02% of standard-cell area, routed | run 19, `scripts/check_targets.py` |
+| memory test | March C- on 11 macros in at most two groups, under 8,000 cycles | 5,124 cycles for both groups on the routed netlist, through the TAP, with an injected fault read back at its address | run 19, `handoff/mbist_results.txt` |
+| coverage | 90% of lines and branches | 99.2% of lines, 95.3% of branches | run 19 sign-off |
+| mutants | 85% of 30, 70% of 20 in control | 29 of 30, 17 of 20 in control | run 19 sign-off |
 | constraints and taps (`--early`) | every check it makes passes | PARTIAL with lock, placement, sdc, constrained and exceptions passing | CI on the global placement |
 | four-state simulation | no control output unknown after reset | pass | `scripts/fourstate.sh`, CI |
-| routing, DRC, LVS, antennas | clean | router: 0 violations (1,505,106 vias); sign-off DRC 3 of 3 and LVS 7 of 7 pass; the kit has no antenna rules | run 18 |
-| IR drop, power | 2.4% at the workload's power | power passes (83.12 mW on the workload at TT, of which 21.84 mW in the macros); static drop 1.20% on VDD and 1.10% on VSS, so 1.50% and 1.38% at 1.25 times the power | run 18 |
-| every mode at both corners | SIGNOFF PASS | SIGNOFF PASS on the record run (28 checks); SIGNOFF PASS on the `--release` run (29 checks, the record comparison among them) | run 18 |
+| routing, DRC, LVS, antennas | clean | router: 0 violations (1,519,916 vias); sign-off DRC and LVS pass; the kit has no antenna rules | run 19 |
+| IR drop, power | 2.4% at the workload's power | power passes (81.96 mW on the workload at TT, of which 21.84 mW in the macros); static drop 1.29% on VDD and 1.03% on VSS, so 1.61% and 1.28% at 1.25 times the power | run 19 |
+| timing model | a model a chip can sign off with | `make views-check` passes at SS, TT and FF with and without OCV, largest difference 2.7 ps against the 10 ps tolerance | run 19's routed files, views of e509bc9 |
+| every mode at both corners | SIGNOFF PASS | SIGNOFF PASS on the record run (28 checks); the `--release` run is to follow release 1.1's record | run 19 |
 
 ## Contents
 
