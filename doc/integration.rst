@@ -5,10 +5,9 @@ gypsum-pnt integration notes
 chip instantiates eight copies, one per carrier. This document lists what
 the chip must provide and what it can rely on at the block's boundary.
 Ports and registers are specified in *gypsum-pnt interface*. The pins, the
-clock crossings, the reset paths, the port budget references and the views
-are from run 19, the candidate for release 1.1. The scan and memory test
-results, the workload power and the static drop are from run 18, the last
-run that the sign-off command passed in full, until run 19's are read. ``make
+clock crossings, the reset paths, the port budget references, the views,
+the scan and memory test results, the workload power and the static drop
+are from run 19, the candidate for release 1.1. ``make
 integration-figures`` writes the tables of the pins, the clock crossings,
 the reset paths and the port budget references from a routed run into
 ``build/integration/``.
@@ -178,14 +177,14 @@ The currents below are those of the three-iteration full-load workload
 ======  ======  ==========  ==========  =================
 corner  supply  power (mW)  current     current per bump
 ======  ======  ==========  ==========  =================
-SS      0.63 V  73.15       116.1 mA    7.7 mA
-TT      0.70 V  83.12       118.7 mA    7.9 mA
-FF      0.77 V  103.68      134.6 mA    9.0 mA
+SS      0.63 V  72.14       114.5 mA    7.6 mA
+TT      0.70 V  81.96       117.1 mA    7.8 mA
+FF      0.77 V  102.06      132.5 mA    8.8 mA
 ======  ======  ==========  ==========  =================
 
 The sign-off's static analysis at the TT workload power,
-with ideal supplies at the feed points, gave a worst drop of 8.38 mV on
-``VDD`` (1.20%) and 7.73 mV on ``VSS`` (1.10%) on run 18, against the
+with ideal supplies at the feed points, gave a worst drop of 9.01 mV on
+``VDD`` (1.29%) and 7.19 mV on ``VSS`` (1.03%) on run 19, against the
 block's limit of 2.4% a rail at that power, which is the specification's
 3% at 1.25 times the power. The block's limit is thus the whole of the
 specification's, and the drop of the chip's grid above the bumps adds to
@@ -214,22 +213,22 @@ With ``test_mode`` high, clock muxes put ``clk`` on the ``clk_axil`` and
 Scan
 ~~~~
 
-The 16 chains run from ``scan_in[i]`` to ``scan_out[i]``. On run 18 they
-hold 13,165 scan flops and 79 lockup latches, one wherever a chain passes
+The 16 chains run from ``scan_in[i]`` to ``scan_out[i]``. On run 19 they
+hold 13,165 scan flops and 71 lockup latches, one wherever a chain passes
 between the ``clk``, ``clk_axil`` and ``tck`` trees. The kit's scan flop has
 only an inverted output, so a chain with an odd number of flops inverts.
 
 =====================================  =====  ============  ===============
 chains                                 flops  shift cycles  ``scan_out``
 =====================================  =====  ============  ===============
-0 to 4, 6 to 9, 11 to 13               823    823           inverted
+0 to 4, 6 to 9, 12 to 14               823    823           inverted
 5, 10, 15                              822    822           true
-14                                     823    822           inverted
+11                                     823    822           inverted
 =====================================  =====  ============  ===============
 
-Chain 14 has one flop on the falling edge of ``clk``, so its bits leave one
+Chain 11 has one flop on the falling edge of ``clk``, so its bits leave one
 cycle early. At the shift rate of 100 MHz a full load takes 823 cycles, or
-8.23 us. The scan shift simulation of run 18's routed netlist shifted every
+8.23 us. The scan shift simulation of run 19's routed netlist shifted every
 chain with the delay and inversion above, and its tester model passed the
 capture pulses.
 
@@ -239,7 +238,7 @@ the shift simulation, ``handoff/scan_shift_results.txt``. The step refuses
 a failed or missing shift result. For each chain the file gives its ports,
 its flop and lockup counts, its shift cycles and inversion, and in chain
 order each segment of flops with its clock tree and each lockup latch
-between segments. Both files in the repository are run 18's.
+between segments. Both files in the repository are run 19's.
 
 In shift the chip may move every functional and reset input at any time,
 because no chain element takes them while ``scan_en`` is high. Only
@@ -302,7 +301,7 @@ in core cycles and each macro's fail flag and first failing address, as
 *gypsum-pnt interface*, section JTAG, specifies. The sequence does not
 compare the length, so the tester must read it.
 
-The sequence was replayed on run 18's routed netlist in Verilator 5.046,
+The sequence was replayed on run 19's routed netlist in Verilator 5.046,
 with ``tck`` 0.05% slow so that its edges drift across the core period, and
 with the flops started from random values. The result is
 ``handoff/mbist_results.txt``.
@@ -544,7 +543,7 @@ its power session, its activity annotation of the workload and its SRAM
 power models, with the kit's LVT, RVT and SLVT Liberty of the corner. Each
 corner is computed in an OpenROAD session of its own. The activity is the
 workload's at 1.0 GHz at every corner, and every pin is annotated. The
-figures below are from run 18.
+figures below are from run 19.
 
 All figures are estimates, because the SRAM power is the specification's
 fixed figure and the macros have a typical view only. The SRAM figure (2 mW
@@ -556,17 +555,17 @@ specification's rule of power while enabled would give 4 mW less. The
 sign-off writes one extraction as the SPEF of all three corners, so the
 wire capacitance is the same at every corner and only the cells differ.
 
-Power by corner on run 18, in mW:
+Power by corner on run 19, in mW:
 
 ======  ======  ========  =========  =======  ============  ======  ===========
 corner  total   internal  switching  leakage  SRAM figure   macros  macro share
 ======  ======  ========  =========  =======  ============  ======  ===========
-SS      73.15   32.28     18.75      3.12     19.00         21.84   29.9%
-TT      83.12   38.20     24.32      1.60     19.00         21.84   26.3%
-FF      103.68  51.43     31.73      1.52     19.00         21.84   21.1%
+SS      72.14   31.38     18.67      3.08     19.00         21.84   30.3%
+TT      81.96   37.15     24.21      1.59     19.00         21.84   26.6%
+FF      102.06  49.95     31.60      1.51     19.00         21.84   21.4%
 ======  ======  ========  =========  =======  ============  ======  ===========
 
-Run 17 gave 72.99, 82.98 and 103.57 mW, run 13 76.68, 87.34 and 109.62
+Run 18 gave 73.15, 83.12 and 103.68 mW, run 17 72.99, 82.98 and 103.57 mW, run 13 76.68, 87.34 and 109.62
 mW, and run 10 72.42, 81.96 and 102.07 mW. The clock network grew with the
 H-tree's gate copies and leaf delay chains from run 10 to run 13, and
 shrank again on run 17 (18.66 against 23.03 mW at TT), which was not
@@ -575,16 +574,16 @@ traced further.
 Internal, switching and leakage power are the Liberty figures of all cells
 and macros. The total adds the SRAM figure to them. Leakage is highest at
 SS, which the kit characterizes at 100 C, and lowest at FF (0 C). The same
-totals by group on run 18, in mW:
+totals by group on run 19, in mW:
 
 =========================  ========  ========  ========
 group                      SS        TT        FF
 =========================  ========  ========  ========
 macros                     21.84     21.84     21.84
-clock network              15.18     18.67     25.34
-register clock pins        6.05      7.36      9.51
-registers                  3.97      4.51      5.83
-combinational              26.12     30.75     41.15
+clock network              14.23     17.54     23.77
+register clock pins        6.03      7.34      9.48
+registers                  3.95      4.49      5.81
+combinational              26.09     30.75     41.16
 =========================  ========  ========  ========
 
 The clock network holds the cells that are reached from ``clk``,
@@ -596,49 +595,41 @@ the register clock pins is found by computing the flops and latches again
 with every other pin held at zero transitions. The registers row holds the
 rest of their power, and the combinational row holds every other cell.
 
-At TT the total is 83.12 mW on run 18, equal to its sign-off figure, of
-which 19.0 mW are the SRAM figures. The sign-off gives 18.67 mW of clock,
+At TT the total is 81.96 mW on run 19, equal to its sign-off figure, of
+which 19.0 mW are the SRAM figures. The sign-off gives 17.54 mW of clock,
 30.75 mW of combinational and 21.84 mW of macro power, as the table does,
-and 11.86 mW of sequential power, the two register rows together.
+and 11.83 mW of sequential power, the two register rows together.
 
 The specification limits the static drop to 3% per rail at 1.25 times the
 workload power. The drop was not simulated again at that power. The
 sign-off's static drop at the TT workload power was multiplied by 1.25,
 because static drop scales linearly with current.
 
-Static drop per rail on run 18 (run 17: 1.196% and 1.102%):
+Static drop per rail on run 19 (run 18: 1.197% and 1.104%):
 
 ======  ============================  =============  =====
 rail    sign-off, TT workload power   at 1.25 times  limit
 ======  ============================  =============  =====
-VDD     1.197%                        1.496%         3%
-VSS     1.104%                        1.379%         3%
+VDD     1.287%                        1.608%         3%
+VSS     1.027%                        1.283%         3%
 ======  ============================  =============  =====
 
-The FF workload current (103.68 mW at 0.77 V) is 1.13 times the TT current
-(83.12 mW at 0.70 V), so it lies within the 1.25 times that the table
+The FF workload current (102.06 mW at 0.77 V) is 1.13 times the TT current
+(81.96 mW at 0.70 V), so it lies within the 1.25 times that the table
 covers.
 
 Open items
 ----------
 
-Run 18 is signed off by the sign-off command (SIGNOFF PASS with
-``--record``, every mode at SS, TT and FF). The release run on the same
-design files, with the record in place, also ends with SIGNOFF PASS. One item
-stands in ``signoff/pending``:
+Run 19 is signed off by the sign-off command with ``--record`` (SIGNOFF
+PASS, every mode at SS, TT and FF), and ``signoff/pending`` is empty. Its
+own ``make views-check`` failed on the constraints' clock-path limit, which
+that commit's read-back did not accept, and the views of commit e509bc9,
+written and read back on run 19's routed files, pass (section Views).
+Release 1.1 is not yet made: it needs ``make signoff`` on one commit that
+carries both, followed by the ``--release`` run on the same design files.
 
-==============  ======================================================  ======
-item            what is open                                            run
-==============  ======================================================  ======
-views_model     The timing models read optimistic against flat timing   18
-                by up to 51.5 ps in setup and 243.9 ps in hold at SS,
-                so the chip must time the block flat (section Views).
-==============  ======================================================  ======
-
-The clock skew of the ``clk`` flops and latches is 49.0 ps at SS and 28.5
-ps at FF, within the specification's 80 ps.
-
-On run 18 the mean ``clk_axil`` register clock arrives 23.3 ps after the
-mean ``clk`` one at SS and 3.5 ps before it at FF. Run 18's constraints do
-not yet hold back the window of pin skew of section Clocks, and at FF its
-late margin is 0.2 ps short of that window.
+The clock skew of the ``clk`` flops and latches is 67.7 ps at SS and 46.2
+ps at FF on run 19, within the specification's 80 ps (run 18: 49.0 and
+28.5 ps). On run 19 the mean ``clk_axil`` register clock arrives 23.7 ps
+after the mean ``clk`` one at SS and 0.8 ps before it at FF.
