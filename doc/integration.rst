@@ -436,7 +436,7 @@ first load (21 ps off at ``eq_tdata[25]`` at SS), so the output nets are
 read again from a SPEF of their own after each load.
 
 An input pin's capacitance is the total capacitance of its extracted net
-(9.61 fF at ``clk``). Output pins have none, because the arcs already
+(9.34 fF at ``clk`` on run 19). Output pins have none, because the arcs already
 contain the block's own net and OpenSTA adds a driver pin's capacitance to
 its load. Every input must reach registers of its launching clock alone,
 and no path may run from an input to an output, otherwise the
