@@ -4,12 +4,7 @@ set corners {SS TT FF}
 set crossing_clocks {clk clk_axil}
 set budget_clocks {clk clk_axil tck}
 
-proc require {path} {
-    if {![file readable $path]} {
-        error "missing file $path"
-    }
-    return $path
-}
+source [file join [file dirname [info script]] corner_sessions.tcl]
 
 proc ps {seconds} {
     format %.1f [expr {$seconds * 1e12}]
@@ -24,26 +19,7 @@ if {![info exists ::env(INTEGRATION_CORNER)]} {
     foreach file {pins crossings resets port_budgets} {
         file delete -force $out_dir/$file.txt
     }
-    set sessions {}
-    foreach corner $corners {
-        file delete -force $out_dir/$corner.tsv
-        set ::env(INTEGRATION_CORNER) $corner
-        set command [list openroad -no_init -no_splash -threads 1 -exit [info script]]
-        dict set sessions $corner [open |[list {*}$command >& $out_dir/$corner.log] w]
-    }
-    unset ::env(INTEGRATION_CORNER)
-    set failed {}
-    dict for {corner channel} $sessions {
-        if {[catch {close $channel}] || ![file exists $out_dir/$corner.tsv]} {
-            lappend failed $corner
-        }
-    }
-    if {[llength $failed]} {
-        foreach corner $failed {
-            puts "integration_figures: $corner failed, see $out_dir/$corner.log"
-        }
-        exit 1
-    }
+    run_corner_sessions INTEGRATION_CORNER $corners $out_dir integration_figures
 
     # rows of every corner, by kind
     set rows {}

@@ -6,12 +6,7 @@ set threshold_pct 95.0
 set ir_scale 1.25
 set ir_limit_pct 3.0
 
-proc require {path} {
-    if {![file readable $path]} {
-        error "missing file $path"
-    }
-    return $path
-}
+source [file join [file dirname [info script]] corner_sessions.tcl]
 
 proc mw {watts} {
     format %.3f [expr {$watts * 1e3}]
@@ -28,26 +23,7 @@ if {![info exists ::env(POWER_CORNER)]} {
     file delete -force $table_file $ir_file
     set report [read [open [require $signoff_dir/report.json]]]
 
-    set sessions {}
-    foreach corner $corners {
-        file delete -force $out_dir/$corner.tsv
-        set ::env(POWER_CORNER) $corner
-        set command [list openroad -no_init -no_splash -threads 1 -exit [info script]]
-        dict set sessions $corner [open |[list {*}$command >& $out_dir/$corner.log] w]
-    }
-    unset ::env(POWER_CORNER)
-    set failed {}
-    dict for {corner channel} $sessions {
-        if {[catch {close $channel}] || ![file exists $out_dir/$corner.tsv]} {
-            lappend failed $corner
-        }
-    }
-    if {[llength $failed]} {
-        foreach corner $failed {
-            puts "power_corners: $corner failed, see $out_dir/$corner.log"
-        }
-        exit 1
-    }
+    run_corner_sessions POWER_CORNER $corners $out_dir power_corners
 
     set table [open $table_file.new w]
     puts $table [join {corner group internal_mw switching_mw leakage_mw sram_mw total_mw share_pct} \t]
