@@ -130,13 +130,12 @@ sign-off command or of the project's scripts.
   units it would be about 10,000 cells lower, but 4 units allow only two
   iterations and cannot run the three-iteration workload in a slot. The
   corrected estimate is in the specification.
-- CI took 30 minutes on a clean clone of commit 51963c0 (6 of 6 steps
-  passing), against an aim of 20, on a machine that was routing and
-  signing off run 19 at the same time. The flow through placement took 22
-  minutes of it (synthesis about 9, placement 8), with the bench beside it,
-  and the early check 8 minutes. Run 18's CI took 54
-  minutes, nearly all of its global placement in the repair of the scan
-  enable's 13,237-pin net (`runs/12_placement_repair.rst`).
+- CI took 24.8 minutes on a clean clone of commit 1ab555b (6 of 6 steps
+  passing), against an aim of 20. The flow through placement took 21
+  minutes of it (synthesis about 9, placement 8), with the bench beside
+  it (11 minutes), and the early check 3. Run 18's CI took 54 minutes,
+  nearly all of its global placement in the repair of the scan enable's
+  13,237-pin net (`runs/12_placement_repair.rst`).
 - The timing model covers func mode and the budgeted ports. Resets, scan
   ports, `scan_en`, `test_mode` and the test modes are timed by a chip
   with the netlist, the SPEF and the mode constraints (integration notes,
