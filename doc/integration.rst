@@ -7,7 +7,7 @@ the chip must provide and what it can rely on at the block's boundary.
 Ports and registers are specified in *gypsum-pnt interface*. The pins, the
 clock crossings, the reset paths, the port budget references, the views,
 the scan and memory test results, the workload power and the static drop
-are from run 19, the candidate for release 1.1. ``make
+are from run 20, which is release 1.1. ``make
 integration-figures`` writes the tables of the pins, the clock crossings,
 the reset paths and the port budget references from a routed run into
 ``build/integration/``.
@@ -16,7 +16,7 @@ Pins
 ----
 
 Every signal pin is on the die edge, 0.024 um wide and 0.48 um deep, on the
-layer's track grid. The table lists the pins of run 19's routed database,
+layer's track grid. The table lists the pins of run 20's routed database,
 from west to east along the long edges and from north to south along the
 west edge. Bus ranges are given in the same order.
 
@@ -81,7 +81,7 @@ clk_axil to clk  setup  60                ``clk_axil`` 30 ps late
 clk_axil to clk  hold   43                ``clk_axil`` 35 ps early
 ===============  =====  ================  ========================
 
-The worst slack of the crossings on run 19 in func mode, with these
+The worst slack of the crossings on run 20 in func mode, with these
 uncertainties, the sign-off's parasitics and 5% OCV, is given below in ps.
 Each slack is margin beyond the window. The margin for a later
 ``clk_axil`` is the smaller of the ``clk`` to ``clk_axil`` hold and the
@@ -137,7 +137,7 @@ The constraints bound the path from ``rst_n`` and ``rst_axil_n`` to the
 clears of their synchronizers by one core period, and the path from
 ``trst_n`` to the TAP registers by 40% of the ``tck`` period, counted from
 the clock edge without latency and with no hold check. The worst slack
-against these bounds on run 19, at the clear and set pins in func mode, is
+against these bounds on run 20, at the clear and set pins in func mode, is
 given below in ps.
 
 ==============  ==========  ======  ======  ======
@@ -184,7 +184,7 @@ FF      0.77 V  102.06      132.5 mA    8.8 mA
 
 The sign-off's static analysis at the TT workload power,
 with ideal supplies at the feed points, gave a worst drop of 9.01 mV on
-``VDD`` (1.29%) and 7.19 mV on ``VSS`` (1.03%) on run 19, against the
+``VDD`` (1.29%) and 7.19 mV on ``VSS`` (1.03%) on run 20, against the
 block's limit of 2.4% a rail at that power, which is the specification's
 3% at 1.25 times the power. The block's limit is thus the whole of the
 specification's, and the drop of the chip's grid above the bumps adds to
@@ -213,7 +213,7 @@ With ``test_mode`` high, clock muxes put ``clk`` on the ``clk_axil`` and
 Scan
 ~~~~
 
-The 16 chains run from ``scan_in[i]`` to ``scan_out[i]``. On run 19 they
+The 16 chains run from ``scan_in[i]`` to ``scan_out[i]``. On run 20 they
 hold 13,165 scan flops and 71 lockup latches, one wherever a chain passes
 between the ``clk``, ``clk_axil`` and ``tck`` trees. The kit's scan flop has
 only an inverted output, so a chain with an odd number of flops inverts.
@@ -228,7 +228,7 @@ chains                                 flops  shift cycles  ``scan_out``
 
 Chain 11 has one flop on the falling edge of ``clk``, so its bits leave one
 cycle early. At the shift rate of 100 MHz a full load takes 823 cycles, or
-8.23 us. The scan shift simulation of run 19's routed netlist shifted every
+8.23 us. The scan shift simulation of run 20's routed netlist shifted every
 chain with the delay and inversion above, and its tester model passed the
 capture pulses.
 
@@ -238,7 +238,7 @@ the shift simulation, ``handoff/scan_shift_results.txt``. The step refuses
 a failed or missing shift result. For each chain the file gives its ports,
 its flop and lockup counts, its shift cycles and inversion, and in chain
 order each segment of flops with its clock tree and each lockup latch
-between segments. Both files in the repository are run 19's.
+between segments. Both files in the repository are run 20's.
 
 In shift the chip may move every functional and reset input at any time,
 because no chain element takes them while ``scan_en`` is high. Only
@@ -301,7 +301,7 @@ in core cycles and each macro's fail flag and first failing address, as
 *gypsum-pnt interface*, section JTAG, specifies. The sequence does not
 compare the length, so the tester must read it.
 
-The sequence was replayed on run 19's routed netlist in Verilator 5.046,
+The sequence was replayed on run 20's routed netlist in Verilator 5.046,
 with ``tck`` 0.05% slow so that its edges drift across the core period, and
 with the flops started from random values. The result is
 ``handoff/mbist_results.txt``.
@@ -376,7 +376,7 @@ A port budget counts from the clock at the reference register, not from the
 clock pin. A parent that uses the timing model must therefore add the
 register's clock arrival to each input delay and subtract it from each
 output delay, taking the late arrival for ``-max`` and the early one for
-``-min``. The arrivals below are from run 19's routed database, with the
+``-min``. The arrivals below are from run 20's routed database, with the
 block's 5% OCV, and include the ``BUFx4`` driver that the constraints put on
 the clock pin.
 
@@ -436,7 +436,7 @@ first load (21 ps off at ``eq_tdata[25]`` at SS), so the output nets are
 read again from a SPEF of their own after each load.
 
 An input pin's capacitance is the total capacitance of its extracted net
-(9.34 fF at ``clk`` on run 19). Output pins have none, because the arcs already
+(9.34 fF at ``clk`` on run 20). Output pins have none, because the arcs already
 contain the block's own net and OpenSTA adds a driver pin's capacitance to
 its load. Every input must reach registers of its launching clock alone,
 and no path may run from an input to an output, otherwise the
@@ -457,7 +457,8 @@ each port budget to the clock pin as described under Port budgets.
    set_timing_derate -late 1.0 [get_cells block]
 
 The four libraries of a corner are measured in one session of 7 to 9
-minutes, and on run 19 the views stage took 30 minutes in all.
+minutes. The views stage took 30 minutes in all on run 19's routed files
+and 54 minutes on run 20, beside a second sign-off run.
 
 Read-back
 ~~~~~~~~~
@@ -486,7 +487,7 @@ entries. The parent computes each ``BUFx4`` driver's delay on the pin
 capacitance, and the flat netlist on the routed net.
 
 The table gives the largest difference of one port in each port group, from
-run 19's routed database and the views that the stage wrote from it.
+run 20's routed database and the views that the stage wrote from it.
 
 ======  ======  ==========  ==========  ===========  ===========
 corner  ports   setup,      hold,       setup,       hold,
@@ -513,7 +514,7 @@ Differences are in ps, and a positive difference means that the model is
 optimistic. JTAG covers ``tms``, ``tdi`` and ``tdo``, and every group holds
 its inputs and outputs. The check passes at every corner. The largest
 difference is 2.7 ps at hold at TT without OCV (``soft_tuser[5]``). Every
-port slack of run 19's flat netlist is positive, the worst being 23.5 ps
+port slack of run 20's flat netlist is positive, the worst being 23.5 ps
 at setup (``soft_tvalid``) and 31.3 ps at hold (``axil_araddr[5]``) at
 SS, and 9.2 ps at hold at FF (``axil_wdata[27]``). On run 18's database
 the same model read within 3.5 ps (``tms`` at setup at FF).
@@ -543,7 +544,7 @@ its power session, its activity annotation of the workload and its SRAM
 power models, with the kit's LVT, RVT and SLVT Liberty of the corner. Each
 corner is computed in an OpenROAD session of its own. The activity is the
 workload's at 1.0 GHz at every corner, and every pin is annotated. The
-figures below are from run 19.
+figures below are from run 20.
 
 All figures are estimates, because the SRAM power is the specification's
 fixed figure and the macros have a typical view only. The SRAM figure (2 mW
@@ -555,7 +556,7 @@ specification's rule of power while enabled would give 4 mW less. The
 sign-off writes one extraction as the SPEF of all three corners, so the
 wire capacitance is the same at every corner and only the cells differ.
 
-Power by corner on run 19, in mW:
+Power by corner on run 20, in mW:
 
 ======  ======  ========  =========  =======  ============  ======  ===========
 corner  total   internal  switching  leakage  SRAM figure   macros  macro share
@@ -574,7 +575,7 @@ traced further.
 Internal, switching and leakage power are the Liberty figures of all cells
 and macros. The total adds the SRAM figure to them. Leakage is highest at
 SS, which the kit characterizes at 100 C, and lowest at FF (0 C). The same
-totals by group on run 19, in mW:
+totals by group on run 20, in mW:
 
 =========================  ========  ========  ========
 group                      SS        TT        FF
@@ -595,7 +596,7 @@ the register clock pins is found by computing the flops and latches again
 with every other pin held at zero transitions. The registers row holds the
 rest of their power, and the combinational row holds every other cell.
 
-At TT the total is 81.96 mW on run 19, equal to its sign-off figure, of
+At TT the total is 81.96 mW on run 20, equal to its sign-off figure, of
 which 19.0 mW are the SRAM figures. The sign-off gives 17.54 mW of clock,
 30.75 mW of combinational and 21.84 mW of macro power, as the table does,
 and 11.83 mW of sequential power, the two register rows together.
@@ -605,7 +606,7 @@ workload power. The drop was not simulated again at that power. The
 sign-off's static drop at the TT workload power was multiplied by 1.25,
 because static drop scales linearly with current.
 
-Static drop per rail on run 19 (run 18: 1.197% and 1.104%):
+Static drop per rail on run 20 (run 18: 1.197% and 1.104%):
 
 ======  ============================  =============  =====
 rail    sign-off, TT workload power   at 1.25 times  limit
@@ -621,15 +622,19 @@ covers.
 Open items
 ----------
 
-Run 19 is signed off by the sign-off command with ``--record`` (SIGNOFF
-PASS, every mode at SS, TT and FF), and ``signoff/pending`` is empty. Its
-own ``make views-check`` failed on the constraints' clock-path limit, which
-that commit's read-back did not accept, and the views of commit e509bc9,
-written and read back on run 19's routed files, pass (section Views).
-Release 1.1 is not yet made: it needs ``make signoff`` on one commit that
-carries both, followed by the ``--release`` run on the same design files.
+Run 20, release 1.1, is signed off by the sign-off command with
+``--record`` and with ``--release`` (SIGNOFF PASS, every mode at SS, TT
+and FF), every step of ``make signoff`` passes, and ``signoff/pending`` is
+empty.
 
 The clock skew of the ``clk`` flops and latches is 67.7 ps at SS and 46.2
-ps at FF on run 19, within the specification's 80 ps (run 18: 49.0 and
-28.5 ps). On run 19 the mean ``clk_axil`` register clock arrives 23.7 ps
+ps at FF on run 20, within the specification's 80 ps (run 18: 49.0 and
+28.5 ps). On run 20 the mean ``clk_axil`` register clock arrives 23.7 ps
 after the mean ``clk`` one at SS and 0.8 ps before it at FF.
+
+Hold inside the block has 3.5 ps of margin at FF (``soft_macro[1]``'s write
+data pins). The sign-off command's notes on closing (section asap7, at
+20,000 cells and more) report hold inside a block 4 to 6 ps worse in flat
+timing at a parent than in the block alone. A chip that times the block
+flat should expect its tightest hold paths there, and this was not tried
+with a parent netlist.

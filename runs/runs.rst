@@ -101,4 +101,9 @@ run  RTL and flow                        stage         WNS (ps)       TNS (ns)  
      limit, macro gates, scan            --record      every mode)    every       sign-             sign-off
      enable tree), make signoff                                       mode)       off)              DRC and
      from an empty build folder                                                                     LVS pass
+20   RTL of 7a1ca36, flow c8584e6,       GDS,          +5.6           0.0         +3.5    0         0         20,573 um2   14_release_1_1
+     views and scripts of 23bbd8b        sign-off      (sign-off,     (sign-off,  (FF,              (router)  (routed)
+     (release 1.1), make signoff from    --record and  every mode)    every       sign-             sign-off
+     an empty build folder, then make    --release                    mode)       off)              DRC and
+     signoff RELEASE=1                                                                              LVS pass
 ===  ==================================  ============  =============  ==========  ======  ========  ========  ===========  ====================

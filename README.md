@@ -12,28 +12,25 @@ IEEE 1149.1 TAP.
 
 ![routed layout](runs/layout.png)
 
-*Run 19 after routing, standard cells coloured by unit (drawn from `build/flow/final.odb` by `flow/layout_units.py` and `flow/layout_image.py`).*
+*Run 20 (release 1.1) after routing, standard cells coloured by unit (drawn from `build/flow/final.odb` by `flow/layout_units.py` and `flow/layout_image.py`).*
 
-**Status: SIGNOFF PASS from the sign-off command on run 19; release 1.1
-is not yet made.** Run 19 is `make signoff` on a clean clone of commit
-c8584e6 with an empty build folder (`runs/13_pin_skew_and_clock_slew.rst`).
-Its `signoff run --record` ends `SIGNOFF PASS gypsum_pnt: 28 passed`, with
-frozen, antenna, rebuilt, levels, faults and record not applicable. Every
-mode passes setup and hold at SS, TT and FF, with the window of pin skew
-between `clk` and `clk_axil` held back on every crossing. Nine of the ten
-steps of `make signoff` pass, every target that the project's own scripts
-measure and the clock slew at every tree pin among them. `make
-views-check` failed in that run on the constraints' new clock-path limit,
-which its read-back did not know. With commit e509bc9 the views of run
-19's routed files were written again with the characterized timing models
-and read back, and passed at SS, TT and FF with and without OCV within
-2.7 ps. `signoff/pending` is empty. Release 1.1 needs `make signoff` on one
-commit that carries both, and then `make signoff RELEASE=1` on the same
-design files once that record is committed.
+**Status: release 1.1 is signed off.** Run 20 is `make signoff` on a clean
+clone of commit 23bbd8b with an empty build folder. Its `signoff run
+--record` ends `SIGNOFF PASS gypsum_pnt: 28 passed` and leaves
+`runs/signoff.csv` unchanged byte for byte, so the committed record is run
+20's. `make signoff RELEASE=1` on the same commit, with run 20's routed
+database, ends `SIGNOFF PASS gypsum_pnt: 29 passed`, the record among
+them. Every step of `make signoff` passes in both: the views and their
+read-back at SS, TT and FF with and without OCV, the clock slew at every
+tree pin, the integration figures, the feed points, the workload power at
+each corner, the netlist scan and memory test simulations and every target
+that the project's own scripts measure (`runs/14_release_1_1.rst`).
+`signoff/pending` is empty. The layout of run 20 equals run 19's (commit
+c8584e6) in its DEF and netlists byte for byte.
 
-Run 18 (commit 4fff34d) is the last run whose record and `--release` runs
-both ended SIGNOFF PASS. Release 1.0 (commit 7a1ca36, run 17) was not
-signed off. The table gives every target against run 19's figure, and
+Release 1.0 (commit 7a1ca36, run 17) was not signed off. Run 18 (commit
+4fff34d) was the first run whose record and `--release` runs both ended
+SIGNOFF PASS. The table gives every target against run 20's figure, and
 `runs/signoff.csv` holds its recorded figures.
 
 The RTL was frozen at commit 18ed134 and has changed since only where a
@@ -43,32 +40,32 @@ register value written once (7a39286, from run 10's `rtl` check), the
 memory test result kept through a core reset (1f73a1b, from the written
 reason of the `tck` crossing) and the rounding after the variable shifts
 split between stages (be8958a, from the worst setup paths of runs 10 and
-13). Runs 17 to 19 carry all four.
+13). Runs 17 to 20 carry all four.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, setup | 1.0 ns at SS, WNS >= 0 | sign-off: +5.6 ps at SS in func, mbist and capture; +166.4 ps at TT, +233.2 ps at FF; shift +752.0 ps at SS (run 18: +7.5 ps) | run 19 |
-| hold, every mode | WNS >= 0 | sign-off: +10.0 ps at SS, +8.2 ps at TT and +3.5 ps at FF in func, shift and capture, mbist +15.6, +10.7 and +3.5 ps | run 19 |
-| `clk`/`clk_axil` crossings | the specification's pin skew window, 35 ps early to 30 ps late | held back as inter-clock uncertainty in func and mbist; margins beyond the window 22.4 / 11.7 / 6.0 ps late and 102.3 / 64.5 / 19.9 ps early at SS / TT / FF | run 19, `make integration-figures` |
-| clock slew | 100 ps on every clock tree pin (specification); 60 ps at TT on register clock pins (sign-off) | `make clock-slew` passes in every mode: worst 84.7 ps at SS, 59.9 ps at TT, 58.7 ps at FF over 22,378 pins; sign-off `clocks` passes | run 19 |
-| electrical | slew 0.32 ns, capacitance | sign-off `electrical` passes in every mode at SS, TT and FF | run 19 |
-| slot throughput (`bench_slot_cycles`) | at most 125,000 cycles | 106,239 | run 19 sign-off, workload run |
-| cells | about 50,000 (estimate); sign-off ceiling 150,000 cells, buffers and ties aside | 131,143 logic cells at `CMUL_UNITS` 5 (sign-off `size` passes), 158,524 standard cells (fill, decap and taps aside) routed | run 19 |
+| core clock, setup | 1.0 ns at SS, WNS >= 0 | sign-off: +5.6 ps at SS in func, mbist and capture; +166.4 ps at TT, +233.2 ps at FF; shift +752.0 ps at SS (run 18: +7.5 ps) | run 20 |
+| hold, every mode | WNS >= 0 | sign-off: +10.0 ps at SS, +8.2 ps at TT and +3.5 ps at FF in func, shift and capture, mbist +15.6, +10.7 and +3.5 ps | run 20 |
+| `clk`/`clk_axil` crossings | the specification's pin skew window, 35 ps early to 30 ps late | held back as inter-clock uncertainty in func and mbist; margins beyond the window 22.4 / 11.7 / 6.0 ps late and 102.3 / 64.5 / 19.9 ps early at SS / TT / FF | run 20, `make integration-figures` |
+| clock slew | 100 ps on every clock tree pin (specification); 60 ps at TT on register clock pins (sign-off) | `make clock-slew` passes in every mode: worst 84.7 ps at SS, 59.9 ps at TT, 58.7 ps at FF over 22,378 pins; sign-off `clocks` passes | run 20 |
+| electrical | slew 0.32 ns, capacitance | sign-off `electrical` passes in every mode at SS, TT and FF | run 20 |
+| slot throughput (`bench_slot_cycles`) | at most 125,000 cycles | 106,239 | run 20 sign-off, workload run |
+| cells | about 50,000 (estimate); sign-off ceiling 150,000 cells, buffers and ties aside | 131,143 logic cells at `CMUL_UNITS` 5 (sign-off `size` passes), 158,524 standard cells (fill, decap and taps aside) routed | run 20 |
 | complex multiply units | 4 to 8, planned 6 | 5 (the smallest count that keeps 3 cycles a subcarrier and three iterations) | specification, Cycle budget |
-| outline | 4:1 rectangle at 52% | core 518.40 x 129.60 um (die 522.72 x 133.92 um, 70,003 um2), 52.1% routed | run 19, `scripts/check_targets.py` |
-| Vt mix | SLVT at most 32% of cells | 0.27% routed (430 of 158,524 cells) | run 19, `scripts/check_targets.py` |
-| scan | 16 chains within 1%, lockup latches, scan nets under 8% | 16 chains of 822 or 823 flops (0.12%), 71 lockup latches, scan nets 3.40% of routed signal wire; shift and capture simulation pass on the routed netlist | run 19, `scripts/check_targets.py`, `handoff/scan_shift_results.txt` |
-| clock skew | 80 ps in the core domain | 67.7 ps at SS and 46.2 ps at FF over the flops and latches of `clk`, routed and extracted, as the specification defines it; mean clock arrival at the `clk` registers 457 ps at SS and 275 ps at FF (sign-off's figure) | run 19, `scripts/check_targets.py` |
-| hold buffers | under 10% of cell area | 8,514 hold buffers, 3.02% of standard-cell area, routed | run 19, `scripts/check_targets.py` |
-| memory test | March C- on 11 macros in at most two groups, under 8,000 cycles | 5,124 cycles for both groups on the routed netlist, through the TAP, with an injected fault read back at its address | run 19, `handoff/mbist_results.txt` |
-| coverage | 90% of lines and branches | 99.2% of lines, 95.3% of branches | run 19 sign-off |
-| mutants | 85% of 30, 70% of 20 in control | 29 of 30, 17 of 20 in control | run 19 sign-off |
+| outline | 4:1 rectangle at 52% | core 518.40 x 129.60 um (die 522.72 x 133.92 um, 70,003 um2), 52.1% routed | run 20, `scripts/check_targets.py` |
+| Vt mix | SLVT at most 32% of cells | 0.27% routed (430 of 158,524 cells) | run 20, `scripts/check_targets.py` |
+| scan | 16 chains within 1%, lockup latches, scan nets under 8% | 16 chains of 822 or 823 flops (0.12%), 71 lockup latches, scan nets 3.40% of routed signal wire; shift and capture simulation pass on the routed netlist | run 20, `scripts/check_targets.py`, `handoff/scan_shift_results.txt` |
+| clock skew | 80 ps in the core domain | 67.7 ps at SS and 46.2 ps at FF over the flops and latches of `clk`, routed and extracted, as the specification defines it; mean clock arrival at the `clk` registers 457 ps at SS and 275 ps at FF (sign-off's figure) | run 20, `scripts/check_targets.py` |
+| hold buffers | under 10% of cell area | 8,514 hold buffers, 3.02% of standard-cell area, routed | run 20, `scripts/check_targets.py` |
+| memory test | March C- on 11 macros in at most two groups, under 8,000 cycles | 5,124 cycles for both groups on the routed netlist, through the TAP, with an injected fault read back at its address | run 20, `handoff/mbist_results.txt` |
+| coverage | 90% of lines and branches | 99.2% of lines, 95.3% of branches | run 20 sign-off |
+| mutants | 85% of 30, 70% of 20 in control | 29 of 30, 17 of 20 in control | run 20 sign-off |
 | constraints and taps (`--early`) | every check it makes passes | PARTIAL with lock, placement, sdc, constrained and exceptions passing | CI on the global placement |
 | four-state simulation | no control output unknown after reset | pass | `scripts/fourstate.sh`, CI |
-| routing, DRC, LVS, antennas | clean | router: 0 violations (1,519,916 vias); sign-off DRC and LVS pass; the kit has no antenna rules | run 19 |
-| IR drop, power | 2.4% at the workload's power | power passes (81.96 mW on the workload at TT, of which 21.84 mW in the macros); static drop 1.29% on VDD and 1.03% on VSS, so 1.61% and 1.28% at 1.25 times the power | run 19 |
-| timing model | a model a chip can sign off with | `make views-check` passes at SS, TT and FF with and without OCV, largest difference 2.7 ps against the 10 ps tolerance | run 19's routed files, views of e509bc9 |
-| every mode at both corners | SIGNOFF PASS | SIGNOFF PASS on the record run (28 checks); the `--release` run is to follow release 1.1's record | run 19 |
+| routing, DRC, LVS, antennas | clean | router: 0 violations (1,519,916 vias); sign-off DRC and LVS pass; the kit has no antenna rules | run 20 |
+| IR drop, power | 2.4% at the workload's power | power passes (81.96 mW on the workload at TT, of which 21.84 mW in the macros); static drop 1.29% on VDD and 1.03% on VSS, so 1.61% and 1.28% at 1.25 times the power | run 20 |
+| timing model | a model a chip can sign off with | `make views-check` passes at SS, TT and FF with and without OCV, largest difference 2.7 ps against the 10 ps tolerance | run 20 |
+| every mode at both corners | SIGNOFF PASS | SIGNOFF PASS on the record run (28 checks) and on the `--release` run (29 checks, the record among them) | run 20 |
 
 ## Contents
 
@@ -123,20 +120,19 @@ The project needs these installed tools and builds from its own checkout:
 `signoff/pending` is empty. The items below are not checks of the
 sign-off command or of the project's scripts.
 
-- Release 1.1 is not yet made. Its record run must be `make signoff` on a
-  clean checkout with an empty build folder, followed by `make signoff
-  RELEASE=1` on the same design files once that record is committed.
 - The cell count is 2.6 times the specification's estimate of 50,000. At 4
   units it would be about 10,000 cells lower, but 4 units allow only two
   iterations and cannot run the three-iteration workload in a slot. The
   corrected estimate is in the specification.
-- CI took 24.8 minutes on a clean clone of commit 1ab555b (6 of 6 steps
-  passing), against an aim of 20. The flow through placement took 21
-  minutes of it (synthesis about 9, placement 8), with the bench beside
-  it (11 minutes), and the early check 3. Run 18's CI took 54 minutes,
-  nearly all of its global placement in the repair of the scan enable's
-  13,237-pin net (`runs/12_placement_repair.rst`).
+- CI_LINE
 - The timing model covers func mode and the budgeted ports. Resets, scan
   ports, `scan_en`, `test_mode` and the test modes are timed by a chip
   with the netlist, the SPEF and the mode constraints (integration notes,
   section Views).
+- Hold inside the block has 3.5 ps of margin at FF. Flat timing at a
+  parent can read a block's hold a few ps worse than the block alone
+  (integration notes, section Open items), which was not tried here.
+- The core skew rose from 49.0 ps on run 18 to 67.7 ps at SS, because 20
+  registers behind two clock gate copies arrive early after routing, and
+  run 20 has 1,475 more hold buffers than run 18. Neither cause was traced
+  to its end (`runs/14_release_1_1.rst`).
