@@ -14,11 +14,11 @@ IEEE 1149.1 TAP.
 
 *Run 20 (release 1.1) after routing, standard cells coloured by unit (drawn from `build/flow/final.odb` by `flow/layout_units.py` and `flow/layout_image.py`).*
 
-**Status: release 1.1 is signed off.** Run 20 is `make signoff` on a clean
-clone of commit 23bbd8b with an empty build folder. Its `signoff run
---record` ends `SIGNOFF PASS gypsum_pnt: 28 passed` and leaves
-`runs/signoff.csv` unchanged byte for byte, so the committed record is run
-20's. `make signoff RELEASE=1` on the same commit, with run 20's routed
+**Status: release 1.1 is signed off.** Release 1.1 is commit 23bbd8b and
+run 20. Run 20 is `make signoff` on a clean clone of that commit with an
+empty build folder. Its `signoff run --record` ends `SIGNOFF PASS
+gypsum_pnt: 28 passed` and leaves `runs/signoff.csv` unchanged byte for
+byte, so the committed record is run 20's. `make signoff RELEASE=1` on the same commit, with run 20's routed
 database, ends `SIGNOFF PASS gypsum_pnt: 29 passed`, the record among
 them. Every step of `make signoff` passes in both: the views and their
 read-back at SS, TT and FF with and without OCV, the clock slew at every
@@ -124,7 +124,13 @@ sign-off command or of the project's scripts.
   units it would be about 10,000 cells lower, but 4 units allow only two
   iterations and cannot run the three-iteration workload in a slot. The
   corrected estimate is in the specification.
-- CI_LINE
+- CI took 33.4 minutes on a clean clone of commit eb736f8 (6 of 6 steps
+  passing), against an aim of 20, and 24.8 minutes on commit 1ab555b with
+  the same flow. In the later run synthesis took 14 minutes and global
+  placement 11, against 10 and 8 for the same netlist in run 20's flow on
+  the same day, so the machine ran slower. The flow through placement is
+  most of CI, with the bench beside it and the early check (4 minutes)
+  after it.
 - The timing model covers func mode and the budgeted ports. Resets, scan
   ports, `scan_en`, `test_mode` and the test modes are timed by a chip
   with the netlist, the SPEF and the mode constraints (integration notes,
