@@ -316,3 +316,91 @@ its check.
      - The comment is rewritten to match the tap feed (or the feed of
        R3-1).
      - reading the stage
+
+ECO 1 hazards
+-------------
+
+ECO 1 makes DROPS and DISCARDS clear on read (*gypsum-pnt interface*,
+section Clear on read). The read is taken in the ``clk_axil`` domain and
+the counters count in the core domain, so each case below is a way in
+which a count could be lost or counted twice. The tests named are the runs
+``clear_on_read`` and ``clear_resets`` of the ECO's testbench, and the run
+is the ECO's sign-off run (run 21).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - E1-1
+     - The clear request is a ``clk_axil`` register, so the core sees it
+       high in two core cycles. A core that clears in both loses every
+       event counted in the first of them.
+     - serious
+     - The core acts on the request's first cycle alone (a copy of the
+       request one core cycle old masks the second).
+     - ``clear_on_read`` drop and burst sweeps; a patched RTL that clears
+       in both cycles fails them
+   * - E1-2
+     - The read samples the count at the accepting ``clk_axil`` edge, and
+       the clear acts one core cycle later. An event counted at the
+       accepting edge is in neither the value read nor the count after the
+       clear.
+     - serious
+     - The core keeps the last cycle's events and restarts each counter
+       from them and the events of the clear's own cycle, so a counter
+       holds 0, 1 or 2 after a clear.
+     - ``clear_on_read`` drop, burst and discard sweeps, from 14 core
+       cycles before the accepting edge to 4 after, each checked for the
+       split and for conservation
+   * - E1-3
+     - An event in the core cycle in which the clear acts is overwritten by
+       the clear.
+     - serious
+     - The restart value adds that cycle's event.
+     - ``clear_on_read`` burst sweep, which holds a counter at 2 after the
+       clear
+   * - E1-4
+     - A counter held at ``0xFFFF`` reads ``0xFFFF``, and a clear that
+       restarts it from the saturated value, or a flood of events across the
+       read, loses the count from the read on.
+     - minor
+     - The restart ignores the old value, so the count after a saturated
+       read is exactly the events from the accepting edge on.
+     - ``clear_on_read`` saturation steps (65,540 drops a stream, then a
+       second flood across the read)
+   * - E1-5
+     - A core reset during a counter read: a read accepted while the core
+       is in reset must return 0 and clear nothing, and a reset that starts
+       after acceptance must not leave a clear pending for the core's first
+       cycles out of reset.
+     - serious
+     - The request is only raised when the core is out of reset at
+       acceptance, and the core's copy of the request resets with the
+       counters. Since no event can reach a counter within two cycles of
+       the reset's end, the clear-nothing half cannot be seen at the ports,
+       which the test plan lists.
+     - ``clear_resets``: ``rst_n`` falling from 8 cycles before to 16 after
+       acceptance with the response held, and rising in each core cycle
+       from 10 before to 2 after a read
+   * - E1-6
+     - An AXI4-Lite reset after acceptance cancels the response but not the
+       clear, so the counts that the response carried are lost.
+     - minor
+     - Kept as designed and stated in the interface's outcome table, since
+       the host resets its own side of the interface with it.
+     - ``clear_resets``: ``rst_axil_n`` from 3 cycles before to 16 after a
+       read
+   * - E1-7
+     - The clear request crosses from ``clk_axil`` to ``clk`` inside the
+       pin skew window (``clk_axil`` 35 ps early to 30 ps late), and its
+       hold path into the counters is short.
+     - serious
+     - The path is a timed path between related clocks, with the crossing
+       uncertainties of the constraints (60 ps setup, 43 ps hold). The ECO
+       stage puts delay cells on the new paths under 10 ps of hold.
+     - run 21's sign-off timing in every mode at SS and FF

@@ -132,7 +132,7 @@ Registers
 =======  ============  ======  ===========  ======================================================
 offset   name          access  reset        fields
 =======  ============  ======  ===========  ======================================================
-0x000    ID            RO      see fields   31:16 ``0x504E``, 11:8 ``CMUL_UNITS``, 7:0 version ``0x01``
+0x000    ID            RO      see fields   31:16 ``0x504E``, 11:8 ``CMUL_UNITS``, 7:0 revision ``0x02``
 0x004    CTRL          RW      0            1:0 ITER (0: the default N; 1 to 3: at most that many
                                             iterations); 8 COEF_RESET (write 1 to request a restart
                                             from the identity at the next slot start; reads 1 while
@@ -145,8 +145,8 @@ offset   name          access  reset        fields
 0x014    IRQ_STATUS    W1C     0            0 symbol done; 1 symbol flagged; 2 packet dropped or
                                             discarded; 3 slot done (symbol 13 done)
 0x018    IRQ_ENABLE    RW      0            3:0 one enable per IRQ_STATUS bit
-0x01C    DROPS         RO      0            15:0 dropped rx packets; 31:16 dropped soft packets
-0x020    DISCARDS      RO      0            15:0 grid packets discarded at pairing; 31:16 soft
+0x01C    DROPS         RC      0            15:0 dropped rx packets; 31:16 dropped soft packets
+0x020    DISCARDS      RC      0            15:0 grid packets discarded at pairing; 31:16 soft
                                             packets discarded at pairing
 0x024    SYMBOLS       RO      0            31:0 processed symbols, wrapping
 0x028    LAST          RO      0            0 flag; 4:1 sym; 6:5 slot; 9:8 iterations of the last
@@ -159,6 +159,34 @@ The counters in DROPS, DISCARDS and SYMBOLS belong to the core domain and
 are cleared by a core reset. DROPS and DISCARDS saturate at ``0xFFFF``.
 STATUS, LAST and the counters read 0 while the core is in reset.
 ``axil_irq`` is high while any bit of ``IRQ_STATUS & IRQ_ENABLE`` is set.
+
+Clear on read
+-------------
+
+DROPS and DISCARDS are read-to-clear (RC), so that firmware which polls
+them once a slot reads the count since its previous read. A read of either
+register that is accepted with OKAY returns both 16-bit halves and clears
+both of that register's counters. A read of DROPS leaves DISCARDS alone and
+the reverse. Reads of every other address clear nothing, and so does a read
+at a misaligned address, which gets SLVERR.
+
+The count is split at the edge of ``clk`` that coincides with the
+accepting edge of ``clk_axil`` (the edge at which ``axil_arvalid`` and
+``axil_arready`` are both high). Every ``clk_axil`` cycle spans two core
+cycles. An event registered at a core edge before the accepting edge is in
+the value returned. An event registered at the accepting edge or later is
+kept in the counter, which restarts from it. Below saturation, the values
+returned over any sequence of reads plus the final count therefore equal
+the number of events, and no event is counted twice or lost. The clear acts
+one core cycle after the accepting edge, and an event in that cycle is
+counted too, so the counter then holds 0, 1 or 2.
+
+A counter at ``0xFFFF`` reads ``0xFFFF`` and restarts from 0 with the events
+from the accepting edge on. The counters still saturate between reads.
+
+Revision 1 (``ID[7:0] = 0x01``, IDCODE version 1) had DROPS and DISCARDS
+read-only, cleared by a core reset alone. Revision 2 is the first with
+clear on read.
 
 Outcomes where requests meet
 ----------------------------
@@ -179,6 +207,22 @@ statistics read while the core is in reset, or      SLVERR, data 0
 outstanding when a core reset starts
 AXI4-Lite reset with a read outstanding             the read is cancelled; no late response
                                                     is given for it
+read of DROPS or DISCARDS and a counted event in    the value returned holds the event, which
+the first core cycle of the accepting ``clk_axil``  is not counted again
+cycle
+read of DROPS or DISCARDS and a counted event in    the event stays in the counter, which
+the second core cycle of the accepting              restarts at 1
+``clk_axil`` cycle
+event in the core cycle in which the clear acts     counted after the clear
+read of DROPS or DISCARDS while the core is in      data 0 with OKAY; nothing is cleared
+reset
+core reset that starts after a counter read is      the read returns the value at acceptance;
+accepted                                            the reset clears the counters
+AXI4-Lite reset after a counter read is accepted    the response is cancelled, and the counts
+                                                    that it carried are lost with the clear
+access in the first ``clk_axil`` cycle after a      served as in normal operation; a counter
+reset ends                                          read clears only when the core is out of
+                                                    reset
 memory test started over the TAP while a symbol is  the symbol and its output finish first;
 in flight                                           the test then starts
 ==================================================  ==========================================
@@ -192,7 +236,7 @@ loads ``0001``. Test-Logic-Reset selects IDCODE.
 ===========  ======  ==========  ============================================================
 instruction  code    DR length   data register
 ===========  ======  ==========  ============================================================
-IDCODE       0001    32          ``0x1A570001``
+IDCODE       0001    32          ``0x2A570001`` (version field 31:28 is 2, the revision)
 MBIST_CTRL   1000    3           bit 0 start, bit 1 group A, bit 2 group B; Update-DR with
                                  start set requests a test of the selected groups, A first
 MBIST_RESULT 1010    117         captured result, below

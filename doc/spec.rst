@@ -498,3 +498,45 @@ their pins facing the logic that uses them, flush with the north or south
 core edge. The ``rx`` pins lie on the north edge, the ``eq`` and ``soft``
 pins on the south edge, and the AXI4-Lite, JTAG, scan, test and reset pins
 on the west edge. Signals route on M1 to M7, and M8 and M9 carry power.
+
+Revisions and ECOs
+------------------
+
+==========  ========  =====================================================
+revision    release   change
+==========  ========  =====================================================
+1           1.1       first tape-out netlist
+2           1.2       ECO 1: DROPS and DISCARDS clear on read; ``ID[7:0]``
+                      and the IDCODE version field read 2
+==========  ========  =====================================================
+
+A change after layout is made as an ECO on the routed database of the
+release before it. That release's RTL, testbench, model, constraints and
+flow stay as they are, so that its database can be rebuilt, and the change
+lives in patches under ``eco/``. The ECO stage synthesizes the patched RTL
+with the flow's own settings, finds the registers whose next state the
+change alters, copies their input cones and the new registers into the
+routed database, removes the gates that no longer drive anything, places
+the new cells with every other cell locked, repairs the touched paths,
+routes the touched nets again and then runs the release's own extraction,
+fill and stream stages.
+
+ECO 1 is the clear-on-read change of the interface document (*gypsum-pnt
+interface*, section Clear on read). Its synthesized patch holds 8 new
+registers and the input cones of 68 changed registers: the 64 counter
+bits, ``axil_rdata`` bits 1:0 (the ID revision) and TAP data register bits
+29:28 (the IDCODE version). The cones hold 328 gates, and the same 68
+registers' cones in release 1.1's synthesized netlist hold 283. The new
+registers are scan flops and join 8 of the 16 chains, one each, so the
+chains differ by at most 2 flops (0.25%).
+
+The ECO's own bounds follow from that size. The patch's P = 336 cells may at
+most double with repair cells, one buffer or delay cell per patch cell, so
+at most 672 cells are added. The start's cones of C = 283 gates may come
+out with their buffers and delay cells, at most one per gate, so at most
+566 cells are removed. The release's threshold-voltage repair may reach
+start cells on the touched paths, at most one for every two patch cells
+(168). A patch cell has at most four signal pins and every net that it
+touches is routed again, so at most 4P = 1,344 nets are rerouted. No start
+cell may move, and the ports, pins, outline and clock tree are kept but for
+the 8 new registers' clock pins.

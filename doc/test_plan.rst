@@ -476,3 +476,71 @@ Not covered
 * Scan and test mode, which the scan shift simulation covers.
 * Random register start states, which only the gate-level runs of sign-off
   provide.
+
+ECO 1 runs
+----------
+
+ECO 1's testbench is release 1.1's with a patch (``eco/eco1/bench.patch``),
+applied to a copy under ``build/eco1/src`` together with the RTL and model
+patches. It expects revision 2: ID bits 7:0 read ``0x02`` and the IDCODE
+``0x2A570001``, and the ``restart`` and ``registers`` runs expect each
+DROPS and DISCARDS read to return the count since the previous read. The
+command caps a testbench at twelve runs, so the new cases are steps of two
+runs. The delay from a packet's end to its counter is not part of the
+specification, so each run measures it from its first sweep (2 core cycles
+for drops, 3 for discards in release 1.2) and places the later cases from
+it. Every read is checked to be accepted at the planned ``clk_axil`` edge.
+The expected values follow the model's counter register
+(``CounterRegister`` in the patched model), whose tests replay the same
+sequences.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 58 26
+
+   * - run
+     - stimulus and checks
+     - covers
+   * - ``clear_on_read``
+     - The ID and IDCODE of revision 2. One rx and one soft drop per step,
+       the packet end moved in single core cycles from 14 cycles before the
+       accepting edge to 4 after: the value read plus the rest is one per
+       half, and the outcome changes once, with at least four alignments on
+       each side. Bursts of 3 rx and 2 soft drops in consecutive cycles
+       across the accepting edge, with exact values. Sixteen reads during a
+       drop in every cycle. 65,540 drops on each stream read
+       ``0xFFFFFFFF``, and a second flood across the read gives exactly the
+       count from the accepting edge on. Grid and soft discards swept from
+       16 cycles before to 4 after. A DROPS read leaves DISCARDS alone and
+       the reverse. Twenty other addresses (``0x03C``, ``0x11C``,
+       ``0x41C``, ``0x81C``, ``0x820`` among them) and six misaligned
+       reads clear nothing.
+     - E1-1 to E1-4 of the design review, and the clear-on-read rows of
+       the interface's outcome table
+   * - ``clear_resets``
+     - ``rst_n`` falling from 8 core cycles before to 16 after a DROPS
+       read's acceptance, with the response held by ``axil_rready``:
+       data 0 when accepted in reset, the count when the reset starts
+       later, and 0 in the counters afterwards. ``rst_n`` rising in each
+       core cycle from 10 before to 2 after a read, with drops offered
+       throughout, including the first cycle after the reset. A read in
+       the first cycle after ``rst_axil_n`` ends, and ``rst_axil_n`` from
+       3 cycles before to 16 after a read: a read never taken leaves the
+       counts, a cancelled one loses them, an answered one carries them.
+     - E1-5 and E1-6
+
+On the ECO configuration the last run of ``--only
+lock,design,bench,coverage,mutants`` reached 99.2% of lines and 95.4% of
+branches, and caught 29 of 30 mutants over all modules and 17 of 20 in
+control logic, with one more proved equivalent. No mutant of that draw
+falls in the ECO's lines, and the survivors are the four of release 1.1.
+Faults planted by hand in scratch copies were caught as follows: release
+1.1's counters with revision 2's ID (both runs), a clear without the
+accepting edge's event (both runs), a clear in both core cycles of the
+request (both runs), a misaligned read that clears, a DROPS read that also
+clears DISCARDS, and a statistics alias that clears (``clear_on_read``). A
+read in core reset that clears is not caught, because no event reaches a
+counter in the cycles where such a clear would act (E1-5). The bench's
+master spaces reads three ``clk_axil`` cycles apart, so the slave's minimum
+of two is not exercised, and writes to DROPS or DISCARDS are not checked,
+since the specification gives them no outcome.

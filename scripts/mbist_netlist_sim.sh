@@ -8,7 +8,8 @@ if [ $# -lt 1 ] || [ $# -gt 2 ]; then
 fi
 netlist=$1
 results=${2:-build/netsim/mbist/results.txt}
-sequence=handoff/mbist_tap_sequence.txt
+sequence=${MBIST_SEQUENCE:-handoff/mbist_tap_sequence.txt}
+revision=${MBIST_REVISION:-2}
 out=build/netsim/mbist
 
 fail() {
@@ -22,10 +23,13 @@ fi
 rm -rf "$out"
 mkdir -p "$out"
 
-# the hand-off sequence must be what its generator writes
-python3 scripts/mbist_tap_sequence.py --out "$out/tap_sequence.txt"
-if ! cmp -s "$out/tap_sequence.txt" "$sequence"; then
-    fail "$sequence differs from what scripts/mbist_tap_sequence.py writes"
+# The hand-off sequence must be what its generator writes. A run on an
+# earlier revision's netlist simulates the generated sequence instead.
+python3 scripts/mbist_tap_sequence.py --revision "$revision" --out "$out/tap_sequence.txt"
+if [ "$sequence" = generated ]; then
+    sequence=$out/tap_sequence.txt
+elif ! cmp -s "$out/tap_sequence.txt" "$sequence"; then
+    fail "$sequence differs from what scripts/mbist_tap_sequence.py writes for revision $revision"
 fi
 
 scripts/netlist_cells.sh

@@ -8,7 +8,7 @@ IDCODE = 0b0001
 MBIST_CTRL = 0b1000
 MBIST_RESULT = 0b1010
 IR_CAPTURE = 0b0001
-IDCODE_VALUE = 0x1A570001
+IDCODE_PART = 0x0A570001
 
 CTRL_BITS = 3
 RESULT_BITS = 117
@@ -101,15 +101,16 @@ def result_bits(done, busy):
     return expected
 
 
-def build():
+def build(revision):
     sequence = Sequence()
+    idcode_value = revision << 28 | IDCODE_PART
 
     sequence.comment("reset the TAP")
     sequence.reset()
 
     sequence.scan_ir(IDCODE, "IDCODE")
-    sequence.scan_dr([0] * 32, [str(b) for b in bits(IDCODE_VALUE, 32)],
-                     f"DR IDCODE, expect 0x{IDCODE_VALUE:08X}")
+    sequence.scan_dr([0] * 32, [str(b) for b in bits(idcode_value, 32)],
+                     f"DR IDCODE, expect 0x{idcode_value:08X}")
 
     sequence.scan_ir(MBIST_RESULT, "MBIST_RESULT")
     sequence.scan_dr([0] * RESULT_BITS, result_bits(0, 0), "DR MBIST_RESULT, all zero before a test")
@@ -153,9 +154,10 @@ def build():
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--out", default="handoff/mbist_tap_sequence.txt")
+    parser.add_argument("--revision", type=int, default=2, help="the IDCODE version field")
     args = parser.parse_args()
     with open(args.out, "w") as file:
-        file.write(build())
+        file.write(build(args.revision))
 
 
 if __name__ == "__main__":
