@@ -157,8 +157,8 @@ proc add_register {name type sibling} {
     foreach pin {CLK SE} {
         set net [[$reference findITerm $pin] getNet]
         [$inst findITerm $pin] connect $net
-        touch $net 0
     }
+    touch [[$inst findITerm SE] getNet] 0
     lappend added_registers [list $inst $reference]
 }
 
@@ -333,6 +333,62 @@ foreach inst $added_cells {
 }
 puts $report "new gate inputs moved to a nearer buffered copy $rehomed"
 
+# clock leaves
+# A new register takes the clock net of the nearest start register behind
+# the same gate or port, so that its clock arrives with its neighbours'.
+# The register named in the edit list only gives that gate or port.
+set clock_source_of [dict create]
+proc clock_source {net} {
+    global clock_source_of
+    set name [$net getName]
+    if {[dict exists $clock_source_of $name]} {
+        return [dict get $clock_source_of $name]
+    }
+    set source ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+            if {[regexp {^(BUF|INV)} [[$driver getMaster] getName]]} {
+                set source [clock_source [[$driver findITerm A] getNet]]
+            } else {
+                set source [$driver getName]
+            }
+        }
+    }
+    if {$source eq ""} {
+        set source [[lindex [$net getBTerms] 0] getName]
+    }
+    dict set clock_source_of $name $source
+    return $source
+}
+
+set by_source [dict create]
+foreach inst [$block getInsts] {
+    if {[string match SDF* [[$inst getMaster] getName]] && [dict exists $start_cells [string map {\\ {}} [$inst getName]]]} {
+        dict lappend by_source [clock_source [[$inst findITerm CLK] getNet]] $inst
+    }
+}
+foreach pair $added_registers {
+    lassign $pair inst reference
+    set source [clock_source [[$reference findITerm CLK] getNet]]
+    lassign [$inst getLocation] x y
+    set nearest $reference
+    set best ""
+    foreach other [dict get $by_source $source] {
+        lassign [$other getLocation] ox oy
+        set distance [expr {abs($ox - $x) + abs($oy - $y)}]
+        if {$best eq "" || $distance < $best} {
+            set best $distance
+            set nearest $other
+        }
+    }
+    set clock [$inst findITerm CLK]
+    $clock disconnect
+    $clock connect [[$nearest findITerm CLK] getNet]
+    touch [$clock getNet] 0
+    puts $report "clock of [$inst getName] from the leaf of [$nearest getName], [expr {$best / 1000.0}] um away, behind $source"
+}
+
 # scan
 # Each new register joins the chain link between two flops of its own
 # tree that passes nearest to it, one new register to a chain, so that no
@@ -416,7 +472,17 @@ close $file
 # layout. The touched nets are timed on a placement estimate, every other
 # net on the start's extraction.
 foreach inst [$block getInsts] {
-    if {[dict exists $start_cells [string map {\\ {}} [$inst getName]]]} {
+    if {![dict exists $start_cells [string map {\\ {}} [$inst getName]]]} {
+        continue
+    }
+    set boundary 0
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [dict exists $editable_nets [$net getName]]} {
+            set boundary 1
+        }
+    }
+    if {!$boundary} {
         $inst setDoNotTouch 1
     }
 }
@@ -454,9 +520,15 @@ puts $report [format "edited  setup SS %7.1f ps  hold SS %7.1f ps  hold FF %7.1f
 set_max_fanout 64 [current_design]
 tee -file $flow_dir/reports/eco_patch_electrical.txt {report_check_types -max_slew -max_capacitance -max_fanout -violators}
 
-# The repair sizes new gates only: buffering in front of a held start cell
-# fails (RSZ-3006), so hold is repaired by the delay cells below instead.
-repair_timing -setup -setup_margin 10 -skip_buffering -skip_gate_cloning -skip_last_gasp
+# The start cells on the touched nets stay free, since buffering in front of
+# a held cell fails (RSZ-3006), and every cell but the buffers is kept out
+# of reach, so that the repair buffers the new and touched nets and
+# resizes nothing. Hold is repaired by the delay cells below.
+set_dont_use [get_lib_cells *]
+unset_dont_use [get_lib_cells */BUFx*]
+repair_design -slew_margin 20 -cap_margin 20
+repair_timing -setup -setup_margin 10 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -skip_last_gasp \
+    -skip_vt_swap -skip_crit_vt_swap
 # A delay cell goes in front of each touched pin under 10 ps of hold, while
 # the pin keeps 50 ps of setup, as release 1.1's hold stages leave them.
 # The pin's own cell is released for the insertion alone.
