@@ -4,13 +4,37 @@ gypsum-pnt integration notes
 ``gypsum_pnt`` is delivered as one hard block of 522.72 x 133.92 um. The
 chip instantiates eight copies, one per carrier. This document lists what
 the chip must provide and what it can rely on at the block's boundary.
-Ports and registers are specified in *gypsum-pnt interface*. The pins, the
-clock crossings, the reset paths, the port budget references, the views,
-the scan and memory test results, the workload power and the static drop
-are from run 20, which is release 1.1. ``make
+Ports and registers are specified in *gypsum-pnt interface*. The hand-off
+is release 1.2, which is ECO 1 on release 1.1's routed database (run 21).
+Where a figure below names run 20 (release 1.1), it is the start's figure,
+which ECO 1 keeps or which was not measured again. ``make
 integration-figures`` writes the tables of the pins, the clock crossings,
 the reset paths and the port budget references from a routed run into
-``build/integration/``.
+``build/integration/`` (``build/eco1/integration/`` for the ECO).
+
+Release 1.2
+-----------
+
+ECO 1 changes two registers and the revision, and nothing at the pins:
+
+* DROPS (``0x01C``) and DISCARDS (``0x020``) are read-to-clear. An accepted
+  read returns both halves and clears both of that register's counters,
+  with the count split exactly at the accepting ``clk_axil`` edge
+  (*gypsum-pnt interface*, section Clear on read). Firmware that read them
+  as running totals must now add the values it reads.
+* ``ID[7:0]`` reads ``0x02`` and the IDCODE reads ``0x2A570001`` (version
+  field 2). The TAP sequence in ``handoff/`` expects the new IDCODE.
+* Ports, pin shapes and order, the outline, the power grid, the placement
+  of every release 1.1 cell and the clock tree are release 1.1's, which the
+  ECO's sign-off configuration holds with its ``[frozen]`` table (the 233
+  gates that the change removes and the 8 new registers aside).
+* The 8 new registers are scan flops on 8 of the 16 chains, so those
+  chains are one flop longer (822 to 824 flops), and ``handoff/`` holds the
+  new chain definition.
+* The views (GDS, LEF, Liberty, netlist, SPEF, SDC) are written again from
+  the ECO's database and read back by ``make eco1-views-check``. The new
+  gates read the AXI4-Lite read inputs through their existing input
+  buffers, so those inputs' timing arcs are the ones that can move.
 
 Pins
 ----
@@ -280,7 +304,7 @@ rising edge. It takes 737 ``tck`` cycles, 14.7 us at 20 ns, in these steps:
 step  instruction                     code    DR      data in, and the capture expected
 ====  ==============================  ======  ======  =======================================
 1     reset (``tms`` high 5 cycles)   \-      \-      Test-Logic-Reset, then Run-Test/Idle
-2     IDCODE                          0001    32      zeros in, ``0x1A570001`` out
+2     IDCODE                          0001    32      zeros in, ``0x2A570001`` out
 3     MBIST_RESULT                    1010    117     all zero before a test
 4     MBIST_CTRL                      1000    3       ``111`` (start, group A, group B),
                                                       and Update-DR starts the test

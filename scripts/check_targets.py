@@ -20,7 +20,8 @@ MBIST_CYCLES = 8000
 CORNERS = ("SS", "FF")
 SESSION_TIMEOUT = 7200
 
-HOLD_BUFFER = re.compile(r"hold\d+")
+# the flow's repair names its hold buffers hold<N>, and an ECO its delay cells eco<M>_hold_<N>
+HOLD_BUFFER = re.compile(r"(hold|eco\d+_hold_)\d+")
 BUFFER_MASTER = re.compile(r"(BUF|HB)\w*_ASAP7_75t_\w+")
 CLOCK_GATE_MASTER = re.compile(r"ICG\w*")
 LATCH_MASTER = re.compile(r"D[HL]Lx\w*")
@@ -861,10 +862,10 @@ def judge(results, options):
     if "error" in hold:
         unmeasured("hold_buffer_area", "%", HOLD_AREA_PCT, True, hold["error"])
     else:
-        notes = [f"{hold['count']} buffers named hold<N>, {hold['area_um2']:.1f} um2 of "
+        notes = [f"{hold['count']} buffers named hold<N> or eco<M>_hold_<N>, {hold['area_um2']:.1f} um2 of "
                  f"{hold['cell_area_um2']:.1f} um2 standard-cell area"]
         if hold["not_buffers"]:
-            notes.append(f"hold<N> instances of non-buffer masters: {' '.join(hold['not_buffers'])}")
+            notes.append(f"hold buffer names on non-buffer masters: {' '.join(hold['not_buffers'])}")
         row("hold_buffer_area", hold["figure"], "%", HOLD_AREA_PCT, True, notes, failed=bool(hold["not_buffers"]))
 
     scan = database.get("scan_chains", {"error": "no result"})
