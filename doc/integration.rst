@@ -40,7 +40,8 @@ Pins
 ----
 
 Every signal pin is on the die edge, 0.024 um wide and 0.48 um deep, on the
-layer's track grid. The table lists the pins of run 20's routed database,
+layer's track grid. The table lists the pins of run 21's routed database,
+which are run 20's exactly,
 from west to east along the long edges and from north to south along the
 west edge. Bus ranges are given in the same order.
 
@@ -105,28 +106,32 @@ clk_axil to clk  setup  60                ``clk_axil`` 30 ps late
 clk_axil to clk  hold   43                ``clk_axil`` 35 ps early
 ===============  =====  ================  ========================
 
-The worst slack of the crossings on run 20 in func mode, with these
-uncertainties, the sign-off's parasitics and 5% OCV, is given below in ps.
-Each slack is margin beyond the window. The margin for a later
-``clk_axil`` is the smaller of the ``clk`` to ``clk_axil`` hold and the
-``clk_axil`` to ``clk`` setup slack, and the margin for an earlier one is
-the smaller of the other two.
+The worst slack of the crossings on run 21 in func mode, with these
+uncertainties, the sign-off's parasitics and 5% OCV, is given below in ps
+(run 20's in parentheses where it differs). Each slack is margin beyond the
+window. The margin for a later ``clk_axil`` is the smaller of the ``clk``
+to ``clk_axil`` hold and the ``clk_axil`` to ``clk`` setup slack, and the
+margin for an earlier one is the smaller of the other two.
 
 ======  ===============  ===============  ===============  ===============  ========  ========
 corner  clk to clk_axil  clk to clk_axil  clk_axil to clk  clk_axil to clk  clk_axil  clk_axil
         setup            hold             setup            hold             late      early
 ======  ===============  ===============  ===============  ===============  ========  ========
-SS      102.3            22.4             360.2            130.5            22.4      102.3
-TT      308.3            11.7             542.4            64.5             11.7      64.5
-FF      329.8            6.0              643.1            19.9             6.0       19.9
+SS      59.6 (102.3)     21.2 (22.4)      262.4 (360.2)    125.7 (130.5)    21.2      59.6
+TT      260.8 (308.3)    13.5 (11.7)      469.8 (542.4)    60.3 (64.5)      13.5      60.3
+FF      325.1 (329.8)    9.5 (6.0)        589.8 (643.1)    14.2 (19.9)      9.5       14.2
 ======  ===============  ===============  ===============  ===============  ========  ========
 
-The chip may therefore deliver ``clk_axil`` up to 54.9 ps early and 36.0
+The chip may therefore deliver ``clk_axil`` up to 49.2 ps early and 39.5
 ps late at the pins before any crossing fails, the window plus the
-smallest margin over the three corners. The late margin is set at every
-corner by the statistics read handshake (``stats_memory.stats_rd_ack`` to
-``axil_regs.stats_rd_req`` at SS and TT, ``stats_memory.stats_rd_data[18]``
-to ``axil_regs.axil_rdata[18]`` at FF). The early margin is set at FF by
+smallest margin over the three corners (run 20: 54.9 and 36.0 ps). ECO 1
+moved the worst paths. The late margin is now set at every corner by a
+counter read (``tracker_seq.cnt_soft_drop[1]`` to
+``axil_regs.axil_rdata[17]``), the ``clk`` to ``clk_axil`` setup at SS and
+TT by the new ID revision cone (``core_reset.rst_out_n`` to
+``axil_regs.axil_rdata[1]``), and the ``clk_axil`` to ``clk`` setup by the
+new clear request (``axil_regs.clear_drops`` to
+``tracker_seq.cnt_soft_drop[1]``). The early margin is still set at FF by
 a statistics word select (``axil_regs.stats_rd_word[4]`` to
 ``stats_memory.read_word[4]``). At FF the worst ``clk`` to ``clk_axil``
 setup path runs from a lockup latch to a scan input
@@ -161,20 +166,20 @@ The constraints bound the path from ``rst_n`` and ``rst_axil_n`` to the
 clears of their synchronizers by one core period, and the path from
 ``trst_n`` to the TAP registers by 40% of the ``tck`` period, counted from
 the clock edge without latency and with no hold check. The worst slack
-against these bounds on run 20, at the clear and set pins in func mode, is
+against these bounds on run 21, at the clear and set pins in func mode, is
 given below in ps.
 
 ==============  ==========  ======  ======  ======
 reset           bound (ps)  SS      TT      FF
 ==============  ==========  ======  ======  ======
 ``rst_axil_n``  1000        951.5   968.2   976.8
-``rst_n``       1000        816.9   873.3   900.9
-``trst_n``      8000        7748.9  7817.2  7855.7
+``rst_n``       1000        801.3   861.7   891.0
+``trst_n``      8000        7748.3  7816.7  7855.4
 ==============  ==========  ======  ======  ======
 
 The paths from ``rst_n`` and ``rst_axil_n`` also reach the gate that passes
 each pin in test mode, where the func case analysis ends them with at least
-794.6 ps of slack at SS.
+779.1 ps of slack at SS.
 
 Power
 -----
@@ -201,9 +206,9 @@ The currents below are those of the three-iteration full-load workload
 ======  ======  ==========  ==========  =================
 corner  supply  power (mW)  current     current per bump
 ======  ======  ==========  ==========  =================
-SS      0.63 V  72.14       114.5 mA    7.6 mA
-TT      0.70 V  81.96       117.1 mA    7.8 mA
-FF      0.77 V  102.06      132.5 mA    8.8 mA
+SS      0.63 V  72.17       114.6 mA    7.6 mA
+TT      0.70 V  82.00       117.1 mA    7.8 mA
+FF      0.77 V  102.11      132.6 mA    8.8 mA
 ======  ======  ==========  ==========  =================
 
 The sign-off's static analysis at the TT workload power,
@@ -237,22 +242,25 @@ With ``test_mode`` high, clock muxes put ``clk`` on the ``clk_axil`` and
 Scan
 ~~~~
 
-The 16 chains run from ``scan_in[i]`` to ``scan_out[i]``. On run 20 they
-hold 13,165 scan flops and 71 lockup latches, one wherever a chain passes
-between the ``clk``, ``clk_axil`` and ``tck`` trees. The kit's scan flop has
-only an inverted output, so a chain with an odd number of flops inverts.
+The 16 chains run from ``scan_in[i]`` to ``scan_out[i]``. On run 21 they
+hold 13,173 scan flops and 71 lockup latches, one wherever a chain passes
+between the ``clk``, ``clk_axil`` and ``tck`` trees. ECO 1's 8 new flops
+sit on chains 5 to 12, one each, beside flops of their own tree. The kit's
+scan flop has only an inverted output, so a chain with an odd number of
+flops inverts.
 
 =====================================  =====  ============  ===============
 chains                                 flops  shift cycles  ``scan_out``
 =====================================  =====  ============  ===============
-0 to 4, 6 to 9, 12 to 14               823    823           inverted
-5, 10, 15                              822    822           true
-11                                     823    822           inverted
+0 to 5, 10, 13, 14                     823    823           inverted
+6 to 9, 12                             824    824           true
+11                                     824    823           true
+15                                     822    822           true
 =====================================  =====  ============  ===============
 
 Chain 11 has one flop on the falling edge of ``clk``, so its bits leave one
-cycle early. At the shift rate of 100 MHz a full load takes 823 cycles, or
-8.23 us. The scan shift simulation of run 20's routed netlist shifted every
+cycle early. At the shift rate of 100 MHz a full load takes 824 cycles, or
+8.24 us. The scan shift simulation of run 21's routed netlist shifted every
 chain with the delay and inversion above, and its tester model passed the
 capture pulses.
 
@@ -262,7 +270,7 @@ the shift simulation, ``handoff/scan_shift_results.txt``. The step refuses
 a failed or missing shift result. For each chain the file gives its ports,
 its flop and lockup counts, its shift cycles and inversion, and in chain
 order each segment of flops with its clock tree and each lockup latch
-between segments. Both files in the repository are run 20's.
+between segments. Both files in the repository are run 21's.
 
 In shift the chip may move every functional and reset input at any time,
 because no chain element takes them while ``scan_en`` is high. Only
@@ -325,7 +333,7 @@ in core cycles and each macro's fail flag and first failing address, as
 *gypsum-pnt interface*, section JTAG, specifies. The sequence does not
 compare the length, so the tester must read it.
 
-The sequence was replayed on run 20's routed netlist in Verilator 5.046,
+The sequence was replayed on run 21's routed netlist in Verilator 5.046,
 with ``tck`` 0.05% slow so that its edges drift across the core period, and
 with the flops started from random values. The result is
 ``handoff/mbist_results.txt``.
@@ -400,17 +408,18 @@ A port budget counts from the clock at the reference register, not from the
 clock pin. A parent that uses the timing model must therefore add the
 register's clock arrival to each input delay and subtract it from each
 output delay, taking the late arrival for ``-max`` and the early one for
-``-min``. The arrivals below are from run 20's routed database, with the
+``-min``. The arrivals below are from run 21's routed database, with the
 block's 5% OCV, and include the ``BUFx4`` driver that the constraints put on
 the clock pin.
 
-========  ====================================================  ============  ============  ============
-clock     reference register clock pin, chosen at SS            SS            TT            FF
-========  ====================================================  ============  ============  ============
-clk       ``pass_engine.compensator.sample_a[10]$_DFF_P_/CLK``  488.5, 424.6  363.7, 316.3  293.9, 256.1
-clk_axil  ``axil_regs.axil_rdata[30]$_SDFFE_PP0P_/CLK``         511.5, 445.0  375.8, 327.7  297.6, 260.1
-tck       ``tap.state[10]$_DFF_PN0_/CLK``                       491.1, 426.3  377.4, 327.8  312.8, 272.0
-========  ====================================================  ============  ============  ============
+========  ===============================================  ============  ============  ============
+clock     reference register clock pin,                    SS            TT            FF
+          chosen at SS
+========  ===============================================  ============  ============  ============
+clk       ``stats_memory.macro.rdata[18]$_SDFF_PN0_/CLK``  490.2, 427.1  364.6, 318.0  294.9, 257.6
+clk_axil  ``axil_regs.clear_drops$_SDFF_PN0_/CLK``         513.3, 446.4  377.2, 328.9  298.8, 261.1
+tck       ``tap.state[13]$_DFF_PN0_/CLK``                  492.4, 427.6  378.4, 328.8  313.6, 272.8
+========  ===============================================  ============  ============  ============
 
 Each entry gives the late and the early arrival of the rising clock edge,
 in ps.
@@ -541,7 +550,10 @@ difference is 2.7 ps at hold at TT without OCV (``soft_tuser[5]``). Every
 port slack of run 20's flat netlist is positive, the worst being 23.5 ps
 at setup (``soft_tvalid``) and 31.3 ps at hold (``axil_araddr[5]``) at
 SS, and 9.2 ps at hold at FF (``axil_wdata[27]``). On run 18's database
-the same model read within 3.5 ps (``tms`` at setup at FF).
+the same model read within 3.5 ps (``tms`` at setup at FF). On run 21
+the views were written again from the ECO's database and the check passes
+at every corner, the largest difference again 2.7 ps at hold at TT without
+OCV (``soft_tuser[5]``).
 
 With the ``write_timing_model`` views, the check read run 18 up to 51.5 ps
 optimistic at setup (``axil_araddr[9]``) and 243.9 ps at hold
@@ -567,8 +579,11 @@ the sign-off run's routed database, its SPEF, the port loads and drivers of
 its power session, its activity annotation of the workload and its SRAM
 power models, with the kit's LVT, RVT and SLVT Liberty of the corner. Each
 corner is computed in an OpenROAD session of its own. The activity is the
-workload's at 1.0 GHz at every corner, and every pin is annotated. The
-figures below are from run 20.
+workload's at 1.0 GHz at every corner, and every pin is annotated. On run
+21 the totals are 72.17, 82.00 and 102.11 mW at SS, TT and FF, with the
+macros unchanged at 21.84 mW, and the static drop at 1.25 times is 1.61%
+on ``VDD`` and 1.28% on ``VSS``, as on run 20. The tables below are run
+20's.
 
 All figures are estimates, because the SRAM power is the specification's
 fixed figure and the macros have a typical view only. The SRAM figure (2 mW
@@ -646,18 +661,19 @@ covers.
 Open items
 ----------
 
-Run 20, release 1.1, is signed off by the sign-off command with
-``--record`` and with ``--release`` (SIGNOFF PASS, every mode at SS, TT
-and FF), every step of ``make signoff`` passes, and ``signoff/pending`` is
-empty.
+Release 1.2 (run 21) is not signed off. Its sign-off run passes every
+check but ``electrical``, where one pin of a new gate
+(``eco1_cell_286/A1``, on ``ingress.rx_sync``'s output net) reads 0.3332
+ns of slew at SS against 0.32 ns, which ``signoff/pending`` lists. Run 20,
+release 1.1, is signed off with ``--record`` and with ``--release``.
 
-The clock skew of the ``clk`` flops and latches is 67.7 ps at SS and 46.2
-ps at FF on run 20, within the specification's 80 ps (run 18: 49.0 and
-28.5 ps). On run 20 the mean ``clk_axil`` register clock arrives 23.7 ps
+The clock skew of the ``clk`` flops and latches is 73.5 ps at SS and 53.1
+ps at FF on run 21, within the specification's 80 ps (run 20: 67.7 and
+46.2 ps). On run 20 the mean ``clk_axil`` register clock arrives 23.7 ps
 after the mean ``clk`` one at SS and 0.8 ps before it at FF.
 
 Hold inside the block has 3.5 ps of margin at FF (``soft_macro[1]``'s write
-data pins). The sign-off command's notes on closing (section asap7, at
+data pins) and 3.2 ps at SS on run 21. The sign-off command's notes on closing (section asap7, at
 20,000 cells and more) report hold inside a block 4 to 6 ps worse in flat
 timing at a parent than in the block alone. A chip that times the block
 flat should expect its tightest hold paths there, and this was not tried

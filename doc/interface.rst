@@ -233,15 +233,15 @@ JTAG
 The TAP follows IEEE 1149.1 with a 4-bit instruction register. Capture-IR
 loads ``0001``. Test-Logic-Reset selects IDCODE.
 
-===========  ======  ==========  ============================================================
-instruction  code    DR length   data register
-===========  ======  ==========  ============================================================
-IDCODE       0001    32          ``0x2A570001`` (version field 31:28 is 2, the revision)
-MBIST_CTRL   1000    3           bit 0 start, bit 1 group A, bit 2 group B; Update-DR with
-                                 start set requests a test of the selected groups, A first
-MBIST_RESULT 1010    117         captured result, below
-BYPASS       1111    1           all other codes select BYPASS too
-===========  ======  ==========  ============================================================
+============  ======  ==========  ============================================================
+instruction   code    DR length   data register
+============  ======  ==========  ============================================================
+IDCODE        0001    32          ``0x2A570001`` (version field 31:28 is 2, the revision)
+MBIST_CTRL    1000    3           bit 0 start, bit 1 group A, bit 2 group B; Update-DR with
+                                  start set requests a test of the selected groups, A first
+MBIST_RESULT  1010    117         captured result, below
+BYPASS        1111    1           all other codes select BYPASS too
+============  ======  ==========  ============================================================
 
 The TAP serves the block alone and has no boundary-scan register, so EXTEST
 and SAMPLE/PRELOAD are not implemented and code 0000 selects BYPASS.

@@ -529,11 +529,11 @@ sequences.
        counts, a cancelled one loses them, an answered one carries them.
      - E1-5 and E1-6
 
-On the ECO configuration the last run of ``--only
-lock,design,bench,coverage,mutants`` reached 99.2% of lines and 95.4% of
-branches, and caught 29 of 30 mutants over all modules and 17 of 20 in
-control logic, with one more proved equivalent. No mutant of that draw
-falls in the ECO's lines, and the survivors are the four of release 1.1.
+On the ECO's sign-off run (run 21) the bench reached 99.2% of lines and
+95.4% of branches, and caught 29 of 30 mutants over all modules and 17 of
+20 in control logic. An earlier run of ``--only
+lock,design,bench,coverage,mutants`` on the same bench drew no mutant in
+the ECO's lines, and its survivors were the four of release 1.1.
 Faults planted by hand in scratch copies were caught as follows: release
 1.1's counters with revision 2's ID (both runs), a clear without the
 accepting edge's event (both runs), a clear in both core cycles of the

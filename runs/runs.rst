@@ -106,4 +106,14 @@ run  RTL and flow                        stage         WNS (ps)       TNS (ns)  
      (release 1.1), make signoff from    --record and  every mode)    every       sign-             sign-off
      an empty build folder, then make    --release                    mode)       off)              DRC and
      signoff RELEASE=1                                                                              LVS pass
+21a  ECO 1 on run 20: new registers on   GDS           -167.3         not         -2.1    0         0         not kept     16_eco1
+     their siblings' clock leaves,       (stopped      (own,          kept        (FF,              (router)
+     repair by sizing only               before        extracted,                 own)
+                                         sign-off)     before Vt
+                                                       repair)
+21   ECO 1 on run 20 (release 1.2):      GDS,          +5.6           0.0         +3.2    0         0         20,592 um2   16_eco1
+     nearest clock leaf, touched nets    sign-off      (sign-off,     (sign-off,  (SS,              (router)  (routed)
+     buffered, release 1.1's final       --record      every mode)    every       sign-             sign-off
+     stages                                                           mode)       off)              DRC and
+                                                                                                    LVS pass
 ===  ==================================  ============  =============  ==========  ======  ========  ========  ===========  ====================
