@@ -78,7 +78,7 @@ $(ECO_FLOW)/1_synth.v $(ECO_FLOW)/eco_edits.tcl: $(ECO_OUT)/hash/edits.sha
 	@grep -v '^  ' $(ECO_FLOW)/reports/eco_cones.txt
 
 # edits, placement, repair and global route on release 1.1's database
-ECO_START := $(FLOW_OUT)/final.odb $(FLOW_OUT)/10_grt.guide $(FLOW_OUT)/scan_chains.txt
+ECO_START := $(FLOW_OUT)/final.odb $(FLOW_OUT)/final_vt.spef $(FLOW_OUT)/10_grt.guide $(FLOW_OUT)/scan_chains.txt
 $(eval $(call eco_hash,10_grt,$(ECO_FLOW)/eco_edits.tcl $(ECO_START) flow/eco_patch.tcl flow/vt_hold.tcl \
     $(FLOW_SETUP) $(FLOW_CONSTRAINTS)))
 $(ECO_FLOW)/10_grt.odb: $(ECO_OUT)/hash/10_grt.sha

@@ -469,7 +469,8 @@ close $file
 # repair
 # Only the new cells and the nets that the edits touched may change. Every
 # other cell and net is held, so the repair cannot reach the rest of the
-# layout.
+# layout. The touched nets are timed on a placement estimate, every other
+# net on the start's extraction.
 foreach inst [$block getInsts] {
     if {![dict exists $start_cells [string map {\\ {}} [$inst getName]]]} {
         continue
@@ -507,11 +508,13 @@ proc touched_endpoints {side margin} {
     lsort -unique $pins
 }
 
-# Every net is timed on the placement estimate, as in release 1.1's repair
-# stages. With the start's extraction on its own nets, a start net that
-# gained a new gate 179 um away kept its old wire, and its slew at SS read
-# 0.333 ns after routing (run 21).
+# Every net gets a placement estimate, and the start's nets then take their
+# extracted parasitics back, so that only the new and changed nets are
+# estimated.
 estimate_parasitics -placement
+foreach corner {SS FF} {
+    read_spef -corner $corner $base_dir/final_vt.spef
+}
 puts $report [format "edited  setup SS %7.1f ps  hold SS %7.1f ps  hold FF %7.1f ps" \
     [worst SS max] [worst SS min] [worst FF min]]
 set_max_fanout 64 [current_design]

@@ -126,10 +126,22 @@ the ``axil_rdata[1]`` cone, which reads the STATUS bit ``rx_sync``) sits in
 ``axil_regs`` 179 um west of ``ingress.rx_sync``, whose output net had no
 buffered copy near it. The ECO stage timed the start's nets on their old
 extraction, so the new branch of that net was not seen and
-``repair_design`` left it. The fix is in the stage: every net is now timed
-on the placement estimate, as release 1.1's repair stages time them. It
-needs a new run of the ECO from its stage on, which this record does not
-have, so the miss stands in ``signoff/pending`` with its figure.
+``repair_design`` left it.
+
+A fix was tried after the sign-off run: the ECO stage timed every net on
+the placement estimate, as release 1.1's repair stages do, without the
+start's extraction. ``repair_design`` then upsized two start buffers on
+touched nets, which overlapped their locked neighbours, and the stage
+stopped::
+
+    place26820 (BUFx16f_ASAP7_75t_R) overlaps _103590_/_161_ (MAJx2_ASAP7_75t_L)
+    place26825 (BUFx12f_ASAP7_75t_R) overlaps _163048_ (NAND2x1_ASAP7_75t_L)
+    [ERROR DPL-0033] detailed placement checks failed.
+
+That change was not kept, and the stage stays as run 21 ran it. A buffer
+on the one long branch, or start drivers held while their new loads are
+buffered, is the next try. The miss stands in ``signoff/pending`` with its
+figure.
 
 Project scripts on the ECO
 --------------------------

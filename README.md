@@ -19,8 +19,8 @@ IEEE 1149.1 TAP.
 on run 20's routed database. The ECO's `signoff run --record` ends `SIGNOFF FAIL gypsum_pnt_eco1: 28 passed; failed: electrical`:
 every check passes but `electrical`, where one pin of a new gate reads
 0.3332 ns of slew at SS against 0.32 ns (`signoff/pending`,
-`runs/16_eco1.rst`). The fix is in the ECO stage and needs a new run of
-the ECO from that stage on. The hand-off files, the views and the layout
+`runs/16_eco1.rst`). The first fix tried in the ECO stage failed, and
+the miss is open. The hand-off files, the views and the layout
 picture are run 21's. Release 1.1 stays signed off (`--record` and
 `--release`, `runs/14_release_1_1.rst`).
 
@@ -125,10 +125,13 @@ below are not checks of the sign-off command or of the project's scripts.
 - Release 1.2 is not signed off. Run 21's one miss is a slew of 0.3332 ns
   at SS on a new gate 179 um from the start register that drives it
   (`ingress.rx_sync`), because the ECO stage timed the start's nets that
-  gained new loads on their old extraction. The stage now times every net
-  on the placement estimate, as release 1.1's repair stages do, and has not
-  run since: a new run of the ECO from its stage, its `--record` and
-  `--release` runs and `make signoff` from a clean checkout are the next
+  gained new loads on their old extraction. Timing every net on the
+  placement estimate instead, as release 1.1's repair stages do, let
+  `repair_design` upsize two start buffers, which then overlapped their
+  locked neighbours (DPL-0033), so that stage was not kept. A buffer on the
+  one long branch, or start drivers held while their loads are buffered,
+  is the next try, followed by a new run of the ECO, its `--record` and
+  `--release` runs and `make signoff` from a clean checkout as the next
   work. Run 21 was made stage by stage in one session, with the make
   stamps written from the same inputs afterwards, so `make signoff` from an
   empty folder and its time (under 6 hours is the aim) are not measured.
