@@ -157,10 +157,11 @@ below are not checks of the sign-off command or of the project's scripts.
   rather than taking it from the specification, cannot show at the ports
   that a read in core reset clears nothing, and does not exercise the
   slave's minimum read spacing (test plan, section ECO 1 runs).
-- CI took 26.2 minutes on a clean clone of commit 728b792 (8 of 8 steps
-  passing, the ECO's bench among them), with the ECO's sign-off run and
-  views on the machine beside it, against an aim of 20. The flow through
-  placement (22.8 minutes) is most of it.
+- CI took 20.0 minutes on a clean clone of commit 2caa5ae (8 of 8 steps
+  passing, the ECO's model test and bench among them) on an otherwise idle
+  machine, at the aim of 20, and 26.2 minutes on commit 728b792 with the
+  ECO's sign-off run and views beside it. The flow through placement (17.2
+  minutes) is most of it.
 - The cell count is 2.6 times the specification's estimate of 50,000. At 4
   units it would be about 10,000 cells lower, but 4 units allow only two
   iterations and cannot run the three-iteration workload in a slot. The
