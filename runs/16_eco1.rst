@@ -138,10 +138,13 @@ stopped::
     place26825 (BUFx12f_ASAP7_75t_R) overlaps _163048_ (NAND2x1_ASAP7_75t_L)
     [ERROR DPL-0033] detailed placement checks failed.
 
-That change was not kept, and the stage stays as run 21 ran it. A buffer
-on the one long branch, or start drivers held while their new loads are
-buffered, is the next try. The miss stands in ``signoff/pending`` with its
-figure.
+A second try held every start cell that drives a touched net as well. The
+repair then stopped on RSZ-3006 again (``eco1_net_217``), since such a cell
+can also be a load on another touched net, here the D pin of
+``tracker_seq.cnt_grid_discard[1]``. Neither change was kept, and the
+stage stays as run 21 ran it. Putting back the master of every start cell
+that the repair resized, or one buffer on the long branch, is the next
+try. The miss stands in ``signoff/pending`` with its figure.
 
 Project scripts on the ECO
 --------------------------

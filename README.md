@@ -128,11 +128,12 @@ below are not checks of the sign-off command or of the project's scripts.
   gained new loads on their old extraction. Timing every net on the
   placement estimate instead, as release 1.1's repair stages do, let
   `repair_design` upsize two start buffers, which then overlapped their
-  locked neighbours (DPL-0033), so that stage was not kept. A buffer on the
-  one long branch, or start drivers held while their loads are buffered,
-  is the next try, followed by a new run of the ECO, its `--record` and
-  `--release` runs and `make signoff` from a clean checkout as the next
-  work. Run 21 was made stage by stage in one session, with the make
+  locked neighbours (DPL-0033), and holding the start drivers of touched
+  nets stopped the repair on RSZ-3006, so neither was kept. Putting back
+  the master of every start cell that the repair resized, or one buffer on
+  the long branch, is the next try, followed by a new run of the ECO, its
+  `--record` and `--release` runs and `make signoff` from a clean checkout
+  as the next work. Run 21 was made stage by stage in one session, with the make
   stamps written from the same inputs afterwards, so `make signoff` from an
   empty folder and its time (under 6 hours is the aim) are not measured.
   The stages took 280 s (ECO stage), 1,163 s (route), about 8 minutes
