@@ -466,6 +466,58 @@ foreach line $chain_lines {
 }
 close $file
 
+# long branches
+# The repair below times a start net on the start's extraction, which has no
+# wire to a load that the edits added, so it cannot see a long new branch.
+# Where a start cell drives a new gate more than 100 um away, every new gate
+# on that net is moved behind one buffer beside the driver, and the buffer's
+# net is new and timed on the estimate. On run 21 the three start nets with
+# a new load beyond 100 um read 244 to 333 ps of slew at SS at those loads,
+# against the kit's 320 ps, and no start-driven new load nearer than that
+# read more than 233 ps.
+set branch_limit 100.0
+set branch_cell BUFx4f_ASAP7_75t_L
+set branch_loads [dict create]
+foreach inst $added_cells {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+            continue
+        }
+        foreach other [$net getITerms] {
+            if {[$other isOutputSignal]
+                    && [dict exists $start_cells [string map {\\ {}} [[$other getInst] getName]]]} {
+                dict lappend branch_loads [$net getName] $iterm
+            }
+        }
+    }
+}
+set branches 0
+dict for {name iterms} $branch_loads {
+    set net [$block findNet $name]
+    lassign [driver_location $net] dx dy
+    set farthest 0
+    foreach iterm $iterms {
+        lassign [[$iterm getInst] getLocation] x y
+        set farthest [expr {max($farthest, (abs($x - $dx) + abs($y - $dy)) / 1000.0)}]
+    }
+    if {$farthest <= $branch_limit} {
+        continue
+    }
+    incr branches
+    set pins [lmap iterm $iterms {get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]
+    insert_buffer -buffer_cell $branch_cell -load_pins $pins \
+        -location [list [ord::dbu_to_microns $dx] [ord::dbu_to_microns $dy]] \
+        -buffer_name eco1_branch_$branches -net_name eco1_branch_net_$branches
+    # insert_buffer appends a number to both names, so the new net is taken
+    # from a load
+    set branch_net [[lindex $iterms 0] getNet]
+    touch $branch_net
+    puts $report [format "branch buffer on %s for %d new loads, the farthest %.1f um away, now on %s" \
+        $name [llength $iterms] $farthest [$branch_net getName]]
+}
+puts $report "branch buffers $branches"
+
 # repair
 # Only the new cells and the nets that the edits touched may change. Every
 # other cell and net is held, so the repair cannot reach the rest of the
@@ -555,7 +607,7 @@ for {set round 0} {$round < 4} {incr round} {
             -location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]] \
             -buffer_name eco1_hold_$inserted -net_name eco1_hold_net_$inserted
         $owner setDoNotTouch $held
-        touch [$block findNet eco1_hold_net_$inserted]
+        touch [$db_pin getNet]
     }
 }
 puts $report "delay cells after repair_timing $inserted"
