@@ -11,7 +11,7 @@ MBIST_REVISION ?= 1
 MBIST_SEQUENCE ?= generated
 CHECK_OUT ?= build
 
-.PHONY: test model-test vectors vectors-check bench fourstate early clean signoff signoff-bumps signoff-run \
+.PHONY: test model-test vectors vectors-check bench fourstate early clean signoff eco1-signoff signoff-bumps signoff-run \
     signoff-scan signoff-mbist signoff-targets views-check clock-slew power-corners integration-figures
 
 include flow/flow.mk
@@ -19,7 +19,7 @@ include eco/eco.mk
 
 # the checks that CI runs on every landing
 test:
-	@scripts/run_checks.sh model-test eco1-model-test vectors-check fourstate bench+eco1-bench+flow-place early
+	@scripts/run_checks.sh model-test eco1-model-test vectors-check fourstate eco1-fourstate bench+eco1-bench+flow-place early
 
 model-test:
 	$(PYTHON) model/test_model.py
@@ -43,13 +43,17 @@ fourstate:
 early: $(FLOW_OUT)/5_gpl.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_OUT)/5_gpl.odb --out build/signoff/early
 
-# full sign-off from a clean checkout: release 1.1's layout and ECO 1 on it,
-# the command on both beside the ECO's views, then the ECO's netlist
-# simulations and the project's own targets, since the ECO is the hand-off
+# Full sign-off from a clean checkout: release 1.1's layout beside the
+# ECO's synthesis, then release 1.1's sign-off run beside the ECO's lane,
+# which routes ECO 1 and runs the command on it beside its views, netlist
+# simulations and the project's own checks, since the ECO is the hand-off.
 signoff:
-	@scripts/run_checks.sh flow-final+eco1-synth eco1-flow signoff-run+eco1-signoff-run+eco1-views \
-	    eco1-signoff-scan+eco1-signoff-mbist eco1-frozen eco1-views-check eco1-clock-slew \
-	    eco1-integration-figures eco1-signoff-bumps eco1-power-corners eco1-signoff-targets
+	@scripts/run_checks.sh flow-final+eco1-synth signoff-run+eco1-signoff
+
+eco1-signoff:
+	@scripts/run_checks.sh eco1-flow \
+	    eco1-signoff-run,eco1-power-corners+eco1-views,eco1-signoff-scan,eco1-signoff-mbist,eco1-frozen,eco1-views-check,eco1-clock-slew,eco1-integration-figures,eco1-signoff-bumps \
+	    eco1-signoff-targets
 
 # the committed feed points must match the grid that was built
 signoff-bumps: $(FLOW_OUT)/final.odb

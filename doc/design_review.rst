@@ -325,7 +325,7 @@ section Clear on read). The read is taken in the ``clk_axil`` domain and
 the counters count in the core domain, so each case below is a way in
 which a count could be lost or counted twice. The tests named are the runs
 ``clear_on_read`` and ``clear_resets`` of the ECO's testbench, and the run
-is the ECO's sign-off run (run 21).
+is the ECO's sign-off run (run 22; run 21 for E1-8's miss).
 
 .. list-table::
    :header-rows: 1
@@ -403,4 +403,27 @@ is the ECO's sign-off run (run 21).
      - The path is a timed path between related clocks, with the crossing
        uncertainties of the constraints (60 ps setup, 43 ps hold). The ECO
        stage puts delay cells on the new paths under 10 ps of hold.
-     - run 21's sign-off timing in every mode at SS and FF
+     - run 22's sign-off timing in every mode at SS and FF
+   * - E1-8
+     - A new gate far from the start cell that drives one of its inputs
+       hangs a long new branch on a start net. The ECO stage times start
+       nets on their old extraction, which has no wire to the new load, so
+       the repair cannot see the branch's slew (run 21: 0.3332 ns at SS on
+       ``eco1_cell_286/A1``, 216 um from ``ingress.rx_sync``).
+     - serious
+     - The ECO stage moves the new loads of a start net behind one buffer
+       beside the driver wherever one of them lies more than 100 um away
+       (3 nets), and the buffer's new net is timed on the estimate.
+     - run 22's sign-off ``electrical`` check in every mode and corner
+   * - E1-9
+     - The release's threshold-voltage stage, rerun on the ECO, moves start
+       cells to SLVT for setup on paths into the new cones, and their other
+       fan-out loses hold: ``ingress.soft_drop`` (RVT to SLVT) drives a
+       scan link straight into a flop's SI, whose hold at SS fell from 9.6
+       to 3.2 ps.
+     - minor
+     - None in the ECO. The stage swaps for setup without a hold check,
+       and its own hold pass then slows the cells of any path left under
+       2 ps at SS or FF; the link keeps 3.2 ps, above that. A hold check in
+       the setup swap belongs to the next base revision.
+     - run 22's sign-off hold in every mode at SS, TT and FF

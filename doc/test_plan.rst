@@ -544,3 +544,7 @@ counter in the cycles where such a clear would act (E1-5). The bench's
 master spaces reads three ``clk_axil`` cycles apart, so the slave's minimum
 of two is not exercised, and writes to DROPS or DISCARDS are not checked,
 since the specification gives them no outcome.
+
+The four-state simulation above also runs on the patched RTL, with the
+same bench (``make eco1-fourstate``, in CI), and passes: no control output
+is unknown in the 200 cycles after the resets.

@@ -29,9 +29,12 @@ $(ECO_SRC)/design.json: $(ECO_OUT)/hash/source.sha
 
 # model tests and bench on the patched copy, beside release 1.1's in CI,
 # and the bench's coverage and mutants outside it
-.PHONY: eco1-model-test eco1-bench eco1-function
+.PHONY: eco1-model-test eco1-fourstate eco1-bench eco1-function
 eco1-model-test: $(ECO_SRC)/design.json
 	cd $(ECO_SRC) && $(PYTHON) model/test_model.py
+
+eco1-fourstate: $(ECO_SRC)/design.json
+	scripts/fourstate.sh $(ECO_SRC)/rtl $(ECO_OUT)/fourstate
 
 eco1-bench: $(ECO_SRC)/design.json
 	signoff run signoff/gypsum_pnt_eco1.toml --only lock,design,bench -j 4 --out build/signoff/eco1_bench

@@ -2,9 +2,9 @@
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
-# another RTL folder may be given
+# another RTL folder and output folder may be given
 rtl=${1:-rtl}
-out=build/fourstate
+out=${2:-build/fourstate}
 mkdir -p "$out"
 
 # kit cell models, where they lie, for the cells that the RTL instantiates

@@ -98,12 +98,12 @@ The project needs these installed tools and builds from its own checkout:
 
 | command | what it does |
 |---|---|
-| `make test` | the CI checks: model self-test on release 1.1 and on the ECO's patched copy, vectors equal to the generator's, four-state simulation, then `signoff --only lock,design,bench,coverage,mutants` on release 1.1 and `--only lock,design,bench` on the ECO beside the flow through global placement with the floorplan check, and `signoff --early` on the placed database; ends with `N passed, N failed` |
+| `make test` | the CI checks: model self-test on release 1.1 and on the ECO's patched copy, vectors equal to the generator's, four-state simulation on both RTLs, then `signoff --only lock,design,bench,coverage,mutants` on release 1.1 and `--only lock,design,bench` on the ECO beside the flow through global placement with the floorplan check, and `signoff --early` on the placed database; ends with `N passed, N failed` |
 | `make flow-detail-place` | the flow through detailed placement with timing reports of every mode and the layout picture |
 | `make flow-final` | the flow through scan stitching, clock trees, repair, test-mode hold repair, routing and fill to `build/flow/final.gds` and its picture |
 | `make views` | the hand-off views from the routed database: GDS, LEF abstract, an early and a late Liberty model at SS, TT and FF with and without the block's OCV (characterized by `flow/timing_model.tcl`), netlist, SPEF of each corner and the SDC of each mode |
 | `make views-check` | reads the views back: the abstract's pins against the routed DEF, and a one-instance parent timed with the models beside the flat netlist |
-| `make signoff` | from a clean checkout: release 1.1's layout and the ECO's synthesis side by side, the ECO's stages, then `signoff run --record` on release 1.1 and on the ECO beside the ECO's views, then on the ECO the netlist scan and MBIST simulations with their hand-off files, the `[frozen]` list, the read-back of the views, the clock slew, the integration figures, the feed points, the workload power at each corner and `scripts/check_targets.py` |
+| `make signoff` | from a clean checkout: release 1.1's layout beside the ECO's synthesis, then `signoff run --record` on release 1.1 beside the ECO's lane (`make eco1-signoff`): the ECO's stages, then `signoff run --record` on the ECO followed by the workload power at each corner, beside the ECO's views, the netlist scan and MBIST simulations with their hand-off files, the `[frozen]` list, the read-back of the views, the clock slew, the integration figures and the feed points, and last `scripts/check_targets.py` |
 | `make signoff RELEASE=1` | the same with `signoff run --release` in place of `--record`; its figures must match the committed `runs/signoff.csv`, so it follows a recorded run |
 | `make eco1-flow` | ECO 1 from release 1.1's routed database: the patched copy, its synthesis, the comparison (`scripts/eco_cones.py`), the ECO stage (`flow/eco_patch.tcl`), the detailed route and release 1.1's extraction, repair, fill and stream stages in `build/eco1/flow` |
 | `make eco1-bench`, `make eco1-function` | the ECO's testbench on the patched RTL, and its coverage and mutants |
