@@ -5,7 +5,7 @@ gypsum-pnt integration notes
 chip instantiates eight copies, one per carrier. This document lists what
 the chip must provide and what it can rely on at the block's boundary.
 Ports and registers are specified in *gypsum-pnt interface*. The hand-off
-is release 1.2, which is ECO 1 on release 1.1's routed database (run 21).
+is release 1.2, which is ECO 1 on release 1.1's routed database (run 22).
 Where a figure below names run 20 (release 1.1), it is the start's figure,
 which ECO 1 keeps or which was not measured again. ``make
 integration-figures`` writes the tables of the pins, the clock crossings,
@@ -40,7 +40,7 @@ Pins
 ----
 
 Every signal pin is on the die edge, 0.024 um wide and 0.48 um deep, on the
-layer's track grid. The table lists the pins of run 21's routed database,
+layer's track grid. The table lists the pins of run 22's routed database,
 which are run 20's exactly,
 from west to east along the long edges and from north to south along the
 west edge. Bus ranges are given in the same order.
@@ -106,7 +106,7 @@ clk_axil to clk  setup  60                ``clk_axil`` 30 ps late
 clk_axil to clk  hold   43                ``clk_axil`` 35 ps early
 ===============  =====  ================  ========================
 
-The worst slack of the crossings on run 21 in func mode, with these
+The worst slack of the crossings on run 22 in func mode, with these
 uncertainties, the sign-off's parasitics and 5% OCV, is given below in ps
 (run 20's in parentheses where it differs). Each slack is margin beyond the
 window. The margin for a later ``clk_axil`` is the smaller of the ``clk``
@@ -117,12 +117,12 @@ margin for an earlier one is the smaller of the other two.
 corner  clk to clk_axil  clk to clk_axil  clk_axil to clk  clk_axil to clk  clk_axil  clk_axil
         setup            hold             setup            hold             late      early
 ======  ===============  ===============  ===============  ===============  ========  ========
-SS      59.6 (102.3)     21.2 (22.4)      262.4 (360.2)    125.7 (130.5)    21.2      59.6
-TT      260.8 (308.3)    13.5 (11.7)      469.8 (542.4)    60.3 (64.5)      13.5      60.3
-FF      325.1 (329.8)    9.5 (6.0)        589.8 (643.1)    14.2 (19.9)      9.5       14.2
+SS      64.6 (102.3)     20.6 (22.4)      253.6 (360.2)    126.1 (130.5)    20.6      64.6
+TT      265.9 (308.3)    13.0 (11.7)      463.7 (542.4)    60.7 (64.5)      13.0      60.7
+FF      325.4 (329.8)    9.1 (6.0)        585.1 (643.1)    14.5 (19.9)      9.1       14.5
 ======  ===============  ===============  ===============  ===============  ========  ========
 
-The chip may therefore deliver ``clk_axil`` up to 49.2 ps early and 39.5
+The chip may therefore deliver ``clk_axil`` up to 49.5 ps early and 39.1
 ps late at the pins before any crossing fails, the window plus the
 smallest margin over the three corners (run 20: 54.9 and 36.0 ps). ECO 1
 moved the worst paths. The late margin is now set at every corner by a
@@ -166,20 +166,20 @@ The constraints bound the path from ``rst_n`` and ``rst_axil_n`` to the
 clears of their synchronizers by one core period, and the path from
 ``trst_n`` to the TAP registers by 40% of the ``tck`` period, counted from
 the clock edge without latency and with no hold check. The worst slack
-against these bounds on run 21, at the clear and set pins in func mode, is
+against these bounds on run 22, at the clear and set pins in func mode, is
 given below in ps.
 
 ==============  ==========  ======  ======  ======
 reset           bound (ps)  SS      TT      FF
 ==============  ==========  ======  ======  ======
 ``rst_axil_n``  1000        951.5   968.2   976.8
-``rst_n``       1000        801.3   861.7   891.0
-``trst_n``      8000        7748.3  7816.7  7855.4
+``rst_n``       1000        801.8   862.0   891.2
+``trst_n``      8000        7748.4  7816.9  7855.5
 ==============  ==========  ======  ======  ======
 
 The paths from ``rst_n`` and ``rst_axil_n`` also reach the gate that passes
 each pin in test mode, where the func case analysis ends them with at least
-779.1 ps of slack at SS.
+779.6 ps of slack at SS.
 
 Power
 -----
@@ -242,7 +242,7 @@ With ``test_mode`` high, clock muxes put ``clk`` on the ``clk_axil`` and
 Scan
 ~~~~
 
-The 16 chains run from ``scan_in[i]`` to ``scan_out[i]``. On run 21 they
+The 16 chains run from ``scan_in[i]`` to ``scan_out[i]``. On run 22 they
 hold 13,173 scan flops and 71 lockup latches, one wherever a chain passes
 between the ``clk``, ``clk_axil`` and ``tck`` trees. ECO 1's 8 new flops
 sit on chains 5 to 12, one each, beside flops of their own tree. The kit's
@@ -260,7 +260,7 @@ chains                                 flops  shift cycles  ``scan_out``
 
 Chain 11 has one flop on the falling edge of ``clk``, so its bits leave one
 cycle early. At the shift rate of 100 MHz a full load takes 824 cycles, or
-8.24 us. The scan shift simulation of run 21's routed netlist shifted every
+8.24 us. The scan shift simulation of run 22's routed netlist shifted every
 chain with the delay and inversion above, and its tester model passed the
 capture pulses.
 
@@ -270,7 +270,7 @@ the shift simulation, ``handoff/scan_shift_results.txt``. The step refuses
 a failed or missing shift result. For each chain the file gives its ports,
 its flop and lockup counts, its shift cycles and inversion, and in chain
 order each segment of flops with its clock tree and each lockup latch
-between segments. Both files in the repository are run 21's.
+between segments. Both files in the repository are run 22's.
 
 In shift the chip may move every functional and reset input at any time,
 because no chain element takes them while ``scan_en`` is high. Only
@@ -333,7 +333,7 @@ in core cycles and each macro's fail flag and first failing address, as
 *gypsum-pnt interface*, section JTAG, specifies. The sequence does not
 compare the length, so the tester must read it.
 
-The sequence was replayed on run 21's routed netlist in Verilator 5.046,
+The sequence was replayed on run 22's routed netlist in Verilator 5.046,
 with ``tck`` 0.05% slow so that its edges drift across the core period, and
 with the flops started from random values. The result is
 ``handoff/mbist_results.txt``.
@@ -408,7 +408,7 @@ A port budget counts from the clock at the reference register, not from the
 clock pin. A parent that uses the timing model must therefore add the
 register's clock arrival to each input delay and subtract it from each
 output delay, taking the late arrival for ``-max`` and the early one for
-``-min``. The arrivals below are from run 21's routed database, with the
+``-min``. The arrivals below are from run 22's routed database, with the
 block's 5% OCV, and include the ``BUFx4`` driver that the constraints put on
 the clock pin.
 
@@ -416,9 +416,9 @@ the clock pin.
 clock     reference register clock pin,                    SS            TT            FF
           chosen at SS
 ========  ===============================================  ============  ============  ============
-clk       ``stats_memory.macro.rdata[18]$_SDFF_PN0_/CLK``  490.2, 427.1  364.6, 318.0  294.9, 257.6
-clk_axil  ``axil_regs.clear_drops$_SDFF_PN0_/CLK``         513.3, 446.4  377.2, 328.9  298.8, 261.1
-tck       ``tap.state[13]$_DFF_PN0_/CLK``                  492.4, 427.6  378.4, 328.8  313.6, 272.8
+clk       ``stats_memory.macro.rdata[59]$_SDFF_PN0_/CLK``  489.9, 426.6  364.1, 317.4  294.3, 257.0
+clk_axil  ``axil_regs.clear_drops$_SDFF_PN0_/CLK``         513.3, 446.3  377.2, 328.8  298.8, 261.1
+tck       ``tap.state[10]$_DFF_PN0_/CLK``                  491.6, 426.8  377.8, 328.2  313.1, 272.4
 ========  ===============================================  ============  ============  ============
 
 Each entry gives the late and the early arrival of the rising clock edge,
@@ -550,7 +550,7 @@ difference is 2.7 ps at hold at TT without OCV (``soft_tuser[5]``). Every
 port slack of run 20's flat netlist is positive, the worst being 23.5 ps
 at setup (``soft_tvalid``) and 31.3 ps at hold (``axil_araddr[5]``) at
 SS, and 9.2 ps at hold at FF (``axil_wdata[27]``). On run 18's database
-the same model read within 3.5 ps (``tms`` at setup at FF). On run 21
+the same model read within 3.5 ps (``tms`` at setup at FF). On run 22
 the views were written again from the ECO's database and the check passes
 at every corner, the largest difference again 2.7 ps at hold at TT without
 OCV (``soft_tuser[5]``).
