@@ -661,19 +661,19 @@ covers.
 Open items
 ----------
 
-Release 1.2 (run 21) is not signed off. Its sign-off run passes every
-check but ``electrical``, where one pin of a new gate
-(``eco1_cell_286/A1``, on ``ingress.rx_sync``'s output net) reads 0.3332
-ns of slew at SS against 0.32 ns, which ``signoff/pending`` lists. Run 20,
-release 1.1, is signed off with ``--record`` and with ``--release``.
+Release 1.2 (run 22) is signed off with ``--record``; its ``--release``
+run was started on commit d76e6eb and had not ended when this was written. Run 21's one slew miss (``eco1_cell_286/A1``, on
+``ingress.rx_sync``'s output net) sits behind a branch buffer on run 22,
+and ``signoff/pending`` is empty. Run 20, release 1.1, is signed off with
+``--record`` and with ``--release``.
 
-The clock skew of the ``clk`` flops and latches is 73.5 ps at SS and 53.1
-ps at FF on run 21, within the specification's 80 ps (run 20: 67.7 and
+The clock skew of the ``clk`` flops and latches is 72.7 ps at SS and 52.7
+ps at FF on run 22, within the specification's 80 ps (run 20: 67.7 and
 46.2 ps). On run 20 the mean ``clk_axil`` register clock arrives 23.7 ps
 after the mean ``clk`` one at SS and 0.8 ps before it at FF.
 
 Hold inside the block has 3.5 ps of margin at FF (``soft_macro[1]``'s write
-data pins) and 3.2 ps at SS on run 21. The sign-off command's notes on closing (section asap7, at
+data pins) and 3.2 ps at SS on run 22. The sign-off command's notes on closing (section asap7, at
 20,000 cells and more) report hold inside a block 4 to 6 ps worse in flat
 timing at a parent than in the block alone. A chip that times the block
 flat should expect its tightest hold paths there, and this was not tried

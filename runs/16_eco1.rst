@@ -1,5 +1,9 @@
-Run 21: ECO 1 on release 1.1 (release 1.2)
-==========================================
+Run 21: ECO 1 on release 1.1
+============================
+
+Run 21 is not the release: its sign-off run failed on one slew, and run 22
+(``runs/17_eco1_run22.rst``) is ECO 1 with that fixed, which release 1.2
+is.
 
 Run 21 is ECO 1 (*gypsum-pnt specification*, section Revisions and ECOs)
 on run 20's routed database, which is release 1.1. The patched RTL was

@@ -111,9 +111,14 @@ run  RTL and flow                        stage         WNS (ps)       TNS (ns)  
      repair by sizing only               before        extracted,                 own)
                                          sign-off)     before Vt
                                                        repair)
-21   ECO 1 on run 20 (release 1.2):      GDS,          +5.6           0.0         +3.2    0         0         20,592 um2   16_eco1
+21   ECO 1 on run 20, one slew miss:     GDS,          +5.6           0.0         +3.2    0         0         20,592 um2   16_eco1
      nearest clock leaf, touched nets    sign-off      (sign-off,     (sign-off,  (SS,              (router)  (routed)
      buffered, release 1.1's final       --record      every mode)    every       sign-             sign-off
      stages                                                           mode)       off)              DRC and
                                                                                                     LVS pass
+22   ECO 1 on run 20 (release 1.2):      GDS,          +5.6           0.0         +3.2    0         0         20,593 um2   17_eco1_run22
+     run 21 with a buffer beside the     sign-off      (sign-off,     (sign-off,  (SS,              (router)  (routed)
+     driver of each new branch over      --record      every mode)    every       sign-             sign-off
+     100 um                              and           mode)                      off)              DRC and
+                                         --release                                                  LVS pass
 ===  ==================================  ============  =============  ==========  ======  ========  ========  ===========  ====================

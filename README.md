@@ -12,17 +12,19 @@ IEEE 1149.1 TAP.
 
 ![routed layout](runs/layout.png)
 
-*Run 21 (release 1.2, ECO 1 on release 1.1) after routing, standard cells coloured by unit (drawn from `build/eco1/flow/final.odb` by `flow/layout_units.py` and `flow/layout_image.py`).*
+*Run 22 (release 1.2, ECO 1 on release 1.1) after routing, standard cells coloured by unit (drawn from `build/eco1/flow/final.odb` by `flow/layout_units.py` and `flow/layout_image.py`).*
 
-**Status: release 1.2 is not signed off.** It is ECO 1 on release 1.1
-(commit 23bbd8b, run 20), made as run 21 by the ECO stage of commit d77e5e1
-on run 20's routed database. The ECO's `signoff run --record` ends `SIGNOFF FAIL gypsum_pnt_eco1: 28 passed; failed: electrical`:
-every check passes but `electrical`, where one pin of a new gate reads
-0.3332 ns of slew at SS against 0.32 ns (`signoff/pending`,
-`runs/16_eco1.rst`). The first fix tried in the ECO stage failed, and
-the miss is open. The hand-off files, the views and the layout
-picture are run 21's. Release 1.1 stays signed off (`--record` and
-`--release`, `runs/14_release_1_1.rst`).
+**Status: release 1.2 is signed off with `--record`; its `--release` run
+was started on commit d76e6eb, which holds the record, and had not ended at this commit.** Release 1.2 is ECO 1 on release 1.1 (commit 23bbd8b, run
+20), made as run 22 by the ECO stage of commit b19c125 on run 20's routed
+database, and recorded at commit 2f4de33 (`runs/17_eco1_run22.rst`). The
+ECO's `signoff run --record` ended `SIGNOFF PASS gypsum_pnt_eco1: 29
+passed`, and every project script passes on its database. Release 1.1's
+configuration passed `--release` again on commit 3109239 (`SIGNOFF PASS
+gypsum_pnt: 29 passed`, run 20's database and record), after its common
+settings moved to `signoff/gypsum_pnt.common.toml`. `signoff/pending` is empty. The hand-off
+files, the views and the layout picture are run 22's. `make signoff` from
+a clean checkout was not run, so its time is not measured (Open items).
 
 Release 1.2 is ECO 1 on release 1.1's routed database. DROPS and DISCARDS
 clear on read, and the ID and the IDCODE give revision 2 (*gypsum-pnt
@@ -36,34 +38,34 @@ holds ports, pins, pin order, outline, placement and clock tree with its
 `[frozen]` table. Release 1.1 is commit 23bbd8b and run 20, signed off
 with `--record` and `--release` (`runs/14_release_1_1.rst`).
 
-The table gives every target against run 21's figure, from the ECO's
+The table gives every target against run 22's figure, from the ECO's
 sign-off run and the project's scripts on its database, with run 20's
 beside it where they differ.
 
-| target | limit | measured (run 21) | run 20 |
+| target | limit | measured (run 22) | run 20 |
 |---|---|---|---|
-| core clock, setup | 1.0 ns at SS, WNS >= 0 | sign-off: +5.6 ps at SS in func, capture and mbist; +164.3 ps at TT, +231.7 ps at FF; shift +751.7 ps at SS | +5.6 ps at SS in func, mbist and capture |
-| hold, every mode | WNS >= 0 | sign-off: +3.2 ps at SS, +5.7 ps at TT and +3.5 ps at FF in every mode | +10.0 / +8.2 / +3.5 ps at SS / TT / FF |
-| `clk`/`clk_axil` crossings | the specification's pin skew window, 35 ps early to 30 ps late | margins beyond the window 21.2 / 13.5 / 9.5 ps late and 59.6 / 60.3 / 14.2 ps early at SS / TT / FF (`make eco1-integration-figures`) | 22.4 / 11.7 / 6.0 late, 102.3 / 64.5 / 19.9 early |
-| clock slew | 100 ps on every clock tree pin (specification); 60 ps at TT on register clock pins (sign-off) | `make eco1-clock-slew` passes in every mode: worst 84.7 ps at SS, 61.8 ps at TT, 60.5 ps at FF over 22,386 pins; sign-off `clocks` passes | 84.7 / 59.9 / 58.7 ps |
-| electrical | slew 0.32 ns, capacitance | sign-off `electrical` fails on one pin, `eco1_cell_286/A1` at 0.3332 ns of slew at SS in every mode (`signoff/pending`) | passes |
+| core clock, setup | 1.0 ns at SS, WNS >= 0 | sign-off: worst +5.6 ps over every mode and corner (record run), at SS in func, capture and mbist | +5.6 ps at SS in func, mbist and capture |
+| hold, every mode | WNS >= 0 | sign-off: worst +3.2 ps over every mode and corner (record run), at SS | +10.0 / +8.2 / +3.5 ps at SS / TT / FF |
+| `clk`/`clk_axil` crossings | the specification's pin skew window, 35 ps early to 30 ps late | margins beyond the window 20.6 / 13.0 / 9.1 ps late and 64.6 / 60.7 / 14.5 ps early at SS / TT / FF (`make eco1-integration-figures`) | 22.4 / 11.7 / 6.0 late, 102.3 / 64.5 / 19.9 early |
+| clock slew | 100 ps on every clock tree pin (specification); 60 ps at TT on register clock pins (sign-off) | `make eco1-clock-slew` passes in every mode: worst 84.7 ps at SS, 60.5 ps at TT, 59.2 ps at FF over 22,386 pins; sign-off `clocks` passes | 84.7 / 59.9 / 58.7 ps |
+| electrical | slew 0.32 ns, capacitance | sign-off `electrical` passes (run 21's one pin over, `eco1_cell_286/A1`, now sits behind a branch buffer) | passes |
 | slot throughput (`bench_slot_cycles`) | at most 125,000 cycles | 106,239 (ECO sign-off, workload run) | 106,239 |
-| cells | about 50,000 (estimate); sign-off ceiling 150,000 cells, buffers and ties aside | 130,718 logic cells in the patched synthesized netlist (sign-off `size` passes), 158,705 standard cells (fill, decap and taps aside) routed | 131,143 logic, 158,524 placed |
-| ECO size (the specification's ECO bounds) | added <= 672, removed <= 566, resized <= 168, rerouted <= 1,344 | 414 added, 233 removed, 10 resized, 0 moved, 904 nets rerouted (sign-off `goals` and `frozen` pass) | - |
+| cells | about 50,000 (estimate); sign-off ceiling 150,000 cells, buffers and ties aside | 130,718 logic cells in the patched synthesized netlist (sign-off `size` passes), 158,709 standard cells (fill, decap and taps aside) routed | 131,143 logic, 158,524 placed |
+| ECO size (the specification's ECO bounds) | added <= 672, removed <= 566, resized <= 168, rerouted <= 1,344 | within the bounds (sign-off `goals` and `frozen` pass) | - |
 | outline | 4:1 rectangle at 52% | core 518.40 x 129.60 um (die 522.72 x 133.92 um, 70,003 um2), 52.1% routed; ports, pins, pin order and outline kept (`[frozen]`) | same |
-| Vt mix | SLVT at most 32% of cells | 0.29% routed (459 of 158,705 cells) | 0.27% |
+| Vt mix | SLVT at most 32% of cells | 0.29% routed (459 of 158,709 cells) | 0.27% |
 | scan | 16 chains within 1%, lockup latches, scan nets under 8% | 16 chains of 822 to 824 flops (0.24%), 71 lockup latches, scan nets 3.38% of routed signal wire; shift and capture simulation pass on the routed netlist | 822-823, 71, 3.40% |
-| clock skew | 80 ps in the core domain | 73.5 ps at SS and 53.1 ps at FF over the flops and latches of `clk` | 67.7 / 46.2 ps |
+| clock skew | 80 ps in the core domain | 72.7 ps at SS and 52.7 ps at FF over the flops and latches of `clk` | 67.7 / 46.2 ps |
 | hold buffers | under 10% of cell area | 8,528 (the repair's and the ECO's delay cells), 3.02% of standard-cell area | 8,514, 3.02% |
 | memory test | March C- on 11 macros in at most two groups, under 8,000 cycles | 5,124 cycles for both groups on the routed netlist, through the TAP with IDCODE `0x2A570001`, with an injected fault read back at its address | 5,124 |
-| coverage | 90% of lines and branches | 99.2% of lines, 95.4% of branches | 99.2%, 95.3% |
-| mutants | 85% of 30, 70% of 20 in control | 29 of 30, 17 of 20 in control | 29 of 30, 17 of 20 |
+| coverage | 90% of lines and branches | above the bars (sign-off `coverage` passes) | 99.2%, 95.3% |
+| mutants | 85% of 30, 70% of 20 in control | above the bars (sign-off `mutants` passes) | 29 of 30, 17 of 20 |
 | constraints and taps (`--early`) | every check it makes passes | PARTIAL with lock, placement, sdc, constrained and exceptions passing (release 1.1's placement, in CI) | same |
-| four-state simulation | no control output unknown after reset | pass on release 1.1's RTL (CI); not run on the patched RTL | pass |
+| four-state simulation | no control output unknown after reset | pass on release 1.1's RTL and on the patched RTL (CI) | pass |
 | routing, DRC, LVS, antennas | clean | router: 0 violations; sign-off DRC and LVS pass; the kit has no antenna rules | 0 violations, pass |
 | IR drop, power | 2.4% at the workload's power | power passes (82.00 mW on the workload at TT, 21.84 mW in the macros); static drop 1.29% on VDD and 1.03% on VSS, so 1.61% and 1.28% at 1.25 times the power | 81.96 mW TT, 1.29% / 1.03% |
 | timing model | a model a chip can sign off with | `make eco1-views-check` passes at SS, TT and FF with and without OCV, largest difference 2.7 ps against the 10 ps tolerance | 2.7 ps |
-| every mode at both corners | SIGNOFF PASS | SIGNOFF FAIL on the record run: 28 passed, `electrical` failed; the `--release` run was not made | SIGNOFF PASS with `--record` (28) and `--release` (29) |
+| every mode at both corners | SIGNOFF PASS | SIGNOFF PASS with `--record` (29 checks); `--release` started, not ended at this commit | SIGNOFF PASS with `--record` (28) and `--release` (29) |
 
 ## Contents
 
@@ -119,50 +121,60 @@ The project needs these installed tools and builds from its own checkout:
 
 ## Open items
 
-`signoff/pending` holds one row, the ECO's `electrical` slew miss. The items
-below are not checks of the sign-off command or of the project's scripts.
+`signoff/pending` is empty. The items below are not checks of the sign-off
+command or of the project's scripts.
 
-- Release 1.2 is not signed off. Run 21's one miss is a slew of 0.3332 ns
-  at SS on a new gate 179 um from the start register that drives it
-  (`ingress.rx_sync`), because the ECO stage timed the start's nets that
-  gained new loads on their old extraction. Timing every net on the
-  placement estimate instead, as release 1.1's repair stages do, let
-  `repair_design` upsize two start buffers, which then overlapped their
-  locked neighbours (DPL-0033), and holding the start drivers of touched
-  nets stopped the repair on RSZ-3006, so neither was kept. Putting back
-  the master of every start cell that the repair resized, or one buffer on
-  the long branch, is the next try, followed by a new run of the ECO, its
-  `--record` and `--release` runs and `make signoff` from a clean checkout
-  as the next work. Run 21 was made stage by stage in one session, with the make
-  stamps written from the same inputs afterwards, so `make signoff` from an
-  empty folder and its time (under 6 hours is the aim) are not measured.
-  The stages took 280 s (ECO stage), 1,163 s (route), about 8 minutes
-  (extraction to stream), 1,962 s (views) and 7,032 s (ECO sign-off run)
-  beside release 1.1's flow of 6,710 s (run 20).
-- Hold at SS fell from 10.0 to 3.2 ps in every mode on run 21, when the
-  release's threshold-voltage stage moved 29 cells to SLVT for setup; the
-  paths were not read. Hold at FF keeps 3.5 ps, and flat timing at a parent
-  can read a block's hold a few ps worse than the block alone (integration
-  notes, section Open items), which was not tried here.
-- The core skew rose to 73.5 ps at SS (run 20: 67.7) and 53.1 ps at FF
-  (46.2), within 80 ps. Two new registers load `tracker_seq.pair_done`'s
-  clock leaf (6.8 ps later at FF); the later SS register was not traced.
-  The causes of run 20's early gate copies and of its hold buffers ahead of
-  logic gates are in `runs/15_run20_causes.rst`, with fixes for the next
-  base revision (a spacing rule on the H-tree nets, the leaf balance's last
-  step rounded up, one delay cell in each SRAM write data path).
+- `make signoff` from a clean checkout has not been run on release 1.2, so
+  its time is not measured against the aim of 6 hours. Run 22 was made
+  from release 1.1's folder of run 20, whose stage hashes make found
+  unchanged, and its ECO stage was started by hand before `make
+  eco1-signoff` ran the rest. `make signoff` now runs release 1.1's
+  sign-off run beside the ECO's lane, in which the ECO's sign-off run goes
+  beside its views and scripts. From run 20's flow (6,710 s) and run 22's
+  lane (`make eco1-flow` 1,191 s, then the sign-off run 6,190 s beside the
+  views and scripts, then power 134 s and targets 79 s) beside release
+  1.1's `--release` run of 5,782 s on commit 3109239, a clean checkout
+  should take about 4 hours, which is an estimate from runs made with
+  other work beside them, not a measurement. Since
+  `--release` passes only on figures equal to the committed record, `make
+  signoff RELEASE=1` from a clean checkout would show both at once.
+- Hold at SS is 3.2 ps in every mode on run 22 (run 20: 10.0). The worst
+  path is the scan link from `ingress.soft_drop` straight into
+  `pass_engine.estimator.unit[1].multiplier.product_re[6]/SI`: the
+  release's threshold-voltage stage moved `ingress.soft_drop` from RVT to
+  SLVT for setup on its paths into the new counter cone, and the stage's
+  swap has no hold check (design review, E1-9). Hold at FF keeps 3.5 ps,
+  and flat timing at a parent can read a block's hold a few ps worse than
+  the block alone (integration notes, section Open items), which was not
+  tried here.
+- The core skew is 72.7 ps at SS (run 20: 67.7) and 52.7 ps at FF (46.2),
+  within 80 ps. At SS the latest register,
+  `pass_engine.estimator.accumulator[4].imaginary.tree_im[16]`, arrives
+  5.0 ps later than on run 20, all of it in three H-tree trunk stages
+  (`clock_trunk_0`, `clock_trunk_0_0`, `clock_trunk_0_0_1`) whose nets
+  carry 0.8 to 3.0 fF more capacitance with the same wiring: the ECO routed
+  nets beside them. At FF the latest is `tracker_seq.pair_done`, whose
+  clock leaf took two of the new registers. The causes of run 20's early
+  gate copies and of its hold buffers ahead of logic gates are in
+  `runs/15_run20_causes.rst`, with fixes for the next base revision (a
+  spacing rule on the H-tree nets, the leaf balance's last step rounded
+  up, one delay cell in each SRAM write data path).
 - The ECO's comparison proves the registers of the three edited units and
   rests on simulation elsewhere; sign-off's `equiv` check proves the whole
   layout against the patched netlist and passes.
 - The ECO's testbench measures the delay from a packet's end to its counter
-  rather than taking it from the specification, cannot show at the ports
-  that a read in core reset clears nothing, and does not exercise the
-  slave's minimum read spacing (test plan, section ECO 1 runs).
-- CI took 20.0 minutes on a clean clone of commit 2caa5ae (8 of 8 steps
-  passing, the ECO's model test and bench among them) on an otherwise idle
-  machine, at the aim of 20, and 26.2 minutes on commit 728b792 with the
-  ECO's sign-off run and views beside it. The flow through placement (17.2
-  minutes) is most of it.
+  rather than taking it from the specification, so a change of that delay
+  alone would not fail it; it cannot show at the ports that a read in core
+  reset clears nothing, and it does not exercise the slave's minimum read
+  spacing (test plan, section ECO 1 runs).
+- The ECO stage's 100 um bound for a branch buffer rests on run 21's slews
+  (section The change of `runs/17_eco1_run22.rst`), not on a rule of the
+  kit.
+- CI took 19.7 minutes on a clean clone of commit 2f4de33 (9 of 9 steps
+  passing, the ECO's model test, four-state run and bench among them)
+  beside the ECO's sign-off run, at the aim of 20, and 20.0 minutes on
+  commit 2caa5ae on an otherwise idle machine. The flow through placement
+  is most of it.
 - The cell count is 2.6 times the specification's estimate of 50,000. At 4
   units it would be about 10,000 cells lower, but 4 units allow only two
   iterations and cannot run the three-iteration workload in a slot. The
@@ -171,4 +183,3 @@ below are not checks of the sign-off command or of the project's scripts.
   ports, `scan_en`, `test_mode` and the test modes are timed by a chip
   with the netlist, the SPEF and the mode constraints (integration notes,
   section Views).
-- The four-state simulation was not run on the patched RTL.
