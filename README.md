@@ -170,10 +170,11 @@ command or of the project's scripts.
 - The ECO stage's 100 um bound for a branch buffer rests on run 21's slews
   (section The change of `runs/17_eco1_run22.rst`), not on a rule of the
   kit.
-- CI took 19.7 minutes on a clean clone of commit 2f4de33 (9 of 9 steps
-  passing, the ECO's model test, four-state run and bench among them)
-  beside the ECO's sign-off run, at the aim of 20, and 20.0 minutes on
-  commit 2caa5ae on an otherwise idle machine. The flow through placement
+- CI took 18.2 minutes on a clean clone of commit 7122914 and 19.7 minutes
+  on one of commit 2f4de33 (9 of 9 steps passing each time, the ECO's model
+  test, four-state run and bench among them), each beside an ECO sign-off
+  run, at the aim of 20, and 20.0 minutes on commit 2caa5ae on an
+  otherwise idle machine. The flow through placement
   is most of it.
 - The cell count is 2.6 times the specification's estimate of 50,000. At 4
   units it would be about 10,000 cells lower, but 4 units allow only two
