@@ -661,8 +661,8 @@ covers.
 Open items
 ----------
 
-Release 1.2 (run 22) is signed off with ``--record``; its ``--release``
-run was started on commit d76e6eb and had not ended when this was written. Run 21's one slew miss (``eco1_cell_286/A1``, on
+Release 1.2 (run 22) is signed off with ``--record`` and
+``--release``. Run 21's one slew miss (``eco1_cell_286/A1``, on
 ``ingress.rx_sync``'s output net) sits behind a branch buffer on run 22,
 and ``signoff/pending`` is empty. Run 20, release 1.1, is signed off with
 ``--record`` and with ``--release``.

@@ -529,9 +529,10 @@ sequences.
        counts, a cancelled one loses them, an answered one carries them.
      - E1-5 and E1-6
 
-On the ECO's sign-off run (run 21) the bench reached 99.2% of lines and
-95.4% of branches, and caught 29 of 30 mutants over all modules and 17 of
-20 in control logic. An earlier run of ``--only
+On the ECO's sign-off runs (run 22, ``--record`` and ``--release``) the
+bench reached 99.2% of lines and 95.4% of branches, and caught
+29 of 30 mutants over all modules and 17 of 20 in control logic (run 21: 99.2%,
+95.4%, 29 and 17). An earlier run of ``--only
 lock,design,bench,coverage,mutants`` on the same bench drew no mutant in
 the ECO's lines, and its survivors were the four of release 1.1.
 Faults planted by hand in scratch copies were caught as follows: release

@@ -97,13 +97,20 @@ about 6,400 s in all, and the sign-off run 6,190 s::
 The record run wrote the ECO's 14 figures to ``runs/signoff.csv``
 (commit d76e6eb), which the ``--release`` run then compared:
 
-The ``--release`` run was started on commit d76e6eb and had not ended when
-this was written.
+``make eco1-signoff-run RELEASE=1`` (``signoff run signoff/gypsum_pnt_eco1.toml -j 8
+--release``) on commit d76e6eb ended::
+
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS gypsum_pnt_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+It took about 5,960 s (routing, the last check, ended at 5,955 s).
 
 The ECO's figures against its bounds, from the ``--release`` run's
 report::
 
-    goals   6 of 6 items passed (the figures are in the release run's report)
+    cells_added 418 (at most 672)    cells_removed 233 (at most 566)
+    cells_resized 10 (at most 168)   cells_moved 0
+    nets_rerouted 912 (at most 1,344)
 
 Release 1.1's configuration passed ``--release`` again on commit 3109239,
 with run 20's database and record, after its common settings had moved to
@@ -166,7 +173,38 @@ revision (``runs/15_run20_causes.rst``) would also hold it.
 Against run 20
 --------------
 
-The table follows the ``--release`` run.
+==============================  ==========================  ==========================  ==========================
+figure                          run 20 (release 1.1)        run 21 (ECO 1, failed)      run 22 (release 1.2)
+==============================  ==========================  ==========================  ==========================
+setup SS / TT / FF, func        +5.6 / +166.4 / +233.2      +5.6 / +164.3 / +231.7      +5.6 / +164.8 / +232.1
+setup SS / TT / FF, capture     +5.6 / +166.4 / +233.3      +5.6 / +164.3 / +231.8      +5.6 / +164.8 / +232.1
+setup SS / TT / FF, mbist       +5.6 / +166.4 / +233.2      +5.6 / +164.3 / +231.7      +5.6 / +164.8 / +232.1
+setup SS / TT / FF, shift       +752.0 / +805.4 / +835.8    +751.7 / +803.8 / +834.9    +751.2 / +804.3 / +835.2
+hold SS / TT / FF, func         +10.0 / +8.2 / +3.5         +3.2 / +5.7 / +3.5          +3.2 / +5.7 / +3.5
+hold SS / TT / FF, capture      +10.0 / +8.2 / +3.5         +3.2 / +5.7 / +3.5          +3.2 / +5.7 / +3.5
+hold SS / TT / FF, mbist        +15.6 / +10.7 / +3.5        +3.2 / +5.7 / +3.5          +3.2 / +5.7 / +3.5
+hold SS / TT / FF, shift        +10.0 / +8.2 / +3.5         +3.2 / +5.7 / +3.5          +3.2 / +5.7 / +3.5
+core skew SS / FF (own)         67.7 / 46.2 ps              73.5 / 53.1 ps              72.7 / 52.7 ps
+worst clock tree pin SS/TT/FF   84.7 / 59.9 / 58.7 ps       84.7 / 61.8 / 60.5 ps       84.7 / 60.5 / 59.2 ps
+hold buffers                    8,514, 3.02%                8,528, 3.02%                8,528, 3.02%
+logic cells (synthesized)       131,143                     130,718                     130,718
+placed standard cells           158,524                     158,705                     158,709
+cell area                       20,573 um2                  20,592 um2                  20,593 um2
+routed utilization              52.1%                       52.1%                       52.1%
+SLVT share                      0.27%                       0.29%                       0.29%
+wire, vias                      909,344 um, 1,519,916       919,041 um, 1,525,410       919,189 um, 1,525,460
+workload power TT               81.96 mW                    82.00 mW                    82.00 mW
+power SS / FF (own)             72.14 / 102.06 mW           72.17 / 102.11 mW           72.17 / 102.11 mW
+static drop, sign-off           1.29%                       1.29%                       1.29%
+scan chains, lockups            822-823, 71                 822-824, 71                 822-824, 71
+MBIST cycles                    5,124                       5,124                       5,124
+timing model, largest error     2.7 ps                      2.7 ps                      2.7 ps
+cells added / removed           -                           414 / 233                   418 / 233
+cells resized / moved           -                           10 / 0                      10 / 0
+nets rerouted                   -                           904                         912
+coverage lines / branches       99.2% / 95.3%               99.2% / 95.4%               99.2% / 95.4%
+mutants all / control           29 of 30 / 17 of 20         29 of 30 / 17 of 20         29 of 30 / 17 of 20
+==============================  ==========================  ==========================  ==========================
 
 Slacks are the sign-off's, in ps; run 21's are from its failed record run.
 

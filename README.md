@@ -14,12 +14,13 @@ IEEE 1149.1 TAP.
 
 *Run 22 (release 1.2, ECO 1 on release 1.1) after routing, standard cells coloured by unit (drawn from `build/eco1/flow/final.odb` by `flow/layout_units.py` and `flow/layout_image.py`).*
 
-**Status: release 1.2 is signed off with `--record`; its `--release` run
-was started on commit d76e6eb, which holds the record, and had not ended at this commit.** Release 1.2 is ECO 1 on release 1.1 (commit 23bbd8b, run
+**Status: release 1.2 is signed off with `--record` and `--release`.** Release 1.2 is ECO 1 on release 1.1 (commit 23bbd8b, run
 20), made as run 22 by the ECO stage of commit b19c125 on run 20's routed
 database, and recorded at commit 2f4de33 (`runs/17_eco1_run22.rst`). The
 ECO's `signoff run --record` ended `SIGNOFF PASS gypsum_pnt_eco1: 29
-passed`, and every project script passes on its database. Release 1.1's
+passed`, its `--release` run on commit d76e6eb ended `SIGNOFF PASS
+gypsum_pnt_eco1: 30 passed`, and every project script passes on its
+database. Release 1.1's
 configuration passed `--release` again on commit 3109239 (`SIGNOFF PASS
 gypsum_pnt: 29 passed`, run 20's database and record), after its common
 settings moved to `signoff/gypsum_pnt.common.toml`. `signoff/pending` is empty. The hand-off
@@ -44,28 +45,28 @@ beside it where they differ.
 
 | target | limit | measured (run 22) | run 20 |
 |---|---|---|---|
-| core clock, setup | 1.0 ns at SS, WNS >= 0 | sign-off: worst +5.6 ps over every mode and corner (record run), at SS in func, capture and mbist | +5.6 ps at SS in func, mbist and capture |
-| hold, every mode | WNS >= 0 | sign-off: worst +3.2 ps over every mode and corner (record run), at SS | +10.0 / +8.2 / +3.5 ps at SS / TT / FF |
+| core clock, setup | 1.0 ns at SS, WNS >= 0 | sign-off: func +5.6 / +164.8 / +232.1, capture +5.6 / +164.8 / +232.1, mbist +5.6 / +164.8 / +232.1 ps at SS / TT / FF; shift +751.2 / +804.3 / +835.2 ps | +5.6 ps at SS in func, mbist and capture |
+| hold, every mode | WNS >= 0 | sign-off: func +3.2 / +5.7 / +3.5, shift +3.2 / +5.7 / +3.5, capture +3.2 / +5.7 / +3.5, mbist +3.2 / +5.7 / +3.5 ps at SS / TT / FF | +10.0 / +8.2 / +3.5 ps at SS / TT / FF |
 | `clk`/`clk_axil` crossings | the specification's pin skew window, 35 ps early to 30 ps late | margins beyond the window 20.6 / 13.0 / 9.1 ps late and 64.6 / 60.7 / 14.5 ps early at SS / TT / FF (`make eco1-integration-figures`) | 22.4 / 11.7 / 6.0 late, 102.3 / 64.5 / 19.9 early |
 | clock slew | 100 ps on every clock tree pin (specification); 60 ps at TT on register clock pins (sign-off) | `make eco1-clock-slew` passes in every mode: worst 84.7 ps at SS, 60.5 ps at TT, 59.2 ps at FF over 22,386 pins; sign-off `clocks` passes | 84.7 / 59.9 / 58.7 ps |
 | electrical | slew 0.32 ns, capacitance | sign-off `electrical` passes (run 21's one pin over, `eco1_cell_286/A1`, now sits behind a branch buffer) | passes |
 | slot throughput (`bench_slot_cycles`) | at most 125,000 cycles | 106,239 (ECO sign-off, workload run) | 106,239 |
 | cells | about 50,000 (estimate); sign-off ceiling 150,000 cells, buffers and ties aside | 130,718 logic cells in the patched synthesized netlist (sign-off `size` passes), 158,709 standard cells (fill, decap and taps aside) routed | 131,143 logic, 158,524 placed |
-| ECO size (the specification's ECO bounds) | added <= 672, removed <= 566, resized <= 168, rerouted <= 1,344 | within the bounds (sign-off `goals` and `frozen` pass) | - |
+| ECO size (the specification's ECO bounds) | added <= 672, removed <= 566, resized <= 168, rerouted <= 1,344 | 418 added, 233 removed, 10 resized, 0 moved, 912 nets rerouted (sign-off `goals` and `frozen` pass) | - |
 | outline | 4:1 rectangle at 52% | core 518.40 x 129.60 um (die 522.72 x 133.92 um, 70,003 um2), 52.1% routed; ports, pins, pin order and outline kept (`[frozen]`) | same |
 | Vt mix | SLVT at most 32% of cells | 0.29% routed (459 of 158,709 cells) | 0.27% |
 | scan | 16 chains within 1%, lockup latches, scan nets under 8% | 16 chains of 822 to 824 flops (0.24%), 71 lockup latches, scan nets 3.38% of routed signal wire; shift and capture simulation pass on the routed netlist | 822-823, 71, 3.40% |
 | clock skew | 80 ps in the core domain | 72.7 ps at SS and 52.7 ps at FF over the flops and latches of `clk` | 67.7 / 46.2 ps |
 | hold buffers | under 10% of cell area | 8,528 (the repair's and the ECO's delay cells), 3.02% of standard-cell area | 8,514, 3.02% |
 | memory test | March C- on 11 macros in at most two groups, under 8,000 cycles | 5,124 cycles for both groups on the routed netlist, through the TAP with IDCODE `0x2A570001`, with an injected fault read back at its address | 5,124 |
-| coverage | 90% of lines and branches | above the bars (sign-off `coverage` passes) | 99.2%, 95.3% |
-| mutants | 85% of 30, 70% of 20 in control | above the bars (sign-off `mutants` passes) | 29 of 30, 17 of 20 |
+| coverage | 90% of lines and branches | 99.2% of lines, 95.4% of branches | 99.2%, 95.3% |
+| mutants | 85% of 30, 70% of 20 in control | 29 of 30, 17 of 20 in control | 29 of 30, 17 of 20 |
 | constraints and taps (`--early`) | every check it makes passes | PARTIAL with lock, placement, sdc, constrained and exceptions passing (release 1.1's placement, in CI) | same |
 | four-state simulation | no control output unknown after reset | pass on release 1.1's RTL and on the patched RTL (CI) | pass |
 | routing, DRC, LVS, antennas | clean | router: 0 violations; sign-off DRC and LVS pass; the kit has no antenna rules | 0 violations, pass |
 | IR drop, power | 2.4% at the workload's power | power passes (82.00 mW on the workload at TT, 21.84 mW in the macros); static drop 1.29% on VDD and 1.03% on VSS, so 1.61% and 1.28% at 1.25 times the power | 81.96 mW TT, 1.29% / 1.03% |
 | timing model | a model a chip can sign off with | `make eco1-views-check` passes at SS, TT and FF with and without OCV, largest difference 2.7 ps against the 10 ps tolerance | 2.7 ps |
-| every mode at both corners | SIGNOFF PASS | SIGNOFF PASS with `--record` (29 checks); `--release` started, not ended at this commit | SIGNOFF PASS with `--record` (28) and `--release` (29) |
+| every mode at both corners | SIGNOFF PASS | SIGNOFF PASS with `--record` (29 checks); `--release` (30 checks) on commit d76e6eb | SIGNOFF PASS with `--record` (28) and `--release` (29) |
 
 ## Contents
 
