@@ -3,9 +3,9 @@ PYTHON ?= python3
 SIGNOFF_CONFIG ?= signoff/gypsum_pnt.toml
 SIGNOFF_NAME = $(basename $(notdir $(SIGNOFF_CONFIG)))
 
-# Release 1.2's ECO is the hand-off, so release 1.1's own netlist
-# simulations and checks write under build/ unless the ECO's make names
-# the hand-off folder and its revision.
+# Release 1.3's ECO is the hand-off, so release 1.1's own netlist
+# simulations and checks write under build/ unless an ECO's make names the
+# hand-off folder and its revision.
 HANDOFF ?= build/handoff
 MBIST_REVISION ?= 1
 MBIST_SEQUENCE ?= generated
@@ -16,10 +16,11 @@ CHECK_OUT ?= build
 
 include flow/flow.mk
 include eco/eco.mk
+include eco/eco2.mk
 
 # the checks that CI runs on every landing
 test:
-	@scripts/run_checks.sh model-test eco1-model-test vectors-check fourstate eco1-fourstate bench+eco1-bench+flow-place early
+	@scripts/run_checks.sh model-test eco2-model-test vectors-check fourstate eco2-fourstate bench+eco2-bench+flow-place early
 
 model-test:
 	$(PYTHON) model/test_model.py
@@ -44,11 +45,13 @@ early: $(FLOW_OUT)/5_gpl.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_OUT)/5_gpl.odb --out build/signoff/early
 
 # Full sign-off from a clean checkout: release 1.1's layout beside the
-# ECO's synthesis, then release 1.1's sign-off run beside the ECO's lane,
-# which routes ECO 1 and runs the command on it beside its views, netlist
-# simulations and the project's own checks, since the ECO is the hand-off.
+# ECOs' synthesis, then ECO 1's layout, which is ECO 2's start, then release
+# 1.1's sign-off run beside ECO 2's lane, which routes ECO 2 and runs the
+# command on it beside its views, netlist simulations and the project's own
+# checks, since ECO 2 is the hand-off. ECO 1's own sign-off lane runs at the
+# commit that the README names.
 signoff:
-	@scripts/run_checks.sh flow-final+eco1-synth signoff-run+eco1-signoff
+	@scripts/run_checks.sh flow-final+eco1-synth+eco2-synth eco1-flow signoff-run+eco2-signoff
 
 eco1-signoff:
 	@scripts/run_checks.sh eco1-flow \

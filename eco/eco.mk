@@ -10,12 +10,15 @@ ECO_COPIED := rtl tb model sim tests design.json
 
 ifndef ECO_INNER
 
-define eco_hash
-$(ECO_OUT)/hash/$(1).sha: $(2) FORCE
+# a stage's hash file in the folder given, rewritten only when the content
+# of its inputs changes
+define eco_hash_in
+$(3)/hash/$(1).sha: $(2) FORCE
 	@mkdir -p $$(@D)
 	@sha256sum $(2) > $$@.new.$$$$PPID
 	@if cmp -s $$@.new.$$$$PPID $$@; then rm $$@.new.$$$$PPID; else mv $$@.new.$$$$PPID $$@; fi
 endef
+eco_hash = $(call eco_hash_in,$(1),$(2),$(ECO_OUT))
 
 # patched copy of the sources
 $(eval $(call eco_hash,source,$(sort $(shell find $(filter-out design.json,$(ECO_COPIED)) -type f)) design.json \
@@ -102,7 +105,7 @@ $(ECO_FLOW)/11_drt.odb: $(ECO_OUT)/hash/11_drt.sha
 # routed database stands in for the start of those stages, so make is told
 # not to look behind it.
 ECO_MAKE = $(MAKE) --no-print-directory -o $(ECO_FLOW)/11_drt.odb ECO_INNER=1 FLOW_OUT=$(ECO_FLOW) \
-    SIGNOFF_CONFIG=signoff/gypsum_pnt_eco1.toml HANDOFF=handoff MBIST_REVISION=2 \
+    SIGNOFF_CONFIG=signoff/gypsum_pnt_eco1.toml HANDOFF=$(ECO_OUT)/handoff MBIST_REVISION=2 \
     MBIST_SEQUENCE=handoff/mbist_tap_sequence.txt CHECK_OUT=$(ECO_OUT)
 .PHONY: eco1-synth eco1-flow eco1-frozen
 eco1-synth: $(ECO_FLOW)/1_synth_yosys.v

@@ -1,7 +1,8 @@
 source flow/setup.tcl
 source flow/vt_hold.tcl
 
-# The start is release 1.1's routed database, timed on its own extraction.
+# The start is the previous release's routed database, timed on its own
+# extraction.
 set base_dir $::env(ECO_BASE)
 read_db $base_dir/final.odb
 read_guides $base_dir/10_grt.guide
@@ -11,8 +12,16 @@ set_flow_dont_use
 set ::clock_tree_built 1
 read_mode_sdc flow
 open_held_clock_gates
-set_clock_uncertainty -hold 33 -from [get_clocks clk] -to [get_clocks clk_axil]
-set_clock_uncertainty -hold 33 -from [get_clocks clk_axil] -to [get_clocks clk]
+
+# The clk and clk_axil crossings are repaired with the hold uncertainty that
+# the ECO names, clk to clk_axil first. ECO 1 kept the 33 ps of release
+# 1.1's own repair stages, which lies below the constraints' 38 and 43 ps.
+set eco_name [expr {[info exists ::env(ECO_NAME)] ? $::env(ECO_NAME) : "eco1"}]
+set eco_title "ECO [string range $eco_name 3 end]"
+lassign [expr {[info exists ::env(ECO_CROSSING_HOLD)] ? $::env(ECO_CROSSING_HOLD) : "33 33"}] \
+    hold_to_axil hold_from_axil
+set_clock_uncertainty -hold $hold_to_axil -from [get_clocks clk] -to [get_clocks clk_axil]
+set_clock_uncertainty -hold $hold_from_axil -from [get_clocks clk_axil] -to [get_clocks clk]
 
 set db [ord::get_db]
 set block [ord::get_db_block]
@@ -135,6 +144,26 @@ proc register_output {name pin} {
 
 proc added_output {name pin} {
     return [output_net [find_cell $name] $pin]
+}
+
+# An output port is driven by the buffer beside its pin, whose input takes
+# the new logic.
+proc drive_port {name net} {
+    global block
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} {
+        error "no port $name"
+    }
+    set buffer ""
+    foreach iterm [[$bterm getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set buffer [$iterm getInst]
+        }
+    }
+    if {$buffer eq "" || ![string match BUF* [[$buffer getMaster] getName]]} {
+        error "port $name is not driven by a buffer"
+    }
+    reconnect [$buffer getName] A $net
 }
 
 proc connect {name pin net} {
@@ -308,7 +337,7 @@ foreach inst $added_cells {
     lassign [$inst getLocation] x y
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
-        if {![$iterm isInputSignal] || $net eq "NULL" || [string match eco1_* [$net getName]]
+        if {![$iterm isInputSignal] || $net eq "NULL" || [string match ${eco_name}_* [$net getName]]
                 || [$net getSigType] in {POWER GROUND CLOCK} || $iterm in [lmap pin {CLK SE} {$inst findITerm $pin}]} {
             continue
         }
@@ -508,7 +537,7 @@ dict for {name iterms} $branch_loads {
     set pins [lmap iterm $iterms {get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]
     insert_buffer -buffer_cell $branch_cell -load_pins $pins \
         -location [list [ord::dbu_to_microns $dx] [ord::dbu_to_microns $dy]] \
-        -buffer_name eco1_branch_$branches -net_name eco1_branch_net_$branches
+        -buffer_name ${eco_name}_branch_$branches -net_name ${eco_name}_branch_net_$branches
     # insert_buffer appends a number to both names, so the new net is taken
     # from a load
     set branch_net [[lindex $iterms 0] getNet]
@@ -605,7 +634,7 @@ for {set round 0} {$round < 4} {incr round} {
         incr inserted
         insert_buffer -buffer_cell $delay_cell -load_pins $pin \
             -location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]] \
-            -buffer_name eco1_hold_$inserted -net_name eco1_hold_net_$inserted
+            -buffer_name ${eco_name}_hold_$inserted -net_name ${eco_name}_hold_net_$inserted
         $owner setDoNotTouch $held
         touch [$db_pin getNet]
     }
@@ -682,7 +711,7 @@ foreach name [lsort $added_names] {
 }
 close $file
 set file [open $flow_dir/frozen.toml w]
-puts $file "# written by flow/eco_patch.tcl: the cells that ECO 1 removes, and its new registers"
+puts $file "# written by flow/eco_patch.tcl: the cells that $eco_title removes, and its new registers"
 puts $file "\[frozen\]"
 puts $file "except = \["
 foreach name [concat [lsort $removed_cells] [lsort $added_clock_sinks]] {

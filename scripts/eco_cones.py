@@ -345,7 +345,7 @@ def write_aligned(new, renamed, old, netlist, aligned):
     open(aligned, "w").write(text)
 
 
-def write_edits(old, new, labels, changed, added, prefix, path):
+def write_edits(old, new, labels, changed, added, outputs, prefix, path):
     targets = []
     for key in sorted(changed):
         cell = new.cells[new.registers[key]]
@@ -356,9 +356,18 @@ def write_edits(old, new, labels, changed, added, prefix, path):
         for pin in new.inputs(new.registers[key]):
             if pin not in ("CLK", "GCLK", "SE", "SI"):
                 targets.append((key, pin, cell["connections"][pin]))
+    # an output bit whose logic changed is driven from its new cone
+    ports = []
+    for port in outputs:
+        old_bits = old.module["ports"][port]["bits"]
+        for index, bit in enumerate(new.module["ports"][port]["bits"]):
+            if new.bit_value(bit) != old.bit_value(old_bits[index]):
+                ports.append((new.port_bit(port, index), bit))
     cone = set()
     for key, pin, bits in targets:
         cone |= new.cone(bits)
+    for port, bit in ports:
+        cone |= new.cone([bit])
     cone = sorted(cone)
     names = {cell: "{}cell_{}".format(prefix, index) for index, cell in enumerate(cone)}
     nets = {}
@@ -405,6 +414,8 @@ def write_edits(old, new, labels, changed, added, prefix, path):
         name = new.registers[key] if key in added else old.registers[labels[key]]
         for bit in bits:
             lines.append("reconnect {} {} {}".format(tcl_name(name), pin, net_of(bit)))
+    for port, bit in ports:
+        lines.append("drive_port {} {}".format(tcl_name(port), net_of(bit)))
     open(path, "w").write("\n".join(lines) + "\n")
     return cone, nets
 
@@ -462,12 +473,12 @@ def main():
     if args.align:
         write_aligned(new, renamed, old, args.align[0], args.align[1])
     if args.edits:
-        if removed or outputs:
-            sys.exit("removed registers or changed outputs are not handled: see {}".format(args.report))
+        if removed:
+            sys.exit("removed registers are not handled: see {}".format(args.report))
         for key, pins in changed.items():
             if "CLK" in pins:
                 sys.exit("the clock of {} changed".format(key))
-        cone, nets = write_edits(old, new, labels, changed, added, args.prefix, args.edits)
+        cone, nets = write_edits(old, new, labels, changed, added, outputs, args.prefix, args.edits)
         report.write("cone cells {}\n".format(len(cone)))
         report.write("cone nets {}\n".format(len(nets)))
     report.close()

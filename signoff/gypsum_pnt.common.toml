@@ -47,12 +47,6 @@ names = ["axil_bresp[0]", "axil_rresp[0]"]
 reason = "the block answers only OKAY and SLVERR, so the low response bit is always 0"
 
 [[crossing]]
-scheme = "synchroniser"
-from = ["mbist.busy", "mbist.done", "tap.mbist_start_toggle"]
-modes = ["func", "mbist"]
-reason = "tck is asynchronous to clk; each of these single bits enters a two-flop synchronizer"
-
-[[crossing]]
 scheme = "qualified"
 from = ["buffer_memories.soft_macro[*].memory.collar.bist_fail", "buffer_memories.soft_macro[*].memory.collar.bist_fail_addr", "buffer_memories.wide_macro[*].memory.collar.bist_fail", "buffer_memories.wide_macro[*].memory.collar.bist_fail_addr", "stats_memory.macro.collar.bist_fail", "stats_memory.macro.collar.bist_fail_addr", "mbist.cycles"]
 modes = ["func", "mbist"]

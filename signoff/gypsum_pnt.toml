@@ -5,3 +5,10 @@ design = "design.json"
 synth = "build/flow/1_synth.v"
 odb = "build/flow/final.odb"
 gds = "build/flow/final.gds"
+
+# the memory test state into the TAP
+[[crossing]]
+scheme = "synchroniser"
+from = ["mbist.busy", "mbist.done", "tap.mbist_start_toggle"]
+modes = ["func", "mbist"]
+reason = "tck is asynchronous to clk; each of these single bits enters a two-flop synchronizer"

@@ -28,3 +28,10 @@ max = 168
 [[goal]]
 figure = "nets_rerouted"
 max = 1344
+
+# the memory test state into the TAP
+[[crossing]]
+scheme = "synchroniser"
+from = ["mbist.busy", "mbist.done", "tap.mbist_start_toggle"]
+modes = ["func", "mbist"]
+reason = "tck is asynchronous to clk; each of these single bits enters a two-flop synchronizer"
