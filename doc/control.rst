@@ -24,9 +24,11 @@ outstanding from acceptance until its R transfer. The address is decoded at
 the accepting edge, so a register read has ``axil_rvalid`` high in the next
 cycle.
 
-All readies and valids of the port are ANDed with ``rst_axil_n``. The
-registers clear at the first edge that samples the reset low, and the gate
-keeps the port quiet in the cycle before that edge.
+All readies and valids of the port are ANDed with the domain's reset
+register (*gypsum-pnt specification*, section Resets), so they fall at the
+``clk_axil`` edge at which that register goes low. The registers clear at
+the next edge, the first that samples it low, and the gate keeps the port
+quiet in the cycle between.
 
 Writes to read-only registers and to the statistics window are ignored with
 OKAY. A write of 1 to ``CTRL.COEF_RESET`` sets the pending bit, and
@@ -91,8 +93,8 @@ core reset                  ends the read with SLVERR and data 0 at the       cl
                             accepting edge or any later edge up to the        macro read in flight is lost
                             taking of the answer that sees ``core_rst_n``
                             low, and drops the request
-AXI4-Lite reset             clears the request and any unsent R response      sees the request low at its next edge and
-                            unsent, and refuses reads until the reset ends    abandons the read, and a macro read in flight
+AXI4-Lite reset             clears the request and any unsent R response,     sees the request low at its next edge and
+                            and refuses reads until the reset ends            abandons the read, and a macro read in flight
                                                                               is never captured
 ==========================  ================================================  ==================================================
 

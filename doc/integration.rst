@@ -162,6 +162,14 @@ input streams are out of sync, and the first packet that the block takes on
 each is a slot start. In shift and capture the synchronizers are bypassed
 and the pins reach the registers directly.
 
+When ``rst_n`` or ``rst_axil_n`` falls, every output of its domain keeps
+its value until the domain's next clock edge. The readies and valids fall
+at the edge at which the domain's registered reset acts, the third edge
+after the pin falls at the latest. From power-up until that edge the
+registers behind a valid hold random values, so a receiver must take no
+beat or response from the block until the block's reset has acted, at the
+third clock edge of the domain with the pin low.
+
 The constraints bound the path from ``rst_n`` and ``rst_axil_n`` to the
 clears of their synchronizers by one core period, and the path from
 ``trst_n`` to the TAP registers by 40% of the ``tck`` period, counted from
@@ -300,8 +308,12 @@ The memory test runs March C- at 1.0 GHz in two groups, started and read
 through the TAP. Group A holds the eight 256x128 macros (0 to 7) and group
 B the two 256x64 and the 64x256 macro (8 to 10), and A runs first. The test
 needs ``test_mode`` and ``scan_en`` low, ``clk`` running and ``rst_n`` and
-``trst_n`` high. A start while the core is in reset is ignored. While the
-test runs both streams refuse transfers, and the memory contents are lost.
+``trst_n`` high. A start takes effect at the rising ``tck`` edge that
+leaves Update-DR. It is ignored when that edge comes two ``clk`` cycles or
+more before ``rst_n`` rises and runs when it comes two cycles or more
+after, and in between either can happen. From the start's arrival in the
+core until the test ends both streams refuse transfers, and the memory
+contents are lost.
 
 The sequence ``handoff/mbist_tap_sequence.txt`` gives one line per ``tck``
 cycle (``tms``, ``tdi`` and the expected ``tdo``). It applies ``tms`` and
@@ -326,12 +338,14 @@ step  instruction                     code    DR      data in, and the capture e
 
 Every Capture-IR gives ``0001``. The final Capture-DR comes 410 ``tck``
 cycles after the Update-DR that starts the test. That is the specification's
-limit of 8,000 core cycles (400 ``tck`` cycles) plus 10 for the start and
-done synchronizers and the core's wait for idle, so a test that overran the
-limit would read done low. MBIST_RESULT holds done, busy, the test's length
-in core cycles and each macro's fail flag and first failing address, as
-*gypsum-pnt interface*, section JTAG, specifies. The sequence does not
-compare the length, so the tester must read it.
+limit of 8,000 core cycles (400 ``tck`` cycles) plus 10 for the start's
+crossing, the core's wait for idle and the done crossing, which shows in a
+Capture-DR from the fifth or sixth rising ``tck`` edge after done rises. A
+test that overran the limit would therefore read done low. MBIST_RESULT
+holds done, busy, the test's length in core cycles and each macro's fail
+flag and first failing address, as *gypsum-pnt interface*, section JTAG,
+specifies. The sequence does not compare the length, so the tester must
+read it.
 
 The sequence was replayed on run 22's routed netlist in Verilator 5.046,
 with ``tck`` 0.05% slow so that its edges drift across the core period, and

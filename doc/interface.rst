@@ -140,8 +140,10 @@ offset   name          access  reset        fields
 0x008    SIGMA2        RW      1            15:0 noise power for the re-equalizer, taken at slot start
 0x00C    THRESH        RW      0x100        31:0 solve threshold, taken at slot start
 0x010    STATUS        RO      0            0 tracker busy; 1 rx stream in sync; 2 soft stream in
-                                            sync; 3 memory test active; 5:4 iterations of the
-                                            current slot
+                                            sync; 3 memory test active, from the start's arrival
+                                            in the core until the test ends; 5:4 iterations of
+                                            the current slot, 0 after a core reset and kept
+                                            through a memory test until the next slot start
 0x014    IRQ_STATUS    W1C     0            0 symbol done; 1 symbol flagged; 2 packet dropped or
                                             discarded; 3 slot done (symbol 13 done)
 0x018    IRQ_ENABLE    RW      0            3:0 one enable per IRQ_STATUS bit
@@ -196,6 +198,8 @@ case                                                outcome
 ==================================================  ==========================================
 statistics write by the tracker and an AXI4-Lite    the write goes first; the read waits
 read in the same cycle
+register read accepted at the ``clk_axil`` edge     the read returns the value before the
+that writes that register                           write
 a register write and the slot start that takes it   order is free: the slot takes the old or
 in the same cycle                                   the new value
 write of 1 to IRQ_STATUS and a new event on that    the event wins; the bit stays set
@@ -224,14 +228,17 @@ access in the first ``clk_axil`` cycle after a      served as in normal operatio
 reset ends                                          read clears only when the core is out of
                                                     reset
 memory test started over the TAP while a symbol is  the symbol and its output finish first;
-in flight                                           the test then starts
+in flight                                           the test then starts. Both streams refuse
+                                                    transfers from the start's arrival in the
+                                                    core until the test ends
 ==================================================  ==========================================
 
 JTAG
 ----
 
 The TAP follows IEEE 1149.1 with a 4-bit instruction register. Capture-IR
-loads ``0001``. Test-Logic-Reset selects IDCODE.
+loads ``0001``. Test-Logic-Reset, which ``trst_n`` forces, selects IDCODE
+and clears the held MBIST_CTRL groups.
 
 ============  ======  ==========  ============================================================
 instruction   code    DR length   data register
@@ -256,7 +263,25 @@ Macros 0 to 3 are the grid memory, 4 to 7 the channel estimate, 8 and 9 the
 soft symbols and 10 the statistics memory. The length counts the clock
 edges from the first March operation to the edge that registers the last
 compare, both included. Macros of a group that was not selected read as
-passing. MBIST_CTRL captures the held group bits with start 0.
+passing. Busy is 1 from the start's arrival in the core, including the
+wait for the symbol in flight, until the test sets done or a core reset
+stops it.
+
+Done and busy each cross from ``clk`` to ``tck`` in a two-flop
+synchronizer, and the TAP takes the synchronized pair only when two
+successive rising ``tck`` edges sample it alike. Every Capture-DR of
+MBIST_RESULT therefore returns a state that the test held: idle (all 0),
+busy alone, or done with its results. A change of done or busy in the core
+is first sampled at the next rising ``tck`` edge, or one edge later when a
+first stage resolves late. The held pair takes it three rising ``tck``
+edges after that sample, so a Capture-DR shows it from the fifth rising
+``tck`` edge after the change (the sixth when a synchronizer resolves
+late).
+
+MBIST_CTRL captures start as 0 and, in bits 2:1, the groups shifted in
+with the last Update-DR that had start set. An Update-DR without start
+leaves them. A start takes effect at the rising ``tck`` edge that leaves
+Update-DR.
 
 Every test starts from clean results. An accepted start clears the length
 and the fail flag and first failing address of all 11 macros before the
@@ -270,11 +295,18 @@ request                                             outcome
 start with neither group selected                   ignored
 start after a test that found a failing macro       the earlier results are cleared, and the
                                                     new test reports only its own failures
-start while a test runs, or while the core is in    ignored
-reset
+start while a test waits for the symbol in flight   ignored
+or runs
+start during a core reset or just after it          ignored when the edge that leaves Update-DR
+                                                    comes 2 ``clk`` cycles or more before
+                                                    ``rst_n`` rises, and run when it comes 2
+                                                    ``clk`` cycles or more after; in between
+                                                    either can happen
 trst_n or a TMS reset alone                         never starts a test
+core reset while a start waits for the symbol in    the start is dropped and no test runs
+flight
 core reset during a test                            the test stops, done is cleared, and the
                                                     hold is released; MBIST_RESULT then reads
-                                                    0 but for busy, and the cycle count and
-                                                    fail flags clear at the next start
+                                                    all zeros, and the cycle count and fail
+                                                    flags clear at the next start
 ==================================================  ==========================================

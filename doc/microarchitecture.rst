@@ -23,7 +23,8 @@ Units
 unit             modules                                         contents
 ===============  ==============================================  ============================================
 top              gypsum_pnt                                      reset synchronizers, clock muxes, clock gates
-                                                                 of the units, the units, port ready gating
+                                                                 of the units, the units, port ready and valid
+                                                                 gating
 ingress          ingress, buffer_memories                        stream slaves, packet checks, symbol
                                                                  bookkeeping and pairing, the ten data
                                                                  macro wrappers with their port merges
@@ -138,7 +139,8 @@ soft_rd_half        out    1      half of the request
 soft_rd_beat        out    8      beat 0 to 197
 soft_rdata          in     64     beat data, 3 edges after the request edge
 eq_tdata, eq_tuser  out           output stream, as at the block's ports
-eq_tlast, eq_tvalid
+eq_tlast            out    1
+eq_tvalid           out    1
 eq_tready           in     1
 ==================  =====  =====  ==============================================================
 
@@ -243,5 +245,8 @@ operation, in both groups. The clear is taken on the collar's check clock,
 which runs only while ``bist_mode`` is high, so the lanes raise
 ``bist_mode`` from SETUP onwards and not only for RUN and DRAIN.
 
-``tap`` runs on the ``tck`` tree. Its result register captures the ``mbist``
-outputs only when a synchronized done is high.
+``tap`` runs on the ``tck`` tree. Done and busy each pass a ``sync_2ff``,
+and ``tap`` takes the synchronized pair into ``done_held`` and
+``busy_held`` only when it equals the pair sampled at the edge before
+(``done_sampled``, ``busy_sampled``). Its result register captures the
+``mbist`` outputs only when ``done_held`` is high.

@@ -300,6 +300,9 @@ beats and a soft-symbol packet 198. Each stream keeps its own state.
 * After a core reset or a memory test, and after a dropped packet, a stream
   is out of sync and discards whole packets until a slot-start packet: on
   ``rx`` a channel-estimate packet, on ``soft`` the packet of symbol 0.
+  A core reset or a memory test also ends the packet in progress on both
+  streams. The next beat starts a new packet with its own ``tuser``, and
+  the tail of a cut packet is judged as a packet of its own.
 * In sync, a stream is in slot s and expects, on ``rx``, grid symbols 0 to
   13 of slot s after the channel estimate, and on ``soft`` symbols 1 to 13
   after symbol 0.
@@ -361,7 +364,11 @@ Transfers between ``clk`` and ``clk_axil`` are timed as synchronous paths of
 one core period. A core event that the AXI4-Lite side must see is held for
 two core cycles, so exactly one ``clk_axil`` edge samples it. Every crossing
 to or from ``tck`` goes through a two-flop synchronizer or is data held
-stable and qualified by a synchronized signal.
+stable and qualified by a synchronized signal. The memory test's done and
+busy change at one ``clk`` edge. Each passes a two-flop synchronizer, and
+the TAP takes the synchronized pair only when two successive ``tck``
+samples agree, which keeps a capture from mixing the states before and
+after a change. That pair qualifies the test's results.
 
 The chip makes ``clk_axil`` with a divide-by-two flop on its core clock and
 balances both branches to the block's pins, so the edges coincide only as
@@ -425,9 +432,16 @@ gates every ready of the domain's ports, and every valid that the block
 drives (``eq_tvalid``, ``axil_bvalid``, ``axil_rvalid``). Assertion and
 release therefore both happen at a clock edge of the domain, for all
 registers and ports at once, no port accepts a transfer while the logic
-behind it is in reset, and no port offers one. The valids matter from power
-up, when the registers behind them hold random values until the first edge
-in reset.
+behind it is in reset, and no port offers one. When the pin falls, every
+output of the domain keeps its value until the domain's next clock edge,
+and the readies and valids fall at the edge at which the registered reset
+acts, the third edge after the pin falls at the latest.
+
+From power-up until that reset has acted, the registers behind a valid
+hold random values. A receiver must therefore take no beat or response
+from the block until the block's reset has acted, which is at the third
+clock edge of the domain with the pin low.
+
 The ASAP7 scan flops have no reset pin, which is why the functional
 registers use a synchronous reset.
 
@@ -441,7 +455,9 @@ reset           domain             minimum length  what it clears
                                                    memory test; streams go out of sync
 ``rst_axil_n``  clk_axil           4 clk_axil      AXI4-Lite slave, registers, interrupt; an
                                    cycles          outstanding read is cancelled
-``trst_n``      tck                2 tck cycles    TAP controller, instruction register
+``trst_n``      tck                2 tck cycles    TAP controller, instruction register, and
+                                                   through Test-Logic-Reset the held
+                                                   MBIST_CTRL groups
 ==============  =================  ==============  =============================================
 
 The core reset reaches its registers at the third ``clk`` edge after
@@ -479,14 +495,20 @@ about 2,560 cycles and both about 5,200, under the specification's limit of
 8,000 core cycles. Each collar keeps its macro's pass or fail and first
 failing address until the next start, which clears the results of all 11
 macros, so no result carries over from one test to the next. The test is
-started and read through the TAP. While it
-runs, every stream port refuses transfers, the tracker is idle and
-statistics reads return SLVERR. Memory contents are lost, and traffic
-resumes at the next slot start on each stream.
+started and read through the TAP. From the start's arrival in the core
+until the test ends, every stream port refuses transfers and statistics
+reads return SLVERR. The March operations wait until the symbol in flight
+and its output have finished, so the tracker is idle while they run.
+Memory contents are lost, and traffic resumes at the next slot start on
+each stream.
+
+Done and busy reach ``tck`` as a pair (section Clocks), so every Capture-DR
+of MBIST_RESULT returns a state that the test held. The interface document
+gives the states and the latency (*gypsum-pnt interface*, section JTAG).
 
 A core reset stops a running test and clears done, but leaves the length
-and the results as they are until the next start. The TAP's synchronized
-copy of done falls up to two ``tck`` edges after done, and a capture in
+and the results as they are until the next start. The TAP's held copy of
+done falls four or five rising ``tck`` edges after done, and a capture in
 between must not meet the results changing.
 
 Floorplan
@@ -508,6 +530,9 @@ revision    release   change
 1           1.1       first tape-out netlist
 2           1.2       ECO 1: DROPS and DISCARDS clear on read; ``ID[7:0]``
                       and the IDCODE version field read 2
+2           1.3       ECO 2: the valids fall only at a clock edge (section
+                      Resets), and MBIST_RESULT never mixes two states of
+                      the memory test (section Test)
 ==========  ========  =====================================================
 
 A change after layout is made as an ECO on the routed database of the
@@ -519,7 +544,9 @@ change alters, copies their input cones and the new registers into the
 routed database, removes the gates that no longer drive anything, places
 the new cells with every other cell locked, repairs the touched paths,
 routes the touched nets again and then runs the release's own extraction,
-fill and stream stages.
+fill and stream stages. An output whose logic changes is driven from its
+new cone through the buffer beside its pin. The ECO stage repairs hold on
+the touched paths with the crossing uncertainty that the ECO gives.
 
 ECO 1 is the clear-on-read change of the interface document (*gypsum-pnt
 interface*, section Clear on read). Its synthesized patch holds 8 new
@@ -540,3 +567,22 @@ start cells on the touched paths, at most one for every two patch cells
 touches is routed again, so at most 4P = 1,344 nets are rerouted. No start
 cell may move, and the ports, pins, outline and clock tree are kept but for
 the 8 new registers' clock pins.
+
+ECO 2 starts from release 1.2's routed database and leaves ID and IDCODE at
+revision 2. Its synthesized patch holds 4 new registers (the TAP's sampled
+and held copies of done and busy), the input cones of 115 changed registers
+(the TAP data register bits that capture MBIST_RESULT) and the new logic of
+three outputs (``eq_tvalid``, ``axil_bvalid``, ``axil_rvalid``), 404 gates
+in all. The same registers' and outputs' cones in release 1.2's synthesized
+netlist hold 497 gates. The last stage of each reset synchronizer takes a
+new name in the patched netlist and keeps its old one in the layout. The new
+registers are scan flops on the ``tck`` tree and join 4 of the 16 chains,
+one each. The ECO stage repairs hold at the ``clk`` and ``clk_axil``
+crossings with the constraints' uncertainty plus 25 ps (63 ps from ``clk``
+to ``clk_axil``, 68 ps back).
+
+Its bounds follow from that size as ECO 1's do. With P = 408 patch cells at
+most 816 cells are added, with C = 497 start gates at most 994 are removed,
+at most 204 start cells are resized, and at most 4P = 1,632 nets are
+rerouted. No start cell may move, and the ports, pins, outline and clock
+tree are kept but for the 4 new registers' clock pins.
