@@ -163,10 +163,11 @@ From ``tck`` to ``clk`` the start toggle passes a ``sync_2ff`` in
 after the first stage takes the toggle. ``tap_request_hold`` proves that
 they change only together with the toggle or to zero, and zero groups start
 no test. From ``clk`` to ``tck``, done and busy pass a ``sync_2ff`` each in
-``tap``. The length, fail flags and first failing addresses cross without
-one. ``mbist_result_hold`` proves, with the collars and free read data, that
-they never change while done stays high. The TAP's synchronized done
-follows done up to two ``tck`` edges late. A start request changes the
+``tap``, and the TAP takes the pair only when two samples agree (section
+Proofs of ECO 2). The length, fail flags and first failing addresses cross
+without one. ``mbist_result_hold`` proves, with the collars and free read
+data, that they never change while done stays high. The TAP's held done
+follows done four or five ``tck`` edges late. A start request changes the
 length at the edge where done falls, which the TAP cannot see, because the
 first Capture-DR of MBIST_RESULT comes twelve ``tck`` edges after the
 Update-DR that requested the test. A core reset clears done alone and
@@ -176,7 +177,7 @@ leaves the length and the results as they are.
 the collars together. ``clk`` moves at every step, ``tck`` at free steps
 with each level held for two steps or more, the core reset follows any
 pattern, and ``trst_n`` and the JTAG pins are free. At every ``tck`` edge
-that loads MBIST_RESULT with the synchronized done high, the result must
+that loads MBIST_RESULT with the TAP's done high, the result must
 hold for a step on either side of the edge and equal the result that done
 last stood for. The proof takes 13 to 32 minutes on ``abc pdr``. Where
 the core reset also clears the collars and the
@@ -271,6 +272,48 @@ With the tracker leaving SOLVE_WAIT without waiting for ``solve_done``,
 counterexample could not be replayed into a trace, which leaves the
 verdict unchanged. A fourth proof, of the estimator's kind pipeline, was
 dropped with that pipeline (commit 7a39286).
+
+Proofs of ECO 2
+---------------
+
+In release 1.3 the TAP registers the synchronized done and busy once more
+and updates a held pair only when two successive samples agree, and the
+result is qualified by the held done. ``mbist_state_crossing``
+(``eco/eco2/formal/``) proves on the patched ``tap`` and ``sync_2ff`` that
+every Capture-DR of MBIST_RESULT returns a pair that the test held within
+the last five ``tck`` edges, and never done and busy together. The memory
+test is a source pair that moves between idle, running and finished at
+``clk`` edges and is cleared by a free core reset. A bit that changed
+within one ``clk`` period of a ``tck`` edge (the crossing's 1 ns bound)
+is taken old or new by its first stage, chosen freely per bit, which
+stands for the path difference and a late resolution. A start lands only
+in the two steps after a ``tck`` edge at which the TAP moved the start
+toggle with a group set, because the sequencer takes the toggle within
+four ``clk`` cycles and the next ``tck`` edge is at least 20 ``clk`` cycles
+later. The mend depends on that order: with starts at any ``clk`` edge the
+agreement can take a mixed pair, when the end of a test and a start one
+``clk`` cycle before the next ``tck`` edge are each taken one bit new.
+``tck`` holds each level for three steps or more in the model, the TAP
+pins and the core reset are free, and the TAP's registers start at random
+values. The model leaves out ``mbist`` itself, the result fields above
+bit 1 and gate delays.
+
+``scripts/eco2_proofs.sh`` (``make eco2-proofs``, in CI) runs the proof on
+the patched copy and on release 1.2's ``tap``, and passes only when the
+first ends in PASS and the second in FAIL with a trace. Two tasks of the
+same harness claim that a running and a finished state are never captured
+and must fail with a trace, which shows that both are reached. On the
+patched copy the proof passes in about 5 s on ``abc pdr``. On release
+1.2's ``tap`` it fails in about 4 s: the end of a test is taken with done
+new and busy old, and the next Capture-DR loads done and busy both set.
+Without the late choice release 1.2's ``tap`` passes, which is why no
+simulation without path delays shows the fault.
+
+``mbist_result_capture`` runs again on the patched copy with its harness
+armed by the held done (``eco/eco2/formal.patch``, ``make
+eco2-capture-proof``, in ``make signoff``). It passed in 2,377 s, so the
+results still hold still at every capture with done high and are the ones
+that done last stood for.
 
 Targets measured by the project
 -------------------------------

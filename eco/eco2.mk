@@ -36,6 +36,21 @@ eco2-bench: $(ECO2_SRC)/design.json
 eco2-function: $(ECO2_SRC)/design.json
 	signoff run signoff/gypsum_pnt_eco2.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/eco2_function
 
+# The crossing proof must pass on the mended TAP and fail on release 1.2's,
+# and release 1.2's capture proof must pass on the patched copy, whose
+# harness is armed by the held done.
+.PHONY: eco2-proofs eco2-capture-proof
+eco2-proofs: $(ECO2_SRC)/design.json $(ECO_SRC)/design.json
+	scripts/eco2_proofs.sh $(ECO2_OUT)/formal
+
+eco2-capture-proof: $(ECO2_SRC)/design.json
+	@mkdir -p $(ECO2_OUT)/formal
+	@rm -rf $(ECO2_OUT)/formal/mbist_result_capture
+	cd $(ECO2_SRC)/formal && timeout 3600 sby -f --prefix $(abspath $(ECO2_OUT))/formal/mbist_result_capture \
+	    mbist_result_capture.sby > $(abspath $(ECO2_OUT))/formal/mbist_result_capture.log 2>&1 || true
+	@cat $(ECO2_OUT)/formal/mbist_result_capture/status
+	@grep -q '^PASS' $(ECO2_OUT)/formal/mbist_result_capture/status
+
 # synthesis of the patched copy, with the flow's own settings
 $(eval $(call eco2_hash,1_synth,$(sort $(wildcard rtl/*.sv)) eco/eco1/rtl.patch eco/eco2/rtl.patch flow/config.mk))
 $(ECO2_FLOW)/1_synth_yosys.v: $(ECO2_OUT)/hash/1_synth.sha | $(ECO2_SRC)/design.json
@@ -65,6 +80,7 @@ $(ECO2_FLOW)/1_synth.v $(ECO2_FLOW)/eco_edits.tcl: $(ECO2_OUT)/hash/edits.sha
 # The crossings between clk and clk_axil are repaired with the constraints'
 # hold uncertainty (38 and 43 ps) plus 25 ps.
 ECO2_START := $(ECO_FLOW)/final.odb $(ECO_FLOW)/final_vt.spef $(ECO_FLOW)/10_grt.guide $(ECO_FLOW)/scan_chains.txt
+$(ECO2_START): eco1-flow ;
 $(eval $(call eco2_hash,10_grt,$(ECO2_FLOW)/eco_edits.tcl $(ECO2_START) flow/eco_patch.tcl flow/vt_hold.tcl \
     $(FLOW_SETUP) $(FLOW_CONSTRAINTS)))
 $(ECO2_FLOW)/10_grt.odb: $(ECO2_OUT)/hash/10_grt.sha
@@ -99,7 +115,7 @@ $(addprefix eco2-,$(ECO_TARGETS)): eco2-%: eco2-flow
 
 eco2-signoff:
 	@scripts/run_checks.sh eco2-flow \
-	    eco2-signoff-run,eco2-power-corners+eco2-views,eco2-signoff-scan,eco2-signoff-mbist,eco2-frozen,eco2-views-check,eco2-clock-slew,eco2-integration-figures,eco2-signoff-bumps \
+	    eco2-signoff-run,eco2-power-corners+eco2-views,eco2-signoff-scan,eco2-signoff-mbist,eco2-frozen,eco2-views-check,eco2-clock-slew,eco2-integration-figures,eco2-signoff-bumps+eco2-capture-proof \
 	    eco2-signoff-targets
 
 endif

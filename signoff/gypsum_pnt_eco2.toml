@@ -16,7 +16,7 @@ reason = "ECO 2 removes the gates that no longer drive anything once the valids 
 scheme = "synchroniser"
 from = ["mbist.busy", "mbist.done", "tap.mbist_start_toggle"]
 modes = ["func", "mbist"]
-reason = "tck is asynchronous to clk. The start toggle is a single bit into a two-flop synchronizer. done and busy change together at the end of a test and at a start after one, and each enters its own two-flop synchronizer, so the two can take a change one tck edge apart; the TAP takes the pair only when two successive synchronized samples agree, so a capture never combines the states before and after a change (proof mbist_state_crossing)"
+reason = "tck is asynchronous to clk. The start toggle is a single bit into a two-flop synchronizer. done and busy change together at the end of a test and at a start, and each enters its own two-flop synchronizer, so the two can take a change one tck edge apart. The TAP takes the pair only when two successive synchronized samples agree, and a start, the only change that can follow the end of a test within a tck period, reaches the core a few clk cycles after the tck edge that requested it, so both bits are taken together then; a capture therefore never combines the states before and after a change (proof mbist_state_crossing)"
 
 # the specification's bounds for ECO 2, derived in its ECO section
 [[goal]]
