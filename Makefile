@@ -20,7 +20,7 @@ include eco/eco2.mk
 
 # the checks that CI runs on every landing
 test:
-	@scripts/run_checks.sh model-test eco2-model-test vectors-check fourstate eco2-fourstate eco2-proofs bench+eco2-bench+flow-place early
+	@scripts/run_checks.sh model-test eco2-model-test vectors-check fourstate eco2-fourstate eco2-proofs bench+eco2-bench+eco2-bench-before+flow-place early
 
 model-test:
 	$(PYTHON) model/test_model.py

@@ -427,3 +427,68 @@ is the ECO's sign-off run (run 22; run 21 for E1-8's miss).
        2 ps at SS or FF; the link keeps 3.2 ps, above that. A hold check in
        the setup swap belongs to the next base revision.
      - run 22's sign-off hold in every mode at SS, TT and FF
+
+ECO 2 hazards
+-------------
+
+ECO 2 gates the valids with the domains' registered resets alone and takes
+the memory test state into the TAP as an agreeing pair. The test named is
+the ``reset_edges`` run of the ECO's testbench, the proofs are those of
+``make eco2-proofs`` and ``make eco2-capture-proof``, and the run is ECO
+2's sign-off run (run 23).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - E2-1
+     - ``rst_n`` falls 400 ps after a ``clk`` edge with ``eq_tvalid`` high
+       and ``eq_tready`` low. Release 1.2 gates the valid with the
+       synchronizer's last stage, which the pin clears at once, so
+       ``eq_tvalid`` falls between edges, anywhere in the decoder's cycle.
+       ``axil_bvalid`` and ``axil_rvalid`` do the same on ``rst_axil_n``.
+     - serious
+     - The valids are gated by the registered reset alone and fall at the
+       edge at which it acts.
+     - ``reset_edges``: each pin falls at points across the cycle with a
+       valid high and the other side stalled, and every output of the
+       domain must hold until the next edge; it fails on release 1.2's RTL
+       (``scripts/eco2_bench_before.sh``)
+   * - E2-2
+     - From power-up the registers behind a valid hold random values until
+       the registered reset acts, and no two-state logic can tell power-up
+       from a reset in traffic, so a valid can be high in the first edges
+       after the pin falls.
+     - minor
+     - Stated as a condition on the receiver in the specification's Resets
+       section and the integration notes: no beat or response is taken
+       until the block's reset has acted. The testbench's checks of the
+       valids from a random start begin there.
+     - the bench's reset runs and sign-off's ``gatesim`` from a random start
+   * - E2-3
+     - Done and busy change at one ``clk`` edge at the end of a test, and
+       their two synchronizers can take the change one ``tck`` edge apart,
+       so a Capture-DR of MBIST_RESULT returns 117 zeros (or done and busy
+       both set), a state that the test never held.
+     - serious
+     - The TAP takes the synchronized pair only when two successive samples
+       agree. This relies on a start reaching the core a few ``clk`` cycles
+       after the ``tck`` edge that requested it, at least one ``clk`` cycle
+       before the next ``tck`` edge. At the specification's clocks it comes
+       within four of the 20 ``clk`` cycles of a ``tck`` period.
+     - ``mbist_state_crossing``, which fails on release 1.2's TAP;
+       ``mbist_result_capture`` armed by the held done
+   * - E2-4
+     - The flow's hold repair at the ``clk`` and ``clk_axil`` crossings uses
+       33 ps of uncertainty, below the constraints' 38 and 43 ps, so ECO
+       1's new crossing paths were repaired to no margin beyond sign-off.
+     - minor
+     - ECO 2's stage repairs them with the constraints' values plus 25 ps
+       (63 and 68 ps). Release 1.1's stages and ECO 1's keep 33 ps, a
+       change for the next base revision.
+     - run 23's sign-off hold in every mode at SS, TT and FF

@@ -549,3 +549,58 @@ since the specification gives them no outcome.
 The four-state simulation above also runs on the patched RTL, with the
 same bench (``make eco1-fourstate``, in CI), and passes: no control output
 is unknown in the 200 cycles after the resets.
+
+ECO 2 runs
+----------
+
+ECO 2's testbench is ECO 1's with a further patch (``eco/eco2/bench.patch``)
+on the copy under ``build/eco2/src``. The command's cap of twelve runs is
+reached, so the new ``reset_edges`` case runs at the end of
+``reset_length`` (whose watchdog grows to 200,000 cycles) and can also be
+selected alone with ``+test=reset_edges``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 58 26
+
+   * - run
+     - stimulus and checks
+     - covers
+   * - ``reset_edges``
+     - ``rst_axil_n`` falls 100 to 1,900 ps after a ``clk_axil`` edge in
+       200 ps steps, once with ``axil_rvalid`` high on an ID read and
+       ``axil_rready`` low and once with ``axil_bvalid`` high on an
+       IRQ_ENABLE write and ``axil_bready`` low. ``rst_n`` falls 100 to
+       900 ps after a ``clk`` edge in 100 ps steps while a slot runs and
+       the sink holds ``eq_tready`` low with a beat waiting. No output of
+       the domain (the nine AXI4-Lite outputs with ``axil_irq``, or
+       ``rx_tready``, ``soft_tready`` and the ``eq`` outputs) may change
+       before the next edge of the domain, later changes must fall on one
+       of the three edges, and every valid and ready of the domain is low
+       after the third. The AXI4-Lite reset values are read back, and a
+       full slot with its output and statistics follows.
+     - E2-1, and the Resets section of the specification
+
+Where a run starts from a random state, the stream sink keeps ``tready``
+low and checks nothing, and the AXI4-Lite master keeps ``bready`` and
+``rready`` low, until the third edge of the domain with the reset pin low
+(E2-2). After that edge every check is as before.
+
+``scripts/eco2_bench_before.sh`` (``make eco2-bench-before``, in CI)
+builds release 1.2's RTL with ECO 2's bench, runs ``reset_edges`` alone,
+and passes only when that run fails its own checks. On release 1.2 every
+step of both sweeps fails with the valid falling at the pin, for example
+``rst_n 100 ps after a clk edge: an output changed 0.000 ns after the pin
+fell, 0.900 ns before the next edge``. The script builds the bench with
+the sign-off command's Verilator options and the two kit cells as the
+command models them, so it can drift from a later version of the command.
+
+With ECO 2's bench, ``make eco2-bench`` passes 17 of 17 items with every
+run's ``BENCH PASS``, and ``make eco2-fourstate`` passes. A run of the
+twelve runs and ``reset_edges`` on ECO 2's RTL from the normal start, from
+all ones and from three random starts passed 65 of 65, and the twelve runs
+passed on ECO 2's synthesized netlist from the same four starts, in builds
+outside the project's make. Release 1.2's bench also passes on ECO 2's RTL
+and synthesized netlist from those starts, so no run shows that the later
+start of the valid checks was needed. Coverage and mutants of ECO 2 are
+those of its sign-off runs (run 23).

@@ -23,7 +23,7 @@ $(ECO2_SRC)/design.json: $(ECO2_OUT)/hash/source.sha
 	@python3 scripts/eco_source.py $(ECO2_SRC)
 
 # model tests, four-state simulation and bench on the patched copy
-.PHONY: eco2-model-test eco2-fourstate eco2-bench eco2-function
+.PHONY: eco2-model-test eco2-fourstate eco2-bench eco2-bench-before eco2-function
 eco2-model-test: $(ECO2_SRC)/design.json
 	cd $(ECO2_SRC) && $(PYTHON) model/test_model.py
 
@@ -32,6 +32,10 @@ eco2-fourstate: $(ECO2_SRC)/design.json
 
 eco2-bench: $(ECO2_SRC)/design.json
 	signoff run signoff/gypsum_pnt_eco2.toml --only lock,design,bench -j 4 --out build/signoff/eco2_bench
+
+# the new reset run must fail on release 1.2's RTL with ECO 2's bench
+eco2-bench-before:
+	scripts/eco2_bench_before.sh $(ECO2_OUT)/before
 
 eco2-function: $(ECO2_SRC)/design.json
 	signoff run signoff/gypsum_pnt_eco2.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/eco2_function
