@@ -39,6 +39,7 @@ set start_cells [dict create]
 foreach inst [$block getInsts] {
     set name [string map {\\ {}} [$inst getName]]
     dict set start_cells $name $inst
+    dict set start_masters $name [[$inst getMaster] getName]
     if {[$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus LOCKED
     }
@@ -640,7 +641,44 @@ for {set round 0} {$round < 4} {incr round} {
     }
 }
 puts $report "delay cells after repair_timing $inserted"
+
+# A start cell that the repair sized up keeps its site unless the larger
+# cell now overlaps a neighbour. Only such a cell is freed, so that the
+# detailed placement moves it to the nearest legal site, and its nets are
+# routed again and the frozen list names it.
+set moved_cells {}
+set freed [dict create]
+foreach inst [$block getInsts] {
+    set name [string map {\\ {}} [$inst getName]]
+    if {![dict exists $start_masters $name] || [[$inst getMaster] getName] eq [dict get $start_masters $name]} {
+        continue
+    }
+    set box [$inst getBBox]
+    foreach other [$block getInsts] {
+        set other_box [$other getBBox]
+        if {$other ne $inst && [$other_box xMin] < [$box xMax] && [$other_box xMax] > [$box xMin]
+                && [$other_box yMin] < [$box yMax] && [$other_box yMax] > [$box yMin]} {
+            dict set freed $name [$inst getLocation]
+            $inst setPlacementStatus PLACED
+            break
+        }
+    }
+}
 detailed_placement
+dict for {name location} $freed {
+    set inst [find_cell $name]
+    if {[$inst getLocation] ne $location} {
+        lappend moved_cells $name
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                touch $net 0
+            }
+        }
+        puts $report "moved $name, sized up to [[$inst getMaster] getName], from $location to [$inst getLocation]"
+    }
+}
+puts $report "start cells sized up and moved [llength $moved_cells]"
 puts $report [format "repaired setup SS %7.1f ps  hold SS %7.1f ps  hold FF %7.1f ps" \
     [worst SS max] [worst SS min] [worst FF min]]
 set paths $flow_dir/reports/eco_patch_paths.txt
@@ -688,12 +726,15 @@ global_connect
 check_supplies
 
 # frozen exceptions
-# Sign-off's placement check counts the removed cells and its clock tree
+# Sign-off's placement check counts the removed and moved cells and its clock tree
 # check the added registers, so the ECO's configuration excepts exactly
 # those, and make compares the committed list with this one.
 set file [open $flow_dir/frozen_cells.txt w]
 foreach name [lsort $removed_cells] {
     puts $file "removed $name"
+}
+foreach name [lsort $moved_cells] {
+    puts $file "moved $name"
 }
 set added_names {}
 set added_clock_sinks {}
@@ -711,10 +752,10 @@ foreach name [lsort $added_names] {
 }
 close $file
 set file [open $flow_dir/frozen.toml w]
-puts $file "# written by flow/eco_patch.tcl: the cells that $eco_title removes, and its new registers"
+puts $file "# written by flow/eco_patch.tcl: the cells that $eco_title removes[expr {[llength $moved_cells] ? " or moves" : ""}], and its new registers"
 puts $file "\[frozen\]"
 puts $file "except = \["
-foreach name [concat [lsort $removed_cells] [lsort $added_clock_sinks]] {
+foreach name [concat [lsort $removed_cells] [lsort $moved_cells] [lsort $added_clock_sinks]] {
     puts $file "    \"[string map {\\ \\\\ \" \\\"} $name]\","
 }
 puts $file "\]"

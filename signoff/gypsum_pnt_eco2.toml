@@ -1,4 +1,5 @@
-include = ["signoff/gypsum_pnt.limits.toml", "signoff/bumps.toml", "signoff/gypsum_pnt.common.toml"]
+include = ["signoff/gypsum_pnt.limits.toml", "signoff/bumps.toml", "signoff/gypsum_pnt.common.toml",
+    "signoff/gypsum_pnt_eco2.frozen.toml"]
 design = "build/eco2/src/design.json"
 
 [files]
