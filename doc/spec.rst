@@ -577,12 +577,15 @@ in all. The same registers' and outputs' cones in release 1.2's synthesized
 netlist hold 497 gates. The last stage of each reset synchronizer takes a
 new name in the patched netlist and keeps its old one in the layout. The new
 registers are scan flops on the ``tck`` tree and join 4 of the 16 chains,
-one each. The ECO stage repairs hold at the ``clk`` and ``clk_axil``
+one each, at links between two ``tck`` flops. The ECO stage repairs hold at the ``clk`` and ``clk_axil``
 crossings with the constraints' uncertainty plus 25 ps (63 ps from ``clk``
 to ``clk_axil``, 68 ps back).
 
 Its bounds follow from that size as ECO 1's do. With P = 408 patch cells at
 most 816 cells are added, with C = 497 start gates at most 994 are removed,
 at most 204 start cells are resized, and at most 4P = 1,632 nets are
-rerouted. No start cell may move, and the ports, pins, outline and clock
-tree are kept but for the 4 new registers' clock pins.
+rerouted. A start cell that the repair sizes up may move only where the
+larger cell overlaps a neighbour, to the nearest legal site, and the
+``[frozen]`` list names it. Every other start cell stays, and the ports,
+pins, outline and clock tree are kept but for the 4 new registers' clock
+pins.

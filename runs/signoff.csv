@@ -27,3 +27,17 @@ gypsum_pnt_eco1,setup_slack_ns,0.00561
 gypsum_pnt_eco1,synth_cells,130739
 gypsum_pnt_eco1,timed_endpoints,116171
 gypsum_pnt_eco1,wire_length_um,919189
+gypsum_pnt_eco2,bench_slot_cycles,106239
+gypsum_pnt_eco2,cell_area_um2,20593.6
+gypsum_pnt_eco2,core_area_um2,67184.6
+gypsum_pnt_eco2,die_area_um2,70002.7
+gypsum_pnt_eco2,excepted_endpoints,3196
+gypsum_pnt_eco2,exceptions,19
+gypsum_pnt_eco2,hold_slack_ns,0.002659
+gypsum_pnt_eco2,max_delays_ns,19
+gypsum_pnt_eco2,period_ns,1
+gypsum_pnt_eco2,power_mw,82.0066
+gypsum_pnt_eco2,setup_slack_ns,0.00561
+gypsum_pnt_eco2,synth_cells,131096
+gypsum_pnt_eco2,timed_endpoints,116203
+gypsum_pnt_eco2,wire_length_um,922561
