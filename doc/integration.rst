@@ -5,45 +5,61 @@ gypsum-pnt integration notes
 chip instantiates eight copies, one per carrier. This document lists what
 the chip must provide and what it can rely on at the block's boundary.
 Ports and registers are specified in *gypsum-pnt interface*. The hand-off
-is release 1.2, which is ECO 1 on release 1.1's routed database (run 22).
-Where a figure below names run 20 (release 1.1), it is the start's figure,
-which ECO 1 keeps or which was not measured again. ``make
-integration-figures`` writes the tables of the pins, the clock crossings,
-the reset paths and the port budget references from a routed run into
-``build/integration/`` (``build/eco1/integration/`` for the ECO).
+is release 1.3, which is ECO 2 on release 1.2's routed database (run 23).
+Release 1.2 was ECO 1 on release 1.1's routed database (run 22). Where a
+figure below also names run 20 (release 1.1), run 23 gives the same figure.
+``make integration-figures`` writes the tables of the pins, the clock
+crossings, the reset paths and the port budget references from a routed
+run into ``build/integration/``, and ``make eco2-integration-figures``
+writes those of ECO 2 into ``build/eco2/integration/``.
 
-Release 1.2
+Release 1.3
 -----------
 
-ECO 1 changes two registers and the revision, and nothing at the pins:
+ECO 2 changes what the outputs do while a reset takes effect and how the
+memory test state reaches the TAP, and nothing at the pins:
 
-* DROPS (``0x01C``) and DISCARDS (``0x020``) are read-to-clear. An accepted
-  read returns both halves and clears both of that register's counters,
-  with the count split exactly at the accepting ``clk_axil`` edge
-  (*gypsum-pnt interface*, section Clear on read). Firmware that read them
-  as running totals must now add the values it reads.
-* ``ID[7:0]`` reads ``0x02`` and the IDCODE reads ``0x2A570001`` (version
-  field 2). The TAP sequence in ``handoff/`` expects the new IDCODE.
-* Ports, pin shapes and order, the outline, the power grid, the placement
-  of every release 1.1 cell and the clock tree are release 1.1's, which the
-  ECO's sign-off configuration holds with its ``[frozen]`` table (the 233
-  gates that the change removes and the 8 new registers aside).
-* The 8 new registers are scan flops on 8 of the 16 chains, so those
-  chains are one flop longer (822 to 824 flops), and ``handoff/`` holds the
-  new chain definition.
+* ``eq_tvalid``, ``axil_bvalid`` and ``axil_rvalid`` are gated by the
+  domain's registered reset alone. When ``rst_n`` or ``rst_axil_n`` falls,
+  every output of the domain holds until the domain's next clock edge, and
+  a receiver must take no beat or response until the reset has acted
+  (section Resets).
+* The TAP takes done and busy of the memory test as a pair, and only when
+  two successive synchronized samples agree. A capture of MBIST_RESULT
+  therefore never mixes two states, and it shows a change from the fifth
+  rising ``tck`` edge after it (section Memory test, and *gypsum-pnt
+  interface*, section JTAG).
+* Ports, pin shapes and order, the outline, the placement of every release
+  1.2 cell and the clock tree are release 1.2's, and ECO 2's sign-off
+  configuration holds them with its ``[frozen]`` table. The exceptions are
+  the 596 gates that the change removes, the 4 new registers and one start
+  buffer (``place26801``). The repair sized that buffer up from ``BUFx3``
+  to ``BUFx6f``, and it was moved 0.216 um (four sites) west to the
+  nearest legal site, because the larger cell overlapped its neighbour.
+  The power grid is release 1.2's.
+* The 4 new registers (``tap.done_sampled``, ``tap.busy_sampled``,
+  ``tap.done_held`` and ``tap.busy_held``) are scan flops on chains 0 to 3,
+  one each. Those chains grow from 823 to 824 flops, so their ``scan_out``
+  is no longer inverted (section Scan). The chains hold 822 to 824 flops,
+  and ``handoff/`` holds the new chain definition.
 * The views (GDS, LEF, Liberty, netlist, SPEF, SDC) are written again from
-  the ECO's database and read back by ``make eco1-views-check``. The new
-  gates read the AXI4-Lite read inputs through their existing input
-  buffers, so those inputs' timing arcs are the ones that can move.
+  ECO 2's database and read back by ``make eco2-views-check``. The ``clk``
+  and ``tck`` port budgets name new reference registers (section Port
+  budgets).
+
+Release 1.2's changes remain. DROPS and DISCARDS are read-to-clear
+(*gypsum-pnt interface*, section Clear on read), and ``ID[7:0]`` and the
+IDCODE (``0x2A570001``) still give revision 2, so software and the tester
+cannot tell release 1.3 from release 1.2 by any register.
 
 Pins
 ----
 
 Every signal pin is on the die edge, 0.024 um wide and 0.48 um deep, on the
-layer's track grid. The table lists the pins of run 22's routed database,
-which are run 20's exactly,
-from west to east along the long edges and from north to south along the
-west edge. Bus ranges are given in the same order.
+layer's track grid. The table lists the pins of run 23's routed database,
+which are run 20's exactly, from west to east along the long edges and
+from north to south along the west edge. Bus ranges are given in the same
+order.
 
 =====  ===================================================================================  =====  =====  ====================
 edge   pins                                                                                 layer  count  position (um)
@@ -106,33 +122,33 @@ clk_axil to clk  setup  60                ``clk_axil`` 30 ps late
 clk_axil to clk  hold   43                ``clk_axil`` 35 ps early
 ===============  =====  ================  ========================
 
-The worst slack of the crossings on run 22 in func mode, with these
-uncertainties, the sign-off's parasitics and 5% OCV, is given below in ps
-(run 20's in parentheses where it differs). Each slack is margin beyond the
-window. The margin for a later ``clk_axil`` is the smaller of the ``clk``
-to ``clk_axil`` hold and the ``clk_axil`` to ``clk`` setup slack, and the
-margin for an earlier one is the smaller of the other two.
+The worst slack of the crossings on run 23 in func mode, with these
+uncertainties, the sign-off's parasitics and 5% OCV, is given below in ps.
+Each slack is margin beyond the window. The margin for a later
+``clk_axil`` is the smaller of the ``clk`` to ``clk_axil`` hold and the
+``clk_axil`` to ``clk`` setup slack, and the margin for an earlier one is
+the smaller of the other two.
 
 ======  ===============  ===============  ===============  ===============  ========  ========
 corner  clk to clk_axil  clk to clk_axil  clk_axil to clk  clk_axil to clk  clk_axil  clk_axil
         setup            hold             setup            hold             late      early
 ======  ===============  ===============  ===============  ===============  ========  ========
-SS      64.6 (102.3)     20.6 (22.4)      253.6 (360.2)    126.1 (130.5)    20.6      64.6
-TT      265.9 (308.3)    13.0 (11.7)      463.7 (542.4)    60.7 (64.5)      13.0      60.7
-FF      325.4 (329.8)    9.1 (6.0)        585.1 (643.1)    14.5 (19.9)      9.1       14.5
+SS      70.2             19.0             251.9            126.1            19.0      70.2
+TT      270.0            11.9             462.5            60.5             11.9      60.5
+FF      325.1            8.3              584.1            14.4             8.3       14.4
 ======  ===============  ===============  ===============  ===============  ========  ========
 
-The chip may therefore deliver ``clk_axil`` up to 49.5 ps early and 39.1
+The chip may therefore deliver ``clk_axil`` up to 49.4 ps early and 38.3
 ps late at the pins before any crossing fails, the window plus the
-smallest margin over the three corners (run 20: 54.9 and 36.0 ps). ECO 1
-moved the worst paths. The late margin is now set at every corner by a
-counter read (``tracker_seq.cnt_soft_drop[1]`` to
-``axil_regs.axil_rdata[17]``), the ``clk`` to ``clk_axil`` setup at SS and
-TT by the new ID revision cone (``core_reset.rst_out_n`` to
-``axil_regs.axil_rdata[1]``), and the ``clk_axil`` to ``clk`` setup by the
-new clear request (``axil_regs.clear_drops`` to
-``tracker_seq.cnt_soft_drop[1]``). The early margin is still set at FF by
-a statistics word select (``axil_regs.stats_rd_word[4]`` to
+smallest margin over the three corners. The worst paths are release 1.2's.
+The late margin is set at every corner by a counter read
+(``tracker_seq.cnt_soft_drop[1]`` to ``axil_regs.axil_rdata[17]``), the
+``clk`` to ``clk_axil`` setup at SS and TT by the ID revision cone
+(``core_reset.rst_out_n`` to ``axil_regs.axil_rdata[1]``), and the
+``clk_axil`` to ``clk`` setup by the clear request
+(``axil_regs.clear_drops`` to ``tracker_seq.cnt_soft_drop[1]``). The early
+margin is set at SS by that ``clk`` to ``clk_axil`` setup, and at TT and FF
+by a statistics word select (``axil_regs.stats_rd_word[4]`` to
 ``stats_memory.read_word[4]``). At FF the worst ``clk`` to ``clk_axil``
 setup path runs from a lockup latch to a scan input
 (``scan_lockup_7_23`` to ``axil_regs.irq_enable[1]``), which func mode
@@ -174,20 +190,20 @@ The constraints bound the path from ``rst_n`` and ``rst_axil_n`` to the
 clears of their synchronizers by one core period, and the path from
 ``trst_n`` to the TAP registers by 40% of the ``tck`` period, counted from
 the clock edge without latency and with no hold check. The worst slack
-against these bounds on run 22, at the clear and set pins in func mode, is
+against these bounds on run 23, at the clear and set pins in func mode, is
 given below in ps.
 
 ==============  ==========  ======  ======  ======
 reset           bound (ps)  SS      TT      FF
 ==============  ==========  ======  ======  ======
 ``rst_axil_n``  1000        951.5   968.2   976.8
-``rst_n``       1000        801.8   862.0   891.2
-``trst_n``      8000        7748.4  7816.9  7855.5
+``rst_n``       1000        801.3   861.7   891.0
+``trst_n``      8000        7748.6  7817.0  7855.6
 ==============  ==========  ======  ======  ======
 
 The paths from ``rst_n`` and ``rst_axil_n`` also reach the gate that passes
 each pin in test mode, where the func case analysis ends them with at least
-779.6 ps of slack at SS.
+779.1 ps of slack at SS.
 
 Power
 -----
@@ -209,23 +225,23 @@ which are the 90 feed points of each net in ``signoff/bumps.toml``. ``make
 signoff`` checks that file against the grid of the routed database.
 
 The currents below are those of the three-iteration full-load workload
-(section Workload power) at each corner's supply.
+(section Workload power) at each corner's supply on run 23.
 
 ======  ======  ==========  ==========  =================
 corner  supply  power (mW)  current     current per bump
 ======  ======  ==========  ==========  =================
-SS      0.63 V  72.17       114.6 mA    7.6 mA
-TT      0.70 V  82.00       117.1 mA    7.8 mA
-FF      0.77 V  102.11      132.6 mA    8.8 mA
+SS      0.63 V  72.18       114.6 mA    7.6 mA
+TT      0.70 V  82.01       117.2 mA    7.8 mA
+FF      0.77 V  102.12      132.6 mA    8.8 mA
 ======  ======  ==========  ==========  =================
 
-The sign-off's static analysis at the TT workload power,
-with ideal supplies at the feed points, gave a worst drop of 9.01 mV on
-``VDD`` (1.29%) and 7.19 mV on ``VSS`` (1.03%) on run 20, against the
-block's limit of 2.4% a rail at that power, which is the specification's
-3% at 1.25 times the power. The block's limit is thus the whole of the
-specification's, and the drop of the chip's grid above the bumps adds to
-these figures.
+The sign-off's static analysis at the TT workload power, with ideal
+supplies at the feed points, gave a worst drop of 9.01 mV on ``VDD``
+(1.29%) and 7.19 mV on ``VSS`` (1.03%) on run 23, as on run 20, against
+the block's limit of 2.4% a rail at that power, which is the
+specification's 3% at 1.25 times the power. The block's limit is thus
+the whole of the specification's, and the drop of the chip's grid above
+the bumps adds to these figures.
 
 Test
 ----
@@ -250,25 +266,26 @@ With ``test_mode`` high, clock muxes put ``clk`` on the ``clk_axil`` and
 Scan
 ~~~~
 
-The 16 chains run from ``scan_in[i]`` to ``scan_out[i]``. On run 22 they
-hold 13,173 scan flops and 71 lockup latches, one wherever a chain passes
-between the ``clk``, ``clk_axil`` and ``tck`` trees. ECO 1's 8 new flops
-sit on chains 5 to 12, one each, beside flops of their own tree. The kit's
-scan flop has only an inverted output, so a chain with an odd number of
-flops inverts.
+The 16 chains run from ``scan_in[i]`` to ``scan_out[i]``. On run 23 they
+hold 13,177 scan flops and 71 lockup latches, one wherever a chain passes
+between the ``clk``, ``clk_axil`` and ``tck`` trees. ECO 1's 8 flops sit on
+chains 5 to 12 and ECO 2's 4 flops on chains 0 to 3, one on each chain and
+beside flops of their own tree, and neither ECO added a lockup latch. The
+kit's scan flop has only an inverted output, so a chain with an odd number
+of flops inverts.
 
 =====================================  =====  ============  ===============
 chains                                 flops  shift cycles  ``scan_out``
 =====================================  =====  ============  ===============
-0 to 5, 10, 13, 14                     823    823           inverted
-6 to 9, 12                             824    824           true
+0 to 3, 6 to 9, 12                     824    824           true
+4, 5, 10, 13, 14                       823    823           inverted
 11                                     824    823           true
 15                                     822    822           true
 =====================================  =====  ============  ===============
 
 Chain 11 has one flop on the falling edge of ``clk``, so its bits leave one
 cycle early. At the shift rate of 100 MHz a full load takes 824 cycles, or
-8.24 us. The scan shift simulation of run 22's routed netlist shifted every
+8.24 us. The scan shift simulation of run 23's routed netlist shifted every
 chain with the delay and inversion above, and its tester model passed the
 capture pulses.
 
@@ -278,7 +295,7 @@ the shift simulation, ``handoff/scan_shift_results.txt``. The step refuses
 a failed or missing shift result. For each chain the file gives its ports,
 its flop and lockup counts, its shift cycles and inversion, and in chain
 order each segment of flops with its clock tree and each lockup latch
-between segments. Both files in the repository are run 22's.
+between segments. Both files in the repository are run 23's.
 
 In shift the chip may move every functional and reset input at any time,
 because no chain element takes them while ``scan_en`` is high. Only
@@ -347,7 +364,7 @@ flag and first failing address, as *gypsum-pnt interface*, section JTAG,
 specifies. The sequence does not compare the length, so the tester must
 read it.
 
-The sequence was replayed on run 22's routed netlist in Verilator 5.046,
+The sequence was replayed on run 23's routed netlist in Verilator 5.046,
 with ``tck`` 0.05% slow so that its edges drift across the core period, and
 with the flops started from random values. The result is
 ``handoff/mbist_results.txt``.
@@ -422,21 +439,23 @@ A port budget counts from the clock at the reference register, not from the
 clock pin. A parent that uses the timing model must therefore add the
 register's clock arrival to each input delay and subtract it from each
 output delay, taking the late arrival for ``-max`` and the early one for
-``-min``. The arrivals below are from run 22's routed database, with the
+``-min``. The arrivals below are from run 23's routed database, with the
 block's 5% OCV, and include the ``BUFx4`` driver that the constraints put on
 the clock pin.
 
-========  ===============================================  ============  ============  ============
-clock     reference register clock pin,                    SS            TT            FF
+========  ============================================  ============  ============  ============
+clock     reference register clock pin,                 SS            TT            FF
           chosen at SS
-========  ===============================================  ============  ============  ============
-clk       ``stats_memory.macro.rdata[59]$_SDFF_PN0_/CLK``  489.9, 426.6  364.1, 317.4  294.3, 257.0
-clk_axil  ``axil_regs.clear_drops$_SDFF_PN0_/CLK``         513.3, 446.3  377.2, 328.8  298.8, 261.1
-tck       ``tap.state[10]$_DFF_PN0_/CLK``                  491.6, 426.8  377.8, 328.2  313.1, 272.4
-========  ===============================================  ============  ============  ============
+========  ============================================  ============  ============  ============
+clk       ``pass_engine.skid.tdata[14]$_DFFE_PP_/CLK``  491.3, 425.8  365.6, 317.4  295.9, 257.3
+clk_axil  ``axil_regs.clear_drops$_SDFF_PN0_/CLK``      513.2, 446.3  377.2, 328.8  298.8, 261.1
+tck       ``tap.ir_shift[3]$_SDFFE_PP0P_/CLK``          491.9, 427.1  378.0, 328.4  313.3, 272.5
+========  ============================================  ============  ============  ============
 
 Each entry gives the late and the early arrival of the rising clock edge,
-in ps.
+in ps. The ``clk`` and ``tck`` budgets name other registers than in
+release 1.2 (``stats_memory.macro.rdata[59]`` and ``tap.state[10]``), so a
+parent must move release 1.3's budgets with the arrivals above.
 
 Timing model
 ~~~~~~~~~~~~
@@ -483,10 +502,10 @@ first load (21 ps off at ``eq_tdata[25]`` at SS), so the output nets are
 read again from a SPEF of their own after each load.
 
 An input pin's capacitance is the total capacitance of its extracted net
-(9.34 fF at ``clk`` on run 20). Output pins have none, because the arcs already
-contain the block's own net and OpenSTA adds a driver pin's capacitance to
-its load. Every input must reach registers of its launching clock alone,
-and no path may run from an input to an output, otherwise the
+(9.35 fF at ``clk`` at SS on run 23). Output pins have none, because the
+arcs already contain the block's own net and OpenSTA adds a driver pin's
+capacitance to its load. Every input must reach registers of its launching
+clock alone, and no path may run from an input to an output, otherwise the
 characterization stops. The ports bounded by ``set_max_delay`` (resets,
 scan ports, ``scan_en``), ``test_mode`` and every mode other than func have
 no arcs, and the inputs without arcs are held at a 20 ps edge while the
@@ -504,8 +523,8 @@ each port budget to the clock pin as described under Port budgets.
    set_timing_derate -late 1.0 [get_cells block]
 
 The four libraries of a corner are measured in one session of 7 to 9
-minutes. The views stage took 30 minutes in all on run 19's routed files
-and 54 minutes on run 20, beside a second sign-off run.
+minutes. The views stage took 34 minutes in all on run 23, beside its
+sign-off run.
 
 Read-back
 ~~~~~~~~~
@@ -527,14 +546,15 @@ every cell, and sets 1.0 on the block instance. Without OCV it reads the
 nominal libraries. The outputs
 ``axil_bresp[0]`` and ``axil_rresp[0]`` are tied low and have no path on
 either side. The check writes its table to
-``build/views_check/port_slacks.txt``.
+``build/views_check/port_slacks.txt`` (``build/eco2/views_check/`` for
+ECO 2).
 
 The tolerance covers the port drivers and the interpolation between table
 entries. The parent computes each ``BUFx4`` driver's delay on the pin
 capacitance, and the flat netlist on the routed net.
 
 The table gives the largest difference of one port in each port group, from
-run 20's routed database and the views that the stage wrote from it.
+run 23's routed database and the views that the stage wrote from it.
 
 ======  ======  ==========  ==========  ===========  ===========
 corner  ports   setup,      hold,       setup,       hold,
@@ -545,7 +565,7 @@ SS      eq      +1.3        +1.5        +1.3         +1.6
 SS      rx      +1.7        +1.6        +1.7         +1.7
 SS      soft    +1.6        +1.9        +1.6         +2.0
 SS      JTAG    +1.3        +1.9        +1.4         +2.0
-TT      axil    +1.1        +1.4        +1.1         +1.5
+TT      axil    +1.1        +1.4        +1.1         +1.4
 TT      eq      +0.9        +1.1        +0.9         +1.1
 TT      rx      +1.2        +2.1        +1.2         +2.2
 TT      soft    -1.6        +2.5        -1.3         +2.7
@@ -561,13 +581,10 @@ Differences are in ps, and a positive difference means that the model is
 optimistic. JTAG covers ``tms``, ``tdi`` and ``tdo``, and every group holds
 its inputs and outputs. The check passes at every corner. The largest
 difference is 2.7 ps at hold at TT without OCV (``soft_tuser[5]``). Every
-port slack of run 20's flat netlist is positive, the worst being 23.5 ps
-at setup (``soft_tvalid``) and 31.3 ps at hold (``axil_araddr[5]``) at
-SS, and 9.2 ps at hold at FF (``axil_wdata[27]``). On run 18's database
-the same model read within 3.5 ps (``tms`` at setup at FF). On run 22
-the views were written again from the ECO's database and the check passes
-at every corner, the largest difference again 2.7 ps at hold at TT without
-OCV (``soft_tuser[5]``).
+port slack of run 23's flat netlist is positive, the worst being 20.7 ps
+at setup (``soft_tvalid``) and 38.5 ps at hold (``axil_rready``) at SS,
+and 9.8 ps at hold at FF (``rx_tdata[72]``). On run 18's database the same
+model read within 3.5 ps (``tms`` at setup at FF).
 
 With the ``write_timing_model`` views, the check read run 18 up to 51.5 ps
 optimistic at setup (``axil_araddr[9]``) and 243.9 ps at hold
@@ -593,11 +610,10 @@ the sign-off run's routed database, its SPEF, the port loads and drivers of
 its power session, its activity annotation of the workload and its SRAM
 power models, with the kit's LVT, RVT and SLVT Liberty of the corner. Each
 corner is computed in an OpenROAD session of its own. The activity is the
-workload's at 1.0 GHz at every corner, and every pin is annotated. On run
-21 the totals are 72.17, 82.00 and 102.11 mW at SS, TT and FF, with the
-macros unchanged at 21.84 mW, and the static drop at 1.25 times is 1.61%
-on ``VDD`` and 1.28% on ``VSS``, as on run 20. The tables below are run
-20's.
+workload's at 1.0 GHz at every corner, and every pin is annotated. ``make
+eco2-power-corners`` does the same for ECO 2. On run 23 the totals are
+72.18, 82.01 and 102.12 mW at SS, TT and FF, and the static drop at 1.25
+times is 1.61% on ``VDD`` and 1.28% on ``VSS``.
 
 All figures are estimates, because the SRAM power is the specification's
 fixed figure and the macros have a typical view only. The SRAM figure (2 mW
@@ -609,15 +625,15 @@ specification's rule of power while enabled would give 4 mW less. The
 sign-off writes one extraction as the SPEF of all three corners, so the
 wire capacitance is the same at every corner and only the cells differ.
 
-Power by corner on run 20, in mW:
+Power by corner on run 23, in mW:
 
-======  ======  ========  =========  =======  ============  ======  ===========
-corner  total   internal  switching  leakage  SRAM figure   macros  macro share
-======  ======  ========  =========  =======  ============  ======  ===========
-SS      72.14   31.38     18.67      3.08     19.00         21.84   30.3%
-TT      81.96   37.15     24.21      1.59     19.00         21.84   26.6%
-FF      102.06  49.95     31.60      1.51     19.00         21.84   21.4%
-======  ======  ========  =========  =======  ============  ======  ===========
+======  =======  ========  =========  =======  ============  ======  ===========
+corner  total    internal  switching  leakage  SRAM figure   macros  macro share
+======  =======  ========  =========  =======  ============  ======  ===========
+SS      72.179   31.394    18.697     3.088    19.000        21.837  30.3%
+TT      82.007   37.165    24.250     1.592    19.000        21.837  26.6%
+FF      102.117  49.963    31.640     1.513    19.000        21.837  21.4%
+======  =======  ========  =========  =======  ============  ======  ===========
 
 Run 18 gave 73.15, 83.12 and 103.68 mW, run 17 72.99, 82.98 and 103.57 mW, run 13 76.68, 87.34 and 109.62
 mW, and run 10 72.42, 81.96 and 102.07 mW. The clock network grew with the
@@ -628,16 +644,16 @@ traced further.
 Internal, switching and leakage power are the Liberty figures of all cells
 and macros. The total adds the SRAM figure to them. Leakage is highest at
 SS, which the kit characterizes at 100 C, and lowest at FF (0 C). The same
-totals by group on run 20, in mW:
+totals by group on run 23, in mW:
 
 =========================  ========  ========  ========
 group                      SS        TT        FF
 =========================  ========  ========  ========
-macros                     21.84     21.84     21.84
-clock network              14.23     17.54     23.77
-register clock pins        6.03      7.34      9.48
-registers                  3.95      4.49      5.81
-combinational              26.09     30.75     41.16
+macros                     21.837    21.837    21.837
+clock network              14.239    17.558    23.787
+register clock pins        6.035     7.349     9.496
+registers                  3.957     4.495     5.814
+combinational              26.113    30.768    41.183
 =========================  ========  ========  ========
 
 The clock network holds the cells that are reached from ``clk``,
@@ -649,17 +665,17 @@ the register clock pins is found by computing the flops and latches again
 with every other pin held at zero transitions. The registers row holds the
 rest of their power, and the combinational row holds every other cell.
 
-At TT the total is 81.96 mW on run 20, equal to its sign-off figure, of
-which 19.0 mW are the SRAM figures. The sign-off gives 17.54 mW of clock,
-30.75 mW of combinational and 21.84 mW of macro power, as the table does,
-and 11.83 mW of sequential power, the two register rows together.
+At TT the total is 82.01 mW on run 23, equal to its sign-off figure, of
+which 19.0 mW are the SRAM figures. The sign-off gives 17.56 mW of clock,
+30.77 mW of combinational and 21.84 mW of macro power, as the table does,
+and 11.84 mW of sequential power, the two register rows together.
 
 The specification limits the static drop to 3% per rail at 1.25 times the
 workload power. The drop was not simulated again at that power. The
 sign-off's static drop at the TT workload power was multiplied by 1.25,
 because static drop scales linearly with current.
 
-Static drop per rail on run 20 (run 18: 1.197% and 1.104%):
+Static drop per rail on run 23, the same as on run 20:
 
 ======  ============================  =============  =====
 rail    sign-off, TT workload power   at 1.25 times  limit
@@ -668,27 +684,29 @@ VDD     1.287%                        1.608%         3%
 VSS     1.027%                        1.283%         3%
 ======  ============================  =============  =====
 
-The FF workload current (102.06 mW at 0.77 V) is 1.13 times the TT current
-(81.96 mW at 0.70 V), so it lies within the 1.25 times that the table
+The FF workload current (102.12 mW at 0.77 V) is 1.13 times the TT current
+(82.01 mW at 0.70 V), so it lies within the 1.25 times that the table
 covers.
 
 Open items
 ----------
 
-Release 1.2 (run 22) is signed off with ``--record`` and
-``--release``. Run 21's one slew miss (``eco1_cell_286/A1``, on
-``ingress.rx_sync``'s output net) sits behind a branch buffer on run 22,
-and ``signoff/pending`` is empty. Run 20, release 1.1, is signed off with
-``--record`` and with ``--release``.
+Release 1.3 (run 23) is signed off with ``--record``, and ``signoff/pending``
+is empty. Its ``--release`` run has not been made. Release 1.2 (run 22) and
+release 1.1 (run 20) are signed off with ``--record`` and ``--release``.
 
-The clock skew of the ``clk`` flops and latches is 72.7 ps at SS and 52.7
-ps at FF on run 22, within the specification's 80 ps (run 20: 67.7 and
-46.2 ps). On run 20 the mean ``clk_axil`` register clock arrives 23.7 ps
-after the mean ``clk`` one at SS and 0.8 ps before it at FF.
+The clock skew of the ``clk`` flops and latches is 72.9 ps at SS and 52.8
+ps at FF on run 23, within the specification's 80 ps. The mean
+``clk_axil`` register clock arrives 22.4 ps after the mean ``clk`` one at
+SS and 1.7 ps before it at FF.
 
-Hold inside the block has 3.5 ps of margin at FF (``soft_macro[1]``'s write
-data pins) and 3.2 ps at SS on run 22. The sign-off command's notes on closing (section asap7, at
-20,000 cells and more) report hold inside a block 4 to 6 ps worse in flat
-timing at a parent than in the block alone. A chip that times the block
-flat should expect its tightest hold paths there, and this was not tried
-with a parent netlist.
+Hold inside the block has 2.7 ps of margin at FF in shift and capture, on
+a path through ECO 2's new gates (``mbist.cycles[13]`` to
+``tap.dr_shift[15]``). In func and mbist mode it has 2.9 ps at FF, on a
+scan link (``buffer_memories.wide_macro[3].memory.collar.bist_fail`` to
+``pass_engine.reader.grid_beat[6]``), and 3.2 ps at SS in every mode. The
+sign-off command's notes on closing (section asap7, at 20,000 cells and
+more) report hold inside a block 4 to 6 ps worse in flat timing at a
+parent than in the block alone. A chip that times the block flat should
+expect its tightest hold paths there, and this was not tried with a parent
+netlist.

@@ -81,8 +81,8 @@ $(ECO2_FLOW)/1_synth.v $(ECO2_FLOW)/eco_edits.tcl: $(ECO2_OUT)/hash/edits.sha
 	@grep -v '^  ' $(ECO2_FLOW)/reports/eco_cones.txt
 
 # edits, placement, repair and global route on release 1.2's database
-# The crossings between clk and clk_axil are repaired with the constraints'
-# hold uncertainty (38 and 43 ps) plus 25 ps.
+# The stage's repair of touched paths times the clk and clk_axil crossings
+# with the constraints' hold uncertainty (38 and 43 ps) plus 25 ps.
 ECO2_START := $(ECO_FLOW)/final.odb $(ECO_FLOW)/final_vt.spef $(ECO_FLOW)/10_grt.guide $(ECO_FLOW)/scan_chains.txt
 $(ECO2_START): eco1-flow ;
 $(eval $(call eco2_hash,10_grt,$(ECO2_FLOW)/eco_edits.tcl $(ECO2_START) flow/eco_patch.tcl flow/vt_hold.tcl \

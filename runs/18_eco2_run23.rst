@@ -44,7 +44,8 @@ tree that the new ``eq_tvalid`` gate reads through, from ``BUFx3`` to
 ``BUFx6f`` for the output path (``eq_tvalid`` at -17.8 ps on the estimate
 before the repair), and the locked cell no longer fitted its site. The
 stage now frees only a sized-up start cell that overlaps a neighbour, lets
-the detailed placement move it to the nearest legal site, routes its nets
+the detailed placement move it to the nearest legal site (0.216 um, four
+sites, for ``place26801``), routes its nets
 again and names it in the frozen list (commit 93c0b82). ECO 1 has no such
 cell, so its stage gives the same database as before. From
 ``build/eco2/flow/reports/eco_patch.txt``::
@@ -151,7 +152,12 @@ scan chains, lockups            822-824, 71                 822-824, 71
 MBIST cycles                    5,124                       5,124
 ==============================  ==========================  ==========================
 
-Hold at FF fell from 3.5 to 2.7 ps (capture and shift) and 2.9 ps (func
-and mbist); the path was not read in this session. The hold buffer count
+Hold at FF fell from 3.5 to 2.7 ps in capture and shift, on the path from
+``mbist.cycles[13]`` to ``tap.dr_shift[15]`` through ECO 2's gates, and to
+2.9 ps in func and mbist on a scan link. The stage's delay cells act only
+on touched endpoints under 10 ps at its own uncertainty, so the untouched
+``clk`` to ``clk_axil`` hold paths were not repaired again: their margin
+beyond the pin skew window is 19.0 / 11.9 / 8.3 ps at SS / TT / FF (run
+22: 20.6 / 13.0 / 9.1). The hold buffer count
 fell by 155, with 596 cells removed; which of the removed cells were hold
 buffers was not read.

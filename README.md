@@ -16,7 +16,7 @@ IEEE 1149.1 TAP.
 
 **Status: release 1.3 is signed off with `--record`; its `--release` run has not been made.** Release 1.3 is ECO 2 on release 1.2's routed database (run 23, `runs/18_eco2_run23.rst`), built on this machine from an empty build folder through release 1.1 (run 20's stages) and ECO 1 (run 22's stages). `make eco2-signoff` ended `SIGNOFF PASS gypsum_pnt_eco2: 29 passed` with 13 of 13 steps passing, every project script among them. `signoff/pending` is empty. The hand-off files in `handoff/` are run 23's. Release 1.2 (ECO 1, run 22) was signed off with `--record` and `--release` at commit bdc63ee, and release 1.1 (run 20) at commit 23bbd8b.
 
-ECO 2 gates `eq_tvalid`, `axil_bvalid` and `axil_rvalid` with the registered resets alone, so a reset pin falling between clock edges moves no output before the next edge (*gypsum-pnt specification*, section Resets), and the TAP takes the memory test's done and busy only when two synchronized samples agree, so a capture of MBIST_RESULT never mixes two states (*gypsum-pnt interface*, section JTAG). Its stage repairs hold at the `clk`/`clk_axil` crossings with the constraints' 38 and 43 ps plus 25 ps. Release 1.1's RTL, testbench, constraints and stages stay as they are; ECO 1's and ECO 2's changes are patches in `eco/` applied to copies under `build/`, and each ECO has its own sign-off configuration with a `[frozen]` table against its start.
+ECO 2 gates `eq_tvalid`, `axil_bvalid` and `axil_rvalid` with the registered resets alone, so a reset pin falling between clock edges moves no output before the next edge (*gypsum-pnt specification*, section Resets), and the TAP takes the memory test's done and busy only when two synchronized samples agree, so a capture of MBIST_RESULT never mixes two states (*gypsum-pnt interface*, section JTAG). Its stage times the touched paths at the `clk`/`clk_axil` crossings with the constraints' 38 and 43 ps plus 25 ps when it repairs them; untouched crossing paths keep release 1.2's repair. Release 1.1's RTL, testbench, constraints and stages stay as they are; ECO 1's and ECO 2's changes are patches in `eco/` applied to copies under `build/`, and each ECO has its own sign-off configuration with a `[frozen]` table against its start.
 
 | target | limit | measured (run 23) | run 22 |
 |---|---|---|---|
@@ -109,14 +109,15 @@ command or of the project's scripts.
   uncertainty, below the constraints' 38 and 43 ps, while the comment in
   `flow/post_cts.tcl` says 25 ps more. They stay frozen; the next base
   revision should repair with the constraints' values plus 25 ps, as ECO
-  2's stage does.
+  2's stage does for the paths that it touches. On run 23 the `clk` to
+  `clk_axil` hold margin beyond the pin skew window is 19.0 / 11.9 / 8.3 ps
+  at SS / TT / FF (run 22: 20.6 / 13.0 / 9.1).
 - ECO 2's agreement of done and busy relies on a start reaching the core
   within four `clk` cycles of the `tck` edge that requested it, at least a
   `clk` cycle before the next `tck` edge (design review E2-3); a `tck`
   much faster than the specification's 50 MHz would break it.
-- Hold at FF is 2.7 ps on run 23 (run 22: 3.5); the path was not read.
+- Hold at FF is 2.7 ps on run 23 in shift and capture (run 22: 3.5), from `mbist.cycles[13]` to `tap.dr_shift[15]` through ECO 2's gates, and 2.9 ps in func and mbist on a scan link (integration notes, section Open items).
 - ECO 2 leaves ID and IDCODE at revision 2, so software and the tester
   cannot tell release 1.3 from release 1.2.
-- The integration notes still give several figures of run 22.
 - CI took 35.6 minutes on a clean clone of commit 81c9cb7, 11 of 11 steps,
   beside a detailed route; it was not measured on an idle machine.
