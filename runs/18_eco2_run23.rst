@@ -73,13 +73,15 @@ sign-off uses, on untouched paths. No touched endpoint was left under
 each, between ``tck`` flops, so the chains hold 822 to 824 flops as on run
 22.
 
-The make step of the stage took 37.9 minutes of wall time and 209 minutes
-of processor time, against 4.2 minutes for the first run up to its
-placement check; the stage's own timer counts 290 s. The overlap search
-reads every instance's box once for each sized-up cell, about 2 s a pass
-on this database, which does not explain the difference, and the rest was
-not traced. The detailed route took 1,293 s with 0 violations, and the
-release's stages then read::
+The make step of the stage took 37.9 minutes of wall time, of which
+ECO 2's stage took 290 s by its own timer. The step's log shows where the
+rest went: it began with ECO 1's stage, detailed route, fill, stream and
+picture, because ``flow/eco_patch.tcl``, changed for the overlapping start
+cell, is an input of ECO 1's stage too, so make rebuilt ECO 1 before ECO 2
+could start. The rebuilt ECO 1 stage printed its earlier report line for
+line, with the new line "start cells sized up and moved 0" added, and its
+picture's unit table was unchanged. ECO 2's detailed route took 1,293 s
+with 0 violations, and the release's stages then read::
 
     test mode  after   setup SS   5.6 ps  hold SS   3.2 ps  hold FF   2.7 ps  54 cells slower
     func       before  setup SS   5.6 ps  hold SS   3.2 ps  hold FF   2.9 ps

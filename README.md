@@ -12,7 +12,7 @@ IEEE 1149.1 TAP.
 
 ![routed layout](runs/layout.png)
 
-*Run 22 (release 1.2) after routing, standard cells coloured by unit. Run 23 (release 1.3) differs from it only in the cells that ECO 2 changed; its picture is not yet committed.*
+*Run 23 (release 1.3) after routing, standard cells coloured by unit (drawn by `make eco2-flow` with `flow/layout_image.py`).*
 
 **Status: release 1.3 is signed off with `--record`; its `--release` run has not been made.** Release 1.3 is ECO 2 on release 1.2's routed database (run 23, `runs/18_eco2_run23.rst`), built on this machine from an empty build folder through release 1.1 (run 20's stages) and ECO 1 (run 22's stages). `make eco2-signoff` ended `SIGNOFF PASS gypsum_pnt_eco2: 29 passed` with 13 of 13 steps passing, every project script among them. `signoff/pending` is empty. The hand-off files in `handoff/` are run 23's. Release 1.2 (ECO 1, run 22) was signed off with `--record` and `--release` at commit bdc63ee, and release 1.1 (run 20) at commit 23bbd8b.
 
@@ -101,9 +101,8 @@ command or of the project's scripts.
   RELEASE=1` follows the committed record. `make signoff` from a clean
   checkout was not run as one command, so its time is not measured. Its
   parts ran in this build folder: release 1.1's flow 6,246 s, ECO 1's flow
-  about 1,800 s, ECO 2's stage 37.9 minutes (cause of its length not
-  traced) and `make eco2-flow` 1,787 s, and `make eco2-signoff` about
-  11,600 s.
+  about 1,800 s, ECO 2's stage 290 s, `make eco2-flow` 1,787 s after it,
+  and `make eco2-signoff` about 11,600 s.
 - Release 1.1's stages (`flow/post_cts.tcl`, `flow/global_route.tcl`) and
   ECO 1's stage repair hold at the `clk`/`clk_axil` crossings with 33 ps of
   uncertainty, below the constraints' 38 and 43 ps, while the comment in
