@@ -691,9 +691,9 @@ covers.
 Open items
 ----------
 
-Release 1.3 (run 23) is signed off with ``--record``, and ``signoff/pending``
-is empty. Its ``--release`` run has not been made. Release 1.2 (run 22) and
-release 1.1 (run 20) are signed off with ``--record`` and ``--release``.
+Release 1.3 (run 23), release 1.2 (run 22) and release 1.1 (run 20) are
+signed off with ``--record`` and ``--release``, and ``signoff/pending`` is
+empty.
 
 The clock skew of the ``clk`` flops and latches is 72.9 ps at SS and 52.8
 ps at FF on run 23, within the specification's 80 ps. The mean

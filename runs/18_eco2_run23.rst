@@ -106,10 +106,25 @@ sign-off run 10,165 s with the views and the capture proof beside it)::
     PASS  goals        6 of 6 items passed, 0 s
     SIGNOFF PASS gypsum_pnt_eco2: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
-The record run wrote ECO 2's figures to ``runs/signoff.csv``. The
-``--release`` run was not made in this session, so release 1.3 is signed
-off with ``--record`` only. ECO 2's size against its bounds, from the
-report::
+The record run wrote ECO 2's figures to ``runs/signoff.csv`` (commit
+f27a05c). The ``--release`` run then read the same database with the same
+configuration on commit fde411e, as ``signoff run
+signoff/gypsum_pnt_eco2.toml -j 8 --release`` (the command of ``make
+eco2-signoff-run RELEASE=1``, with an output folder of its own so that the
+record run's reports stayed for the power script). It ran alone on the
+machine for most of its 8,120 s and ended::
+
+    PASS  frozen       7 of 7 items passed, 380 s
+    PASS  mutants      2 of 2 items passed, 2704 s
+    PASS  slack        84 of 84 items passed, 5394 s
+    PASS  clocks       32 of 32 items passed, 7991 s
+    PASS  routing      6 of 6 items passed, 8102 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS gypsum_pnt_eco2: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Its figures equal the record's (setup 5.61 ps, hold 2.66 ps, power
+82.007 mW, cell area 20,594 um2). ECO 2's size against its bounds, from
+the record run's report::
 
     cells_added 488 (at most 816)    cells_removed 596 (at most 994)
     cells_resized 19 (at most 204)   cells_moved 1 (place26801)

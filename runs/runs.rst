@@ -124,6 +124,6 @@ run  RTL and flow                        stage         WNS (ps)       TNS (ns)  
 23   ECO 2 on run 22 (release 1.3):      GDS,          +5.6           0.0         +2.7    0         0         20,594 um2   18_eco2_run23
      valids on the registered resets,    sign-off      (sign-off,     (sign-off,  (FF,              (router)  (routed)
      TAP state taken as an agreeing      --record      every mode)    every       sign-             sign-off
-     pair, sized-up start cell moved                                  mode)       off)              DRC and
-                                                                                                    LVS pass
+     pair, sized-up start cell moved     and           mode)                      off)              DRC and
+                                         --release                                                  LVS pass
 ===  ==================================  ============  =============  ==========  ======  ========  ========  ===========  ====================

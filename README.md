@@ -14,7 +14,7 @@ IEEE 1149.1 TAP.
 
 *Run 23 (release 1.3) after routing, standard cells coloured by unit (drawn by `make eco2-flow` with `flow/layout_image.py`).*
 
-**Status: release 1.3 is signed off with `--record`; its `--release` run has not been made.** Release 1.3 is ECO 2 on release 1.2's routed database (run 23, `runs/18_eco2_run23.rst`), built on this machine from an empty build folder through release 1.1 (run 20's stages) and ECO 1 (run 22's stages). `make eco2-signoff` ended `SIGNOFF PASS gypsum_pnt_eco2: 29 passed` with 13 of 13 steps passing, every project script among them. `signoff/pending` is empty. The hand-off files in `handoff/` are run 23's. Release 1.2 (ECO 1, run 22) was signed off with `--record` and `--release` at commit bdc63ee, and release 1.1 (run 20) at commit 23bbd8b.
+**Status: release 1.3 is signed off with `--record` and `--release`.** Release 1.3 is ECO 2 on release 1.2's routed database (run 23, `runs/18_eco2_run23.rst`), built on this machine from an empty build folder through release 1.1 (run 20's stages) and ECO 1 (run 22's stages). `make eco2-signoff` ended `SIGNOFF PASS gypsum_pnt_eco2: 29 passed` with 13 of 13 steps passing, every project script among them, and the `--release` run on the same database and configuration (commit fde411e) ended `SIGNOFF PASS gypsum_pnt_eco2: 30 passed`, its figures matching the record. `signoff/pending` is empty. The hand-off files in `handoff/` are run 23's. Release 1.2 (ECO 1, run 22) was signed off with `--record` and `--release` at commit bdc63ee, and release 1.1 (run 20) at commit 23bbd8b.
 
 ECO 2 gates `eq_tvalid`, `axil_bvalid` and `axil_rvalid` with the registered resets alone, so a reset pin falling between clock edges moves no output before the next edge (*gypsum-pnt specification*, section Resets), and the TAP takes the memory test's done and busy only when two synchronized samples agree, so a capture of MBIST_RESULT never mixes two states (*gypsum-pnt interface*, section JTAG). Its stage times the touched paths at the `clk`/`clk_axil` crossings with the constraints' 38 and 43 ps plus 25 ps when it repairs them; untouched crossing paths keep release 1.2's repair. Release 1.1's RTL, testbench, constraints and stages stay as they are; ECO 1's and ECO 2's changes are patches in `eco/` applied to copies under `build/`, and each ECO has its own sign-off configuration with a `[frozen]` table against its start.
 
@@ -35,7 +35,7 @@ ECO 2 gates `eq_tvalid`, `axil_bvalid` and `axil_rvalid` with the registered res
 | IR drop, power | 3% at 1.25 times the workload | 82.01 mW at TT (72.18 SS, 102.12 FF); 1.61% on VDD and 1.28% on VSS at 1.25 times | same |
 | routing, DRC, LVS | clean | router 0 violations; sign-off DRC and LVS pass | same |
 | timing model | read back within 10 ps | `make eco2-views-check` passes | 2.7 ps |
-| every mode at both corners | SIGNOFF PASS | `--record`: SIGNOFF PASS, 29 checks; `--release` not run | `--record` and `--release` |
+| every mode at both corners | SIGNOFF PASS | `--record`: SIGNOFF PASS, 29 checks; `--release`: SIGNOFF PASS, 30 checks | `--record` and `--release` |
 
 ## Contents
 
@@ -97,9 +97,8 @@ The project needs these installed tools and builds from its own checkout:
 `signoff/pending` is empty. The items below are not checks of the sign-off
 command or of the project's scripts.
 
-- Release 1.3's `--release` run has not been made; `make eco2-signoff-run
-  RELEASE=1` follows the committed record. `make signoff` from a clean
-  checkout was not run as one command, so its time is not measured. Its
+- `make signoff` from a clean checkout was not run as one command on
+  release 1.3, so its time is not measured. Its
   parts ran in this build folder: release 1.1's flow 6,246 s, ECO 1's flow
   about 1,800 s, ECO 2's stage 290 s, `make eco2-flow` 1,787 s after it,
   and `make eco2-signoff` about 11,600 s.
@@ -118,5 +117,7 @@ command or of the project's scripts.
 - Hold at FF is 2.7 ps on run 23 in shift and capture (run 22: 3.5), from `mbist.cycles[13]` to `tap.dr_shift[15]` through ECO 2's gates, and 2.9 ps in func and mbist on a scan link (integration notes, section Open items).
 - ECO 2 leaves ID and IDCODE at revision 2, so software and the tester
   cannot tell release 1.3 from release 1.2.
-- CI took 35.6 minutes on a clean clone of commit 81c9cb7, 11 of 11 steps,
-  beside a detailed route; it was not measured on an idle machine.
+- CI took 24.8 minutes (1,487 s) on a clean clone of commit fde411e with
+  an empty home folder, 11 of 11 steps, beside the last single-threaded
+  check of the `--release` run. That is over the 20 minute aim; the flow
+  through global placement (1,254 s) is its longest step.
