@@ -108,7 +108,7 @@ sign-off run 10,165 s with the views and the capture proof beside it)::
 
 The record run wrote ECO 2's figures to ``runs/signoff.csv`` (commit
 f27a05c). The ``--release`` run then read the same database with the same
-configuration on commit fde411e, as ``signoff run
+configuration on commit 28d95be, as ``signoff run
 signoff/gypsum_pnt_eco2.toml -j 8 --release`` (the command of ``make
 eco2-signoff-run RELEASE=1``, with an output folder of its own so that the
 record run's reports stayed for the power script). It ran alone on the

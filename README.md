@@ -14,7 +14,7 @@ IEEE 1149.1 TAP.
 
 *Run 23 (release 1.3) after routing, standard cells coloured by unit (drawn by `make eco2-flow` with `flow/layout_image.py`).*
 
-**Status: release 1.3 is signed off with `--record` and `--release`.** Release 1.3 is ECO 2 on release 1.2's routed database (run 23, `runs/18_eco2_run23.rst`), built on this machine from an empty build folder through release 1.1 (run 20's stages) and ECO 1 (run 22's stages). `make eco2-signoff` ended `SIGNOFF PASS gypsum_pnt_eco2: 29 passed` with 13 of 13 steps passing, every project script among them, and the `--release` run on the same database and configuration (commit fde411e) ended `SIGNOFF PASS gypsum_pnt_eco2: 30 passed`, its figures matching the record. `signoff/pending` is empty. The hand-off files in `handoff/` are run 23's. Release 1.2 (ECO 1, run 22) was signed off with `--record` and `--release` at commit bdc63ee, and release 1.1 (run 20) at commit 23bbd8b.
+**Status: release 1.3 is signed off with `--record` and `--release`.** Release 1.3 is ECO 2 on release 1.2's routed database (run 23, `runs/18_eco2_run23.rst`), built on this machine from an empty build folder through release 1.1 (run 20's stages) and ECO 1 (run 22's stages). `make eco2-signoff` ended `SIGNOFF PASS gypsum_pnt_eco2: 29 passed` with 13 of 13 steps passing, every project script among them, and the `--release` run on the same database and configuration (commit 28d95be) ended `SIGNOFF PASS gypsum_pnt_eco2: 30 passed`, its figures matching the record. `signoff/pending` is empty. The hand-off files in `handoff/` are run 23's. Release 1.2 (ECO 1, run 22) was signed off with `--record` and `--release` at commit bdc63ee, and release 1.1 (run 20) at commit 23bbd8b.
 
 ECO 2 gates `eq_tvalid`, `axil_bvalid` and `axil_rvalid` with the registered resets alone, so a reset pin falling between clock edges moves no output before the next edge (*gypsum-pnt specification*, section Resets), and the TAP takes the memory test's done and busy only when two synchronized samples agree, so a capture of MBIST_RESULT never mixes two states (*gypsum-pnt interface*, section JTAG). Its stage times the touched paths at the `clk`/`clk_axil` crossings with the constraints' 38 and 43 ps plus 25 ps when it repairs them; untouched crossing paths keep release 1.2's repair. Release 1.1's RTL, testbench, constraints and stages stay as they are; ECO 1's and ECO 2's changes are patches in `eco/` applied to copies under `build/`, and each ECO has its own sign-off configuration with a `[frozen]` table against its start.
 
